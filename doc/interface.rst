@@ -1,0 +1,189 @@
+Interface
+=========
+
+txbuf has four interfaces: the host read port on the west edge, the AXI4-Lite register port on the north edge, eight egress lanes and the pause handshake on the east edge, and the scan port on the south edge. This page gives every port and register, and what the block does wherever two requests meet on one address or resource. Sizes, clocks and the pipeline are in the specification.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========================= ===== ===================================================================
+Port                      Dir   Description
+========================= ===== ===================================================================
+``core_clk``              in    Core clock, 937.5 MHz from the chip PLL
+``cfg_clk``               in    Configuration clock, 468.75 MHz, core divided by two, rising with core
+``rx_clk``                in    Receive clock, 781.25 MHz from the receive MAC, asynchronous
+``core_rst_n``            in    Core reset, active low, asynchronous
+``cfg_rst_n``             in    Configuration reset, active low, asynchronous
+``rx_rst_n``              in    Receive reset, active low, asynchronous
+``por_n``                 in    Power-on reset, active low, asserted only together with ``core_rst_n``
+========================= ===== ===================================================================
+
+Host read port (``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ===================================================================
+Port                      Dir   Description
+========================= ===== ===================================================================
+``host_rd_valid``         out   Read request valid
+``host_rd_ready``         in    Read request accepted when both are high at a rising edge
+``host_rd_addr[63:0]``    out   Byte address of the first byte, any alignment
+``host_rd_len[9:0]``      out   Length in bytes, 1 to 512
+``host_rd_tag[6:0]``      out   Tag: bits 5:0 the tag number, bit 6 the epoch
+``host_cpl_valid``        in    Completion beat valid
+``host_cpl_ready``        out   Beat accepted when both are high at a rising edge
+``host_cpl_data[511:0]``  in    One aligned 64-byte host line, byte ``i`` on bits ``8i+7:8i``
+``host_cpl_tag[6:0]``     in    Tag of the request that the beat answers
+``host_cpl_last``         in    Last beat of the tag
+``host_cpl_err``          in    The read failed; the beat also carries ``last`` and ends the tag
+========================= ===== ===================================================================
+
+AXI4-Lite (``cfg_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port has the usual AXI4-Lite channels with a 12-bit address and 32-bit data: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. Protection signals are not used, so they have no ports.
+
+Egress lanes (lane clock ``N``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ===================================================================
+Port                      Dir   Description
+========================= ===== ===================================================================
+``laneN_data[63:0]``      out   Bytes ``8N`` to ``8N+7`` of the 64-byte egress word, byte ``8N+i`` on bits ``8i+7:8i``
+``laneN_ctrl[3:0]``       out   Number of valid bytes of the word in this lane, 0 to 8
+``laneN_ctrl[4]``         out   Start of frame, on every lane of the frame's first word
+``laneN_ctrl[5]``         out   End of frame, on every lane of the frame's last word
+``laneN_ctrl[6]``         out   Abort, with end of frame: the MAC must discard the frame
+``laneN_ctrl[7]``         out   Even parity over ``laneN_data``, so that data and parity hold an even number of ones
+``laneN_clk``             out   Lane clock, ``core_clk`` inverted, rising in the middle of the data eye
+========================= ===== ===================================================================
+
+Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
+
+Pause handshake (asynchronous)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ===== ===================================================================
+Port                      Dir   Description
+========================= ===== ===================================================================
+``pause_req``             in    Request, four-phase with ``pause_ack``
+``pause_ack``             out   Acknowledge, driven from ``rx_clk``
+``pause_class_en[7:0]``   in    Classes that the request pauses or resumes
+``pause_quanta[127:0]``   in    Quanta of class ``c`` on bits ``16c+15:16c``
+========================= ===== ===================================================================
+
+The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall before the next request.
+
+Scan
+~~~~
+
+``scan_mode``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are used by the tester only. In functional mode ``scan_mode`` and ``scan_en`` are 0.
+
+Host read port
+--------------
+
+The block issues three kinds of read: descriptor reads of 8 to 64 bytes within one aligned 64-byte line, and frame reads of up to 512 bytes, each covering two buffer pages. A request never has more than 64 outstanding tags. The host bridge must return every beat of a tag contiguously and in address order, as whole aligned 64-byte host lines, so a request at address ``A`` of ``L`` bytes gets ``ceil(((A mod 64) + L) / 64)`` beats. Tags complete in any order. The bridge splits requests as its own protocol needs and never returns beats of two tags interleaved.
+
+The first beat of a tag may arrive from two cycles after the request was accepted. ``host_cpl_ready`` can fall for any number of cycles (a bank write queue is full, or a partly filled word is flushed after the last beat of an unaligned read).
+
+Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only by ``por_n``, so it survives a configuration reset. A beat whose epoch differs from the current one, or whose tag is not outstanding, is accepted, dropped and counted in ``STALE``. Two core resets must lie further apart than the bridge's longest completion latency, because only one older epoch can be told apart.
+
+A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``. A failed descriptor read is counted in ``DESC_ERRORS`` and read again.
+
+Read-latency bounds
+~~~~~~~~~~~~~~~~~~~
+
+With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 frame records and 16 descriptor slots, which cover about 80 cycles at 256 bytes.
+
+Registers
+---------
+
+Registers are 32 bits wide. Address bits 1:0 are ignored, ``axi_wstrb`` selects bytes, and every response is OKAY. Writes to read-only registers and to unmapped addresses are ignored, and unmapped addresses read 0. Counters wrap.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+======= ============= ===== ============ =========================================================
+Offset  Name          Type  Reset        Description
+======= ============= ===== ============ =========================================================
+0x000   ``ID``        RO    0x74786201   Block identifier
+0x004   ``CONTROL``   RW    0x00000001   Bit 0 ``PACE_EN``: pacing on
+0x008   ``PACE_GAIN`` RW    160          Bits 15:0: balance gained each core cycle
+0x00C   ``STATUS``    RO    0            Bits 7:0: classes paused, as the core sees them
+0x010   ``STALE``     RO    0            Completion beats dropped as stale or unknown
+======= ============= ===== ============ =========================================================
+
+Class registers
+~~~~~~~~~~~~~~~
+
+Class ``c`` (0 to 7) has its registers at ``0x100 + 0x80 * c``.
+
+======= ================= ===== ======= =====================================================
+Offset  Name              Type  Reset   Description
+======= ================= ===== ======= =====================================================
+0x00    ``RING_BASE_LO``  RW    0       Bits 31:6 of the ring address; bits 5:0 read 0
+0x04    ``RING_BASE_HI``  RW    0       Bits 63:32 of the ring address; bits 63:48 also extend every buffer address of the class
+0x08    ``RING_SIZE``     RW    3       Bits 3:0: log2 of the number of ring entries, 3 to 12; 0 to 2 act as 3 and 13 to 15 as 12
+0x0C    ``PROD``          RW    0       Bits 15:0: producer index, written by software
+0x10    ``CONS``          RO    0       Bits 15:0: descriptors read by the block
+0x14    ``DONE``          RO    0       Bits 15:0: descriptors finished (sent, aborted or discarded), in ring order
+0x18    ``CLASS_CTRL``    RW    0       Bit 0 ``ENABLE``: descriptors are fetched; bit 1 ``STRICT``: strict priority
+0x1C    ``QUANTUM``       RW    2048    Bits 15:0: deficit round robin quantum in bytes
+0x20    ``QUOTA``         RW    32      Bits 8:0: pages the class may hold, 0 to 256
+0x24    ``FLOOR``         RW    2       Bits 4:0: descriptor slots kept while paused, 0 to 16; 17 to 31 act as 16
+0x28    ``FRAMES``        RO    0       Frames sent without abort
+0x2C    ``BYTES_LO``      RO    0       Bits 31:0 of the bytes of frames sent without abort; a read latches ``BYTES_HI``
+0x30    ``BYTES_HI``      RO    0       Bits 47:32 of that count, as latched by the last ``BYTES_LO`` read
+0x34    ``ABORTS``        RO    0       Frames sent with abort
+0x38    ``DISCARDS``      RO    0       Descriptors discarded
+0x3C    ``PAUSES``        RO    0       Changes from running to paused
+0x40    ``DESC_ERRORS``   RO    0       Descriptor reads that ended in an error
+======= ================= ===== ======= =====================================================
+
+Indices are free-running 16-bit counts. Ring entry ``i`` lies at ``RING_BASE + 8 * (i mod 2^RING_SIZE)``. The ring base must be aligned to 64 bytes. Descriptors ``CONS`` to ``PROD - 1`` are fetched, so software writes a descriptor before it moves ``PROD`` past it and never moves ``PROD`` more than ``2^RING_SIZE`` ahead of ``DONE``. An entry below ``CONS`` may be rewritten, and a frame buffer below ``DONE`` may be reused.
+
+Descriptor
+~~~~~~~~~~
+
+====== ===========================================================================
+Bits   Field
+====== ===========================================================================
+47:0   Buffer address bits 47:0; bits 63:48 come from ``RING_BASE_HI``
+61:48  Frame length in bytes, 1 to 9600
+63:62  Reserved, written as 0 and ignored
+====== ===========================================================================
+
+A descriptor whose length is 0 or over 9600, or whose ``ceil(length / 256)`` pages exceed its class's ``QUOTA``, is discarded once every earlier frame of its class has been sent, and counted in ``DISCARDS`` and ``DONE``.
+
+Ordering where requests meet
+----------------------------
+
+============================================ =================================================================
+Case                                         Outcome
+============================================ =================================================================
+AXI read and write of one register, accepted  The read returns the value before the write
+in the same cycle
+AW before W, or W before AW                  Either order; the write takes effect once both are accepted, and
+                                             B follows one cycle later
+Second write or read while one is open       Held: ``axi_awready``, ``axi_wready`` or ``axi_arready`` stay low
+                                             until the open response is accepted
+Software writes ``PROD`` while the block     The block uses the old or the new value; entries below the old
+fetches the class                            ``PROD`` are fetched either way
+``BYTES_LO`` then ``BYTES_HI``               The pair is consistent; ``BYTES_HI`` holds the latch of the last
+                                             ``BYTES_LO`` read
+Counter read while the counter changes       The value before or after the event, never a mix of both
+Pause request for a class that is sending    The frame in progress finishes; the class is skipped from the
+                                             next frame boundary
+Pause request with quanta 0                  The class resumes at once
+Pause request for a paused class             Its timer is loaded again with the new quanta
+Two classes eligible at once                 Strict classes first, by rotating priority, then deficit round
+                                             robin classes, by rotating priority
+Completion and egress on one bank            The egress read goes first; the write waits in the bank's queue
+Completion for a freed or reused tag          Dropped and counted in ``STALE`` if its tag is not outstanding or
+                                             its epoch differs; a bridge that returns a beat for a tag that has
+                                             been reissued breaks the contract
+Frame pages all held and no page free        Fetch of that class waits; other classes with pages in their
+                                             quota go on
+============================================ =================================================================

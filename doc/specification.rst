@@ -1,0 +1,206 @@
+txbuf specification
+===================
+
+txbuf is the transmit buffer of one 400GbE port of the DPU. It fetches frames from host memory for eight traffic classes, holds them in a 64 KiB banked buffer and sends them to the MAC at one 64-byte word per core cycle. Priority flow control from the receive MAC pauses classes, and the scheduler skips a paused class at the next frame boundary. The block is one flat level on ASAP7 with 11 SRAM macros, at a 937.5 MHz core clock. Ports and registers are in the interface description (doc/interface.rst). The design review's findings and their tests are in doc/design_review.rst.
+
+Data flow
+---------
+
+Software posts 8-byte descriptors in a ring for each class and moves the class's producer index. The descriptor prefetch reads them in batches of up to eight, one aligned 64-byte host line at a time, into 16 slots per class. The frame fetch takes the head descriptor of a class, opens a frame record, allocates buffer pages one by one within the class's quota, appends them to the class's page list and issues one host read per two pages (512 bytes). Completion beats are looked up by tag, rotated so that frame byte 0 lands in page word 0 byte 0, merged within the tag, and queued to the bank of their word. A frame becomes ready in its class once all its reads have ended and every one of its words is in the macros. The scheduler picks a class among those with a ready frame, and the egress sequencer reads the frame word by word, one bank per cycle, into the lane registers.
+
+Frame buffer
+~~~~~~~~~~~~
+
+The buffer holds 256 pages of 256 bytes. Page ``p`` word ``w`` (``w`` = 0 to 3) lives in bank ``w`` at address ``p``, so a page stripes one word over each bank. Each bank is two 256x256 macros side by side (low and high 256 bits) and has a write queue of ``WQ_DEPTH`` entries. The macros have no write mask, so every word is written whole, once. Frame word ``k`` lies in the frame's page ``floor(k / 4)``, bank ``k mod 4``.
+
+Frame reads
+~~~~~~~~~~~
+
+A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and ``ceil(L / 512)`` reads. Read ``i`` covers frame bytes ``512i`` to ``min(512i + 512, L) - 1`` at host address ``A + 512i`` and fills frame pages ``2i`` and ``2i + 1``. Because every read starts on a frame word boundary, the merge never crosses a tag: word ``j`` of a read is bytes ``r + 64j`` to ``r + 64j + 63`` of its beat stream, where ``r = A mod 64``. With ``r`` not 0 a read of ``ceil(len / 64)`` words may arrive in as many beats, and its last word is then flushed from the held beat in an extra cycle, which costs one completion cycle. A beat beyond the words of its read is dropped.
+
+Descriptor fetch
+~~~~~~~~~~~~~~~~
+
+A class fetches descriptors when it is enabled, ``PROD`` is ahead of its fetch index, no descriptor read of the class is outstanding, and at least eight of its 16 slots are free. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD``, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. While the class is paused it fetches only while fewer than ``FLOOR`` slots are full, and a read is then cut to the slots left under the floor. ``CONS`` advances when a descriptor beat is written into the slots. A failed read is counted and issued again.
+
+Page quotas
+~~~~~~~~~~~
+
+A class holds at most ``QUOTA`` pages, counted from allocation until egress frees them. Software keeps the eight quotas' sum at or under 256, so every class can always reach its quota and a paused class never blocks another. With eight equal quotas of 32 the longest frame is 8,192 bytes; a class that sends 9,600-byte frames needs a quota of at least 38, taken from the others. A descriptor that needs more pages than the quota can never be fetched, so it is discarded. To keep ``DONE`` in ring order, a discard waits until every earlier frame of the class has been sent.
+
+Pause, park and resume
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
+
+A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. A paused class is never granted, but a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
+
+Scheduling
+~~~~~~~~~~
+
+Every cycle the scheduler registers one eligibility flag per class: the class is not paused, not parked, has a ready frame, and is strict or has a deficit of zero or more. From the registered flags it picks a winner by rotating priority among the strict classes, and only when none is eligible, among the deficit round robin classes. The winner is registered together with its head frame's length, bad flag, first page and first page-list slot, and is offered to the egress sequencer. The pick never reads a macro, so a pause never costs an egress cycle.
+
+A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked, no deficit round robin class is granted, so a strict class with short frames ready keeps its priority. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
+
+Deficit round robin uses a signed deficit per class. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
+
+Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once.
+
+Egress
+~~~~~~
+
+The sequencer takes the offered frame in the same cycle as it reads the last word of the frame before, so frames follow each other with no idle cycle while the scheduler has a winner and pacing allows. It reads word ``k`` from bank ``k mod 4``, and a word reaches the lane registers five cycles after its frame's grant. Reads take priority over writes in a bank. After the read of a page's last word the page is freed. The lane registers and the forwarding inverter of each lane hang on one leaf of the core clock tree, and the lane clock is the inverted core clock, so it rises in the middle of the data eye.
+
+Line rate
+~~~~~~~~~
+
+A frame of ``L`` bytes takes ``ceil(L / 64)`` cycles at egress, and 400GbE allows ``(L + 20) x 1.2 / 64`` cycles for it, so back-to-back frames keep line rate for ``L`` of 256 and more. The completions need the same number of beats plus one descriptor beat per eight frames, which holds for 64-byte-aligned frame buffers; an unaligned buffer costs one extra completion cycle per read.
+
+Clocks, resets and modes
+------------------------
+
+================ ====================================================== =============
+Clock            Source                                                 Period
+================ ====================================================== =============
+``core_clk``     chip PLL                                               1066.667 ps
+``cfg_clk``      chip clock generator, core divided by two, in phase    2133.333 ps
+``rx_clk``       receive MAC, asynchronous                              1280 ps
+``laneN_clk``    ``core_clk`` inverted, forwarded with lane ``N``       1066.667 ps
+================ ====================================================== =============
+
+Core and configuration registers talk as synchronous paths, because ``cfg_clk`` enters as a port with the fabric's phase and its tree is balanced to the core tree. The only paths from ``rx_clk`` to core are the eight paused levels, each through a two-flop synchronizer. The pause handshake is asynchronous and enters the receive domain through a two-flop synchronizer on ``pause_req``; the class enables and quanta are held stable while the request is high, so they are captured as qualified data.
+
+The duty cycle of ``core_clk`` at the pin must lie within 50% plus or minus 0.5% (5.3 ps), because the lane clock rises on the falling core edge and any duty error moves the lane edge within the data eye. The lane budgets include it.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every clock gate is forced open while its domain is in reset, so gated registers see the reset. Every ready or acknowledge output is low while the logic behind it is in reset. In scan mode the synchronizers are bypassed.
+
+================ ============== ============================================================================
+Reset            Minimum        What it does alone
+================ ============== ============================================================================
+``core_rst_n``   8 core cycles  Clears every core register: descriptor slots, frame records, page lists, the
+                                free-page bitmap, tags, write queues, scheduler, egress, statistics, ``CONS``
+                                and ``DONE``. Outstanding host reads are forgotten, and their late completions
+                                are dropped by the epoch, which toggles when the reset ends. Lanes carry idle
+                                words from the first cycle of the synchronized reset, so a frame cut there
+                                has no end of frame and the MAC must discard it. Configuration registers
+                                keep their values, so software disables the classes first and rewrites each
+                                ``PROD`` to 0 before enabling them again.
+``cfg_rst_n``    8 cfg cycles   Returns every register to its reset value, so every class is disabled and
+                                pacing is on at 160. An open AXI transaction is dropped. The core goes on:
+                                frames already fetched or with descriptors in slots are sent, outstanding
+                                reads complete, and the epoch is kept. Software reads ``CONS`` and writes
+                                ``PROD`` equal to it before enabling a class again.
+``rx_rst_n``     8 rx cycles    Clears the pause timers, so every class resumes, and lowers ``pause_ack``.
+                                A request still high when the reset ends is taken as a new request.
+``por_n``        with core      Clears the epoch to 0. It is asserted only inside a core reset, together
+                                with the reset of the host bridge, at power-up.
+================ ============== ============================================================================
+
+The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates forced open, and margin. A ready output rises no earlier than the fourth rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost.
+
+Modes
+~~~~~
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1 and the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz. The scan chains (16, stitched by placement) never mix clock domains: the receive and configuration domains have chains of their own. The clock gates per class (8) and per bank (4) take ``scan_en`` on their test-enable pin.
+
+Memories
+--------
+
+============================== ============================ ===================== =====
+Role                           Wrapper                      Macro                 Count
+============================== ============================ ===================== =====
+Frame buffer, bank b low/high  ``txb_sram_1rw_256x256``     fakeram7_256x256      8
+Descriptor slots               ``txb_rf_2p_128x64``         fakeregfile_128x64    1
+Page lists                     ``txb_rf_2p_128x64``         fakeregfile_128x64    1
+Tag context                    ``txb_rf_2p_64x64``          fakeregfile_64x64     1
+============================== ============================ ===================== =====
+
+The descriptor memory holds slot ``s`` of class ``c`` in row ``16c + s``. The page-list memory holds page-list slot ``s`` (0 to 127) of class ``c`` in row ``16c + floor(s / 8)``, byte ``s mod 8``, and writes one byte per page with the mask. The tag memory holds the context of each tag in flight. The register files read on ``rclk`` and write on ``wclk``, both on the core tree, and a read at the same edge as a write to its row returns the old row. The kit gives these macros a typical view only, so every slack through them is an estimate and carries a 10% derate.
+
+Units
+-----
+
+================= ======== =====================================================================================
+Module            Domain   Role
+================= ======== =====================================================================================
+``txbuf``         all      Top, wiring and the reset synchronizers
+``txb_regs``      cfg      AXI4-Lite slave and configuration registers
+``txb_stats``     core     Per-class counters and ``DONE``, read by ``txb_regs`` as synchronous paths
+``txb_pause``     rx       Handshake capture, eight 16-bit quanta timers, paused levels synchronized to core
+``txb_desc_fetch`` core    Descriptor rings, batch reads, 16 slots per class
+``txb_frame_fetch`` core   Frame fetch per class, page and record allocation, park, tags and epoch, host reads
+``txb_aligner``   core     Completion input, tag lookup, stale drop, rotation and merge, descriptor beats
+``txb_page_mgr``  core     Free bitmap, page lists, quotas' counts, frame records, ready frames
+``txb_bank``      core     Write queue of ``WQ_DEPTH`` entries, two macros, read register (four copies)
+``txb_sched``     core     Eligibility flags, strict priority then deficit round robin, pacing
+``txb_egress``    core     Frame read sequencer, bank read mux, lane registers, lane clock forwarding
+================= ======== =====================================================================================
+
+The unit contracts below fix the cycle-level behaviour between units. A signal "in cycle t" is the value between the rising edges that open and close cycle t.
+
+Tag context
+~~~~~~~~~~~
+
+The frame fetch writes a tag's context when it issues the read, and the aligner reads it on each beat with one cycle of latency.
+
+========= =====================================================================
+Bits      Field
+========= =====================================================================
+0         Kind: 1 for a frame read, 0 for a descriptor read
+3:1       Class
+11:4      First page of the read (frame page ``2i``)
+19:12     Second page (frame page ``2i + 1``), unused for reads of 256 bytes or less
+23:20     Words of the read, 1 to 8
+29:24     Rotation ``r``, the read address bits 5:0
+33:30     Frame record index within the class
+63:34     0
+========= =====================================================================
+
+Descriptor fetch and frame fetch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``desc_avail[c]`` is high while class ``c`` has a descriptor in its slots. A pulse of ``desc_rd_en`` for class ``c`` in cycle t removes its head descriptor, returns it on ``desc_rd_data`` with ``desc_rd_valid`` in cycle t+1, and ``desc_avail`` reflects the removal from cycle t+1. Descriptor reads reach the request arbiter in the frame fetch by ``dreq_valid``/``dreq_ready``, and descriptor beats come back from the aligner by ``dcpl_valid``/``dcpl_ready`` with the class and the error flag. The prefetch keeps the slot and count of its one outstanding read per class.
+
+Frame fetch and page manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The page manager offers a free page on ``free_page`` while ``free_valid`` is high. ``alloc_en`` with ``alloc_class`` in cycle t takes the offered page: it is marked used, written to the class's page list at its tail slot, and counted in ``pages_held`` from cycle t+1. A new page may be offered at the earliest in cycle t+2. ``rec_alloc_en`` goes with the ``alloc_en`` of a frame's first page and opens a frame record at ``rec_tail[c]`` with ``rec_len`` and that first page. ``req_issued_en`` counts a read of record ``req_rec`` as pending, and ``req_last`` marks it as the frame's last read. ``done_en`` with ``done_data`` ends a pending read (``done_err`` marks the frame bad). ``rec_full``, ``rec_empty``, ``rec_tail`` and ``pages_held`` reflect a change from the next cycle.
+
+Completion path
+~~~~~~~~~~~~~~~
+
+The aligner registers each accepted beat, reads the tag context, checks ``tag_in_use`` and the epoch, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` once per tag, in the cycle in which the tag's last word is accepted by its bank, its err beat is taken, or its descriptor beat is accepted. The frame fetch frees the tag in the next cycle.
+
+Write drain
+~~~~~~~~~~~
+
+Each bank counts words enqueued and words written into its macros, modulo 8 (``enq_count``, ``wr_count``). When the oldest unready record of a class has all its reads issued and none pending, the page manager takes a snapshot of the four ``enq_count`` values and marks the frame ready once each ``wr_count`` has reached its snapshot. Because a queue holds at most three words, the counts cannot wrap in between, and the frame's words are then in the macros.
+
+Scheduler, page manager and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``frame_ready[c]`` is high while class ``c`` has a ready frame that has not been granted. ``head_len``, ``head_bad``, ``head_page`` and ``head_slot`` describe that frame. The scheduler's registered winner stands on the ``offer_*`` outputs with ``offer_valid``. The egress raises ``grant_en`` in a cycle in which ``offer_valid`` is high and it is idle or reads the last word of its frame; in that cycle the page manager removes the head frame of ``offer_class``, ``frame_ready`` reflects it from the next cycle and the head fields from the cycle after. The sequencer reads later pages of the frame from the page list (``list_rd_en``, ``list_rd_row``, data one cycle later) and frees each page in the cycle in which it reads the page's last word.
+
+Bank read timing
+~~~~~~~~~~~~~~~~
+
+================================= ====================
+Step                              Cycle
+================================= ====================
+Grant of the frame                g
+Word 0 read on ``bank_rd_en[0]``  g + 1
+Macro output, bank read register  g + 2
+Egress word register              g + 3
+Lane registers load               end of g + 4
+Word 0 on the lanes               g + 5
+================================= ====================
+
+Grant to first egress word is thus five cycles, one under the limit of six.
+
+Size
+----
+
+The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, so ``WQ_DEPTH`` moves the count by about 4,500 cells a step. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern, so the depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
