@@ -28,4 +28,226 @@ module txb_sched (
   input  logic             grant_en
 );
 
+  import txb_pkg::*;
+
+  localparam int DEFICIT_BITS = 18;
+  localparam int BALANCE_BITS = 19;
+
+  // offer register
+  logic                    offer_q;
+  logic [2:0]              offer_class_q;
+  logic                    offer_strict_q;
+  logic [13:0]             offer_len_q;
+  logic                    offer_bad_q;
+  logic [7:0]              offer_page_q;
+  logic [6:0]              offer_slot_q;
+
+  // deficits and pacing balance
+  logic signed [DEFICIT_BITS-1:0] deficit_q [CLASSES];
+  logic signed [BALANCE_BITS-1:0] balance_q;
+  logic                           charge_q;
+  logic [15:0]                    start_cost_q;
+
+  // eligibility flags
+  logic [CLASSES-1:0]      candidate;
+  logic [CLASSES-1:0]      drr_candidate;
+  logic [CLASSES-1:0]      drr_funded;
+  logic [CLASSES-1:0]      drr_funded_next;
+  logic [CLASSES-1:0]      deficit_negative;
+  logic [CLASSES-1:0]      deficit_positive;
+  logic [CLASSES-1:0]      granted;
+  logic [CLASSES-1:0]      eligible_strict_q;
+  logic [CLASSES-1:0]      eligible_drr_q;
+
+  // register eligibility flags
+  assign candidate = ~paused & ~parked & frame_ready;
+  assign drr_candidate = candidate & ~class_strict;
+  assign drr_funded = drr_candidate & ~deficit_negative;
+
+  always_comb begin
+    granted = '0;
+    granted[offer_class_q] = grant_en;
+  end
+
+  // Leave the granted class out of the next pick, because its frame_ready
+  // and head fields still describe the granted frame in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_strict_q <= '0;
+      eligible_drr_q <= '0;
+    end else begin
+      eligible_strict_q <= candidate & class_strict & ~granted;
+      eligible_drr_q <= drr_candidate & drr_funded_next & ~granted;
+    end
+  end
+
+  // pick by rotating priority
+  logic                    strict_any;
+  logic [CLASSES-1:0]      request;
+  logic [CLASSES-1:0]      rotate_mask;
+  logic [CLASSES-1:0]      request_above;
+  logic [CLASSES-1:0]      winner;
+  logic [2:0]              winner_class;
+  logic                    pick_valid;
+  logic [CLASSES-1:0]      strict_rotate_q;
+  logic [CLASSES-1:0]      drr_rotate_q;
+
+  function automatic logic [CLASSES-1:0] lowest_one(input logic [CLASSES-1:0] bits);
+    lowest_one = bits & (~bits + 1'b1);
+  endfunction
+
+  assign strict_any = |eligible_strict_q;
+  assign request = strict_any ? eligible_strict_q : eligible_drr_q;
+  assign rotate_mask = strict_any ? strict_rotate_q : drr_rotate_q;
+  assign request_above = request & rotate_mask;
+  assign winner = (|request_above) ? lowest_one(request_above) : lowest_one(request);
+  assign pick_valid = |request;
+
+  always_comb begin
+    winner_class = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      winner_class |= winner[c] ? 3'(c) : 3'd0;
+    end
+  end
+
+  // capture head of winner
+  logic [13:0]             pick_len;
+  logic                    pick_bad;
+  logic [7:0]              pick_page;
+  logic [6:0]              pick_slot;
+
+  always_comb begin
+    pick_len = '0;
+    pick_bad = 1'b0;
+    pick_page = '0;
+    pick_slot = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      pick_len |= head_len[c] & {14{winner[c]}};
+      pick_bad |= head_bad[c] & winner[c];
+      pick_page |= head_page[c] & {8{winner[c]}};
+      pick_slot |= head_slot[c] & {7{winner[c]}};
+    end
+  end
+
+  // offer the winner to the egress
+  logic                    pace_open;
+
+  assign pace_open = ~pace_enable | ~balance_q[BALANCE_BITS-1];
+
+  // Withdraw a standing offer while its class is paused, or while it is a
+  // deficit round robin class and a strict class is eligible. The offer is
+  // then loaded again from the pick, so the frame boundary sees the pause
+  // and the strict priority of the current flags.
+  assign offer_valid = offer_q & pace_open & ~paused[offer_class_q] & (offer_strict_q | ~strict_any);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_q <= 1'b0;
+      offer_class_q <= '0;
+      offer_strict_q <= 1'b0;
+    end else if (grant_en) begin
+      offer_q <= 1'b0;
+    end else if (!offer_valid) begin
+      offer_q <= pick_valid;
+      offer_class_q <= winner_class;
+      offer_strict_q <= strict_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!offer_valid) begin
+      offer_len_q <= pick_len;
+      offer_bad_q <= pick_bad;
+      offer_page_q <= pick_page;
+      offer_slot_q <= pick_slot;
+    end
+  end
+
+  assign offer_class = offer_class_q;
+  assign offer_len = offer_len_q;
+  assign offer_bad = offer_bad_q;
+  assign offer_page = offer_page_q;
+  assign offer_slot = offer_slot_q;
+
+  // rotate priority after a grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strict_rotate_q <= '1;
+      drr_rotate_q <= '1;
+    end else if (grant_en) begin
+      if (offer_strict_q) begin
+        strict_rotate_q <= CLASSES'({CLASSES{1'b1}} << (4'(offer_class_q) + 4'd1));
+      end else begin
+        drr_rotate_q <= CLASSES'({CLASSES{1'b1}} << (4'(offer_class_q) + 4'd1));
+      end
+    end
+  end
+
+  // refill and charge deficits
+  logic                           replenish;
+  logic signed [DEFICIT_BITS-1:0] deficit_refill [CLASSES];
+
+  assign replenish = (|drr_candidate) & ~(|drr_funded);
+
+  // The flags are registered from the refilled deficit in the cycle of the
+  // refill, so a refill adds no cycle before the class can be picked.
+  for (genvar c = 0; c < CLASSES; c++) begin : g_deficit
+    assign deficit_refill[c] = deficit_q[c] + DEFICIT_BITS'(quantum[c]);
+    assign deficit_negative[c] = deficit_q[c][DEFICIT_BITS-1];
+    assign deficit_positive[c] = ~deficit_q[c][DEFICIT_BITS-1] & (|deficit_q[c]);
+    assign drr_funded_next[c] = replenish ? ~deficit_refill[c][DEFICIT_BITS-1] : ~deficit_negative[c];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        deficit_q[c] <= '0;
+      end else if (class_strict[c]) begin
+        deficit_q[c] <= '0;
+      end else if (granted[c]) begin
+        deficit_q[c] <= deficit_q[c] - DEFICIT_BITS'(offer_len_q);
+      end else if (replenish & drr_candidate[c]) begin
+        deficit_q[c] <= deficit_refill[c];
+      end else if (!frame_ready[c] & deficit_positive[c]) begin
+        deficit_q[c] <= '0;
+      end
+    end
+  end
+
+  // pace frame starts
+  logic signed [BALANCE_BITS-1:0] balance_spent;
+  logic signed [BALANCE_BITS-1:0] balance_gained;
+
+  // Charge the start cost one cycle after the grant to keep the length
+  // arithmetic off the grant path. The balance is left uncapped for that one
+  // cycle, in which the offer is empty, so no credit is lost to the cap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charge_q <= 1'b0;
+    end else begin
+      charge_q <= grant_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_en) begin
+      start_cost_q <= 16'(3 * (32'(offer_len_q) + 20));
+    end
+  end
+
+  assign balance_spent = charge_q ? balance_q - BALANCE_BITS'(start_cost_q) : balance_q;
+  assign balance_gained = balance_spent + BALANCE_BITS'(pace_gain);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      balance_q <= '0;
+    end else if (!pace_enable) begin
+      balance_q <= BALANCE_BITS'(pace_gain);
+    end else if (grant_en) begin
+      balance_q <= balance_gained;
+    end else if (balance_spent >= 0) begin
+      balance_q <= BALANCE_BITS'(pace_gain);
+    end else begin
+      balance_q <= balance_gained;
+    end
+  end
+
 endmodule
