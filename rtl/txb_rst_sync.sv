@@ -17,7 +17,22 @@ module txb_rst_sync (
     stage3 <= stage2;
   end
 
-  // bypass in scan mode so the tester controls every register
-  assign rst_n = scan_mode ? arst_n : stage3;
+  // Build the scan bypass from fixed cells. A mux left to synthesis was merged
+  // into downstream logic with a consensus term that let the raw reset through
+  // in functional mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_scan_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (arst_n),
+    .B1 (scan_mode_n),
+    .B2 (stage3),
+    .Y  (rst_n)
+  );
 
 endmodule
