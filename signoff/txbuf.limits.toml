@@ -1,0 +1,76 @@
+# txbuf: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# Clocks, functional mode
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 2.1334
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.28
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.0667
+uncertainty_ns = [0.008, 0.032]
+
+# Clocks, scan shift mode
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.032]
+
+# Host interface, west edge
+[[timing.port]]
+name = "host_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+# AXI4-Lite, north edge, on cfg_clk
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.173]
+output_ns = [0.0, 1.173]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+# Egress lanes, east edge, against each forwarded lane clock
+[[timing.port]]
+name = "lane*_data*"
+modes = ["func"]
+output_ns = [-0.483, 0.483]
+against = "pin"
+load_ff = 15
+
+[[timing.port]]
+name = "lane*_ctrl*"
+modes = ["func"]
+output_ns = [-0.483, 0.483]
+against = "pin"
+load_ff = 15
+
+[[goal]]
+figure = "bench_line_rate_pct"
+min = 100.0
