@@ -60,7 +60,7 @@ Port                      Dir   Description
 ``laneN_clk``             out   Lane clock, ``core_clk`` inverted, rising in the middle of the data eye
 ========================= ===== ===================================================================
 
-Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
+Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. Bytes beyond the valid count of a last word carry whatever the buffer word holds, and the MAC ignores them. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
 
 Pause handshake (asynchronous)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,7 +86,7 @@ Host read port
 
 The block issues three kinds of read: descriptor reads of 8 to 64 bytes within one aligned 64-byte line, and frame reads of up to 512 bytes, each covering two buffer pages. A request never has more than 64 outstanding tags. The host bridge must return every beat of a tag contiguously and in address order, as whole aligned 64-byte host lines, so a request at address ``A`` of ``L`` bytes gets ``ceil(((A mod 64) + L) / 64)`` beats. Tags complete in any order. The bridge splits requests as its own protocol needs and never returns beats of two tags interleaved.
 
-The first beat of a tag may arrive from two cycles after the request was accepted. ``host_cpl_ready`` can fall for any number of cycles (a bank write queue is full, or a partly filled word is flushed after the last beat of an unaligned read).
+``host_rd_valid`` is low for at least one cycle after each accepted request. The first beat of a tag may arrive from two cycles after the request was accepted. ``host_cpl_ready`` can fall for any number of cycles (a bank write queue is full, or a partly filled word is flushed after the last beat of an unaligned read).
 
 Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only by ``por_n``, so it survives a configuration reset. A beat whose epoch differs from the current one, or whose tag is not outstanding, is accepted, dropped and counted in ``STALE``. Two core resets must lie further apart than the bridge's longest completion latency, because only one older epoch can be told apart.
 
@@ -100,7 +100,7 @@ With all classes busy, line rate holds up to about 290 core cycles of read laten
 Registers
 ---------
 
-Registers are 32 bits wide. Address bits 1:0 are ignored, ``axi_wstrb`` selects bytes, and every response is OKAY. Writes to read-only registers and to unmapped addresses are ignored, and unmapped addresses read 0. Counters wrap.
+Registers are 32 bits wide. Address bits 1:0 are ignored, ``axi_wstrb`` selects bytes, and every response is OKAY. Writes to read-only registers and to unmapped addresses are ignored, and unmapped addresses read 0. Counters wrap. A write takes effect at the clock edge that ends the first cycle in which ``axi_bvalid`` is high. A read samples its register in the cycle after the address is accepted, and ``axi_rvalid`` rises one cycle later, or three cycles later for ``BYTES_LO``. ``RING_SIZE``, ``QUOTA`` and ``FLOOR`` read back as written and are clamped where they are used.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -131,7 +131,7 @@ Offset  Name              Type  Reset   Description
 0x14    ``DONE``          RO    0       Bits 15:0: descriptors finished (sent, aborted or discarded), in ring order
 0x18    ``CLASS_CTRL``    RW    0       Bit 0 ``ENABLE``: descriptors are fetched; bit 1 ``STRICT``: strict priority
 0x1C    ``QUANTUM``       RW    2048    Bits 15:0: deficit round robin quantum in bytes
-0x20    ``QUOTA``         RW    32      Bits 8:0: pages the class may hold, 0 to 256
+0x20    ``QUOTA``         RW    32      Bits 8:0: pages the class may hold, 0 to 128; 129 to 511 act as 128
 0x24    ``FLOOR``         RW    2       Bits 4:0: descriptor slots kept while paused, 0 to 16; 17 to 31 act as 16
 0x28    ``FRAMES``        RO    0       Frames sent without abort
 0x2C    ``BYTES_LO``      RO    0       Bits 31:0 of the bytes of frames sent without abort; a read latches ``BYTES_HI``
@@ -142,7 +142,7 @@ Offset  Name              Type  Reset   Description
 0x40    ``DESC_ERRORS``   RO    0       Descriptor reads that ended in an error
 ======= ================= ===== ======= =====================================================
 
-Indices are free-running 16-bit counts. Ring entry ``i`` lies at ``RING_BASE + 8 * (i mod 2^RING_SIZE)``. The ring base must be aligned to 64 bytes. Descriptors ``CONS`` to ``PROD - 1`` are fetched, so software writes a descriptor before it moves ``PROD`` past it and never moves ``PROD`` more than ``2^RING_SIZE`` ahead of ``DONE``. An entry below ``CONS`` may be rewritten, and a frame buffer below ``DONE`` may be reused.
+A ``QUANTUM`` of 0 stops its class for good, and so does a ``PACE_GAIN`` of 0 with pacing on for the whole port. A quantum below the class's frame length costs refill cycles, so a single deficit round robin class then loses line rate. Indices are free-running 16-bit counts. Ring entry ``i`` lies at ``RING_BASE + 8 * (i mod 2^RING_SIZE)``. The ring base must be aligned to 64 bytes. Descriptors ``CONS`` to ``PROD - 1`` are fetched, so software writes a descriptor before it moves ``PROD`` past it and never moves ``PROD`` more than ``2^RING_SIZE`` ahead of ``DONE``. An entry below ``CONS`` may be rewritten, and a frame buffer below ``DONE`` may be reused.
 
 Descriptor
 ~~~~~~~~~~

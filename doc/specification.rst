@@ -21,26 +21,26 @@ A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and `
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
-A class fetches descriptors when it is enabled, ``PROD`` is ahead of its fetch index, no descriptor read of the class is outstanding, and at least eight of its 16 slots are free. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD``, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. While the class is paused it fetches only while fewer than ``FLOOR`` slots are full, and a read is then cut to the slots left under the floor. ``CONS`` advances when a descriptor beat is written into the slots. A failed read is counted and issued again.
+A class fetches descriptors when it is enabled, ``PROD`` is ahead of its fetch index, no descriptor read of the class is outstanding, and at least eight of its 16 slots are free. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD``, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. While the class is paused it fetches only while fewer than ``FLOOR`` slots are full as well, and a read is then cut to the slots left under the floor. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots. ``CONS`` advances when a descriptor beat is written into the slots. A failed read is counted and issued again.
 
 Page quotas
 ~~~~~~~~~~~
 
-A class holds at most ``QUOTA`` pages, counted from allocation until egress frees them. Software keeps the eight quotas' sum at or under 256, so every class can always reach its quota and a paused class never blocks another. With eight equal quotas of 32 the longest frame is 8,192 bytes; a class that sends 9,600-byte frames needs a quota of at least 38, taken from the others. A descriptor that needs more pages than the quota can never be fetched, so it is discarded. To keep ``DONE`` in ring order, a discard waits until every earlier frame of the class has been sent.
+A class holds at most ``QUOTA`` pages, counted from allocation until egress frees them. Software keeps the eight quotas' sum at or under 256, so every class can always reach its quota and a paused class never blocks another. A class's page list has 128 slots, so a quota above 128 acts as 128. With eight equal quotas of 32 the longest frame is 8,192 bytes; a class that sends 9,600-byte frames needs a quota of at least 38, taken from the others. A descriptor that needs more pages than the quota can never be fetched, so it is discarded. To keep ``DONE`` in ring order, a discard waits until every earlier frame of the class has been sent.
 
 Pause, park and resume
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
 
-A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. A paused class is never granted, but a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
+A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than its quota. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class is never granted, but a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
 Scheduling
 ~~~~~~~~~~
 
 Every cycle the scheduler registers one eligibility flag per class: the class is not paused, not parked, has a ready frame, and is strict or has a deficit of zero or more. From the registered flags it picks a winner by rotating priority among the strict classes, and only when none is eligible, among the deficit round robin classes. The winner is registered together with its head frame's length, bad flag, first page and first page-list slot, and is offered to the egress sequencer. The pick never reads a macro, so a pause never costs an egress cycle.
 
-A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked, no deficit round robin class is granted, so a strict class with short frames ready keeps its priority. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
+The offer is withdrawn without a grant when its class pauses, or when it names a deficit round robin class and a strict class has become eligible; the next pick replaces it. A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked, no deficit round robin class is granted, so a strict class with short frames ready keeps its priority. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
 
 Deficit round robin uses a signed deficit per class. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
 
@@ -72,6 +72,26 @@ Core and configuration registers talk as synchronous paths, because ``cfg_clk`` 
 
 The duty cycle of ``core_clk`` at the pin must lie within 50% plus or minus 0.5% (5.3 ps), because the lane clock rises on the falling core edge and any duty error moves the lane edge within the data eye. The lane budgets include it.
 
+Timing budgets
+~~~~~~~~~~~~~~
+
+=============================== ==================================================================================
+Item                            Budget
+=============================== ==================================================================================
+Core and lane period            1066.667 ps, setup uncertainty 32 ps, hold 8 ps, 5% on-chip variation
+Configuration, receive period   2133.333 ps, 1280 ps
+``host_*`` inputs and outputs   480 ps outside, against the mean clock arrival at the registers
+``axi_*`` inputs and outputs    1173 ps outside on ``cfg_clk``
+Lane data and control           483 ps either side of the lane clock's rising edge at the pin, 15 fF load
+Lane clocks                     High and low at least 480 ps, lane-to-lane skew at most 150 ps
+Pause inputs and ``pause_ack``  Asynchronous, bounded to 1280 ps
+Paused levels into core         Bounded to 1066.667 ps into their synchronizers
+Raw resets                      Bounded to one period of their own clock into their synchronizers
+Shift mode                      10 ns on every clock port, 5 ns outside on the scan ports
+=============================== ==================================================================================
+
+The lane window follows from the 483 ps requirement. The lane clock rises half a period (533.3 ps) after the launching core edge, which leaves 50.3 ps either side of the ideal position. Setup and hold uncertainty narrow that to -42.3 and +18.3 ps, and the duty-cycle error of 5.3 ps comes off both sides, so the data must reach the pin between 37 ps before and 13 ps after the lane clock's own latency. The forwarding path is sized to put the data 12 ps ahead of the clock, the centre of that 50 ps window. The timer adds the duty-cycle error to the lane clocks' uncertainty and to their minimum pulse width.
+
 Resets
 ~~~~~~
 
@@ -84,8 +104,8 @@ Reset            Minimum        What it does alone
                                 free-page bitmap, tags, write queues, scheduler, egress, statistics, ``CONS``
                                 and ``DONE``. Outstanding host reads are forgotten, and their late completions
                                 are dropped by the epoch, which toggles when the reset ends. Lanes carry idle
-                                words from the first cycle of the synchronized reset, so a frame cut there
-                                has no end of frame and the MAC must discard it. Configuration registers
+                                words from the cycle after the first edge that samples the synchronized
+                                reset, so a frame cut there has no end of frame and the MAC must discard it. Configuration registers
                                 keep their values, so software disables the classes first and rewrites each
                                 ``PROD`` to 0 before enabling them again.
 ``cfg_rst_n``    8 cfg cycles   Returns every register to its reset value, so every class is disabled and
@@ -104,7 +124,7 @@ The minimum lengths cover three cycles of synchronization, one cycle of synchron
 Modes
 ~~~~~
 
-In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1 and the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz. The scan chains (16, stitched by placement) never mix clock domains: the receive and configuration domains have chains of their own. The clock gates per class (8) and per bank (4) take ``scan_en`` on their test-enable pin.
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1 and the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz. The scan chains (16, stitched by placement) never mix clock domains: chains 0 to 12 are on ``core_clk``, 13 and 14 on ``cfg_clk`` and 15 on ``rx_clk``. The tester holds every reset deasserted while it shifts, and the functional ports carry nothing then. The clock gates per class (8) and per bank (4) take ``scan_en`` on their test-enable pin.
 
 Memories
 --------
@@ -144,7 +164,7 @@ The unit contracts below fix the cycle-level behaviour between units. A signal "
 Tag context
 ~~~~~~~~~~~
 
-The frame fetch writes a tag's context when it issues the read, and the aligner reads it on each beat with one cycle of latency.
+The frame fetch writes a tag's context when it issues the read, and the aligner reads it on each beat with one cycle of latency. A descriptor read has kind 0, its class, one word and the rotation of its address, with pages and record 0. A read of 256 bytes or less has its second page 0.
 
 ========= =====================================================================
 Bits      Field
