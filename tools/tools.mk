@@ -1,0 +1,16 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis: the script reads its inputs from the environment
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: one session a stage, each running one script of flow/
+LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
+
+# Versions, for the stage stamps and tools/README.rst
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
