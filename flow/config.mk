@@ -1,0 +1,40 @@
+# Layout configuration
+
+DESIGN := txbuf
+THREADS ?= 8
+FLOW_BUILD := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Sources and constraints
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+SDC_FILE ?= constraints/func.sdc
+SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
+SDC_DIRS ?= /opt/signoff
+
+# Memory macros
+MACROS := fakeram7_256x256 fakeregfile_128x64 fakeregfile_64x64
+
+# Slow corner, with RVT first since the instantiated cells are RVT
+SLOW_VTS := RVT LVT SLVT
+SLOW_LIBS := $(foreach vt,$(SLOW_VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# Cells left out. DFFHQx4 has no scan twin, and plain flops, latches and the
+# negative-edge scan flop are not wanted once scan is in.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDF* ICG*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DHL* DLL* DFFASR* SDFL* ICG*

@@ -1,0 +1,31 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir constraints.tcl]
+
+# Buffer the long and heavy nets, the scan enable among them
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+set cells_legalized 1
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end > $results/timing.txt
+report_checks -path_delay max >> $results/timing.txt
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Stop on untimed ends, misplaced macros and open supplies
+source [file join $flow_dir place_checks.tcl]
+
+# Save the placement
+write_db $results/$design.odb
+write_def $results/$design.def
+puts "detail: wrote $results/$design.odb"

@@ -1,0 +1,254 @@
+# Floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc snap_up {value grid} {
+  return [expr {(($value + $grid - 1) / $grid) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {($value / $grid) * $grid}]
+}
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Measure the cell area with scan flops in place of plain ones
+set db [ord::get_db]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp $scan_flop_pattern [$master getName] -> drive vt]} {
+    set master [$db findMaster [format $scan_flop_twin $drive $vt]]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts "floorplan: cell area with scan [format %.1f [expr {$cell_area / $dbu / $dbu}]] um2"
+
+# Read the site and macro sizes
+foreach lib [$db getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set ram_master [$db findMaster fakeram7_256x256]
+set ram_width [$ram_master getWidth]
+set ram_height [$ram_master getHeight]
+set halo [expr {round($macro_halo * $dbu)}]
+set margin [expr {round($core_margin * $dbu)}]
+
+# Lay out one macro row in x: two banks of two macros with a channel inside each bank
+set channel [expr {round($bank_channel * $dbu)}]
+set gap [expr {round($bank_gap * $dbu)}]
+set slot_x(0,lo) 0
+set slot_x(0,hi) [snap_up [expr {$ram_width + $channel}] $site_width]
+set slot_x(1,lo) [snap_up [expr {$slot_x(0,hi) + $ram_width + $gap}] $site_width]
+set slot_x(1,hi) [snap_up [expr {$slot_x(1,lo) + $ram_width + $channel}] $site_width]
+set core_width [snap_up [expr {$slot_x(1,hi) + $ram_width}] $site_width]
+
+# Size the logic band for the target utilization over the free area
+set regfile_blocked 0
+foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
+  set master [$db findMaster $master_name]
+  foreach inst [instances_of $master_name] {
+    set regfile_blocked [expr {$regfile_blocked + double([$master getWidth] + 2 * $halo) * ([$master getHeight] + 2 * $halo)}]
+  }
+}
+set free_needed [expr {$cell_area / $target_utilization}]
+set band_height [expr {round(($free_needed + $regfile_blocked) / $core_width) + 2 * $halo}]
+puts "floorplan: logic band [um $band_height] um for [format %.0f [expr {$free_needed / $dbu / $dbu}]] um2 free"
+
+# Make a first floorplan to learn the track grid
+set core_height [snap_up [expr {2 * $ram_height + $band_height}] $row_height]
+set core_lx $margin
+set core_ly $margin
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [um [expr {$core_width + 2 * $margin}]] [um [expr {$core_height + 2 * $margin}]]] \
+  -core_area [list [um $core_lx] [um $core_ly] [um [expr {$core_lx + $core_width}]] [um [expr {$core_ly + $core_height}]]]
+source $platform/openRoad/make_tracks.tcl
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq $macro_pin_layer} {
+    set pin_tracks [$grid getGridY]
+  }
+}
+set pin_track_first [lindex $pin_tracks 0]
+set pin_track_pitch [expr {[lindex $pin_tracks 1] - $pin_track_first}]
+
+# Find a row position at which the macro's pins sit on horizontal tracks
+proc pin_offset {master orient} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orient in {MX R180}} {
+      return [expr {[$master getHeight] - $center}]
+    }
+    return $center
+  }
+}
+
+proc macro_row_y {master orient y step} {
+  set offset [pin_offset $master $orient]
+  if {$step > 0} {
+    set y [expr {$::core_ly + [snap_up [expr {max(0, $y - $::core_ly)}] $::row_height]}]
+  } else {
+    set y [expr {$::core_ly + [snap_down [expr {$y - $::core_ly}] $::row_height]}]
+  }
+  for {set tries 0} {$tries < 64} {incr tries} {
+    if {($y + $offset - $::pin_track_first) % $::pin_track_pitch == 0} {
+      return $y
+    }
+    set y [expr {$y + $step * $::row_height}]
+  }
+  error "no row with the pins of [$master getName] on tracks near $y"
+}
+
+# Place the north row above the band and grow the core to just hold it
+set south_y $core_ly
+set north_y [macro_row_y $ram_master MX [expr {$south_y + $ram_height + $band_height}] 1]
+set core_height [snap_up [expr {$north_y + $ram_height - $core_ly}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [um $die_width] [um $die_height]] \
+  -core_area [list [um $core_lx] [um $core_ly] [um [expr {$core_lx + $core_width}]] [um [expr {$core_ly + $core_height}]]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+set band_bottom [expr {$south_y + $ram_height}]
+set band_top $north_y
+puts "floorplan: die [um $die_width] x [um $die_height] um, core [um $core_width] x [um $core_height] um"
+
+# Place the bank macros with their pins facing the channel
+set row_y(north) $north_y
+set row_y(south) $south_y
+foreach inst [instances_of fakeram7_256x256] {
+  set name [$inst getName]
+  if {![regexp {u_bank(\d+)\W+u_(lo|hi)\W} $name -> bank half]} {
+    error "floorplan: no bank and half in $name"
+  }
+  lassign [dict get $bank_places $bank] row position
+  set orient [dict get $bank_orient $row $half]
+  set x [expr {$core_lx + $slot_x($position,$half)}]
+  place_macro -macro_name $name -location [list [um $x] [um $row_y($row)]] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "floorplan: $name at [um $x] [um $row_y($row)] $orient"
+}
+
+# Place the register files at the band ends near their users
+set edge_offset [snap_up [expr {round($regfile_edge_offset * $dbu)}] $site_width]
+foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
+  set master [$db findMaster $master_name]
+  foreach inst [instances_of $master_name] {
+    set name [$inst getName]
+    set owner [lindex [regexp -inline {^u_[a-z_]+} $name] 0]
+    lassign [dict get $regfile_places $owner] edge side orient
+    if {$edge eq "west"} {
+      set x [expr {$core_lx + $edge_offset}]
+    } else {
+      set x [expr {$core_ux - [snap_up [expr {$edge_offset + [$master getWidth]}] $site_width]}]
+    }
+    if {$side eq "top"} {
+      set y [macro_row_y $master $orient [expr {$band_top - $halo - [$master getHeight]}] -1]
+    } else {
+      set y [macro_row_y $master $orient [expr {$band_bottom + $halo}] 1]
+    }
+    place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts "floorplan: $name at [um $x] [um $y] $orient"
+  }
+}
+
+# Block the bank channels, the gaps between banks and the sliver at the east edge
+foreach row {north south} {
+  set y0 [um $row_y($row)]
+  set y1 [um [expr {$row_y($row) + $ram_height}]]
+  foreach {from to} [list \
+      [expr {$slot_x(0,lo) + $ram_width}] $slot_x(0,hi) \
+      [expr {$slot_x(0,hi) + $ram_width}] $slot_x(1,lo) \
+      [expr {$slot_x(1,lo) + $ram_width}] $slot_x(1,hi) \
+      [expr {$slot_x(1,hi) + $ram_width}] $core_width] {
+    if {$to > $from} {
+      create_blockage -region [list [um [expr {$core_lx + $from}]] $y0 [um [expr {$core_lx + $to}]] $y1]
+    }
+  }
+}
+
+# Keep the global placer out of the channel mouths, where the bank buses fan out into
+# the band; with cells there, global routing overflowed at the mouths of banks 1 and 3
+foreach position {0 1} {
+  set x0 [expr {[um [expr {$core_lx + $slot_x($position,lo) + $ram_width}]] - $mouth_side}]
+  set x1 [expr {[um [expr {$core_lx + $slot_x($position,hi)}]] + $mouth_side}]
+  set y_low [um $band_bottom]
+  set y_high [um $band_top]
+  create_blockage -region [list $x0 $y_low $x1 [expr {$y_low + $mouth_depth}]] -soft
+  create_blockage -region [list $x0 [expr {$y_high - $mouth_depth}] $x1 $y_high] -soft
+}
+
+# Block the sliver between the north row and the core's top edge
+if {$core_uy > $north_y + $ram_height} {
+  create_blockage -region [list [um $core_lx] [um [expr {$north_y + $ram_height}]] [um $core_ux] [um $core_uy]]
+}
+
+# Swap the flops for scan flops, ahead of the constraints that name their pins
+source [file join $flow_dir scan_swap.tcl]
+source [file join $flow_dir constraints.tcl]
+
+# Place the pins by edge
+source [file join $flow_dir pins.tcl]
+
+# Cut the rows round the macros and place the taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $narrow_gap
+
+# Build the power grid
+source [file join $flow_dir pdn.tcl]
+
+# Keep every third NoC track free across the block. The grid goes first, since
+# its generator drops M7 straps that stand at the least spacing from an obstruction.
+source [file join $flow_dir noc_tracks.tcl]
+
+# Connect the supplies of the new cells
+global_connect
+
+# Report the free area and the utilization
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set report [open $results/floorplan.txt w]
+puts $report "die_um [um $die_width] [um $die_height]"
+puts $report "core_um [um $core_width] [um $core_height]"
+puts $report "band_um [um $band_bottom] [um $band_top]"
+puts $report "free_area_um2 [format %.1f [expr {$row_area / $dbu / $dbu}]]"
+puts $report "cell_area_um2 [format %.1f [expr {$cell_area / $dbu / $dbu}]]"
+puts $report "utilization [format %.3f [expr {$cell_area / $row_area}]]"
+close $report
+puts "floorplan: utilization [format %.3f [expr {$cell_area / $row_area}]] of [format %.0f [expr {$row_area / $dbu / $dbu}]] um2 free"
+
+# Save the floorplan
+write_db $results/$design.odb
+write_def $results/$design.def
+puts "floorplan: wrote $results/$design.odb"

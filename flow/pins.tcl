@@ -1,0 +1,64 @@
+# Pin placement
+
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc bus_bits {bus first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+
+set band_low [um [expr {$band_bottom + $halo}]]
+set band_high [um [expr {$band_top - $halo}]]
+set band_middle [expr {($band_low + $band_high) / 2.0}]
+
+# Put the clocks at the middle of the west edge
+set clock_low [expr {$band_middle - $clock_pin_window}]
+set clock_high [expr {$band_middle + $clock_pin_window}]
+set_io_pin_constraint -pin_names {core_clk cfg_clk} -region left:$clock_low-$clock_high
+
+# Put the host bridge and the resets on the rest of the west edge
+set west_ports [ports_like {host_* core_rst_n cfg_rst_n por_n}]
+set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
+
+# Give each lane its stretch of the east edge, lane 0 at the top, with its clock among its data
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set lane_ports [concat \
+    [bus_bits lane${lane}_data 0 31] lane${lane}_clk [bus_bits lane${lane}_data 32 63] \
+    [bus_bits lane${lane}_ctrl 0 7]]
+  set top [expr {$band_high - $lane * $lane_region}]
+  set_io_pin_constraint -pin_names $lane_ports -region right:[expr {$top - $lane_region}]-$top
+  set_io_pin_constraint -pin_names $lane_ports -group -order
+}
+
+# Put the pause handshake and the receive clock below the lanes
+set pause_ports [ports_like {pause_* rx_clk rx_rst_n}]
+set_io_pin_constraint -pin_names $pause_ports \
+  -region right:$band_low-[expr {$band_high - $lane_count * $lane_region}]
+
+# Put the register bus on the north edge and scan on the south edge, over the gap between banks
+set gap_middle [um [expr {$core_lx + ($slot_x(0,hi) + $ram_width + $slot_x(1,lo)) / 2}]]
+set_io_pin_constraint -pin_names [ports_like {axi_*}] \
+  -region top:[expr {$gap_middle - $north_pin_span / 2}]-[expr {$gap_middle + $north_pin_span / 2}]
+set_io_pin_constraint -pin_names [ports_like {scan_*}] \
+  -region bottom:[expr {$gap_middle - $south_pin_span / 2}]-[expr {$gap_middle + $south_pin_span / 2}]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -write_pin_placement $results/pins.tcl

@@ -1,0 +1,26 @@
+# Global placement
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir constraints.tcl]
+
+# Place once to learn where the flops sit
+global_placement -density $place_density
+puts "place: first placement done"
+
+# Stitch the scan chains by location
+source [file join $flow_dir scan_stitch.tcl]
+
+# Place again from the first placement, driven by timing; this also buffers and sizes
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# Stop on untimed ends, misplaced macros and open supplies
+source [file join $flow_dir place_checks.tcl]
+
+# Save the placement
+write_db $results/$design.odb
+write_def $results/$design.def
+puts "place: wrote $results/$design.odb"
