@@ -192,7 +192,7 @@ The page manager offers a free page on ``free_page`` while ``free_valid`` is hig
 Completion path
 ~~~~~~~~~~~~~~~
 
-The aligner registers each accepted beat, reads the tag context, checks ``tag_in_use`` and the epoch, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` once per tag, in the cycle in which the tag's last word is accepted by its bank, its err beat is taken, or its descriptor beat is accepted. The frame fetch frees the tag in the next cycle.
+The aligner registers each accepted beat, reads the tag context, checks ``tag_in_use`` and the epoch, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` exactly once per tag, in the cycle in which the tag's last word is accepted by its bank or its descriptor beat is accepted, or one cycle after its err beat is taken. ``stale_en`` comes one cycle after the drop. The frame fetch frees the tag in the cycle after ``done_en``. A bank's ``wr_ready`` rises one cycle after a core reset ends, and its read register is not reset, so the egress uses it only after its own read.
 
 Write drain
 ~~~~~~~~~~~
@@ -223,4 +223,4 @@ Grant to first egress word is thus five cycles, one under the limit of six.
 Size
 ----
 
-The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, so ``WQ_DEPTH`` moves the count by about 4,500 cells a step. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern, so the depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
+The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, and each flop brings an inverter (the scan flop has only an inverted output) and a hold multiplexer, so ``WQ_DEPTH`` moves the count by about 6,300 cells a step over the four banks. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern, so the depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
