@@ -60,7 +60,7 @@ Port                      Dir   Description
 ``laneN_clk``             out   Lane clock, ``core_clk`` inverted, rising in the middle of the data eye
 ========================= ===== ===================================================================
 
-Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. Bytes beyond the valid count of a last word carry whatever the buffer word holds, and the MAC ignores them. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
+The data and parity of a frame sent with abort are unspecified. Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. Bytes beyond the valid count of a last word carry whatever the buffer word holds, and the MAC ignores them. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
 
 Pause handshake (asynchronous)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,7 +100,7 @@ With all classes busy, line rate holds up to about 290 core cycles of read laten
 Registers
 ---------
 
-Registers are 32 bits wide. Address bits 1:0 are ignored, ``axi_wstrb`` selects bytes, and every response is OKAY. Writes to read-only registers and to unmapped addresses are ignored, and unmapped addresses read 0. Counters wrap. A write takes effect at the clock edge that ends the first cycle in which ``axi_bvalid`` is high. A read samples its register in the cycle after the address is accepted, and ``axi_rvalid`` rises one cycle later, or three cycles later for ``BYTES_LO``. ``RING_SIZE``, ``QUOTA`` and ``FLOOR`` read back as written and are clamped where they are used.
+Registers are 32 bits wide. Address bits 1:0 are ignored, ``axi_wstrb`` selects bytes, and every response is OKAY. Writes to read-only registers and to unmapped addresses are ignored, and unmapped addresses and unused bits read 0. Counters wrap. A write takes effect at the clock edge that ends the first cycle in which ``axi_bvalid`` is high. A read samples its register in the cycle after the address is accepted, and ``axi_rvalid`` rises one cycle later, or three cycles later for ``BYTES_LO``. ``RING_SIZE``, ``QUOTA`` and ``FLOOR`` read back as written and are clamped where they are used.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -160,30 +160,35 @@ A descriptor whose length is 0 or over 9600, or whose ``ceil(length / 256)`` pag
 Ordering where requests meet
 ----------------------------
 
-============================================ =================================================================
-Case                                         Outcome
-============================================ =================================================================
-AXI read and write of one register, accepted  The read returns the value before the write
-in the same cycle
-AW before W, or W before AW                  Either order; the write takes effect once both are accepted, and
-                                             B follows one cycle later
-Second write or read while one is open       Held: ``axi_awready``, ``axi_wready`` or ``axi_arready`` stay low
-                                             until the open response is accepted
-Software writes ``PROD`` while the block     The block uses the old or the new value; entries below the old
-fetches the class                            ``PROD`` are fetched either way
-``BYTES_LO`` then ``BYTES_HI``               The pair is consistent; ``BYTES_HI`` holds the latch of the last
-                                             ``BYTES_LO`` read
-Counter read while the counter changes       The value before or after the event, never a mix of both
-Pause request for a class that is sending    The frame in progress finishes; the class is skipped from the
-                                             next frame boundary
-Pause request with quanta 0                  The class resumes at once
-Pause request for a paused class             Its timer is loaded again with the new quanta
-Two classes eligible at once                 Strict classes first, by rotating priority, then deficit round
-                                             robin classes, by rotating priority
-Completion and egress on one bank            The egress read goes first; the write waits in the bank's queue
-Completion for a freed or reused tag          Dropped and counted in ``STALE`` if its tag is not outstanding or
-                                             its epoch differs; a bridge that returns a beat for a tag that has
-                                             been reissued breaks the contract
-Frame pages all held and no page free        Fetch of that class waits; other classes with pages in their
-                                             quota go on
-============================================ =================================================================
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An AXI read and a write of one register, accepted in the same cycle
+     - The read returns the value before the write
+   * - AW before W, or W before AW
+     - Either order; the write takes effect once both are accepted, and B follows one cycle later
+   * - A second write while a write is open, or a second read while a read is open
+     - Held: ``axi_awready`` and ``axi_wready``, or ``axi_arready``, stay low until the open response of that channel is accepted; a read can be accepted while a write is open, and the reverse
+   * - Software writes ``PROD`` while the block fetches the class
+     - The block uses the old or the new value; entries below the old ``PROD`` are fetched either way
+   * - ``BYTES_LO`` then ``BYTES_HI``
+     - The pair is consistent; ``BYTES_HI`` holds the latch of the last ``BYTES_LO`` read
+   * - A counter read while the counter changes
+     - The value before or after the event, never a mix of both
+   * - A pause request for a class that is sending
+     - The frame in progress finishes; the class is skipped from the next frame boundary
+   * - A pause request with quanta 0
+     - The class resumes at once
+   * - A pause request for a paused class
+     - Its timer is loaded again with the new quanta
+   * - Two classes eligible at once
+     - Strict classes first, by rotating priority, then deficit round robin classes, by rotating priority
+   * - A completion write and an egress read on one bank
+     - The egress read goes first; the write waits in the bank's queue
+   * - A completion for a freed or reused tag
+     - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
+   * - Every page of a class's quota held
+     - Fetch of that class waits; other classes with pages in their quota go on

@@ -44,7 +44,7 @@ The offer is withdrawn without a grant when its class pauses, or when it names a
 
 Deficit round robin uses a signed deficit per class. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
 
-Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once.
+Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once, and the balance is held at ``PACE_GAIN``.
 
 Egress
 ~~~~~~
@@ -119,7 +119,7 @@ Reset            Minimum        What it does alone
                                 with the reset of the host bridge, at power-up.
 ================ ============== ============================================================================
 
-The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates forced open, and margin. A ready output rises no earlier than the fourth rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost.
+The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates forced open, and margin. A ready output stays low at every edge at which its logic samples reset, and rises no earlier than the third rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost. Statistics counters and ``STALE`` are core registers, so a configuration reset alone keeps them. The epoch is cleared by ``por_n`` and toggled by the end of the core reset that comes with it, so the first epoch after power-up is 1.
 
 Modes
 ~~~~~
@@ -143,21 +143,21 @@ The descriptor memory holds slot ``s`` of class ``c`` in row ``16c + s``. The pa
 Units
 -----
 
-================= ======== =====================================================================================
-Module            Domain   Role
-================= ======== =====================================================================================
-``txbuf``         all      Top, wiring and the reset synchronizers
-``txb_regs``      cfg      AXI4-Lite slave and configuration registers
-``txb_stats``     core     Per-class counters and ``DONE``, read by ``txb_regs`` as synchronous paths
-``txb_pause``     rx       Handshake capture, eight 16-bit quanta timers, paused levels synchronized to core
-``txb_desc_fetch`` core    Descriptor rings, batch reads, 16 slots per class
-``txb_frame_fetch`` core   Frame fetch per class, page and record allocation, park, tags and epoch, host reads
-``txb_aligner``   core     Completion input, tag lookup, stale drop, rotation and merge, descriptor beats
-``txb_page_mgr``  core     Free bitmap, page lists, quotas' counts, frame records, ready frames
-``txb_bank``      core     Write queue of ``WQ_DEPTH`` entries, two macros, read register (four copies)
-``txb_sched``     core     Eligibility flags, strict priority then deficit round robin, pacing
-``txb_egress``    core     Frame read sequencer, bank read mux, lane registers, lane clock forwarding
-================= ======== =====================================================================================
+===================== ======== ===================================================================================
+Module                Domain   Role
+===================== ======== ===================================================================================
+``txbuf``             all      Top, wiring and the reset synchronizers
+``txb_regs``          cfg      AXI4-Lite slave and configuration registers
+``txb_stats``         core     Per-class counters and ``DONE``, read by ``txb_regs`` as synchronous paths
+``txb_pause``         rx       Handshake capture, eight 16-bit quanta timers, paused levels synchronized to core
+``txb_desc_fetch``    core     Descriptor rings, batch reads, 16 slots per class
+``txb_frame_fetch``   core     Frame fetch per class, page and record allocation, park, tags and epoch, host reads
+``txb_aligner``       core     Completion input, tag lookup, stale drop, rotation and merge, descriptor beats
+``txb_page_mgr``      core     Free bitmap, page lists, quotas' counts, frame records, ready frames
+``txb_bank``          core     Write queue of ``WQ_DEPTH`` entries, two macros, read register (four copies)
+``txb_sched``         core     Eligibility flags, strict priority then deficit round robin, pacing
+``txb_egress``        core     Frame read sequencer, bank read mux, lane registers, lane clock forwarding
+===================== ======== ===================================================================================
 
 The unit contracts below fix the cycle-level behaviour between units. A signal "in cycle t" is the value between the rising edges that open and close cycle t.
 
