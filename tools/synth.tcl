@@ -33,7 +33,7 @@ foreach dir $env(SDC_DIRS) {
 read_sdc {*}$sdc_options $env(SDC_FILE)
 
 # Build the netlist
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $results/stages
 
 # Write the netlist and the tool's reports
 write_netlist $results/$design.v

@@ -5,7 +5,8 @@ LAYOUT_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# Synthesis: the script reads its inputs from the environment
+# Synthesis: the script reads its inputs from the environment and writes its
+# stages, which the equivalence check takes as hints
 SYNTH_EFFORT ?= medium
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
