@@ -1,0 +1,37 @@
+# Continuous integration
+
+# Each step runs even when an earlier one fails, so that one run reports them all.
+CI_OUT := build/ci
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design and testbench, with mutants
+ci-signoff:
+	signoff run signoff/txbuf.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff -j $(THREADS)
+
+# Flow through global placement, which stops on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro or an unconnected supply
+ci-flow: place
+
+# Floorplan and scan targets of the placed design
+ci-floorplan: floorplan_check
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early: place
+	signoff run signoff/txbuf.toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early -j $(THREADS)
+
+# Placed netlist against the RTL
+ci-equiv: equiv
