@@ -90,12 +90,21 @@ The block issues three kinds of read: descriptor reads of 8 to 64 bytes within o
 
 Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only by ``por_n``, so it survives a configuration reset. A beat whose epoch differs from the current one, or whose tag is not outstanding, is accepted, dropped and counted in ``STALE``. Two core resets must lie further apart than the bridge's longest completion latency, because only one older epoch can be told apart.
 
-A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``. A failed descriptor read is counted in ``DESC_ERRORS`` and read again.
+A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``.
+
+A class has at most two descriptor reads outstanding, and each read of a class starts at the entry after the read before. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. A later read of the class that was issued before the failure took effect is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. At most one such read reaches the host after the failed beat, and it starts at the entry after the failed read.
 
 Read-latency bounds
 ~~~~~~~~~~~~~~~~~~~
 
-With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 frame records and 16 descriptor slots, which cover about 80 cycles at 256 bytes.
+With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 descriptor slots. The testbench measured one class with 256-byte frames and pacing off, every read completing after the same latency, at this share of 400 Gb/s in frame bytes:
+
+=================== ===== ===== ===== ===== ===== ===== ===== =====
+Read latency        24    32    40    48    52    56    64    80
+Share of 400 Gb/s   125%  117%  105%  95%   91%   87%   81%   70%
+=================== ===== ===== ===== ===== ===== ===== ===== =====
+
+Line rate for 256-byte frames, with 20 bytes of preamble and gap, is 92.75% of 400 Gb/s in frame bytes, so one class holds it up to about 50 cycles. The figures fit 18.6 frames in flight over the read latency plus 46 cycles of request, completion and drain path, and line rate at 64 cycles would take about 21. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so at 64 cycles they still allow 4.8 cycles per frame.
 
 Registers
 ---------
@@ -188,6 +197,8 @@ Ordering where requests meet
      - Strict classes first, by rotating priority, then deficit round robin classes, by rotating priority
    * - A completion write and an egress read on one bank
      - The egress read goes first; the write waits in the bank's queue
+   * - Two descriptor reads of one class completed out of order
+     - The later read's entries wait in their slots until the earlier read is written, so ``CONS`` and the frames keep ring order
    * - A completion for a freed or reused tag
      - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
    * - Every page of a class's quota held

@@ -32,6 +32,7 @@ module txb_aligner (
   output logic [511:0] dcpl_data,
   output logic [2:0]   dcpl_class,
   output logic         dcpl_err,
+  output logic         dcpl_read,
 
   // page words to the bank write queues
   output logic [3:0]   wr_valid,
@@ -317,5 +318,8 @@ module txb_aligner (
   assign done_rec = out_record;
   assign done_err = out_err;
   assign stale_en = stale_pulse;
+
+  // pass the read number with a descriptor beat
+  assign dcpl_read = out_record[0];
 
 endmodule

@@ -25,6 +25,7 @@ module txb_desc_fetch (
   input  logic [511:0]     dcpl_data,
   input  logic [2:0]       dcpl_class,
   input  logic             dcpl_err,
+  input  logic             dcpl_read,
 
   // descriptors to the frame fetch
   output logic [7:0]       desc_avail,
@@ -39,6 +40,8 @@ module txb_desc_fetch (
 );
 
   import txb_pkg::*;
+
+  localparam int READS = 2;
 
   // pick the lowest set bit
   function automatic logic [7:0] first_one(input logic [7:0] request);
@@ -77,15 +80,24 @@ module txb_desc_fetch (
     return index;
   endfunction
 
-  // track slot rings and ring indices
-  logic [CLASSES-1:0][4:0]  slot_head;
-  logic [CLASSES-1:0][4:0]  slot_tail;
-  logic [CLASSES-1:0][15:0] consumer;
-  logic [CLASSES-1:0]       outstanding;
-  logic [CLASSES-1:0][3:0]  outstanding_count;
+  // track ring indices and slots
+  // Slot s of a class holds the ring entries whose index is s modulo 16, so CONS and the fetch
+  // index also serve as the written and the reserved tail of the slot ring.
+  logic [CLASSES-1:0][15:0]           consumer;
+  logic [CLASSES-1:0][15:0]           fetch_index;
+  logic [CLASSES-1:0][4:0]            slot_head;
+
+  // track reads in flight by read number
+  logic [CLASSES-1:0][READS-1:0]      read_busy;
+  logic [CLASSES-1:0][READS-1:0]      read_written;
+  logic [CLASSES-1:0][READS-1:0]      read_dropped;
+  logic [CLASSES-1:0][READS-1:0][4:0] read_start;
+  logic [CLASSES-1:0][READS-1:0][3:0] read_count;
+  logic [CLASSES-1:0]                 next_number;
+  logic [CLASSES-1:0]                 oldest_number;
 
   // size each class's next read
-  logic [CLASSES-1:0][4:0]  slots_used;
+  logic [CLASSES-1:0][4:0]  slots_reserved;
   logic [CLASSES-1:0][15:0] posted;
   logic [CLASSES-1:0][4:0]  floor_limit;
   logic [CLASSES-1:0][4:0]  floor_room;
@@ -96,16 +108,21 @@ module txb_desc_fetch (
   logic [CLASSES-1:0][3:0]  fetch_count;
   logic [CLASSES-1:0]       slots_open;
   logic [CLASSES-1:0]       floor_open;
+  logic [CLASSES-1:0]       number_free;
+  logic [CLASSES-1:0]       index_settled;
+  logic [CLASSES-1:0]       class_failed;
+  logic [CLASSES-1:0]       class_advance;
+  logic [CLASSES-1:0]       class_rewind;
   logic [CLASSES-1:0]       fetch_request;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      slots_used[c] = slot_tail[c] - slot_head[c];
-      posted[c] = ring_prod[c] - consumer[c];
+      slots_reserved[c] = fetch_index[c][4:0] - slot_head[c];
+      posted[c] = ring_prod[c] - fetch_index[c];
       floor_limit[c] = (fetch_floor[c] > 5'd16) ? 5'd16 : fetch_floor[c];
-      floor_room[c] = floor_limit[c] - slots_used[c];
+      floor_room[c] = floor_limit[c] - slots_reserved[c];
 
-      count_line[c] = 4'd8 - {1'b0, consumer[c][2:0]};
+      count_line[c] = 4'd8 - {1'b0, fetch_index[c][2:0]};
       count_posted[c] = (posted[c] > 16'd8) ? 4'd8 : posted[c][3:0];
       count_floor[c] = (floor_room[c] > 5'd8) ? 4'd8 : floor_room[c][3:0];
       count_open[c] = (count_posted[c] < count_line[c]) ? count_posted[c] : count_line[c];
@@ -116,54 +133,90 @@ module txb_desc_fetch (
         fetch_count[c] = count_open[c];
       end
 
-      slots_open[c] = (slots_used[c] <= 5'd8);
-      floor_open[c] = ~paused[c] | (slots_used[c] < floor_limit[c]);
-      fetch_request[c] = class_enable[c] & ~outstanding[c] & (posted[c] != 16'd0) & slots_open[c] & floor_open[c];
+      slots_open[c] = (slots_reserved[c] <= 5'd8);
+      floor_open[c] = ~paused[c] | (slots_reserved[c] < floor_limit[c]);
+      number_free[c] = ~read_busy[c][next_number[c]];
+      index_settled[c] = ~class_failed[c] & ~class_advance[c] & ~class_rewind[c];
+      fetch_request[c] = class_enable[c] & number_free[c] & index_settled[c] & (posted[c] != 16'd0) & slots_open[c] & floor_open[c];
     end
   end
 
   // pick a class
   logic                     pick_valid;
+  logic                     pick_new;
   logic [2:0]               pick_class;
   logic [2:0]               fetch_pointer;
   logic                     pick_advance;
   logic                     pick_open;
   logic [CLASSES-1:0]       fetch_grant;
+  logic [15:0]              grant_index;
+  logic [3:0]               grant_count;
+  logic [57:0]              grant_base;
+  logic [3:0]               grant_size;
+  logic [11:0]              pick_index;
+  logic [3:0]               pick_count;
+  logic [57:0]              pick_base;
+  logic [3:0]               pick_size;
 
   assign pick_advance = pick_valid & (~dreq_valid | dreq_ready);
   assign pick_open = ~pick_valid | pick_advance;
   assign fetch_grant = pick_open ? rotate_pick(fetch_request, fetch_pointer) : 8'd0;
 
+  always_comb begin
+    grant_index = 16'd0;
+    grant_count = 4'd0;
+    grant_base = 58'd0;
+    grant_size = 4'd0;
+    for (int c = 0; c < CLASSES; c++) begin
+      grant_index |= fetch_index[c] & {16{fetch_grant[c]}};
+      grant_count |= fetch_count[c] & {4{fetch_grant[c]}};
+      grant_base |= ring_base[c][63:6] & {58{fetch_grant[c]}};
+      grant_size |= ring_size[c] & {4{fetch_grant[c]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
+      pick_new <= 1'b0;
       pick_class <= 3'd0;
       fetch_pointer <= 3'd0;
-    end else if (pick_open) begin
-      pick_valid <= |fetch_grant;
-      if (|fetch_grant) begin
-        pick_class <= encode_class(fetch_grant);
-        fetch_pointer <= encode_class(fetch_grant) + 3'd1;
+    end else begin
+      pick_new <= |fetch_grant;
+      if (pick_open) begin
+        pick_valid <= |fetch_grant;
+        if (|fetch_grant) begin
+          pick_class <= encode_class(fetch_grant);
+          fetch_pointer <= encode_class(fetch_grant) + 3'd1;
+        end
       end
     end
   end
 
+  // Take the ring settings with the pick, because a configuration reset can clear them
+  // before the request leaves.
+  always_ff @(posedge clk) begin
+    if (|fetch_grant) begin
+      pick_index <= grant_index[11:0];
+      pick_count <= grant_count;
+      pick_base <= grant_base;
+      pick_size <= grant_size;
+    end
+  end
+
   // form the read address of the picked class
-  logic [3:0]               size_picked;
   logic [3:0]               size_clamped;
   logic [11:0]              index_mask;
   logic [14:0]              ring_offset;
   logic [57:0]              line_address;
 
-  assign size_picked = ring_size[pick_class];
-
   always_comb begin
-    if (size_picked < 4'd3) begin
+    if (pick_size < 4'd3) begin
       size_clamped = 4'd3;
-    end else if (size_picked > 4'd12) begin
+    end else if (pick_size > 4'd12) begin
       size_clamped = 4'd12;
     end else begin
-      size_clamped = size_picked;
+      size_clamped = pick_size;
     end
   end
 
@@ -173,8 +226,8 @@ module txb_desc_fetch (
     end
   end
 
-  assign ring_offset = {consumer[pick_class][11:0] & index_mask, 3'd0};
-  assign line_address = ring_base[pick_class][63:6] + 58'(ring_offset[14:6]);
+  assign ring_offset = {pick_index & index_mask, 3'd0};
+  assign line_address = pick_base + 58'(ring_offset[14:6]);
 
   // hold the request until taken
   always_ff @(posedge clk) begin
@@ -192,28 +245,52 @@ module txb_desc_fetch (
   always_ff @(posedge clk) begin
     if (pick_advance) begin
       dreq_addr <= {line_address, ring_offset[5:0]};
-      dreq_len <= {3'd0, outstanding_count[pick_class], 3'd0};
+      dreq_len <= {3'd0, pick_count, 3'd0};
     end
   end
 
-  // capture a beat
-  logic                     beat_held;
-  logic [511:0]             beat_data;
-  logic [2:0]               write_class;
-  logic [2:0]               write_entry;
-  logic [3:0]               write_left;
+  // sort an arriving beat
+  logic                     beat_number;
+  logic                     beat_live;
   logic                     beat_accept;
-  logic                     write_done;
+  logic                     beat_store;
+  logic                     beat_fail;
+  logic                     beat_oldest;
+  logic                     beat_held;
+
+  assign beat_number = dcpl_read;
+  assign beat_live = ~read_dropped[dcpl_class][beat_number];
+  assign beat_oldest = (beat_number == oldest_number[dcpl_class]);
 
   // hold ready low in reset
   assign dcpl_ready = rst_n & ~beat_held;
   assign beat_accept = dcpl_valid & dcpl_ready;
+  assign beat_store = beat_accept & ~dcpl_err & beat_live;
+  assign beat_fail = beat_accept & dcpl_err & beat_live;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      class_failed[c] = beat_fail & (dcpl_class == 3'(c));
+    end
+  end
+
+  // write a held beat into its reserved slots
+  // The oldest read of a class makes each entry visible as it is written. A younger read that
+  // completes first stays hidden until the older one is written, so CONS keeps ring order.
+  logic [511:0]             beat_data;
+  logic [2:0]               write_class;
+  logic                     write_number;
+  logic                     write_visible;
+  logic [3:0]               write_slot;
+  logic [3:0]               write_left;
+  logic                     write_done;
+
   assign write_done = beat_held & (write_left == 4'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_held <= 1'b0;
-    end else if (beat_accept && !dcpl_err) begin
+    end else if (beat_store) begin
       beat_held <= 1'b1;
     end else if (write_done) begin
       beat_held <= 1'b0;
@@ -221,13 +298,15 @@ module txb_desc_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (beat_accept && !dcpl_err) begin
+    if (beat_store) begin
       beat_data <= dcpl_data;
       write_class <= dcpl_class;
-      write_entry <= consumer[dcpl_class][2:0];
-      write_left <= outstanding_count[dcpl_class];
+      write_number <= beat_number;
+      write_visible <= beat_oldest;
+      write_slot <= read_start[dcpl_class][beat_number][3:0];
+      write_left <= read_count[dcpl_class][beat_number];
     end else if (beat_held) begin
-      write_entry <= write_entry + 3'd1;
+      write_slot <= write_slot + 4'd1;
       write_left <= write_left - 4'd1;
     end
   end
@@ -243,36 +322,131 @@ module txb_desc_fetch (
     end
   end
 
-  // update ring state per class
-  logic [15:0]              consumer_next;
-  logic [4:0]               tail_next;
-  logic [4:0]               head_next;
+  // move the fetch index a cycle after a grant or a failure
+  // The adders stay off the pick path this way. The class makes no request while its index is
+  // behind, and a rewind comes after any advance of the same class.
+  logic                     rewind_pending;
+  logic [2:0]               rewind_class;
+  logic [4:0]               rewind_start;
 
-  assign consumer_next = consumer[write_class] + 16'd1;
-  assign tail_next = slot_tail[write_class] + 5'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewind_pending <= 1'b0;
+      rewind_class <= 3'd0;
+    end else begin
+      rewind_pending <= beat_fail;
+      rewind_class <= dcpl_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fail) begin
+      rewind_start <= read_start[dcpl_class][beat_number];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      class_advance[c] = pick_new & (pick_class == 3'(c));
+      class_rewind[c] = rewind_pending & (rewind_class == 3'(c));
+    end
+  end
+
+  // decode ring events per class
+  logic [CLASSES-1:0]       entry_written;
+  logic [CLASSES-1:0]       oldest_written;
+  logic [CLASSES-1:0]       read_hidden;
+  logic [CLASSES-1:0]       release_read;
+  logic [CLASSES-1:0]       retire_read;
+  logic [CLASSES-1:0]       other_live;
+  logic [CLASSES-1:0]       drop_younger;
+  logic [CLASSES-1:0][15:0] consumer_step;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      entry_written[c] = beat_held & write_visible & (write_class == 3'(c));
+      oldest_written[c] = write_done & write_visible & (write_class == 3'(c));
+      read_hidden[c] = write_done & ~write_visible & (write_class == 3'(c));
+      release_read[c] = read_busy[c][oldest_number[c]] & read_written[c][oldest_number[c]];
+      retire_read[c] = oldest_written[c] | release_read[c];
+      other_live[c] = read_busy[c][~oldest_number[c]] & ~read_dropped[c][~oldest_number[c]] & ~(class_failed[c] & (beat_number != oldest_number[c]));
+      drop_younger[c] = class_failed[c] & beat_oldest;
+      consumer_step[c] = release_read[c] ? 16'(read_count[c][oldest_number[c]]) : 16'd1;
+    end
+  end
+
+  // update ring state per class
+  logic [4:0]               head_next;
+  logic [15:0]              rewind_index;
+
   assign head_next = slot_head[desc_rd_class] + 5'd1;
+
+  // Step back to the first entry of the failed read, which lies 1 to 16 entries behind.
+  assign rewind_index[4:0] = rewind_start;
+  assign rewind_index[15:5] = fetch_index[rewind_class][15:5] - 11'(rewind_start > fetch_index[rewind_class][4:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_head <= '0;
-      slot_tail <= '0;
       consumer <= '0;
-      outstanding <= '0;
+      fetch_index <= '0;
+      next_number <= '0;
+      oldest_number <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (beat_held && write_class == 3'(c)) begin
-          slot_tail[c] <= tail_next;
-          consumer[c] <= consumer_next;
+        if (entry_written[c] || release_read[c]) begin
+          consumer[c] <= consumer[c] + consumer_step[c];
         end
         if (desc_rd_en && desc_rd_class == 3'(c)) begin
           slot_head[c] <= head_next;
         end
+        if (class_rewind[c]) begin
+          fetch_index[c] <= rewind_index;
+        end else if (class_advance[c]) begin
+          fetch_index[c] <= fetch_index[c] + 16'(pick_count);
+        end
         if (fetch_grant[c]) begin
-          outstanding[c] <= 1'b1;
-        end else if (write_done && write_class == 3'(c)) begin
-          outstanding[c] <= 1'b0;
-        end else if (beat_accept && dcpl_err && dcpl_class == 3'(c)) begin
-          outstanding[c] <= 1'b0;
+          next_number[c] <= ~next_number[c];
+        end
+        if (retire_read[c]) begin
+          oldest_number[c] <= other_live[c] ? ~oldest_number[c] : next_number[c];
+        end else if (drop_younger[c]) begin
+          oldest_number[c] <= next_number[c];
+        end
+      end
+    end
+  end
+
+  // update the reads of each class
+  // A failed read rewinds its class to its first entry, and a younger read still in flight is
+  // dropped when its beat arrives. Read numbers keep their issue order, because the frame
+  // fetch numbers the reads in the same way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_busy <= '0;
+      read_written <= '0;
+      read_dropped <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int r = 0; r < READS; r++) begin
+          if (fetch_grant[c] && next_number[c] == 1'(r)) begin
+            read_busy[c][r] <= 1'b1;
+          end else if (class_failed[c] && beat_number == 1'(r)) begin
+            read_busy[c][r] <= 1'b0;
+          end else if (drop_younger[c] && read_written[c][r]) begin
+            read_busy[c][r] <= 1'b0;
+            read_written[c][r] <= 1'b0;
+          end else if (drop_younger[c]) begin
+            read_dropped[c][r] <= read_busy[c][r];
+          end else if (beat_accept && !beat_live && dcpl_class == 3'(c) && beat_number == 1'(r)) begin
+            read_busy[c][r] <= 1'b0;
+            read_dropped[c][r] <= 1'b0;
+          end else if (retire_read[c] && oldest_number[c] == 1'(r)) begin
+            read_busy[c][r] <= 1'b0;
+            read_written[c][r] <= 1'b0;
+          end else if (read_hidden[c] && write_number == 1'(r)) begin
+            read_written[c][r] <= 1'b1;
+          end
         end
       end
     end
@@ -280,8 +454,11 @@ module txb_desc_fetch (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (fetch_grant[c]) begin
-        outstanding_count[c] <= fetch_count[c];
+      for (int r = 0; r < READS; r++) begin
+        if (fetch_grant[c] && next_number[c] == 1'(r)) begin
+          read_start[c][r] <= fetch_index[c][4:0];
+          read_count[c][r] <= fetch_count[c];
+        end
       end
     end
   end
@@ -290,7 +467,7 @@ module txb_desc_fetch (
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      desc_avail[c] = (slot_head[c] != slot_tail[c]);
+      desc_avail[c] = (slot_head[c] != consumer[c][4:0]);
     end
   end
 
@@ -298,7 +475,7 @@ module txb_desc_fetch (
   logic [6:0]               slot_write_row;
   logic [6:0]               slot_read_row;
 
-  assign slot_write_row = {write_class, slot_tail[write_class][3:0]};
+  assign slot_write_row = {write_class, write_slot};
   assign slot_read_row = {desc_rd_class, slot_head[desc_rd_class][3:0]};
 
   txb_rf_2p_128x64 u_desc_mem (
@@ -308,7 +485,7 @@ module txb_desc_fetch (
     .rdata (desc_rd_data),
     .wen   (beat_held),
     .waddr (slot_write_row),
-    .wdata (beat_data[64*write_entry +: 64]),
+    .wdata (beat_data[64*write_slot[2:0] +: 64]),
     .wmask ({64{1'b1}})
   );
 

@@ -273,6 +273,19 @@ module txb_frame_fetch (
     end
   end
 
+  // number the descriptor reads of each class
+  // The prefetch numbers its reads in the same order. The number goes into the record field of
+  // the tag context, so that the prefetch can tell which of its two reads a beat answers.
+  logic [CLASSES-1:0]       desc_number;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_number <= '0;
+    end else if (dreq_take) begin
+      desc_number[dreq_class] <= ~desc_number[dreq_class];
+    end
+  end
+
   // follow the request register by one cycle
   logic                     issued_valid;
   logic                     issued_frame;
@@ -297,7 +310,7 @@ module txb_frame_fetch (
       issued_class <= dreq_class;
       issued_first_page <= 8'd0;
       issued_second_page <= 8'd0;
-      issued_record <= 4'd0;
+      issued_record <= {3'd0, desc_number[dreq_class]};
       issued_last <= 1'b0;
     end else if (issue_any) begin
       issued_class <= issue_class;

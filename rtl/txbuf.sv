@@ -152,6 +152,7 @@ module txbuf (
   logic [511:0]      dcpl_data;
   logic [2:0]        dcpl_class;
   logic              dcpl_err;
+  logic              dcpl_read;
   logic [7:0]        desc_avail;
   logic              desc_rd_en;
   logic [2:0]        desc_rd_class;
@@ -324,6 +325,7 @@ module txbuf (
     .dcpl_data     (dcpl_data),
     .dcpl_class    (dcpl_class),
     .dcpl_err      (dcpl_err),
+    .dcpl_read     (dcpl_read),
     .desc_avail    (desc_avail),
     .desc_rd_en    (desc_rd_en),
     .desc_rd_class (desc_rd_class),
@@ -406,6 +408,7 @@ module txbuf (
     .dcpl_data      (dcpl_data),
     .dcpl_class     (dcpl_class),
     .dcpl_err       (dcpl_err),
+    .dcpl_read      (dcpl_read),
     .wr_valid       (wr_valid),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
