@@ -60,7 +60,7 @@ Port                      Dir   Description
 ``laneN_clk``             out   Lane clock, ``core_clk`` inverted, rising in the middle of the data eye
 ========================= ===== ===================================================================
 
-The data and parity of a frame sent with abort are unspecified. Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. Bytes beyond the valid count of a last word carry whatever the buffer word holds, and the MAC ignores them. An idle word has data 0 and control 0. Lanes never carry words of two frames at once.
+The data and parity of a frame sent with abort are unspecified. Valid bytes of a word are packed from byte 0, so the lanes of a frame's last word hold 8, then one partial count, then 0. Bytes beyond the valid count of a last word carry whatever the buffer word holds, and the MAC ignores them. An idle word has data 0 and control 0. Lanes never carry words of two frames at once. A start of frame while the MAC still has a frame open (after a core reset cut a frame) means the open frame is lost, and the MAC must discard it.
 
 Pause handshake (asynchronous)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,14 +97,14 @@ A class has at most two descriptor reads outstanding, and each read of a class s
 Read-latency bounds
 ~~~~~~~~~~~~~~~~~~~
 
-With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 descriptor slots. The testbench measured one class with 256-byte frames and pacing off, every read completing after the same latency, at this share of 400 Gb/s in frame bytes:
+With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 descriptor slots, refilled eight at a time by at most two reads. The testbench run ``+test=single_class +seed=9`` measures one class with 256-byte frames and pacing off, every read completing after the same latency, as the egress rate counted with 20 bytes of preamble and gap per frame over 400 Gb/s:
 
-=================== ===== ===== ===== ===== ===== ===== ===== =====
-Read latency        24    32    40    48    52    56    64    80
-Share of 400 Gb/s   125%  117%  105%  95%   91%   87%   81%   70%
-=================== ===== ===== ===== ===== ===== ===== ===== =====
+=================== ====== ====== ====== ====== ====== ====== ====== ======
+Read latency        24     32     40     48     52     56     64     80
+Share of line rate  125%   116%   104%   95%    91%    87%    80%    71%
+=================== ====== ====== ====== ====== ====== ====== ====== ======
 
-Line rate for 256-byte frames, with 20 bytes of preamble and gap, is 92.75% of 400 Gb/s in frame bytes, so one class holds it up to about 50 cycles. The figures fit 18.6 frames in flight over the read latency plus 46 cycles of request, completion and drain path, and line rate at 64 cycles would take about 21. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so at 64 cycles they still allow 4.8 cycles per frame.
+One class alone therefore holds line rate up to about 44 cycles of read latency. Line rate at 64 cycles would take about 21 frames in flight, against about 18.6 that the slots allow. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so they are not the first limit.
 
 Registers
 ---------

@@ -37,16 +37,16 @@ Pause, park and resume
 
 The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
 
-A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than its quota. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class is never granted, but a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
+A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than its quota. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
 Scheduling
 ~~~~~~~~~~
 
 Every cycle the scheduler registers one eligibility flag per class: the class is not paused, not parked, has a ready frame, and is strict or has a deficit of zero or more. From the registered flags it picks a winner by rotating priority among the strict classes, and only when none is eligible, among the deficit round robin classes. The winner is registered together with its head frame's length, bad flag, first page and first page-list slot, and is offered to the egress sequencer. The pick never reads a macro, so a pause never costs an egress cycle.
 
-The offer is withdrawn without a grant when its class pauses, or when it names a deficit round robin class and a strict class has become eligible; the next pick replaces it. A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked, no deficit round robin class is granted, so a strict class with short frames ready keeps its priority. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
+The winner is registered again every cycle, so a pause or a strict class that becomes eligible changes the offer within two cycles and never leaves the egress without one. A class can therefore still be granted in the two cycles after the core sees its pause. A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked after its grant, no deficit round robin class is picked, so a strict class with short frames ready keeps its priority. The mask costs an idle cycle only after strict frames shorter than three words. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
 
-Deficit round robin uses a signed deficit per class. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
+Deficit round robin uses a signed deficit per class. A quantum of at least the class's longest frame avoids refill cycles, in which no deficit round robin frame starts. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
 
 Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once, and the balance is held at ``PACE_GAIN``.
 
@@ -227,4 +227,14 @@ Grant to first egress word is thus five cycles, one under the limit of six.
 Size
 ----
 
-The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, and each flop brings an inverter (the scan flop has only an inverted output) and a hold multiplexer, so ``WQ_DEPTH`` moves the count by about 6,300 cells a step over the four banks. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern, so the depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
+The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, and each flop brings an inverter (the scan flop has only an inverted output) and a hold multiplexer, so ``WQ_DEPTH`` moves the count by about 6,300 cells a step over the four banks. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern. The reference model's bank schedule (``model/txbuf_ref.py``), with back-to-back frames at egress, one completion word per cycle and a queue that takes a word only when it is not full at the start of the cycle, as ``wr_ready`` is defined, gives these shares of stalled completion cycles:
+
+====== ======== ======== ========
+Length Depth 1  Depth 2  Depth 3
+====== ======== ======== ========
+256    0.00%    0.00%    0.00%
+257    25.00%   0.00%    0.00%
+513    14.29%   0.00%    0.00%
+====== ======== ======== ========
+
+Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fails and depths 2 and 3 never stall. The depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.

@@ -83,6 +83,10 @@ module txb_sched (
 
   // pick by rotating priority
   logic                    strict_any;
+  logic                    strict_hold;
+  logic                    strict_granted_q;
+  logic [CLASSES-1:0]      request_strict;
+  logic [CLASSES-1:0]      request_drr;
   logic [CLASSES-1:0]      request;
   logic [CLASSES-1:0]      rotate_mask;
   logic [CLASSES-1:0]      request_above;
@@ -96,8 +100,21 @@ module txb_sched (
     lowest_one = bits & (~bits + 1'b1);
   endfunction
 
-  assign strict_any = |eligible_strict_q;
-  assign request = strict_any ? eligible_strict_q : eligible_drr_q;
+  // Hold deficit round robin classes back while a strict class is masked
+  // after its grant, so that its next short frame is not passed over.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strict_granted_q <= 1'b0;
+    end else begin
+      strict_granted_q <= |(granted & class_strict);
+    end
+  end
+
+  assign strict_hold = (|(granted & class_strict)) | strict_granted_q;
+  assign request_strict = eligible_strict_q & ~granted;
+  assign request_drr = strict_hold ? '0 : eligible_drr_q & ~granted;
+  assign strict_any = |request_strict;
+  assign request = strict_any ? request_strict : request_drr;
   assign rotate_mask = strict_any ? strict_rotate_q : drr_rotate_q;
   assign request_above = request & rotate_mask;
   assign winner = (|request_above) ? lowest_one(request_above) : lowest_one(request);
@@ -134,20 +151,17 @@ module txb_sched (
 
   assign pace_open = ~pace_enable | ~balance_q[BALANCE_BITS-1];
 
-  // Withdraw a standing offer while its class is paused, or while it is a
-  // deficit round robin class and a strict class is eligible. The offer is
-  // then loaded again from the pick, so the frame boundary sees the pause
-  // and the strict priority of the current flags.
-  assign offer_valid = offer_q & pace_open & ~paused[offer_class_q] & (offer_strict_q | ~strict_any);
+  // Register a new winner every cycle, so that a pause or a strict class that
+  // becomes eligible changes the offer within two cycles without ever
+  // leaving the egress without one.
+  assign offer_valid = offer_q & pace_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_q <= 1'b0;
       offer_class_q <= '0;
       offer_strict_q <= 1'b0;
-    end else if (grant_en) begin
-      offer_q <= 1'b0;
-    end else if (!offer_valid) begin
+    end else begin
       offer_q <= pick_valid;
       offer_class_q <= winner_class;
       offer_strict_q <= strict_any;
@@ -155,12 +169,10 @@ module txb_sched (
   end
 
   always_ff @(posedge clk) begin
-    if (!offer_valid) begin
-      offer_len_q <= pick_len;
-      offer_bad_q <= pick_bad;
-      offer_page_q <= pick_page;
-      offer_slot_q <= pick_slot;
-    end
+    offer_len_q <= pick_len;
+    offer_bad_q <= pick_bad;
+    offer_page_q <= pick_page;
+    offer_slot_q <= pick_slot;
   end
 
   assign offer_class = offer_class_q;

@@ -9,7 +9,8 @@ period_ns=1.066667
 jobs=${JOBS:-4}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
-# The plusargs of every run, one run a line; the sign-off configuration lists the same.
+# The plusargs of every run, one run a line, as the design file lists them. Two runs also start
+# from random register values.
 runs=(
   "+test=directed +seed=1"
   "+test=random +seed=11"

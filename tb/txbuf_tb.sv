@@ -204,6 +204,7 @@ module txbuf_tb;
     int error_read;
     int error_where;
     int reads_seen;
+    int reads_done;
     bit flushed;
     int ring_index;
   } frame_t;
@@ -242,8 +243,10 @@ module txbuf_tb;
     int beats;
     int error_beat;
     int frame;
+    int part;
     int cls;
     int entries;
+    int descriptor;
     bit injected;
   } read_t;
 
@@ -257,8 +260,30 @@ module txbuf_tb;
   descriptor_read_t descriptor_log[$];
   bit tag_busy[128];
   int outstanding_tags = 0;
-  bit descriptor_outstanding[CLASSES];
   int descriptor_errors_pending[CLASSES];
+
+  // Descriptor reads of the current epoch by number. A class keeps its live reads in issue order,
+  // and a dropped read stays in the table until its beat arrives.
+  typedef struct {
+    int cls;
+    int start;
+    int entries;
+    bit written;
+    bit dropped;
+  } descriptor_state_t;
+
+  descriptor_state_t descriptor_reads[int];
+  int descriptor_serial = 0;
+  int live_reads[CLASSES][$];
+  int descriptor_outstanding[CLASSES];
+  int fetch_next[CLASSES];
+  bit late_read_allowed[CLASSES];
+  int late_read_start[CLASSES];
+  int second_reads = 0;
+  int reordered_reads = 0;
+  int dropped_reads = 0;
+  int discarded_reads = 0;
+  int late_reads = 0;
   bit epoch_known = 0;
   logic epoch_expected = 1'b0;
 
@@ -363,6 +388,7 @@ module txbuf_tb;
     bit abort;
     longint start_cycle;
     longint end_cycle;
+    int serial;
   } egress_t;
 
   egress_t egress_log[$];
@@ -374,10 +400,30 @@ module txbuf_tb;
   longint frame_start_cycle;
   realtime frame_start_time;
   logic [511:0] frame_first_word;
-  int candidate[CLASSES];
-  bit candidate_alive[CLASSES];
-  string candidate_reason[CLASSES];
+  int candidate_class[$];
+  int candidate_frame[$];
+  bit candidate_alive[$];
+  string candidate_reason[$];
   longint last_frame_cycle = 0;
+
+  // Frames that match more than one class stay open. Each attribution counts the frames that it
+  // has taken from every class beyond the committed heads, and names the class and frame of each
+  // open frame. Attributions that have taken the same counts are merged, and once one is left,
+  // its frames are committed.
+  localparam int MAX_ATTRIBUTIONS = 64;
+  localparam int MAX_OPEN_FRAMES = 256;
+  int attribution_count = 1;
+  int attribution_taken[MAX_ATTRIBUTIONS][CLASSES];
+  int attribution_class[MAX_ATTRIBUTIONS][MAX_OPEN_FRAMES];
+  int attribution_frame[MAX_ATTRIBUTIONS][MAX_OPEN_FRAMES];
+  int next_taken[MAX_ATTRIBUTIONS][CLASSES];
+  int next_class[MAX_ATTRIBUTIONS][MAX_OPEN_FRAMES];
+  int next_frame[MAX_ATTRIBUTIONS][MAX_OPEN_FRAMES];
+  int open_frames = 0;
+  int open_serial[MAX_OPEN_FRAMES];
+  bit open_abort[MAX_OPEN_FRAMES];
+  int egress_serial = 0;
+  int ambiguous_frames = 0;
 
   int core_edges_low = 0;
   int core_edges_high = 0;
@@ -552,6 +598,9 @@ module txbuf_tb;
       int index;
       int entries;
       int start_entry;
+      int first;
+      int used;
+      bit dropped;
       int available;
       logic [63:0] offset;
       frame_t frame;
@@ -580,8 +629,10 @@ module txbuf_tb;
       read.beats = (int'(address[5:0]) + length + 63) / 64;
       read.error_beat = -1;
       read.frame = -1;
+      read.part = 0;
       read.cls = -1;
       read.entries = 0;
+      read.descriptor = -1;
       read.injected = 0;
 
       cls = ring_class_of(address);
@@ -593,21 +644,51 @@ module txbuf_tb;
         if (int'(address[5:0]) + length > 64) begin
           fail($sformatf("descriptor read of class %0d at %h, %0d bytes, crosses a line", cls, address, length));
         end
-        if (descriptor_outstanding[cls]) begin
-          fail($sformatf("second descriptor read of class %0d while one is outstanding", cls));
+        if (descriptor_outstanding[cls] >= 2) begin
+          fail($sformatf("third descriptor read of class %0d while two are outstanding", cls));
         end
         entries = length / 8;
-        start_entry = model_cons[cls] % ring_entries(cls);
-        if (address != ring_address[cls] + 64'(8 * start_entry)) begin
+        start_entry = int'((address - ring_address[cls]) >> 3);
+
+        // A read that was issued before a failure took effect starts after the failed read and
+        // is dropped when it completes. Any other read starts at the fetch index.
+        dropped = 0;
+        if (start_entry == fetch_next[cls] % ring_entries(cls)) begin
+          first = fetch_next[cls];
+        end else if (late_read_allowed[cls] && start_entry == late_read_start[cls] % ring_entries(cls)) begin
+          first = late_read_start[cls];
+          dropped = 1;
+          late_reads++;
+          note($sformatf("host: descriptor read of class %0d at entry %0d issued before its class rewound", cls,
+                         first));
+        end else begin
           fail($sformatf("descriptor read of class %0d at %h, expected entry %0d at %h", cls, address,
-                         model_cons[cls], ring_address[cls] + 64'(8 * start_entry)));
+                         fetch_next[cls], ring_address[cls] + 64'(8 * (fetch_next[cls] % ring_entries(cls)))));
         end
-        available = (prod_limit[cls] - model_cons[cls]) & 16'hFFFF;
+        late_read_allowed[cls] = 0;
+        available = (prod_limit[cls] - first) & 16'hFFFF;
         if (entries > available) begin
           fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, PROD allows %0d", cls,
-                         entries, model_cons[cls], available));
+                         entries, first, available));
         end
-        descriptor_outstanding[cls] = 1;
+
+        // check the slots that the read found filled or reserved
+        if (!dropped) begin
+          used = first - taken_bound(cls);
+          if (used > 8) begin
+            fail($sformatf("descriptor read of class %0d from entry %0d issued with at least %0d of 16 slots filled or reserved",
+                           cls, first, used));
+          end
+          fetch_next[cls] = first + entries;
+          if (live_reads[cls].size() > 0) begin
+            second_reads++;
+          end
+          live_reads[cls].push_back(descriptor_serial);
+        end
+        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped};
+        read.descriptor = descriptor_serial;
+        descriptor_serial++;
+        descriptor_outstanding[cls]++;
         read.cls = cls;
         read.entries = entries;
         if (descriptor_errors_pending[cls] > 0) begin
@@ -640,6 +721,7 @@ module txbuf_tb;
                          offset / 512, index, frame.cls, request_first_time, pause_start[frame.cls]));
         end
         read.frame = index;
+        read.part = int'(offset / 512);
         read.cls = frame.cls;
         if (frame.error_read == int'(offset / 512)) begin
           case (frame.error_where)
@@ -660,6 +742,91 @@ module txbuf_tb;
       pending_reads.push_back(read);
     endfunction
 
+    // Upper bound of the descriptors that the frame fetch of a class has taken. It takes entries
+    // only below CONS and holds one descriptor beyond its current frame. The current frame is at
+    // most one past the first frame without a host read, because that frame's read can still wait
+    // at the host port while the next frame is taken.
+    static function automatic int taken_bound(input int cls);
+      frame_t frame;
+      int bound;
+      bound = model_cons[cls];
+      for (int i = 0; i < expected[cls].size(); i++) begin
+        frame = frame_table[expected[cls][i]];
+        if (!frame.discard && frame.reads_seen == 0) begin
+          if (frame.ring_index + 3 < bound) begin
+            bound = frame.ring_index + 3;
+          end
+          break;
+        end
+      end
+      return bound;
+    endfunction
+
+    // Advance CONS over the written reads in ring order. A failed read rewinds its class and
+    // drops every younger read, a written one at once and one in flight when its beat arrives.
+    static function automatic void descriptor_finished(input int serial, input bit error);
+      descriptor_state_t state;
+      int cls;
+      int position;
+      int younger;
+      int oldest;
+      if (!descriptor_reads.exists(serial)) begin
+        fail($sformatf("bench: descriptor read %0d completed but is not known", serial));
+        return;
+      end
+      state = descriptor_reads[serial];
+      cls = state.cls;
+      descriptor_outstanding[cls]--;
+      if (state.dropped) begin
+        if (error) begin
+          model_desc_errors[cls]++;
+        end
+        descriptor_reads.delete(serial);
+        return;
+      end
+      position = -1;
+      for (int i = 0; i < live_reads[cls].size(); i++) begin
+        if (live_reads[cls][i] == serial) begin
+          position = i;
+        end
+      end
+      if (position < 0) begin
+        fail($sformatf("bench: descriptor read %0d of class %0d is not live", serial, cls));
+        return;
+      end
+      if (error) begin
+        model_desc_errors[cls]++;
+        late_read_allowed[cls] = (position == live_reads[cls].size() - 1);
+        late_read_start[cls] = state.start + state.entries;
+        while (live_reads[cls].size() > position + 1) begin
+          younger = live_reads[cls].pop_back();
+          dropped_reads++;
+          if (descriptor_reads[younger].written) begin
+            discarded_reads++;
+            descriptor_reads.delete(younger);
+          end else begin
+            descriptor_reads[younger].dropped = 1;
+          end
+        end
+        void'(live_reads[cls].pop_back());
+        descriptor_reads.delete(serial);
+        fetch_next[cls] = state.start;
+        if (verbose > 1) begin
+          note($sformatf("host: descriptor read of class %0d from entry %0d failed, class rewinds", cls, state.start));
+        end
+        return;
+      end
+      descriptor_reads[serial].written = 1;
+      if (position > 0) begin
+        reordered_reads++;
+      end
+      while (live_reads[cls].size() > 0 && descriptor_reads[live_reads[cls][0]].written) begin
+        oldest = live_reads[cls].pop_front();
+        model_cons[cls] = model_cons[cls] + descriptor_reads[oldest].entries;
+        descriptor_reads.delete(oldest);
+      end
+    endfunction
+
     static function automatic void beat_accepted();
       bit last;
       bit error;
@@ -676,12 +843,9 @@ module txbuf_tb;
           model_stale++;
         end
       end else if (active_read.frame < 0 && active_read.cls >= 0 && last) begin
-        descriptor_outstanding[active_read.cls] = 0;
-        if (error) begin
-          model_desc_errors[active_read.cls]++;
-        end else begin
-          model_cons[active_read.cls] = model_cons[active_read.cls] + active_read.entries;
-        end
+        descriptor_finished(active_read.descriptor, error);
+      end else if (active_read.frame >= 0 && last) begin
+        frame_table[active_read.frame].reads_done |= 1 << active_read.part;
       end
       if (last) begin
         if (!active_read.injected) begin
@@ -707,8 +871,10 @@ module txbuf_tb;
         active_read.beats = 1;
         active_read.error_beat = -1;
         active_read.frame = -1;
+        active_read.part = 0;
         active_read.cls = -1;
         active_read.entries = 0;
+        active_read.descriptor = -1;
         active_read.injected = 1;
         active_valid = 1;
         active_beat = 0;
@@ -854,20 +1020,60 @@ module txbuf_tb;
       end
     endfunction
 
-    static function automatic int head_frame(input int cls);
+    // the frame that a class sends after the given number of its queued frames
+    static function automatic int queued_frame(input int cls, input int skip);
+      int seen;
+      seen = 0;
       for (int i = 0; i < expected[cls].size(); i++) begin
         if (!frame_table[expected[cls][i]].discard) begin
-          return expected[cls][i];
+          if (seen == skip) begin
+            return expected[cls][i];
+          end
+          seen++;
         end
       end
       return -1;
     endfunction
 
+    static function automatic bit reads_complete(input int index);
+      return frame_table[index].reads_done == (1 << reads_of(frame_table[index].length)) - 1;
+    endfunction
+
+    // A frame is a candidate once every one of its reads has returned its last beat, because the
+    // block makes a frame ready only after all its reads have ended.
     static function automatic void open_candidates();
-      for (int c = 0; c < CLASSES; c++) begin
-        candidate[c] = head_frame(c);
-        candidate_alive[c] = (candidate[c] >= 0);
-        candidate_reason[c] = candidate_alive[c] ? "" : "no frame expected";
+      int index;
+      bit known;
+      candidate_class.delete();
+      candidate_frame.delete();
+      candidate_alive.delete();
+      candidate_reason.delete();
+      for (int a = 0; a < attribution_count; a++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          index = queued_frame(c, attribution_taken[a][c]);
+          if (index < 0) begin
+            continue;
+          end
+          known = 0;
+          foreach (candidate_frame[i]) begin
+            if (candidate_frame[i] == index) begin
+              known = 1;
+            end
+          end
+          if (known) begin
+            continue;
+          end
+          candidate_class.push_back(c);
+          candidate_frame.push_back(index);
+          if (reads_complete(index)) begin
+            candidate_alive.push_back(1);
+            candidate_reason.push_back("");
+          end else begin
+            candidate_alive.push_back(0);
+            candidate_reason.push_back($sformatf("frame %0d has reads without their last beat (done %b, issued %b)",
+                                                 index, frame_table[index].reads_done, frame_table[index].reads_seen));
+          end
+        end
       end
     endfunction
 
@@ -876,18 +1082,19 @@ module txbuf_tb;
       logic [511:0] want;
       logic [511:0] mask;
       mask = (valid_bytes >= 64) ? {512{1'b1}} : ((512'd1 << (8 * valid_bytes)) - 512'd1);
-      for (int c = 0; c < CLASSES; c++) begin
-        if (candidate_alive[c]) begin
-          frame = frame_table[candidate[c]];
+      foreach (candidate_frame[i]) begin
+        if (candidate_alive[i]) begin
+          frame = frame_table[candidate_frame[i]];
           if (frame_words * 64 >= frame.length) begin
-            candidate_alive[c] = 0;
-            candidate_reason[c] = $sformatf("frame %0d has only %0d bytes", candidate[c], frame.length);
+            candidate_alive[i] = 0;
+            candidate_reason[i] = $sformatf("frame %0d has only %0d bytes", candidate_frame[i], frame.length);
           end else if (frame.error_read < 0) begin
+            // the data of a frame sent with abort is unspecified
             want = host_bytes(frame.address + 64'(64 * frame_words));
             if ((word & mask) !== (want & mask)) begin
-              candidate_alive[c] = 0;
-              candidate_reason[c] = $sformatf("frame %0d word %0d differs: got %h, want %h", candidate[c], frame_words,
-                                              word[127:0], want[127:0]);
+              candidate_alive[i] = 0;
+              candidate_reason[i] = $sformatf("frame %0d word %0d differs: got %h, want %h", candidate_frame[i],
+                                              frame_words, word[127:0], want[127:0]);
             end
           end
         end
@@ -938,77 +1145,191 @@ module txbuf_tb;
       end
     endfunction
 
-    static function automatic void close_frame(input bit abort);
-      int chosen;
-      int alive;
+    // take the frames of one attribution as sent, in the order in which they left
+    static function automatic void commit_attribution(input int choice);
+      int cls;
+      int index;
       frame_t frame;
-      string detail;
-      chosen = -1;
-      alive = 0;
-      for (int c = 0; c < CLASSES; c++) begin
-        if (candidate_alive[c]) begin
-          frame = frame_table[candidate[c]];
-          if (frame.length != frame_bytes) begin
-            candidate_alive[c] = 0;
-            candidate_reason[c] = $sformatf("frame %0d has %0d bytes", candidate[c], frame.length);
-          end else if ((frame.error_read >= 0) != abort) begin
-            candidate_alive[c] = 0;
-            candidate_reason[c] = $sformatf("frame %0d expects abort %0d", candidate[c], frame.error_read >= 0);
-          end else begin
-            alive++;
-            if (chosen < 0) begin
-              chosen = c;
-            end
+      for (int k = 0; k < open_frames; k++) begin
+        cls = attribution_class[choice][k];
+        index = attribution_frame[choice][k];
+        frame = frame_table[index];
+        retire_entries(cls, index);
+        if (open_abort[k]) begin
+          model_aborts[cls]++;
+        end else begin
+          model_frames[cls]++;
+          model_bytes[cls] += frame.length;
+        end
+        class_frames_seen[cls]++;
+        for (int i = egress_log.size() - 1; i >= 0; i--) begin
+          if (egress_log[i].serial == open_serial[k]) begin
+            egress_log[i].cls = cls;
+            egress_log[i].frame = index;
+            break;
           end
         end
       end
-      if (chosen < 0) begin
-        detail = "";
-        for (int c = 0; c < CLASSES; c++) begin
-          if (candidate[c] >= 0) begin
-            detail = {detail, $sformatf("\n  class %0d: %s (head: %0d bytes at %h, error read %0d, reads issued %b)", c,
-                                      candidate_reason[c], frame_table[candidate[c]].length,
-                                      frame_table[candidate[c]].address, frame_table[candidate[c]].error_read,
-                                      frame_table[candidate[c]].reads_seen)};
+      open_frames = 0;
+      attribution_count = 1;
+      for (int c = 0; c < CLASSES; c++) begin
+        attribution_taken[0][c] = 0;
+      end
+    endfunction
+
+    static function automatic bit same_taken(input int first, input int first_class, input int second,
+                                             input int second_class);
+      for (int c = 0; c < CLASSES; c++) begin
+        if (attribution_taken[first][c] + (c == first_class) != attribution_taken[second][c] + (c == second_class)) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    static function automatic void close_frame(input bit abort);
+      int source[$];
+      int choice[$];
+      int cls;
+      int index;
+      bit duplicate;
+      frame_t frame;
+      string detail;
+      string paused_text;
+      string classes_text;
+
+      // drop candidates of the wrong length or abort
+      foreach (candidate_frame[i]) begin
+        if (candidate_alive[i]) begin
+          frame = frame_table[candidate_frame[i]];
+          if (frame.length != frame_bytes) begin
+            candidate_alive[i] = 0;
+            candidate_reason[i] = $sformatf("frame %0d has %0d bytes", candidate_frame[i], frame.length);
+          end else if ((frame.error_read >= 0) != abort) begin
+            candidate_alive[i] = 0;
+            candidate_reason[i] = $sformatf("frame %0d expects abort %0d", candidate_frame[i], frame.error_read >= 0);
           end
+        end
+      end
+
+      // extend every attribution by each candidate that is its head frame
+      paused_text = "";
+      for (int a = 0; a < attribution_count; a++) begin
+        foreach (candidate_frame[i]) begin
+          if (!candidate_alive[i]) begin
+            continue;
+          end
+          cls = candidate_class[i];
+          if (queued_frame(cls, attribution_taken[a][cls]) != candidate_frame[i]) begin
+            continue;
+          end
+          if (pause_monitor_on && in_pause_window(cls, frame_start_time, lane_delay())) begin
+            paused_text = $sformatf("frame %0d of class %0d started at %0.3f ns while its pause from %0.3f ns is in effect",
+                                    candidate_frame[i], cls, frame_start_time, pause_start[cls]);
+            continue;
+          end
+          duplicate = 0;
+          foreach (source[p]) begin
+            if (same_taken(source[p], candidate_class[choice[p]], a, cls)) begin
+              duplicate = 1;
+            end
+          end
+          if (!duplicate) begin
+            source.push_back(a);
+            choice.push_back(i);
+          end
+        end
+      end
+
+      if (source.size() == 0) begin
+        if (paused_text != "") begin
+          fail(paused_text);
+        end
+        detail = "";
+        foreach (candidate_frame[i]) begin
+          index = candidate_frame[i];
+          detail = {detail, $sformatf("\n  class %0d: %s (frame %0d: %0d bytes at %h, error read %0d, reads issued %b)",
+                                      candidate_class[i], candidate_alive[i] ? "not the head of an open attribution" :
+                                      candidate_reason[i], index, frame_table[index].length,
+                                      frame_table[index].address, frame_table[index].error_read,
+                                      frame_table[index].reads_seen)};
         end
         fail($sformatf("frame of %0d bytes (abort %0d) started in cycle %0d matches no class; first bytes %h%s\n  %s",
                        frame_bytes, abort, frame_start_cycle, frame_first_word[127:0], detail,
                        identify_word(frame_first_word)));
+        return;
       end
-      if (alive > 1) begin
-        note($sformatf("scoreboard: frame of %0d bytes matched %0d classes, taken as class %0d", frame_bytes, alive,
-                       chosen));
+      if (source.size() > MAX_ATTRIBUTIONS || open_frames >= MAX_OPEN_FRAMES) begin
+        fail($sformatf("bench: %0d attributions over %0d frames are open, too many to follow", source.size(),
+                       open_frames + 1));
+        return;
+      end
+      if (frame_unknown && !abort) begin
+        fail($sformatf("frame %0d of class %0d carries unknown data or parity", candidate_frame[choice[0]],
+                       candidate_class[choice[0]]));
       end
       if (frame_unknown) begin
-        if (!abort) begin
-          fail($sformatf("frame %0d of class %0d carries unknown data or parity", candidate[chosen], chosen));
-        end
         if (aborted_unknown_frames == 0) begin
-          note($sformatf("egress: aborted frame %0d of class %0d carries unknown data and parity", candidate[chosen],
-                         chosen));
+          note($sformatf("egress: aborted frame %0d of class %0d carries unknown data and parity",
+                         candidate_frame[choice[0]], candidate_class[choice[0]]));
         end
         aborted_unknown_frames++;
       end
-      frame = frame_table[candidate[chosen]];
-      retire_entries(chosen, candidate[chosen]);
-      if (abort) begin
-        model_aborts[chosen]++;
-      end else begin
-        model_frames[chosen]++;
-        model_bytes[chosen] += frame.length;
+
+      // build the new attributions
+      foreach (source[p]) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          next_taken[p][c] = attribution_taken[source[p]][c] + (c == candidate_class[choice[p]]);
+        end
+        for (int k = 0; k < open_frames; k++) begin
+          next_class[p][k] = attribution_class[source[p]][k];
+          next_frame[p][k] = attribution_frame[source[p]][k];
+        end
+        next_class[p][open_frames] = candidate_class[choice[p]];
+        next_frame[p][open_frames] = candidate_frame[choice[p]];
       end
-      class_frames_seen[chosen]++;
-      if (pause_monitor_on && in_pause_window(chosen, frame_start_time, lane_delay())) begin
-        fail($sformatf("frame %0d of class %0d started at %0.3f ns while its pause from %0.3f ns is in effect",
-                       candidate[chosen], chosen, frame_start_time, pause_start[chosen]));
+      attribution_count = source.size();
+      for (int a = 0; a < attribution_count; a++) begin
+        attribution_taken[a] = next_taken[a];
+        for (int k = 0; k <= open_frames; k++) begin
+          attribution_class[a][k] = next_class[a][k];
+          attribution_frame[a][k] = next_frame[a][k];
+        end
       end
-      egress_log.push_back('{chosen, candidate[chosen], frame_bytes, abort, frame_start_cycle, cycle});
+      open_serial[open_frames] = egress_serial;
+      open_abort[open_frames] = abort;
+      open_frames++;
+
+      cls = candidate_class[choice[0]];
+      index = candidate_frame[choice[0]];
+      egress_log.push_back('{cls, index, frame_bytes, abort, frame_start_cycle, cycle, egress_serial});
+      egress_serial++;
       frames_checked++;
       last_frame_cycle = cycle;
+      if (attribution_count > 1) begin
+        ambiguous_frames++;
+        classes_text = "";
+        foreach (candidate_frame[i]) begin
+          duplicate = 1;
+          foreach (choice[p]) begin
+            if (choice[p] == i) begin
+              duplicate = 0;
+            end
+          end
+          if (!duplicate) begin
+            classes_text = {classes_text, $sformatf(" %0d (frame %0d)", candidate_class[i], candidate_frame[i])};
+          end
+        end
+        note($sformatf("scoreboard: frame of %0d bytes (abort %0d) may be of class%s, kept open", frame_bytes, abort,
+                       classes_text));
+      end else begin
+        if (open_frames > 1) begin
+          note($sformatf("scoreboard: %0d open frames resolved", open_frames));
+        end
+        commit_attribution(0);
+      end
       if (verbose > 1) begin
-        note($sformatf("egress: class %0d frame %0d, %0d bytes, abort %0d", chosen, candidate[chosen], frame_bytes,
-                       abort));
+        note($sformatf("egress: class %0d frame %0d, %0d bytes, abort %0d", cls, index, frame_bytes, abort));
       end
       if (frames_checked % 250 == 0) begin
         note($sformatf("egress: %0d frames checked", frames_checked));
@@ -1108,6 +1429,11 @@ module txbuf_tb;
     endfunction
 
     static function automatic void flush_core_state();
+      if (open_frames > 0) begin
+        note($sformatf("scoreboard: %0d open frames committed by the core reset", open_frames));
+        commit_attribution(0);
+      end
+      descriptor_reads.delete();
       for (int c = 0; c < CLASSES; c++) begin
         for (int i = 0; i < expected[c].size(); i++) begin
           frame_table[expected[c][i]].flushed = 1;
@@ -1124,6 +1450,9 @@ module txbuf_tb;
         prod_limit[c] = 0;
         retired[c] = 0;
         descriptor_outstanding[c] = 0;
+        live_reads[c].delete();
+        fetch_next[c] = 0;
+        late_read_allowed[c] = 0;
         pauses_exact[c] = !class_paused_now(c);
       end
       model_stale = 0;
@@ -1166,6 +1495,7 @@ module txbuf_tb;
       frame.error_read = frame.discard ? -1 : error_read;
       frame.error_where = error_where;
       frame.reads_seen = 0;
+      frame.reads_done = 0;
       frame.flushed = 0;
       frame.ring_index = producer[cls];
       index = frame_table.size();
@@ -1259,12 +1589,14 @@ module txbuf_tb;
 
     static function automatic string state_summary();
       string text;
-      text = $sformatf("host reads pending %0d, tags out %0d", pending_reads.size(), outstanding_tags);
+      text = $sformatf("host reads pending %0d, tags out %0d, open frames %0d in %0d attributions", pending_reads.size(),
+                       outstanding_tags, open_frames, attribution_count);
       for (int c = 0; c < CLASSES; c++) begin
         if (expected[c].size() > 0) begin
-          text = {text, $sformatf("\n  class %0d: %0d entries left, head frame %0d (%0d bytes at %h), posted %0d, cons model %0d",
+          text = {text, $sformatf("\n  class %0d: %0d entries left, head frame %0d (%0d bytes at %h), posted %0d, cons model %0d, fetch index %0d, descriptor reads out %0d",
                                   c, expected[c].size(), expected[c][0], frame_table[expected[c][0]].length,
-                                  frame_table[expected[c][0]].address, producer[c], model_cons[c])};
+                                  frame_table[expected[c][0]].address, producer[c], model_cons[c], fetch_next[c],
+                                  descriptor_outstanding[c])};
         end
       end
       return text;
@@ -2443,12 +2775,12 @@ module txbuf_tb;
   task automatic ring_sizes();
     bench::note("ring sizes: RING_SIZE 0 acts as 3, 15 as 12");
     disable_class(6, 0);
-    wait_core(50);
+    wait_class_descriptor_reads(6);
     configure_class(6, 64'h0000_0040_0666_0000, 0, 0, 2048, 32, 2);
     sync_ring(6);
     enable_class(6, 0);
     disable_class(5, 0);
-    wait_core(50);
+    wait_class_descriptor_reads(5);
     configure_class(5, 64'h0000_0040_5550_0000, 15, 0, 2048, 32, 2);
     sync_ring(5);
     enable_class(5, 0);
@@ -2465,15 +2797,35 @@ module txbuf_tb;
     drain();
   endtask
 
+  task automatic wait_class_descriptor_reads(input int cls);
+    longint start;
+    wait_core(20);
+    start = cycle;
+    while (descriptor_outstanding[cls] > 0) begin
+      wait_core(4);
+      if (cycle - start > 20000) begin
+        bench::fail($sformatf("descriptor reads of class %0d never completed", cls));
+      end
+    end
+    wait_core(20);
+  endtask
+
   // after a ring moves, continue its indices from CONS
   task automatic sync_ring(input int cls);
     logic [31:0] data;
+    wait_class_descriptor_reads(cls);
+    if (fetch_next[cls] != model_cons[cls]) begin
+      bench::fail($sformatf("bench: class %0d has fetch index %0d and CONS %0d with no read outstanding", cls,
+                            fetch_next[cls], model_cons[cls]));
+    end
     axi_read(bench::class_register(cls, CONS), data);
     if (data[15:0] !== 16'(model_cons[cls])) begin
       bench::fail($sformatf("CONS of class %0d reads %0d, model %0d", cls, data[15:0], model_cons[cls]));
     end
     producer[cls] = int'(data[15:0]);
     prod_limit[cls] = producer[cls];
+    fetch_next[cls] = producer[cls];
+    model_cons[cls] = producer[cls];
     write_class(cls, PROD, 32'(producer[cls]));
   endtask
 
@@ -2621,6 +2973,34 @@ module txbuf_tb;
     commit(2);
     drain();
     check_counters("errors, trailing");
+
+    bench::note("errors: descriptor read errors at the shortest read latency");
+    host_latency_min = 2;
+    host_latency_max = 6;
+    enable_class(4, 0);
+    for (int round = 0; round < 6; round++) begin
+      descriptor_errors_pending[4] = bench::random_range(1, 3);
+      for (int i = 0; i < 20; i++) begin
+        post_frame(4, bench::random_range(64, 300), 0);
+      end
+      commit(4);
+      drain();
+    end
+
+    // Move PROD again while a failing read of one entry is in flight, so that the next read can
+    // leave before the failure takes effect.
+    for (int round = 0; round < 24; round++) begin
+      descriptor_errors_pending[4] = 1;
+      post_frame(4, 64, 0);
+      commit(4);
+      wait_core(round % 12);
+      for (int i = 0; i < 6; i++) begin
+        post_frame(4, 64, 0);
+      end
+      commit(4);
+      drain();
+    end
+    check_counters("errors, short latency");
   endtask
 
   task automatic test_pause();
@@ -2781,6 +3161,7 @@ module txbuf_tb;
       bench::abandon_after(c, int'(data[15:0]));
       producer[c] = int'(data[15:0]);
       prod_limit[c] = producer[c];
+      fetch_next[c] = producer[c];
       write_class(c, PROD, 32'(producer[c]));
     end
   endtask
@@ -2790,7 +3171,7 @@ module txbuf_tb;
     forever begin
       busy = 0;
       for (int c = 0; c < CLASSES; c++) begin
-        if (descriptor_outstanding[c]) begin
+        if (descriptor_outstanding[c] > 0) begin
           busy = 1;
         end
       end
@@ -3159,16 +3540,17 @@ module txbuf_tb;
     end
   endtask
 
-  // One class alone with 256-byte frames, at read latencies from 8 to 80 cycles. The rate at
-  // each latency is printed; the run checks the frames and counters but sets no rate bar.
+  // One class alone with 256-byte frames, at read latencies from 24 to 80 cycles. The run prints
+  // the share of line rate and of 400 Gb/s in frame bytes at each latency, and sets no rate bar.
   task automatic test_single_class();
     int first;
     int last;
     longint cycles;
     longint bytes;
     real percent;
+    real share;
     int latencies[$];
-    latencies = {8, 16, 24, 32, 48, 64, 80};
+    latencies = {24, 32, 40, 48, 52, 56, 64, 80};
     host_latency_min = latencies[0];
     host_latency_max = latencies[0];
     host_in_order = 1;
@@ -3190,9 +3572,11 @@ module txbuf_tb;
       last = egress_log.size() - 1;
       cycles = bench::egress_rate_window(first, last, bytes);
       percent = 100.0 * real'(bytes) / (real'(cycles) * 64.0 / 1.2);
+      share = 100.0 * real'(256 * (last - first)) / (real'(cycles) * 64.0 / 1.2);
       $display("FIGURE single_class_rate_pct_latency%0d %0.2f", latencies[i], percent);
-      bench::note($sformatf("single class: read latency %0d cycles, %0d frames of 256 bytes in %0d cycles, %0.2f%% of line rate",
-                            latencies[i], last - first, cycles, percent));
+      $display("FIGURE single_class_share_pct_latency%0d %0.2f", latencies[i], share);
+      bench::note($sformatf("single class: read latency %0d cycles, %0d frames of 256 bytes in %0d cycles, %0.2f%% of line rate, %0.2f%% of 400 Gb/s in frame bytes",
+                            latencies[i], last - first, cycles, percent, share));
     end
     stop_feeders();
     drain();
@@ -3502,7 +3886,11 @@ module txbuf_tb;
       model_cons[c] = 0;
       pauses_exact[c] = 1;
       descriptor_outstanding[c] = 0;
+      fetch_next[c] = 0;
+      late_read_allowed[c] = 0;
+      late_read_start[c] = 0;
       descriptor_errors_pending[c] = 0;
+      attribution_taken[0][c] = 0;
       pause_start[c] = -1.0;
       pause_expiry[c] = -1.0;
       class_frames_seen[c] = 0;
@@ -3591,6 +3979,9 @@ module txbuf_tb;
 
     bench::note($sformatf("%s: %0d frames checked, %0d host reads, %0d pause loads, %0d injected beats", test_name,
                    frames_checked, host_reads_total, pause_loads, injected_total));
+    bench::note($sformatf("%s: descriptor reads %0d second of their class, %0d completed ahead of an older one, %0d dropped after a failure (%0d already written, %0d issued before the rewind); %0d frames attributed late",
+                   test_name, second_reads, reordered_reads, dropped_reads + late_reads, discarded_reads, late_reads,
+                   ambiguous_frames));
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
