@@ -2,7 +2,7 @@
 
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv
 
 .PHONY: ci $(CI_STEPS)
