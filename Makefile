@@ -6,7 +6,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all flow synth floorplan place detail_place image floorplan_check clean_flow
+.PHONY: all flow synth floorplan place detail_place cts global_route detail_route eco lane_trim final gds views route_image handoff image floorplan_check clean_flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -22,14 +22,18 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@D) changed"; fi
 endef
 
-export DESIGN THREADS PLATFORM_DIR SDC_FILE SDC_DIRS LEF_FILES SLOW_LIBS RTL_FILES
+export DESIGN THREADS PLATFORM_DIR SDC_FILE SDC_DIRS LEF_FILES SLOW_LIBS FAST_LIBS RTL_FILES
 LIB_FILES = $(SLOW_LIBS)
 export LIB_FILES
 
 LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl flow/constraints.tcl flow/place_checks.tcl
-LAYOUT_READS := $(LEF_FILES) $(SLOW_LIBS) $(SDC_SOURCES) $(LAYOUT_SCRIPTS) flow/config.mk tools/tools.mk
+CLOCK_SCRIPTS := flow/clock_nets.tcl flow/lane_leaves.tcl flow/clock_balance.tcl flow/lane_scan.tcl flow/lane_clocks.tcl \
+  flow/clock_report.tcl
+LAYOUT_READS := $(LEF_FILES) $(SLOW_LIBS) $(SDC_SOURCES) $(LAYOUT_SDC_FILE) $(LAYOUT_SCRIPTS) flow/config.mk tools/tools.mk
 
 flow: detail_place image
+
+all: handoff
 
 # Synthesis
 synth: $(FLOW_BUILD)/synth/$(DESIGN).v
@@ -71,10 +75,122 @@ $(FLOW_BUILD)/detail_place/inputs.md5: $(FLOW_BUILD)/place/$(DESIGN).odb FORCE
 $(FLOW_BUILD)/detail_place/$(DESIGN).odb: $(FLOW_BUILD)/detail_place/inputs.md5
 	$(call layout_stage,detail_place,INPUT_DB=$(FLOW_BUILD)/place/$(DESIGN).odb)
 
+# Clock trees, lane clock forwarding and repair
+cts: $(FLOW_BUILD)/cts/$(DESIGN).odb
+
+$(FLOW_BUILD)/cts/inputs.md5: $(FLOW_BUILD)/detail_place/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_place/$(DESIGN).odb $(LAYOUT_READS) $(CLOCK_SCRIPTS) flow/cts.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/cts/$(DESIGN).odb: $(FLOW_BUILD)/cts/inputs.md5
+	$(call layout_stage,cts,INPUT_DB=$(FLOW_BUILD)/detail_place/$(DESIGN).odb)
+
+# Global routing and repair on the routes
+global_route: $(FLOW_BUILD)/global_route/$(DESIGN).odb
+
+$(FLOW_BUILD)/global_route/inputs.md5: $(FLOW_BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/cts/$(DESIGN).odb $(LAYOUT_READS) $(FAST_LIBS) $(CLOCK_SCRIPTS) flow/global_route.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/global_route/$(DESIGN).odb: $(FLOW_BUILD)/global_route/inputs.md5
+	$(call layout_stage,global_route,INPUT_DB=$(FLOW_BUILD)/cts/$(DESIGN).odb FAST_LIB_FILES='$(FAST_LIBS)')
+
+# Detailed routing and fill
+detail_route: $(FLOW_BUILD)/detail_route/$(DESIGN).odb
+
+$(FLOW_BUILD)/detail_route/inputs.md5: $(FLOW_BUILD)/global_route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/global_route/$(DESIGN).odb $(FLOW_BUILD)/global_route/$(DESIGN).guide $(LAYOUT_READS) flow/route_retry.tcl flow/detail_route.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/detail_route/$(DESIGN).odb: $(FLOW_BUILD)/detail_route/inputs.md5
+	$(call layout_stage,detail_route,INPUT_DB=$(FLOW_BUILD)/global_route/$(DESIGN).odb INPUT_GUIDES=$(FLOW_BUILD)/global_route/$(DESIGN).guide)
+
+# Repair on the extracted routes, with incremental routing
+eco: $(FLOW_BUILD)/eco/$(DESIGN).odb
+
+$(FLOW_BUILD)/eco/inputs.md5: $(FLOW_BUILD)/detail_route/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/detail_route/$(DESIGN).odb $(LAYOUT_READS) $(FAST_LIBS) flow/clock_nets.tcl flow/route_retry.tcl flow/eco.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.md5
+	$(call layout_stage,eco,INPUT_DB=$(FLOW_BUILD)/detail_route/$(DESIGN).odb INPUT_SPEF=$(FLOW_BUILD)/detail_route/$(DESIGN).spef \
+	  FAST_LIB_FILES='$(FAST_LIBS)')
+
+# Lane clock trim on the extracted routes
+lane_trim: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb
+
+$(FLOW_BUILD)/lane_trim/inputs.md5: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/eco/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/lane_trim.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FLOW_BUILD)/lane_trim/$(DESIGN).odb: $(FLOW_BUILD)/lane_trim/inputs.md5
+	$(call layout_stage,lane_trim,INPUT_DB=$(FLOW_BUILD)/eco/$(DESIGN).odb INPUT_SPEF=$(FLOW_BUILD)/eco/$(DESIGN).spef)
+
+# Final database, netlist, parasitics and functional constraints
+FINAL := $(FLOW_BUILD)/final
+final: $(FINAL)/$(DESIGN).odb
+
+$(FINAL)/inputs.md5: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb FORCE
+	$(call stamp,$(FLOW_BUILD)/lane_trim/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/clock_report.tcl flow/final.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+
+$(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.md5
+	$(call layout_stage,final,INPUT_DB=$(FLOW_BUILD)/lane_trim/$(DESIGN).odb SDC_FILE=$(SDC_FILE))
+
+# GDS, merged from the routed DEF and the cells' layouts
+gds: $(FINAL)/$(DESIGN).gds
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
+	@echo "gds: klayout, flow/gds.py"
+	@GDS_DEF=$(FINAL)/$(DESIGN).def GDS_FILE=$@ GDS_TECH=$(GDS_TECH) GDS_CELLS='$(GDS_CELLS)' \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(FINAL)/gds.log | grep -E '^gds: ' \
+	  || { tail -20 $(FINAL)/gds.log; exit 1; }
+	@test -s $@
+
+# Timing views at each corner and the abstract, from the final constraints, and the
+# functional check at the fast corner, from the constraints as written
+views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc
+
+$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl
+	$(call view_session,slow,$(SLOW_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
+	@mv $(FINAL)/slow/$(DESIGN)_slow.lib $(FINAL)/slow/$(DESIGN).lef $(FINAL)/
+
+$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
+	$(call view_session,fast,$(FAST_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
+	@mv $(FINAL)/fast/$(DESIGN)_fast.lib $(FINAL)/
+
+$(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl $(SDC_SOURCES)
+	$(call view_session,fast_check,$(FAST_LIBS),0,$(SDC_FILE))
+
+define view_session
+	@echo "views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
+	@mkdir -p $(FINAL)/$(1)
+	@RESULTS=$(FINAL)/$(1) VIEW_NAME=$(1) VIEW_MODEL=$(3) SDC_FILE=$(4) VIEW_SPEF=$(FINAL)/$(DESIGN).spef \
+	  LIB_FILES='$(2)' INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(FINAL)/$(1)/views.log | grep -E '^[a-z]+: |^(worst|tns) ' \
+	  || { tail -20 $(FINAL)/$(1)/views.log; exit 1; }
+endef
+
+$(FINAL)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN).odb flow/shift.tcl constraints/shift.sdc
+	@echo "shift: $(LAYOUT_TOOL), flow/shift.tcl"
+	@mkdir -p $(FINAL)/shift
+	@RESULTS=$(FINAL)/shift SDC_FILE=constraints/shift.sdc INPUT_SPEF=$(FINAL)/$(DESIGN).spef \
+	  INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  $(LAYOUT_RUN) flow/shift.tcl 2>&1 | tee $(FINAL)/shift/shift.log | grep -E '^[a-z]+: |^(worst|tns) ' \
+	  || { tail -20 $(FINAL)/shift/shift.log; exit 1; }
+	@mv $(FINAL)/shift/$(DESIGN)_shift.sdc $@
+
+# Picture of the routed layout
+route_image: $(FINAL)/$(DESIGN).png
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/image.tcl
+	@echo "image: openroad, flow/image.tcl"
+	@IMAGE_DEF=$(FINAL)/$(DESIGN).def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(FINAL)/image.log 2>&1 \
+	  || { tail -20 $(FINAL)/image.log; exit 1; }
+	@test -s $@
+
+# Everything that goes to the top-level owner
+handoff: final gds views route_image
+
 define layout_stage
 	@echo "$(1): $(LAYOUT_TOOL), flow/$(1).tcl"
 	@start=$$(date +%s); \
-	RESULTS=$(@D) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2) \
+	RESULTS=$(@D) SDC_FILE=$(LAYOUT_SDC_FILE) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(2) \
 	  $(LAYOUT_RUN) flow/$(1).tcl 2>&1 | tee $(@D)/$(1).log | grep -E '^[a-z]+: |^(worst|tns) ' \
 	  || { tail -20 $(@D)/$(1).log; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
@@ -96,6 +212,11 @@ floorplan_check: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 	  openroad -exit -no_splash checks/floorplan_check.tcl 2>&1 | grep -v "^\[INFO"
 
 clean_flow:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/detail_place
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/detail_place \
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/global_route $(FLOW_BUILD)/detail_route $(FLOW_BUILD)/eco $(FLOW_BUILD)/lane_trim $(FINAL)
 
 FORCE:
+
+# Equivalence, own checks and continuous integration
+include tools/equiv.mk
+include ci.mk

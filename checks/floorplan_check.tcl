@@ -2,6 +2,8 @@
 
 # Targets
 set plan_utilization 0.52
+set plan_aspect 1.6
+set plan_aspect_tolerance 0.05
 set plan_placed_utilization {0.50 0.60}
 set plan_layers {M1 M7}
 set plan_noc_layer M7
@@ -115,8 +117,9 @@ judge [expr {$utilization >= [lindex $plan_placed_utilization 0] && $utilization
 judge [expr {$narrow_rows == 0}] "no row narrower than $plan_least_gap um ($narrow_rows found)"
 set core_width [expr {[core xMax] - [core xMin]}]
 set core_height [expr {[core yMax] - [core yMin]}]
-judge [expr {$core_height > $core_width}] \
-  "core [um $core_width] x [um $core_height] um, taller than wide (1:[format %.2f [expr {double($core_height) / $core_width}]])"
+set aspect [expr {double($core_height) / $core_width}]
+judge [expr {abs($aspect / $plan_aspect - 1) <= $plan_aspect_tolerance}] \
+  "core [um $core_width] x [um $core_height] um, taller than wide at 1:[format %.2f $aspect], planned 1:$plan_aspect"
 
 # Bank macros in their orientations, register files at their band edges
 set band_low [core yMin]
@@ -369,16 +372,17 @@ proc source_of {iterm kinds} {
     if {$next eq ""} {
       return [list cell $inst $inversions]
     }
-    if {[string match INV* $master_name]} {
+    if {[string match *INV* $master_name]} {
       incr inversions
     }
     set iterm $next
   }
   return ""
 }
-set clock_kinds {ICG* CLK BUF* A INV* A}
-set data_kinds {BUF* A INV* A}
-set enable_kinds {BUF* A INV* A}
+# Repair also buffers with the clock inverters (CKINVDC)
+set clock_kinds {ICG* CLK BUF* A INV* A CKINV* A}
+set data_kinds {BUF* A INV* A CKINV* A}
+set enable_kinds {BUF* A INV* A CKINV* A}
 
 set domain {}
 set enable_faults 0
@@ -407,7 +411,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -421,7 +425,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] &&
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
         [reaches_port [[$inst findITerm Y] getNet] $port]} {
       return 1
     }

@@ -13,6 +13,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 endif
 SDC_FILE ?= constraints/func.sdc
 SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
+LAYOUT_SDC_FILE := flow/layout.sdc
 SDC_DIRS ?= /opt/signoff
 
 # Memory macros
@@ -27,6 +28,20 @@ SLOW_LIBS := $(foreach vt,$(SLOW_VTS), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Fast corner, for hold and the fast timing view
+FAST_LIBS := $(foreach vt,$(SLOW_VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Cell layouts for the GDS, which the memory macros lack
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \

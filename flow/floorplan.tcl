@@ -62,9 +62,12 @@ set slot_x(0,lo) 0
 set slot_x(0,hi) [snap_up [expr {$ram_width + $channel}] $site_width]
 set slot_x(1,lo) [snap_up [expr {$slot_x(0,hi) + $ram_width + $gap}] $site_width]
 set slot_x(1,hi) [snap_up [expr {$slot_x(1,lo) + $ram_width + $channel}] $site_width]
-set core_width [snap_up [expr {$slot_x(1,hi) + $ram_width}] $site_width]
+set row_width [snap_up [expr {$slot_x(1,hi) + $ram_width}] $site_width]
 
-# Size the logic band for the target utilization over the free area
+# Size the core for the target utilization and aspect ratio. The free area is the
+# core less the two macro rows, the register files and the halos round them, so
+# the core area is the free area needed plus what is blocked, and the width follows
+# from the aspect ratio. The width beyond the rows is a logic strip at the east edge.
 set regfile_blocked 0
 foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
   set master [$db findMaster $master_name]
@@ -72,9 +75,18 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
     set regfile_blocked [expr {$regfile_blocked + double([$master getWidth] + 2 * $halo) * ([$master getHeight] + 2 * $halo)}]
   }
 }
+set rows_blocked [expr {2.0 * ($row_width + $halo) * ($ram_height + $halo)}]
 set free_needed [expr {$cell_area / $target_utilization}]
-set band_height [expr {round(($free_needed + $regfile_blocked) / $core_width) + 2 * $halo}]
-puts "floorplan: logic band [um $band_height] um for [format %.0f [expr {$free_needed / $dbu / $dbu}]] um2 free"
+set core_needed [expr {$free_needed + $rows_blocked + $regfile_blocked}]
+set core_width [snap_up [expr {round(sqrt($core_needed / $core_aspect))}] $site_width]
+set strip_width [expr {$core_width - $row_width}]
+if {$strip_width < round($narrow_gap * $dbu)} {
+  error "floorplan: east strip of [um $strip_width] um is under the least gap of $narrow_gap um"
+}
+set band_height [expr {round($core_needed / $core_width) - 2 * $ram_height}]
+puts "floorplan: [format %.0f [expr {$free_needed / $dbu / $dbu}]] um2 free needed,\
+  [format %.0f [expr {($rows_blocked + $regfile_blocked) / $dbu / $dbu}]] um2 blocked"
+puts "floorplan: core width [um $core_width] um, east strip [um $strip_width] um, logic band [um $band_height] um"
 
 # Make a first floorplan to learn the track grid
 set core_height [snap_up [expr {2 * $ram_height + $band_height}] $row_height]
@@ -158,6 +170,7 @@ foreach inst [instances_of fakeram7_256x256] {
 
 # Place the register files at the band ends near their users
 set edge_offset [snap_up [expr {round($regfile_edge_offset * $dbu)}] $site_width]
+set east_offset [snap_up [expr {round($regfile_east_offset * $dbu)}] $site_width]
 foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
   set master [$db findMaster $master_name]
   foreach inst [instances_of $master_name] {
@@ -167,7 +180,7 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
     if {$edge eq "west"} {
       set x [expr {$core_lx + $edge_offset}]
     } else {
-      set x [expr {$core_ux - [snap_up [expr {$edge_offset + [$master getWidth]}] $site_width]}]
+      set x [expr {$core_ux - [snap_up [expr {$east_offset + [$master getWidth]}] $site_width]}]
     }
     if {$side eq "top"} {
       set y [macro_row_y $master $orient [expr {$band_top - $halo - [$master getHeight]}] -1]
@@ -177,18 +190,35 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
     place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts "floorplan: $name at [um $x] [um $y] $orient"
+
+    # Keep the global placer back from the pins, which face the band, so that the
+    # router can reach them. Without it the east file's pins were left with markers.
+    set keepout [expr {round($regfile_pin_keepout * $dbu)}]
+    set y_top [expr {$y + [$master getHeight]}]
+    if {$edge eq "west"} {
+      set x_pins [expr {$x + [$master getWidth] + $halo}]
+      create_blockage -region [list [um $x_pins] [um $y] [um [expr {$x_pins + $keepout}]] [um $y_top]] -soft
+    } else {
+      set x_pins [expr {$x - $halo}]
+      create_blockage -region [list [um [expr {$x_pins - $keepout}]] [um $y] [um $x_pins] [um $y_top]] -soft
+    }
+
+    # Block a gap to the core's edge that is too narrow for rows
+    set x_right [expr {$x + [$master getWidth]}]
+    if {$edge eq "east" && $core_ux - $x_right < round($narrow_gap * $dbu)} {
+      create_blockage -region [list [um $x_right] [um $y] [um $core_ux] [um $y_top]]
+    }
   }
 }
 
-# Block the bank channels, the gaps between banks and the sliver at the east edge
+# Block the bank channels and the gaps between banks
 foreach row {north south} {
   set y0 [um $row_y($row)]
   set y1 [um [expr {$row_y($row) + $ram_height}]]
   foreach {from to} [list \
       [expr {$slot_x(0,lo) + $ram_width}] $slot_x(0,hi) \
       [expr {$slot_x(0,hi) + $ram_width}] $slot_x(1,lo) \
-      [expr {$slot_x(1,lo) + $ram_width}] $slot_x(1,hi) \
-      [expr {$slot_x(1,hi) + $ram_width}] $core_width] {
+      [expr {$slot_x(1,lo) + $ram_width}] $slot_x(1,hi)] {
     if {$to > $from} {
       create_blockage -region [list [um [expr {$core_lx + $from}]] $y0 [um [expr {$core_lx + $to}]] $y1]
     }
@@ -206,9 +236,10 @@ foreach position {0 1} {
   create_blockage -region [list $x0 [expr {$y_high - $mouth_depth}] $x1 $y_high] -soft
 }
 
-# Block the sliver between the north row and the core's top edge
+# Block the sliver between the north row and the core's top edge, leaving the east strip open
 if {$core_uy > $north_y + $ram_height} {
-  create_blockage -region [list [um $core_lx] [um [expr {$north_y + $ram_height}]] [um $core_ux] [um $core_uy]]
+  create_blockage -region [list [um $core_lx] [um [expr {$north_y + $ram_height}]] \
+    [um [expr {$core_lx + $row_width}]] [um $core_uy]]
 }
 
 # Swap the flops for scan flops, ahead of the constraints that name their pins

@@ -7,12 +7,23 @@ set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 file mkdir $results
 
-# Read the kit, the macro views and the slow-corner libraries
+# Read the kit, the macro views and the libraries of the slow corner, and of the
+# fast one where a stage repairs hold at both
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Read the netlist or the previous stage

@@ -38,12 +38,15 @@ set_io_pin_constraint -pin_names {core_clk cfg_clk} -region left:$clock_low-$clo
 set west_ports [ports_like {host_* core_rst_n cfg_rst_n por_n}]
 set_io_pin_constraint -pin_names $west_ports -region left:$band_low-$band_high
 
-# Give each lane its stretch of the east edge, lane 0 at the top, with its clock among its data
+# Give each lane its stretch of the east edge, lane 0 at the top, with its clock among
+# its data. The lanes start below the east register file, so that their registers can
+# sit at the edge beside their pins.
+set lanes_top [expr {$band_high - $lane_top_offset}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set lane_ports [concat \
     [bus_bits lane${lane}_data 0 31] lane${lane}_clk [bus_bits lane${lane}_data 32 63] \
     [bus_bits lane${lane}_ctrl 0 7]]
-  set top [expr {$band_high - $lane * $lane_region}]
+  set top [expr {$lanes_top - $lane * $lane_region}]
   set_io_pin_constraint -pin_names $lane_ports -region right:[expr {$top - $lane_region}]-$top
   set_io_pin_constraint -pin_names $lane_ports -group -order
 }
@@ -51,7 +54,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Put the pause handshake and the receive clock below the lanes
 set pause_ports [ports_like {pause_* rx_clk rx_rst_n}]
 set_io_pin_constraint -pin_names $pause_ports \
-  -region right:$band_low-[expr {$band_high - $lane_count * $lane_region}]
+  -region right:$band_low-[expr {$lanes_top - $lane_count * $lane_region}]
 
 # Put the register bus on the north edge and scan on the south edge, over the gap between banks
 set gap_middle [um [expr {$core_lx + ($slot_x(0,hi) + $ram_width + $slot_x(1,lo)) / 2}]]

@@ -19,6 +19,13 @@ foreach line [split $setup_report "\n"] {
   if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} {
     continue
   }
+
+  # Skip inputs that reach nothing, such as the low AXI4-Lite address bits
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+      ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+    continue
+  }
   incr examined
   set target [expr {$port ne "" ? $port : [get_pins $name]}]
   if {[llength [find_timing_paths -to $target -path_delay max]] == 0} {

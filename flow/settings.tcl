@@ -4,12 +4,17 @@
 set site_name asap7sc7p5t
 set core_margin 2.16
 set target_utilization 0.52
+set core_aspect 1.6
 set bank_channel 10.0
 set bank_gap 7.0
 set macro_halo 2.0
 set narrow_gap 14.0
 set macro_pin_layer M4
 set regfile_edge_offset 17.0
+# The east file stands clear of the north row's corner, where the router could not
+# reach its pins, and 15 um from the edge. Pins nearer the edge were not reached either.
+set regfile_east_offset 15.0
+set regfile_pin_keepout 5.0
 set mouth_side 10.0
 set mouth_depth 8.0
 
@@ -42,6 +47,7 @@ set pin_layer_vertical M5
 set clock_pin_window 2.0
 set lane_count 8
 set lane_region 8.5
+set lane_top_offset 38.0
 set north_pin_span 20.0
 set south_pin_span 20.0
 
@@ -69,3 +75,54 @@ set scan_chains {core_clk 13 cfg_clk 2 rx_clk 1}
 
 # Placement
 set place_density 0.60
+
+# Constraints: the warnings expected behind the tree and with two corners
+set sdc_tree_warning {STA-1062\] generated clock cfg_clk has a pin with no way from its master core_clk}
+set sdc_corner_warning {STA-1122\] asap7sc7p5t_SIMPLE_\w+_FF_nldm_\d+/X(N)?OR2x[12]_ASAP7_75t_\w+ A to Y: the linked cell has no such group}
+
+# Clock trees
+set clock_wire_layer M5
+set macro_clock_pin_names {clk rclk wclk}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 40
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+set clock_balance_steps 8
+
+# Lane clocks
+set lane_leaf_buffer BUFx16f_ASAP7_75t_L
+set lane_register_cell SDFHx4_ASAP7_75t_SL
+set lane_output_inverter INVx6_ASAP7_75t_SL
+set lane_inverter_inset 3.0
+set lane_register_inset 8.0
+set lane_trim_vts {R L SL}
+set lane_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set lane_delay_buffer BUFx2_ASAP7_75t_R
+set lane_delay_step 25
+set lane_delay_limit 6
+
+# Timing repair: hold margins after the tree at the slow corner, and on the
+# global routes at both corners
+set setup_margin 0
+set hold_margin 20
+set routed_hold_margin 10
+set eco_hold_margin 5
+set hold_buffer_percent 20
+
+# Global routing: capacity kept back on each layer for the detailed router
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set min_clock_layer M4
+set route_retry_rounds 3
+
+# Fill: each threshold's own fillers and decaps, since rows mix thresholds
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+set physical_cells [concat $filler_cells [list $tap_cell]]

@@ -1,0 +1,37 @@
+# Final database and hand-off files
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_nets.tcl]
+
+# Save the database, DEF and netlist ahead of extraction, which drops the router's patches
+write_db $results/$design.odb
+write_def $results/$design.def
+write_verilog -remove_cells $physical_cells $results/$design.v
+puts "final: wrote $results/$design.odb, .def and .v"
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/$design.spef
+read_spef $results/$design.spef
+puts "final: wrote $results/$design.spef"
+
+# Read the functional constraints on the extracted wires, so that the port budgets
+# refer to the register nearest the mean arrival of the routed tree
+set ::clock_tree_built 1
+source [file join $flow_dir constraints.tcl]
+write_sdc $results/${design}_func.sdc
+puts "final: wrote $results/${design}_func.sdc"
+
+# Report timing, trees and lanes at the slow corner
+source [file join $flow_dir clock_report.tcl]
+report_checks -path_delay max -group_path_count 5 -format end > $results/timing.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $results/timing.txt
+report_checks -path_delay max >> $results/timing.txt
+report_checks -path_delay min >> $results/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/drv.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+puts "final: timing in $results/timing.txt"

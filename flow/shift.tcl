@@ -1,0 +1,18 @@
+# Shift mode timing
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+read_spef $::env(INPUT_SPEF)
+set ::clock_tree_built 1
+source [file join $flow_dir constraints.tcl]
+
+# Report the shift paths
+report_checks -path_delay min -group_path_count 5 -format end > $results/timing_shift.txt
+report_checks -path_delay max -group_path_count 5 -format end >> $results/timing_shift.txt
+report_checks -path_delay min >> $results/timing_shift.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the constraints as the timer holds them
+write_sdc $results/${design}_shift.sdc
+puts "shift: wrote $results/${design}_shift.sdc"

@@ -1,0 +1,46 @@
+# Timing views and corner checks
+
+source [file join [file dirname [info script]] load.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_nets.tcl]
+set view $::env(VIEW_NAME)
+set ::clock_tree_built 1
+read_spef $::env(VIEW_SPEF)
+
+# Read the constraints. A timing model is written from the final constraints less
+# their port drivers, which it would count into every arc.
+if {$::env(VIEW_MODEL)} {
+  set sdc_file [open $::env(SDC_FILE)]
+  set kept {}
+  foreach line [split [read $sdc_file] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+      lappend kept $line
+    }
+  }
+  close $sdc_file
+  set ::env(SDC_FILE) $results/${design}_${view}_model.sdc
+  set sdc_file [open $::env(SDC_FILE) w]
+  puts $sdc_file [join $kept "\n"]
+  close $sdc_file
+}
+source [file join $flow_dir constraints.tcl]
+
+# Report timing and lanes at this corner
+source [file join $flow_dir clock_report.tcl]
+report_checks -path_delay max -group_path_count 5 -format end > $results/timing.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $results/timing.txt
+report_checks -path_delay max >> $results/timing.txt
+report_checks -path_delay min >> $results/timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/drv.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Write the timing model, and the abstract once
+if {$::env(VIEW_MODEL)} {
+  write_timing_model -library_name ${design}_${view} $results/${design}_${view}.lib
+  puts "views: wrote $results/${design}_${view}.lib"
+  if {$view eq "slow"} {
+    source [file join $flow_dir abstract.tcl]
+  }
+}
