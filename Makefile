@@ -219,4 +219,27 @@ FORCE:
 
 # Equivalence, own checks and continuous integration
 include tools/equiv.mk
+include checks/checks.mk
 include ci.mk
+
+.PHONY: bench xprop model signoff signoff_report
+
+# Testbench runs on the RTL
+bench:
+	tb/run_bench.sh
+
+# Four-state reset check on the RTL
+xprop:
+	checks/xprop_check.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Sign-off: every layout result and view, the sign-off command, then the
+# project's own checks, which all run even when the command fails
+signoff: handoff
+	@status=0; \
+	signoff run signoff/txbuf.toml --out build/signoff/txbuf -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks xprop || status=1; \
+	exit $$status
