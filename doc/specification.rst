@@ -224,6 +224,38 @@ Word 0 on the lanes               g + 5
 
 Grant to first egress word is thus five cycles, one under the limit of six.
 
+Floorplan
+---------
+
+Two rows of four 256x256 macros sit at the north and south core edges with the logic band between them. Each bank's two macros face each other across a 10 um channel, mirrored so that their pins face the channel and their clock and control pins lie next to the band (north row: low half R180, high half MX; south row: low half MY, high half R0), and the two bank pairs of a row stand 7 um apart. Channels and gaps narrower than 14 um carry a hard placement blockage and only routing. Soft blockages at the four channel mouths keep the mouths from crowding. The descriptor and tag memories sit at the band's west edge near the fetch logic, and the page-list memory at its east edge near the scheduler.
+
+The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6:
+
+=============================================== ==============
+Quantity                                        Value
+=============================================== ==============
+Cell area of the scan netlist                   13,748.5 um2
+Free area needed at 52%                         26,439 um2
+Macro rows with channels, gaps and halos        27,874 um2
+Register files with halos                       1,325 um2
+Core area                                       55,638 um2
+Core width, square root of area over 1.6         186.516 um
+Core height, north row on its pin tracks        299.16 um
+Aspect ratio                                    1:1.604
+Die                                             190.836 x 303.48 um
+=============================================== ==============
+
+The macro rows are 160 um wide, so the remaining 26.5 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.8%.
+
+Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
+
+Clock trees
+-----------
+
+The core and configuration trees are built together and balanced to each other within 8 ps, because their registers exchange data as synchronous paths. The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. The 12 clock gates keep their subtrees. Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
+
+The layout stages time with ``scan_en`` free instead of held at 0, so that hold repair also covers the shift paths, whose 10 ns clock leaves setup trivial. Sign-off reads the constraints of each mode as written.
+
 Size
 ----
 
@@ -238,3 +270,5 @@ Length Depth 1  Depth 2  Depth 3
 ====== ======== ======== ========
 
 Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fails and depths 2 and 3 never stall. The depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
+
+The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2. The design is far above the estimate of about 50,000 with its sizing parameter at the low end of its accepted range. At the current RTL synthesis gives 82,367 cells with 20,539 registers and 12,252 um2 of cell area, and the routed layout holds about 104,000 cells once scan, the clock trees, repair and hold buffers are in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800) and the descriptor beat and lookahead registers of the fetch units.
