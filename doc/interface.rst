@@ -201,5 +201,7 @@ Ordering where requests meet
      - The later read's entries wait in their slots until the earlier read is written, so ``CONS`` and the frames keep ring order
    * - A completion for a freed or reused tag
      - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
+   * - Several classes ready to start a frame fetch at once
+     - The order of their host reads is free; each class's own reads keep descriptor order
    * - Every page of a class's quota held
      - Fetch of that class waits; other classes with pages in their quota go on

@@ -108,3 +108,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low."
+
+# AXI4-Lite details that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "Every register access answers OKAY, as the interface description states, so both responses are tied to 0."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "Registers are 32 bits wide and address bits 1:0 are ignored, as the interface description states."

@@ -270,6 +270,7 @@ module txbuf_tb;
     int entries;
     bit written;
     bit dropped;
+    int number;
   } descriptor_state_t;
 
   descriptor_state_t descriptor_reads[int];
@@ -284,6 +285,12 @@ module txbuf_tb;
   int dropped_reads = 0;
   int discarded_reads = 0;
   int late_reads = 0;
+
+  // Descriptor reads of each class since the last core reset, and the reads dropped in flight
+  // after an older read of their class failed, by the parity of their place in that count.
+  int class_reads[CLASSES];
+  int flight_drops[CLASSES][2];
+
   bit epoch_known = 0;
   logic epoch_expected = 1'b0;
 
@@ -685,7 +692,8 @@ module txbuf_tb;
           end
           live_reads[cls].push_back(descriptor_serial);
         end
-        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped};
+        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped, class_reads[cls] % 2};
+        class_reads[cls]++;
         read.descriptor = descriptor_serial;
         descriptor_serial++;
         descriptor_outstanding[cls]++;
@@ -806,6 +814,7 @@ module txbuf_tb;
             descriptor_reads.delete(younger);
           end else begin
             descriptor_reads[younger].dropped = 1;
+            flight_drops[cls][descriptor_reads[younger].number]++;
           end
         end
         void'(live_reads[cls].pop_back());
@@ -1453,6 +1462,7 @@ module txbuf_tb;
         live_reads[c].delete();
         fetch_next[c] = 0;
         late_read_allowed[c] = 0;
+        class_reads[c] = 0;
         pauses_exact[c] = !class_paused_now(c);
       end
       model_stale = 0;
@@ -2865,7 +2875,98 @@ module txbuf_tb;
     frame_sizes();
     ring_sizes();
     short_frames();
+    rotation_order();
     check_counters("directed");
+  endtask
+
+  // Strict classes 1, 2, 5 and 6 and round robin classes 0, 3, 4 and 7, every frame ready before
+  // pacing lets egress go. Each strict grant after the first goes to the next strict class after
+  // the last one granted that still has a frame. The round robin order depends on deficits left
+  // by earlier traffic, so only its place behind the strict frames is checked.
+  task automatic rotation_order();
+    logic [7:0] strict_set;
+    int left[CLASSES];
+    int strict_left;
+    int strict_sent;
+    int previous;
+    int cls;
+    int want;
+    int primer_seen;
+    longint start;
+    strict_set = 8'b0110_0110;
+    bench::note("rotation: strict classes 1, 2, 5 and 6, round robin classes 0, 3, 4 and 7 behind a primer frame");
+    axi_write(REG_PACE_GAIN, 32'd1);
+    axi_write(REG_CONTROL, 32'd1);
+    for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, strict_set[c]);
+    end
+    primer_seen = class_frames_seen[4];
+    post_frame(4, 4000, 0);
+    commit(4);
+    start = cycle;
+    while (class_frames_seen[4] == primer_seen) begin
+      wait_core(8);
+      if (cycle - start > 20000) begin
+        bench::fail($sformatf("primer frame not sent: %s", bench::state_summary()));
+      end
+    end
+    egress_log.delete();
+    strict_left = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      left[c] = 6;
+      for (int i = 0; i < left[c]; i++) begin
+        post_frame(c, bench::random_range(129, 700), bench::random_range(0, 2));
+      end
+      if (strict_set[c]) begin
+        strict_left += left[c];
+      end
+      commit(c);
+    end
+    wait_frames_loaded();
+    if (egress_log.size() != 0) begin
+      bench::fail($sformatf("class %0d sent a frame while pacing held egress", egress_log[0].cls));
+    end
+    axi_write(REG_CONTROL, 32'd0);
+    drain();
+
+    previous = -1;
+    strict_sent = 0;
+    foreach (egress_log[i]) begin
+      cls = egress_log[i].cls;
+      if (!strict_set[cls]) begin
+        if (strict_left > 0) begin
+          bench::fail($sformatf("round robin class %0d sent frame %0d while %0d strict frames were ready", cls,
+                                egress_log[i].frame, strict_left));
+        end
+        continue;
+      end
+      if (previous >= 0) begin
+        want = previous;
+        for (int step = 1; step <= CLASSES; step++) begin
+          if (strict_set[(previous + step) % CLASSES] && left[(previous + step) % CLASSES] > 0) begin
+            want = (previous + step) % CLASSES;
+            break;
+          end
+        end
+        if (cls != want) begin
+          bench::fail($sformatf("strict class %0d granted after class %0d, expected class %0d by rotating priority",
+                                cls, previous, want));
+        end
+      end
+      left[cls]--;
+      strict_left--;
+      strict_sent++;
+      previous = cls;
+    end
+    if (strict_sent != 24) begin
+      bench::fail($sformatf("bench: %0d strict frames sent, expected 24", strict_sent));
+    end
+    bench::note("rotation: strict grants followed rotating priority");
+
+    for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, c == 3 || c == 4);
+    end
+    axi_write(REG_PACE_GAIN, 32'd160);
   endtask
 
   task automatic test_random();
@@ -3001,6 +3102,65 @@ module txbuf_tb;
       drain();
     end
     check_counters("errors, short latency");
+
+    failed_read_pairs();
+    check_counters("errors, read pairs");
+  endtask
+
+  // Fail a descriptor read of each class while the next read of that class is in flight, until
+  // on every class a read of each parity has been dropped. The host completes in issue order, so
+  // the failed read always ends first.
+  task automatic failed_read_pairs();
+    bit done;
+    int younger;
+    bench::note("errors: a failed descriptor read with the next read of its class in flight, on every class");
+    host_in_order = 1;
+    host_latency_min = 60;
+    host_latency_max = 60;
+    for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, 0);
+    end
+    for (int round = 0; round < 6; round++) begin
+      done = 1;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
+          done = 0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+
+      // move a class on by one read where the next pair would drop a parity already seen
+      for (int c = 0; c < CLASSES; c++) begin
+        younger = (class_reads[c] + 1) % 2;
+        if (flight_drops[c][younger] > 0 && flight_drops[c][1 - younger] == 0) begin
+          post_frame(c, 64, 0);
+          commit(c);
+        end
+      end
+      drain();
+
+      // post two lines of entries and fail the first read
+      for (int c = 0; c < CLASSES; c++) begin
+        if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
+          descriptor_errors_pending[c] = 1;
+          for (int i = 0; i < 16; i++) begin
+            post_frame(c, bench::random_range(64, 200), bench::random_range(0, 2));
+          end
+          commit(c);
+        end
+      end
+      drain();
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      bench::note($sformatf("errors: class %0d dropped %0d even and %0d odd reads in flight", c, flight_drops[c][0],
+                            flight_drops[c][1]));
+      if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
+        bench::fail($sformatf("bench: class %0d never had a read of each parity dropped in flight", c));
+      end
+    end
+    host_in_order = 0;
   endtask
 
   task automatic test_pause();
@@ -3099,6 +3259,70 @@ module txbuf_tb;
     drain();
     check_status();
     check_counters("pause");
+
+    pause_durations();
+    check_counters("pause durations");
+  endtask
+
+  // Pause every class at once with quanta that set each timer bit up to 13 in some class and clear
+  // it in another, and read STATUS until the last pause has ended. A class must read paused
+  // from the synchronizer latency after pause_ack rises up to its quanta in receive cycles, and
+  // running from that latency after the quanta have run out.
+  task automatic pause_durations();
+    logic [127:0] quanta;
+    logic [31:0] data;
+    logic [15:0] values[CLASSES];
+    realtime latency;
+    realtime issued;
+    realtime returned;
+    realtime last_expiry;
+    realtime first_running[CLASSES];
+    int reads;
+    values = '{16'h2000, 16'h1555, 16'h0AAA, 16'h2555, 16'h0F0F, 16'h00F0, 16'h0108, 16'h2AAA};
+    bench::note("pause: timers of every class loaded at once, STATUS read until each pause ends");
+    for (int c = 0; c < CLASSES; c++) begin
+      if (bench::class_paused_now(c)) begin
+        bench::fail($sformatf("bench: class %0d is still paused before the timer check", c));
+      end
+      quanta[16*c +: 16] = values[c];
+      first_running[c] = -1.0;
+    end
+    pause_handshake(8'hFF, quanta, 0);
+
+    // Three core cycles of synchronizer and one configuration cycle of register sampling.
+    latency = 3 * core_period_ns + 2 * core_period_ns;
+    last_expiry = 0.0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (pause_expiry[c] > last_expiry) begin
+        last_expiry = pause_expiry[c];
+      end
+    end
+    reads = 0;
+    while ($realtime < last_expiry + 4 * latency) begin
+      issued = $realtime;
+      axi_read(REG_STATUS, data);
+      returned = $realtime;
+      reads++;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (issued > pause_start[c] + latency && returned < pause_expiry[c] && data[c] !== 1'b1) begin
+          bench::fail($sformatf("STATUS %b read from %0.3f to %0.3f ns: class %0d runs, but its %0d quanta from %0.3f ns last until %0.3f ns",
+                                data[7:0], issued, returned, c, values[c], pause_start[c], pause_expiry[c]));
+        end
+        if (issued > pause_expiry[c] + latency && data[c] !== 1'b0) begin
+          bench::fail($sformatf("STATUS %b read from %0.3f to %0.3f ns: class %0d is still paused, but its %0d quanta from %0.3f ns ended at %0.3f ns",
+                                data[7:0], issued, returned, c, values[c], pause_start[c], pause_expiry[c]));
+        end
+        if (data[c] === 1'b0 && first_running[c] < 0.0) begin
+          first_running[c] = returned;
+        end
+      end
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      bench::note($sformatf("pause: class %0d, %0d quanta, read running %0.1f receive cycles after pause_ack rose",
+                            c, values[c], (first_running[c] - pause_start[c]) / RX_PERIOD_NS));
+    end
+    bench::note($sformatf("pause: %0d reads of STATUS", reads));
+    check_status();
   endtask
 
   task automatic check_floor(input int cls, input int floor_value);
@@ -3889,6 +4113,9 @@ module txbuf_tb;
       fetch_next[c] = 0;
       late_read_allowed[c] = 0;
       late_read_start[c] = 0;
+      class_reads[c] = 0;
+      flight_drops[c][0] = 0;
+      flight_drops[c][1] = 0;
       descriptor_errors_pending[c] = 0;
       attribution_taken[0][c] = 0;
       pause_start[c] = -1.0;
