@@ -1,0 +1,108 @@
+# Project checks beside the sign-off command
+
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift
+CHECKS_BUILD ?= build/checks
+CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
+CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
+CHECK_JOBS ?= 4
+
+# The shift simulation takes the placed design until the routed one exists
+SCAN_DEF ?= $(firstword $(wildcard $(CHECK_DEF)) $(FLOW_BUILD)/detail_place/$(DESIGN).def)
+
+# Libraries of each corner, macros with their only view
+check_libs = $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=flow/settings.tcl \
+  CHECK_LIBS_SS='$(strip $(call check_libs,SS))' \
+  CHECK_LIBS_TT='$(strip $(call check_libs,TT))' \
+  CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
+CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
+
+.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
+
+# Run every check, and fail after all have run
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
+	echo "checks: PASS, $(words $(CHECKS)) of $(words $(CHECKS))"
+
+# Extract the routed design
+$(CHECK_SPEF): $(CHECK_DEF) checks/extract.tcl
+	@echo "extract: $(CHECK_DEF)"
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@.new $(CHECK_RUN) -threads $(CHECK_JOBS) checks/extract.tcl \
+	  > $(CHECKS_BUILD)/extract.log 2>&1 || { grep '^extract: ' $(CHECKS_BUILD)/extract.log; tail -5 $(CHECKS_BUILD)/extract.log; exit 1; }
+	@grep '^extract: ' $(CHECKS_BUILD)/extract.log
+	@mv $@.new $@
+
+# Checks of the routed design
+clock_tree: $(CHECK_SPEF)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/clock_tree.tcl
+
+lane_table: $(CHECK_SPEF)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/lane_table.tcl
+
+slvt_share:
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/slvt_share.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+m7_reservation:
+	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/m7_reservation.tcl 2>&1 | grep -v '^\[INFO ODB'
+
+scan_shift:
+	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
+
+# Negative tests: each check must fail on a bad input
+NEGATIVE := $(CHECKS_BUILD)/negative
+EXPECT_FAILURE := tests/expect_failure.sh
+
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing
+	@echo "negative: PASS, every check failed on its bad input"
+
+extract-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/extract.log extract env CHECK_DEF=tests/cases/extract/unrouted.def \
+	  CHECK_SPEF=$(NEGATIVE)/unrouted.spef $(CHECK_RUN) checks/extract.tcl
+
+slvt_share-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/slvt_share.log slvt_share env CHECK_DEF=tests/cases/slvt_share/mostly_slvt.def \
+	  $(CHECK_RUN) checks/slvt_share.tcl
+
+m7_reservation-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/m7_reservation.log m7_reservation env CHECK_DEF=tests/cases/m7_reservation/blocked_tracks.def \
+	  $(CHECK_RUN) checks/m7_reservation.tcl
+
+$(NEGATIVE)/slow_leaf.spef: $(CHECK_SPEF) tests/cases/parasitics/slow_net.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/parasitics/slow_net.py $< $@ --clock-leaf
+
+clock_tree-negative: $(NEGATIVE)/slow_leaf.spef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/clock_tree.log clock_tree env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$< \
+	  $(CHECK_RUN) checks/clock_tree.tcl
+
+clock_tree-missing:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/clock_tree_missing.log clock_tree env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(NEGATIVE)/missing.spef \
+	  $(CHECK_RUN) checks/clock_tree.tcl
+
+$(NEGATIVE)/slow_lane.spef: $(CHECK_SPEF) tests/cases/parasitics/slow_net.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/parasitics/slow_net.py $< $@ --port lane3_clk
+
+lane_table-negative: $(NEGATIVE)/slow_lane.spef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table.log lane_table env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$< \
+	  CHECK_LANE_TABLE=$(NEGATIVE)/lane_table.rst $(CHECK_RUN) checks/lane_table.tcl
+
+$(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/scan_shift/cut_clock.py $< $@
+
+scan_shift-negative: $(NEGATIVE)/cut_clock.def
+	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
+	  checks/scan_shift.sh
