@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst at SS in functional mode from the flow's own reports unless the run is a sign-off run; hold is the worst over SS and FF. The records beside this file give the failing paths or report lines, the diagnosis and the fix.
+
+====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
+Run    Commit   Stage reached  WNS (ps)   TNS (ns)   Hold (ps)    Overflow   DRC      Area               Decided
+====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
+r01    8cd6523  detail place   +8 / -58   -31.0      not timed    59 edges   not run  13,391 um2 cells   WQ_DEPTH 2; outline to be derived
+r02    1b965f8  clock tree     not timed  not timed  not timed    not run    not run  13,748 um2 cells   outline 1:1.6; macro leaf buffers
+r03    1b965f8  final          +50        not noted  -12.8 (FF)   0          0        not noted          two-corner repair after global route
+r04    1b965f8  final          +11.9      -5.09      +4.2 (FF)    0          0        38,828 um2 total   lanes -6 to -15 ps, three attempts
+r05    1b965f8  sign-off       +4.9       0          +2.0 (SS)    0          0        15,566 um2 cells   IR drop and port buffers open
+====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
+
+In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
