@@ -245,6 +245,11 @@ Aspect ratio                                    1:1.604
 Die                                             190.836 x 303.48 um
 =============================================== ==============
 
+.. image:: images/txbuf_placed.png
+   :alt: Placed txbuf, macro rows north and south, logic band and east strip
+
+The picture shows the placed layout of commit 1b965f8 (run r04), before the clock tree.
+
 The macro rows are 160 um wide, so the remaining 26.5 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.8%.
 
 Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
