@@ -35,6 +35,6 @@ The top level keeps every third M7 track free across the block for the NoC links
 Hand-off views
 --------------
 
-``make handoff`` builds the final database and writes the hand-off views into ``build/flow/final``: the GDS (``txbuf.gds``), the LEF abstract (``txbuf.lef``, which leaves the reserved M7 tracks open), a Liberty timing view for the slow and the fast corner (``txbuf_slow.lib``, ``txbuf_fast.lib``, each written in a session of its own from constraints without driving cells), the final netlist (``txbuf.v``), the SPEF (``txbuf.spef``) and the constraints of both modes (``txbuf_func.sdc``, ``txbuf_shift.sdc``, copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``). The fakeram and fakeregfile macros have no layout in the kit, so the GDS leaves them as empty cells of their LEF size for the chip's own views. The lane table with the data-to-clock skew of each lane at SS and FF, the lane-to-lane clock skew and the lane clock pulse widths is written by ``make lane_table`` into doc/lane_table.rst.
+``make handoff`` builds the final database and writes the hand-off views into ``build/flow/final``: the GDS (``txbuf.gds``), the LEF abstract (``txbuf.lef``, which leaves the reserved M7 tracks open), a Liberty timing view for the slow and the fast corner (``txbuf_slow.lib``, ``txbuf_fast.lib``, each written in a session of its own from constraints without driving cells), the final netlist (``txbuf.v``), the SPEF (``txbuf.spef``) and the constraints of both modes (``txbuf_func.sdc``, ``txbuf_shift.sdc``, written by the timer from ``constraints/func.sdc`` and ``constraints/shift.sdc`` as read on the final layout). The fakeram and fakeregfile macros have no layout in the kit, so the GDS leaves them as empty cells of their LEF size for the chip's own views. The lane table with the data-to-clock skew of each lane at SS and FF, the lane-to-lane clock skew and the lane clock pulse widths is written by ``make lane_table`` into doc/lane_table.rst.
 
 Equivalence of the netlists with the RTL is proved in functional mode only, with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` uncompared; the scan chains are checked by the project's shift simulation instead, and the clock-domain crossings by the sign-off command's crossing check.
