@@ -379,10 +379,10 @@ proc source_of {iterm kinds} {
   }
   return ""
 }
-# Repair also buffers with the clock inverters (CKINVDC)
-set clock_kinds {ICG* CLK BUF* A INV* A CKINV* A}
-set data_kinds {BUF* A INV* A CKINV* A}
-set enable_kinds {BUF* A INV* A CKINV* A}
+# Repair also buffers with the clock buffers and inverters (CKINVDC)
+set clock_kinds {ICG* CLK BUF* A INV* A CKINV* A CKBUF* A}
+set data_kinds {BUF* A INV* A CKINV* A CKBUF* A}
+set enable_kinds {BUF* A INV* A CKINV* A CKBUF* A}
 
 set domain {}
 set enable_faults 0
@@ -411,7 +411,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
     }
   }
@@ -425,7 +425,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|CKBUF)} [[$inst getMaster] getName]] &&
         [reaches_port [[$inst findITerm Y] getNet] $port]} {
       return 1
     }

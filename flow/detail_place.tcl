@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir constraints.tcl]
+source [file join $flow_dir port_buffers.tcl]
+
+# Put a buffer on every port that switches, ahead of repair, which keeps them
+buffer_every_port
 
 # Buffer the long and heavy nets, the scan enable among them
 estimate_parasitics -placement

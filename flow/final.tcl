@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir clock_nets.tcl]
+source [file join $flow_dir port_buffers.tcl]
 
 # Save the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $results/$design.odb
@@ -34,4 +35,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Count the ports that meet logic with no buffer between, which repair may have caused
+set unbuffered [unbuffered_ports 1]
+puts "final: [llength $unbuffered] ports without a buffer [lmap bterm [lrange $unbuffered 0 9] {$bterm getName}]"
 puts "final: timing in $results/timing.txt"

@@ -42,7 +42,16 @@ add_pdn_connect -grid block -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid block -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
-# Join the macros' M4 supply stripes to the M5 straps that cross them
+# Cross each register file with M5 straps of its own. A file draws 2 mW through its
+# M4 rows, and the block's straps cross one only once or twice.
+define_pdn_grid -name regfiles -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo $macro_halo
+add_pdn_stripe -grid regfiles -layer M5 -width [dict get $regfile_m5_strap width] \
+  -spacing [dict get $regfile_m5_strap spacing] -pitch [dict get $regfile_m5_strap pitch] \
+  -offset [dict get $regfile_m5_strap offset]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# Join the banks' M4 supply stripes to the M5 straps that cross them
 define_pdn_grid -name macros -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -61,9 +61,10 @@ set noc_track_period 3
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.032 pitch_tracks 168}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 2.0}
+set m7_strap {width 0.032 pitch_tracks 84}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set regfile_m5_strap {width 0.12 spacing 0.072 pitch 1.536 offset 0.6}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -75,6 +76,7 @@ set scan_chains {core_clk 13 cfg_clk 2 rx_clk 1}
 
 # Placement
 set place_density 0.60
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Constraints: the warnings expected behind the tree and with two corners
 set sdc_tree_warning {STA-1062\] generated clock cfg_clk has a pin with no way from its master core_clk}
