@@ -254,6 +254,18 @@ The macro rows are 160 um wide, so the remaining 26.5 um form one logic strip at
 
 Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
 
+=========== ========= ========= ======================================================
+Layer       Width     Pitch     Notes
+=========== ========= ========= ======================================================
+M5          0.12 um   5.4 um    Vertical, over the macros too, joined to their M4 pins
+M5, files   0.12 um   1.536 um  Extra straps over each register file
+M6          0.288 um  5.4 um    Horizontal
+M7          0.032 um  84 tracks Single-track straps on the tracks left to the block
+M8, M9      1.6 um    10.8 um   Top mesh; the M9 straps are the supply pins
+=========== ========= ========= ======================================================
+
+A register file draws its 2 mW through its M4 supply rows, and the block's M5 straps crossed each file only once or twice, so the current entered through one via column a rail and the drop there reached 4.6% (run r05). The files' own M5 straps, the denser M7 straps and the halved M8/M9 pitch spread that current.
+
 Clock trees
 -----------
 
