@@ -11,6 +11,8 @@ r02    1b965f8  clock tree     not timed  not timed  not timed    not run    not
 r03    1b965f8  final          +50        not noted  -12.8 (FF)   0          0        not noted          two-corner repair after global route
 r04    1b965f8  final          +11.9      -5.09      +4.2 (FF)    0          0        38,828 um2 total   lanes -6 to -15 ps, three attempts
 r05    1b965f8  sign-off       +4.9       0          +2.0 (SS)    0          0        15,566 um2 cells   IR drop and port buffers open
+r06    cf1b8ab  sign-off       +2.7       0          +4.4 (FF)    0          0        15,597 um2 cells   port buffers, IR drop 1.77%; recorded
+r07    8dcd45a  sign-off       +2.7       0          +4.4 (FF)    0          0        15,597 um2 cells   SIGNOFF PASS, same layout as r06
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
