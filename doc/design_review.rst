@@ -171,3 +171,8 @@ Found by the project
      - serious
      - A quota above 128 acts as 128
      - ``directed``
+   * - P4
+     - One class alone held line rate only up to about 44 cycles of read latency, against about 80 in the plan, because each descriptor read waited for eight free slots and a class had two reads at most
+     - moderate
+     - Up to eight reads per class, and reads of two entries or more while 16 tags are spare; line rate now holds to about 66 cycles, which is still short of the plan and listed as open
+     - ``single_class``, ``all_busy``; ``errors`` for failed reads with younger reads written and in flight

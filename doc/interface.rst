@@ -92,19 +92,24 @@ Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only 
 
 A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``.
 
-A class has at most two descriptor reads outstanding, and each read of a class starts at the entry after the read before. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. A later read of the class that was issued before the failure took effect is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. At most one such read reaches the host after the failed beat, and it starts at the entry after the failed read.
+A class has at most eight descriptor reads outstanding, and each read of a class starts at the entry after the read before. A read covers whole entries within one 64-byte line, never more than the class's free slots (those neither filled nor reserved), and never an entry at or beyond ``PROD``. A read that stops short of both the end of its line and ``PROD`` covers at least two entries, and is started only while at least 16 tags are free. The count is taken when the read is picked, so a few more tags can be in use by the time the request reaches the host. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. Every later read of the class is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. Reads of the class that were already on their way inside the block when the failed beat arrived can still reach the host after it. Each starts at the entry after the read that the class issued before it, and each is dropped when it completes.
 
 Read-latency bounds
 ~~~~~~~~~~~~~~~~~~~
 
-With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes. A single class is bounded by its 16 descriptor slots, refilled eight at a time by at most two reads. The testbench run ``+test=single_class +seed=9`` measures one class with 256-byte frames and pacing off, every read completing after the same latency, as the egress rate counted with 20 bytes of preamble and gap per frame over 400 Gb/s:
+With all classes busy, line rate holds up to about 290 core cycles of read latency, since 64 tags cover about 57 frames of 256 bytes with their descriptor reads. Descriptor reads stay whole lines there, because short reads need 16 spare tags. One class alone is bounded by its 16 descriptor slots, which it refills in reads of two entries or more while its earlier reads are in flight. The testbench runs ``+test=single_class +seed=9`` and ``+test=all_busy +seed=10`` measure this with 256-byte frames and pacing off, every read completing after the same latency, as the egress rate counted with 20 bytes of preamble and gap per frame over 400 Gb/s:
 
 =================== ====== ====== ====== ====== ====== ====== ====== ======
 Read latency        24     32     40     48     52     56     64     80
-Share of line rate  125%   116%   104%   95%    91%    87%    80%    71%
+One class           115%   115%   115%   115%   115%   114%   104%   86%
 =================== ====== ====== ====== ====== ====== ====== ====== ======
 
-One class alone therefore holds line rate up to about 44 cycles of read latency. Line rate at 64 cycles would take about 21 frames in flight, against about 18.6 that the slots allow. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so they are not the first limit.
+=================== ====== ====== ====== ====== ====== ======
+Read latency        64     160    240    270    290    320
+All eight classes   122%   121%   118%   106%   98%    90%
+=================== ====== ====== ====== ====== ====== ======
+
+One class alone therefore holds line rate up to about 66 cycles of read latency, and all eight classes up to about 285. At 80 cycles one class would need about 15 descriptors in flight and a few more written, against the 16 slots, since a slot is held from the issue of its read until the frame fetch takes the descriptor. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so they are not the first limit.
 
 Registers
 ---------

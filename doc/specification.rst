@@ -21,11 +21,11 @@ A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and `
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
-A class can have two descriptor reads outstanding. It fetches when it is enabled, ``PROD`` is ahead of its fetch index, fewer than two of its reads are outstanding, and at least eight of its 16 slots are neither filled nor reserved. A read reserves its slots when it is issued, so the second read of a class waits until the first leaves eight slots free. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD``, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
+A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. While at least 16 of the 64 tags are free, it also fetches a shorter stretch once two slots are free (``DESC_MIN_READ``). One class alone therefore refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
 
-The host may complete the two reads of a class in either order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. A later read of the class that is already issued is dropped when its beat arrives.
+The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. The number of a dropped read is not used again until its beat has arrived.
 
-The 16 slots bound the read latency that one class alone can cover, because each slot is held from the issue of its read until the frame fetch takes the descriptor, and a read waits for eight free slots. The measured bounds are in the interface description, section Read-latency bounds.
+The 16 slots bound the read latency that one class alone can cover, because each slot is held from the issue of its read until the frame fetch takes the descriptor. With whole-line reads only, a class could cover only about 44 cycles, since each read waited for eight free slots. The measured bounds are in the interface description, section Read-latency bounds.
 
 Page quotas
 ~~~~~~~~~~~
@@ -168,7 +168,7 @@ The unit contracts below fix the cycle-level behaviour between units. A signal "
 Tag context
 ~~~~~~~~~~~
 
-The frame fetch writes a tag's context when it issues the read, and the aligner reads it on each beat with one cycle of latency. A descriptor read has kind 0, its class, one word, the rotation of its address and pages 0, and its read number in bit 30 with bits 33:31 at 0. A read of 256 bytes or less has its second page 0.
+The frame fetch writes a tag's context when it issues the read, and the aligner reads it on each beat with one cycle of latency. A descriptor read has kind 0, its class, one word, the rotation of its address and pages 0, and its read number in bits 32:30 with bit 33 at 0. A read of 256 bytes or less has its second page 0.
 
 ========= =====================================================================
 Bits      Field
@@ -186,7 +186,7 @@ Bits      Field
 Descriptor fetch and frame fetch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``desc_avail[c]`` is high while class ``c`` has a descriptor in its slots. A pulse of ``desc_rd_en`` for class ``c`` in cycle t removes its head descriptor, returns it on ``desc_rd_data`` with ``desc_rd_valid`` in cycle t+1, and ``desc_avail`` reflects the removal from cycle t+1. Descriptor reads reach the request arbiter in the frame fetch by ``dreq_valid``/``dreq_ready``, and descriptor beats come back from the aligner by ``dcpl_valid``/``dcpl_ready`` with the class and the error flag. The prefetch and the frame fetch both number the descriptor reads of each class 0, 1, 0, and so on, in the order of the ``dreq`` handshake, and reset the count with the core. The frame fetch writes the number into the tag context, and the aligner returns it on ``dcpl_read`` with the descriptor beat. The prefetch keeps the first slot and the count of each read under its number, and issues a read only when its number is free, so a class whose reads complete out of order can wait for the older number.
+``desc_avail[c]`` is high while class ``c`` has a descriptor in its slots. A pulse of ``desc_rd_en`` for class ``c`` in cycle t removes its head descriptor, returns it on ``desc_rd_data`` with ``desc_rd_valid`` in cycle t+1, and ``desc_avail`` reflects the removal from cycle t+1. Descriptor reads reach the request arbiter in the frame fetch by ``dreq_valid``/``dreq_ready``, and descriptor beats come back from the aligner by ``dcpl_valid``/``dcpl_ready`` with the class and the error flag. The prefetch and the frame fetch both number the descriptor reads of each class 0 to 7 and round again, in the order of the ``dreq`` handshake, and reset the count with the core. The frame fetch writes the number into the tag context, and the aligner returns it on ``dcpl_read`` with the descriptor beat. The prefetch keeps the first slot and the count of each read under its number, and issues a read only when its number is free, so a class whose reads complete out of order can wait for the older number. The frame fetch counts the tags in use and raises ``tag_spare``, one cycle later, while at most 48 are in use.
 
 Frame fetch and page manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,7 @@ module txb_aligner (
   output logic [511:0] dcpl_data,
   output logic [2:0]   dcpl_class,
   output logic         dcpl_err,
-  output logic         dcpl_read,
+  output logic [txb_pkg::DESC_READ_BITS-1:0] dcpl_read,
 
   // page words to the bank write queues
   output logic [3:0]   wr_valid,
@@ -320,6 +320,6 @@ module txb_aligner (
   assign stale_en = stale_pulse;
 
   // pass the read number with a descriptor beat
-  assign dcpl_read = out_record[0];
+  assign dcpl_read = out_record[DESC_READ_BITS-1:0];
 
 endmodule

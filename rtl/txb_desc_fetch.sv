@@ -10,6 +10,7 @@ module txb_desc_fetch (
   input  logic [7:0][15:0] ring_prod,
   input  logic [7:0][4:0]  fetch_floor,
   input  logic [7:0]       paused,
+  input  logic             tag_spare,
   output logic [7:0][15:0] ring_cons,
 
   // descriptor reads to the request arbiter
@@ -25,7 +26,7 @@ module txb_desc_fetch (
   input  logic [511:0]     dcpl_data,
   input  logic [2:0]       dcpl_class,
   input  logic             dcpl_err,
-  input  logic             dcpl_read,
+  input  logic [txb_pkg::DESC_READ_BITS-1:0] dcpl_read,
 
   // descriptors to the frame fetch
   output logic [7:0]       desc_avail,
@@ -41,7 +42,8 @@ module txb_desc_fetch (
 
   import txb_pkg::*;
 
-  localparam int READS = 2;
+  localparam int READS = DESC_READS;
+  localparam int RB = DESC_READ_BITS;
 
   // pick the lowest set bit
   function automatic logic [7:0] first_one(input logic [7:0] request);
@@ -93,8 +95,8 @@ module txb_desc_fetch (
   logic [CLASSES-1:0][READS-1:0]      read_dropped;
   logic [CLASSES-1:0][READS-1:0][4:0] read_start;
   logic [CLASSES-1:0][READS-1:0][3:0] read_count;
-  logic [CLASSES-1:0]                 next_number;
-  logic [CLASSES-1:0]                 oldest_number;
+  logic [CLASSES-1:0][RB-1:0]         next_number;
+  logic [CLASSES-1:0][RB-1:0]         oldest_number;
 
   // size each class's next read
   logic [CLASSES-1:0][4:0]  slots_reserved;
@@ -105,6 +107,9 @@ module txb_desc_fetch (
   logic [CLASSES-1:0][3:0]  count_posted;
   logic [CLASSES-1:0][3:0]  count_floor;
   logic [CLASSES-1:0][3:0]  count_open;
+  logic [CLASSES-1:0][4:0]  free_slots;
+  logic [CLASSES-1:0][3:0]  count_free;
+  logic [CLASSES-1:0][3:0]  count_room;
   logic [CLASSES-1:0][3:0]  fetch_count;
   logic [CLASSES-1:0]       slots_open;
   logic [CLASSES-1:0]       floor_open;
@@ -126,14 +131,20 @@ module txb_desc_fetch (
       count_posted[c] = (posted[c] > 16'd8) ? 4'd8 : posted[c][3:0];
       count_floor[c] = (floor_room[c] > 5'd8) ? 4'd8 : floor_room[c][3:0];
       count_open[c] = (count_posted[c] < count_line[c]) ? count_posted[c] : count_line[c];
+      free_slots[c] = 5'd16 - slots_reserved[c];
+      count_free[c] = (free_slots[c] > 5'd8) ? 4'd8 : free_slots[c][3:0];
+      count_room[c] = (count_free[c] < count_open[c]) ? count_free[c] : count_open[c];
 
-      if (paused[c] && count_floor[c] < count_open[c]) begin
+      if (paused[c] && count_floor[c] < count_room[c]) begin
         fetch_count[c] = count_floor[c];
       end else begin
-        fetch_count[c] = count_open[c];
+        fetch_count[c] = count_room[c];
       end
 
-      slots_open[c] = (slots_reserved[c] <= 5'd8);
+      // A read takes the rest of its line or of the posted entries. While tags are spare, it may
+      // also take fewer, down to the smallest read, so that a class refills its slots in parts
+      // while its earlier reads are in flight.
+      slots_open[c] = (count_free[c] >= count_open[c]) | (tag_spare & (count_free[c] >= 4'(DESC_MIN_READ)));
       floor_open[c] = ~paused[c] | (slots_reserved[c] < floor_limit[c]);
       number_free[c] = ~read_busy[c][next_number[c]];
       index_settled[c] = ~class_failed[c] & ~class_advance[c] & ~class_rewind[c];
@@ -250,7 +261,7 @@ module txb_desc_fetch (
   end
 
   // sort an arriving beat
-  logic                     beat_number;
+  logic [RB-1:0]            beat_number;
   logic                     beat_live;
   logic                     beat_accept;
   logic                     beat_store;
@@ -279,7 +290,7 @@ module txb_desc_fetch (
   // completes first stays hidden until the older one is written, so CONS keeps ring order.
   logic [511:0]             beat_data;
   logic [2:0]               write_class;
-  logic                     write_number;
+  logic [RB-1:0]            write_number;
   logic                     write_visible;
   logic [3:0]               write_slot;
   logic [3:0]               write_left;
@@ -358,18 +369,53 @@ module txb_desc_fetch (
   logic [CLASSES-1:0]       read_hidden;
   logic [CLASSES-1:0]       release_read;
   logic [CLASSES-1:0]       retire_read;
-  logic [CLASSES-1:0]       other_live;
+  logic [CLASSES-1:0][READS-1:0] fail_younger;
+  logic [CLASSES-1:0][READS-1:0] stay_live;
   logic [CLASSES-1:0]       drop_younger;
+  logic [CLASSES-1:0][RB-1:0] next_oldest;
   logic [CLASSES-1:0][15:0] consumer_step;
+  logic [RB-1:0]            after_fail;
+  logic [RB-1:0]            next_after_fail;
+
+  // A read is younger than the failed one when it lies after it and before the next number in
+  // issue order. The next number equals the failed one only when every number is in use.
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      next_after_fail = next_number[c] - beat_number;
+      for (int r = 0; r < READS; r++) begin
+        after_fail = RB'(r) - beat_number;
+        fail_younger[c][r] = class_failed[c] & (after_fail != '0) & ((next_after_fail == '0) | (after_fail < next_after_fail));
+      end
+    end
+  end
+
+  // After the oldest read retires, the next live read in issue order becomes the oldest, or the
+  // next number when none is left. A written read is released only in a cycle without a beat, so
+  // no read fails or is dropped while the oldest retires.
+  logic [RB-1:0]            step_number;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int r = 0; r < READS; r++) begin
+        stay_live[c][r] = read_busy[c][r] & ~read_dropped[c][r];
+      end
+      next_oldest[c] = next_number[c];
+      for (int k = READS - 1; k >= 1; k--) begin
+        step_number = oldest_number[c] + RB'(k);
+        if (stay_live[c][step_number]) begin
+          next_oldest[c] = step_number;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       entry_written[c] = beat_held & write_visible & (write_class == 3'(c));
       oldest_written[c] = write_done & write_visible & (write_class == 3'(c));
       read_hidden[c] = write_done & ~write_visible & (write_class == 3'(c));
-      release_read[c] = read_busy[c][oldest_number[c]] & read_written[c][oldest_number[c]];
+      release_read[c] = read_busy[c][oldest_number[c]] & read_written[c][oldest_number[c]] & ~beat_accept;
       retire_read[c] = oldest_written[c] | release_read[c];
-      other_live[c] = read_busy[c][~oldest_number[c]] & ~read_dropped[c][~oldest_number[c]] & ~(class_failed[c] & (beat_number != oldest_number[c]));
       drop_younger[c] = class_failed[c] & beat_oldest;
       consumer_step[c] = release_read[c] ? 16'(read_count[c][oldest_number[c]]) : 16'd1;
     end
@@ -406,10 +452,10 @@ module txb_desc_fetch (
           fetch_index[c] <= fetch_index[c] + 16'(pick_count);
         end
         if (fetch_grant[c]) begin
-          next_number[c] <= ~next_number[c];
+          next_number[c] <= next_number[c] + RB'(1);
         end
         if (retire_read[c]) begin
-          oldest_number[c] <= other_live[c] ? ~oldest_number[c] : next_number[c];
+          oldest_number[c] <= next_oldest[c];
         end else if (drop_younger[c]) begin
           oldest_number[c] <= next_number[c];
         end
@@ -429,22 +475,22 @@ module txb_desc_fetch (
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
         for (int r = 0; r < READS; r++) begin
-          if (fetch_grant[c] && next_number[c] == 1'(r)) begin
+          if (fetch_grant[c] && next_number[c] == RB'(r)) begin
             read_busy[c][r] <= 1'b1;
-          end else if (class_failed[c] && beat_number == 1'(r)) begin
+          end else if (class_failed[c] && beat_number == RB'(r)) begin
             read_busy[c][r] <= 1'b0;
-          end else if (drop_younger[c] && read_written[c][r]) begin
+          end else if (fail_younger[c][r] && read_written[c][r]) begin
             read_busy[c][r] <= 1'b0;
             read_written[c][r] <= 1'b0;
-          end else if (drop_younger[c]) begin
+          end else if (fail_younger[c][r]) begin
             read_dropped[c][r] <= read_busy[c][r];
-          end else if (beat_accept && !beat_live && dcpl_class == 3'(c) && beat_number == 1'(r)) begin
+          end else if (beat_accept && !beat_live && dcpl_class == 3'(c) && beat_number == RB'(r)) begin
             read_busy[c][r] <= 1'b0;
             read_dropped[c][r] <= 1'b0;
-          end else if (retire_read[c] && oldest_number[c] == 1'(r)) begin
+          end else if (retire_read[c] && oldest_number[c] == RB'(r)) begin
             read_busy[c][r] <= 1'b0;
             read_written[c][r] <= 1'b0;
-          end else if (read_hidden[c] && write_number == 1'(r)) begin
+          end else if (read_hidden[c] && write_number == RB'(r)) begin
             read_written[c][r] <= 1'b1;
           end
         end
@@ -455,7 +501,7 @@ module txb_desc_fetch (
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       for (int r = 0; r < READS; r++) begin
-        if (fetch_grant[c] && next_number[c] == 1'(r)) begin
+        if (fetch_grant[c] && next_number[c] == RB'(r)) begin
           read_start[c][r] <= fetch_index[c][4:0];
           read_count[c][r] <= fetch_count[c];
         end

@@ -51,6 +51,7 @@ module txb_frame_fetch (
   input  logic [5:0]       tag_rd_addr,
   output logic [63:0]      tag_rd_data,
   output logic [63:0]      tag_in_use,
+  output logic             tag_spare,
   output logic             epoch,
   input  logic             done_en,
   input  logic [5:0]       done_tag,
@@ -275,14 +276,14 @@ module txb_frame_fetch (
 
   // number the descriptor reads of each class
   // The prefetch numbers its reads in the same order. The number goes into the record field of
-  // the tag context, so that the prefetch can tell which of its two reads a beat answers.
-  logic [CLASSES-1:0]       desc_number;
+  // the tag context, so that the prefetch can tell which of its reads a beat answers.
+  logic [CLASSES-1:0][DESC_READ_BITS-1:0] desc_number;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_number <= '0;
     end else if (dreq_take) begin
-      desc_number[dreq_class] <= ~desc_number[dreq_class];
+      desc_number[dreq_class] <= desc_number[dreq_class] + DESC_READ_BITS'(1);
     end
   end
 
@@ -310,7 +311,7 @@ module txb_frame_fetch (
       issued_class <= dreq_class;
       issued_first_page <= 8'd0;
       issued_second_page <= 8'd0;
-      issued_record <= {3'd0, desc_number[dreq_class]};
+      issued_record <= 4'(desc_number[dreq_class]);
       issued_last <= 1'b0;
     end else if (issue_any) begin
       issued_class <= issue_class;
@@ -353,6 +354,22 @@ module txb_frame_fetch (
     .wdata (tag_context),
     .wmask ({64{1'b1}})
   );
+
+  // count tags in use, and tell the prefetch while enough are spare for short reads
+  logic [6:0]               tags_used;
+  logic                     tag_done;
+
+  assign tag_done = done_en & tag_in_use[done_tag];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tags_used <= 7'd0;
+      tag_spare <= 1'b0;
+    end else begin
+      tags_used <= tags_used + 7'(host_load) - 7'(tag_done);
+      tag_spare <= (tags_used <= 7'(TAGS - DESC_SPARE_TAGS));
+    end
+  end
 
   // track tags in flight
   always_ff @(posedge clk) begin

@@ -9,6 +9,13 @@ package txb_pkg;
   localparam int PAGES = 256;
   localparam int TAGS = 64;
   localparam int DESC_SLOTS = 16;
+  // descriptor reads in flight per class, and the fewest free slots for a read that does not
+  // reach the end of its line
+  localparam int DESC_READS = 8;
+  localparam int DESC_READ_BITS = 3;
+  localparam int DESC_MIN_READ = 2;
+  // free tags below which a descriptor read must reach the end of its line
+  localparam int DESC_SPARE_TAGS = 16;
   localparam int FRAME_SLOTS = 16;
   localparam int WORD_BITS = 512;
   localparam int MAX_FRAME = 9600;

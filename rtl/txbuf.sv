@@ -152,7 +152,7 @@ module txbuf (
   logic [511:0]      dcpl_data;
   logic [2:0]        dcpl_class;
   logic              dcpl_err;
-  logic              dcpl_read;
+  logic [txb_pkg::DESC_READ_BITS-1:0] dcpl_read;
   logic [7:0]        desc_avail;
   logic              desc_rd_en;
   logic [2:0]        desc_rd_class;
@@ -180,6 +180,7 @@ module txbuf (
   logic [5:0]        tag_rd_addr;
   logic [63:0]       tag_rd_data;
   logic [63:0]       tag_in_use;
+  logic              tag_spare;
   logic              epoch;
   logic              done_en;
   logic [5:0]        done_tag;
@@ -314,6 +315,7 @@ module txbuf (
     .ring_prod     (ring_prod),
     .fetch_floor   (fetch_floor),
     .paused        (paused),
+    .tag_spare     (tag_spare),
     .ring_cons     (ring_cons),
     .dreq_valid    (dreq_valid),
     .dreq_ready    (dreq_ready),
@@ -375,6 +377,7 @@ module txbuf (
     .tag_rd_addr   (tag_rd_addr),
     .tag_rd_data   (tag_rd_data),
     .tag_in_use    (tag_in_use),
+    .tag_spare     (tag_spare),
     .epoch         (epoch),
     .done_en       (done_en),
     .done_tag      (done_tag),
