@@ -79,7 +79,8 @@
       "+test=handshake_resets +seed=6",
       "+test=pacing +seed=7",
       "+test=workload +seed=8",
-      "+test=single_class +seed=9"
+      "+test=single_class +seed=9",
+      "+test=all_busy +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,7 @@ runs=(
   "+test=pacing +seed=7"
   "+test=workload +seed=8"
   "+test=single_class +seed=9"
+  "+test=all_busy +seed=10"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -19,6 +19,23 @@ module txbuf_tb;
   // is taken as an error (three of synchronizer and five of margin).
   localparam int PARK_CORE_CYCLES = 8;
 
+  // descriptor read limits
+  localparam int DESC_READS = 8;
+  localparam int DESC_SLOTS = 16;
+  localparam int DESC_MIN_READ = 2;
+  localparam int SPARE_TAGS = 16;
+
+  // The block takes its count of tags in use, itself registered, when it picks a descriptor
+  // read, a few cycles before the host takes the request. Requests in the three cycles around
+  // the pick miss that count, and requests are at least two cycles apart, so a short read can
+  // find up to two more tags in use than the limit.
+  localparam int TAG_SLACK = 2;
+
+  // A picked descriptor read can wait inside the block for a free tag, which can take as long as
+  // the slowest completion. PROD values and pauses within this many cycles before the request
+  // are taken as possibly seen at the pick.
+  localparam int PICK_WINDOW = 2048;
+
   // Inputs driven from timed processes change this long after the clock edge, so that no
   // simulator lets a flop sample them at the edge at which they were driven.
   localparam real DRIVE_DELAY_NS = 0.05;
@@ -261,6 +278,12 @@ module txbuf_tb;
   bit tag_busy[128];
   int outstanding_tags = 0;
   int descriptor_errors_pending[CLASSES];
+  int descriptor_error_percent = 0;
+
+  // Latency and error of the next descriptor reads of a class, for directed cases. A read with
+  // no plan takes the host's latency and errors.
+  int plan_latency[CLASSES][$];
+  bit plan_error[CLASSES][$];
 
   // Descriptor reads of the current epoch by number. A class keeps its live reads in issue order,
   // and a dropped read stays in the table until its beat arrives.
@@ -278,18 +301,28 @@ module txbuf_tb;
   int live_reads[CLASSES][$];
   int descriptor_outstanding[CLASSES];
   int fetch_next[CLASSES];
-  bit late_read_allowed[CLASSES];
-  int late_read_start[CLASSES];
-  int second_reads = 0;
+  int chain_next[CLASSES];
+  int late_starts[CLASSES][$];
+  int behind_reads = 0;
+  int most_outstanding = 0;
   int reordered_reads = 0;
   int dropped_reads = 0;
   int discarded_reads = 0;
   int late_reads = 0;
+  int short_reads = 0;
+  int most_tags_at_short_read = -1;
 
   // Descriptor reads of each class since the last core reset, and the reads dropped in flight
-  // after an older read of their class failed, by the parity of their place in that count.
+  // after an older read of their class failed, by their number (that count modulo DESC_READS).
   int class_reads[CLASSES];
-  int flight_drops[CLASSES][2];
+  int flight_drops[CLASSES][DESC_READS];
+
+  // failures that dropped both a written and an in-flight younger read
+  int mixed_drops[CLASSES];
+
+  // PROD values of each class and the cycles from which the block uses them
+  int prod_values[CLASSES][$];
+  longint prod_cycles[CLASSES][$];
 
   bit epoch_known = 0;
   logic epoch_expected = 1'b0;
@@ -569,6 +602,38 @@ module txbuf_tb;
       return 0;
     endfunction
 
+    // a pause of the class that the block may have seen in the last span
+    static function automatic bit paused_lately(input int cls, input realtime span);
+      realtime from;
+      from = $realtime - span - lane_delay();
+      if (pause_start[cls] >= 0.0 && pause_expiry[cls] > from) begin
+        return 1;
+      end
+      for (int i = 0; i < window_until[cls].size(); i++) begin
+        if (window_until[cls][i] > from) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // a PROD value of the class that the block may have used within PICK_WINDOW cycles
+    static function automatic bit prod_seen(input int cls, input int value);
+      while (prod_cycles[cls].size() > 1 && prod_cycles[cls][1] < cycle - PICK_WINDOW) begin
+        void'(prod_values[cls].pop_front());
+        void'(prod_cycles[cls].pop_front());
+      end
+      if (((prod_limit[cls] - value) & 16'hFFFF) == 0) begin
+        return 1;
+      end
+      for (int i = 0; i < prod_values[cls].size(); i++) begin
+        if (((prod_values[cls][i] - value) & 16'hFFFF) == 0) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     static function automatic realtime lane_delay();
       return RX_PERIOD_NS + PAUSE_CORE_CYCLES * core_period_ns;
     endfunction
@@ -607,6 +672,8 @@ module txbuf_tb;
       int start_entry;
       int first;
       int used;
+      int late;
+      int tags;
       bit dropped;
       int available;
       logic [63:0] offset;
@@ -651,19 +718,29 @@ module txbuf_tb;
         if (int'(address[5:0]) + length > 64) begin
           fail($sformatf("descriptor read of class %0d at %h, %0d bytes, crosses a line", cls, address, length));
         end
-        if (descriptor_outstanding[cls] >= 2) begin
-          fail($sformatf("third descriptor read of class %0d while two are outstanding", cls));
+        if (descriptor_outstanding[cls] >= DESC_READS) begin
+          fail($sformatf("descriptor read of class %0d while %0d of its reads are outstanding", cls,
+                         descriptor_outstanding[cls]));
         end
         entries = length / 8;
         start_entry = int'((address - ring_address[cls]) >> 3);
 
-        // A read that was issued before a failure took effect starts after the failed read and
-        // is dropped when it completes. Any other read starts at the fetch index.
+        // A read issued before a failure took effect continues the chain of reads that the host
+        // has seen, or starts where an earlier rewind left the class, and is dropped when it
+        // completes. Any other read starts at the fetch index.
         dropped = 0;
+        late = -1;
+        for (int i = 0; i < late_starts[cls].size(); i++) begin
+          if (start_entry == late_starts[cls][i] % ring_entries(cls)) begin
+            late = i;
+          end
+        end
         if (start_entry == fetch_next[cls] % ring_entries(cls)) begin
           first = fetch_next[cls];
-        end else if (late_read_allowed[cls] && start_entry == late_read_start[cls] % ring_entries(cls)) begin
-          first = late_read_start[cls];
+          late_starts[cls].delete();
+        end else if (late >= 0) begin
+          first = late_starts[cls][late];
+          late_starts[cls][late] = first + entries;
           dropped = 1;
           late_reads++;
           note($sformatf("host: descriptor read of class %0d at entry %0d issued before its class rewound", cls,
@@ -671,8 +748,9 @@ module txbuf_tb;
         end else begin
           fail($sformatf("descriptor read of class %0d at %h, expected entry %0d at %h", cls, address,
                          fetch_next[cls], ring_address[cls] + 64'(8 * (fetch_next[cls] % ring_entries(cls)))));
+          first = fetch_next[cls];
         end
-        late_read_allowed[cls] = 0;
+        chain_next[cls] = first + entries;
         available = (prod_limit[cls] - first) & 16'hFFFF;
         if (entries > available) begin
           fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, PROD allows %0d", cls,
@@ -680,27 +758,56 @@ module txbuf_tb;
         end
 
         // check the slots that the read found filled or reserved
-        if (!dropped) begin
-          used = first - taken_bound(cls);
-          if (used > 8) begin
-            fail($sformatf("descriptor read of class %0d from entry %0d issued with at least %0d of 16 slots filled or reserved",
-                           cls, first, used));
+        used = first - taken_bound(cls);
+        if (used + entries > DESC_SLOTS) begin
+          fail($sformatf("descriptor read of class %0d covers %0d entries from %0d with at least %0d of %0d slots filled or reserved",
+                         cls, entries, first, used, DESC_SLOTS));
+        end
+
+        // check a read that stops short of its line end and of PROD
+        if ((first + entries) % 8 != 0 && !prod_seen(cls, first + entries) &&
+            !paused_lately(cls, PICK_WINDOW * core_period_ns)) begin
+          tags = tags_in_epoch(tag[6]);
+          short_reads++;
+          if (tags > most_tags_at_short_read) begin
+            most_tags_at_short_read = tags;
           end
+          if (entries < DESC_MIN_READ) begin
+            fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, fewer than %0d, short of its line end and of PROD %0d",
+                           cls, entries, first, DESC_MIN_READ, prod_limit[cls]));
+          end
+          if (tags > 64 - SPARE_TAGS + TAG_SLACK) begin
+            fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, short of its line end and of PROD, with %0d tags in use",
+                           cls, entries, first, tags));
+          end
+        end
+
+        if (!dropped) begin
           fetch_next[cls] = first + entries;
           if (live_reads[cls].size() > 0) begin
-            second_reads++;
+            behind_reads++;
           end
           live_reads[cls].push_back(descriptor_serial);
         end
-        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped, class_reads[cls] % 2};
+        if (descriptor_outstanding[cls] + 1 > most_outstanding) begin
+          most_outstanding = descriptor_outstanding[cls] + 1;
+        end
+        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped, class_reads[cls] % DESC_READS};
         class_reads[cls]++;
         read.descriptor = descriptor_serial;
         descriptor_serial++;
         descriptor_outstanding[cls]++;
         read.cls = cls;
         read.entries = entries;
-        if (descriptor_errors_pending[cls] > 0) begin
+        if (plan_latency[cls].size() > 0) begin
+          read.ready_cycle = cycle + plan_latency[cls].pop_front();
+          if (plan_error[cls].pop_front()) begin
+            read.error_beat = 0;
+          end
+        end else if (descriptor_errors_pending[cls] > 0) begin
           descriptor_errors_pending[cls]--;
+          read.error_beat = 0;
+        end else if (descriptor_error_percent > 0 && chance(descriptor_error_percent)) begin
           read.error_beat = 0;
         end
         descriptor_log.push_back('{cls, address, entries});
@@ -770,6 +877,15 @@ module txbuf_tb;
       return bound;
     endfunction
 
+    static function automatic void add_late_start(input int cls, input int entry);
+      for (int i = 0; i < late_starts[cls].size(); i++) begin
+        if (late_starts[cls][i] == entry) begin
+          return;
+        end
+      end
+      late_starts[cls].push_back(entry);
+    endfunction
+
     // Advance CONS over the written reads in ring order. A failed read rewinds its class and
     // drops every younger read, a written one at once and one in flight when its beat arrives.
     static function automatic void descriptor_finished(input int serial, input bit error);
@@ -778,6 +894,8 @@ module txbuf_tb;
       int position;
       int younger;
       int oldest;
+      int written;
+      int in_flight;
       if (!descriptor_reads.exists(serial)) begin
         fail($sformatf("bench: descriptor read %0d completed but is not known", serial));
         return;
@@ -804,18 +922,31 @@ module txbuf_tb;
       end
       if (error) begin
         model_desc_errors[cls]++;
-        late_read_allowed[cls] = (position == live_reads[cls].size() - 1);
-        late_read_start[cls] = state.start + state.entries;
+
+        // Reads still inside the block continue the chain that the host has seen, or start at
+        // a rewind point that no read has reached yet.
+        add_late_start(cls, chain_next[cls]);
+        add_late_start(cls, fetch_next[cls]);
+
+        written = 0;
+        in_flight = 0;
         while (live_reads[cls].size() > position + 1) begin
           younger = live_reads[cls].pop_back();
           dropped_reads++;
           if (descriptor_reads[younger].written) begin
+            written++;
             discarded_reads++;
             descriptor_reads.delete(younger);
           end else begin
+            in_flight++;
             descriptor_reads[younger].dropped = 1;
             flight_drops[cls][descriptor_reads[younger].number]++;
           end
+        end
+        if (written > 0 && in_flight > 0) begin
+          mixed_drops[cls]++;
+          note($sformatf("host: descriptor read of class %0d from entry %0d failed, %0d younger reads written and %0d in flight dropped",
+                         cls, state.start, written, in_flight));
         end
         void'(live_reads[cls].pop_back());
         descriptor_reads.delete(serial);
@@ -1461,7 +1592,10 @@ module txbuf_tb;
         descriptor_outstanding[c] = 0;
         live_reads[c].delete();
         fetch_next[c] = 0;
-        late_read_allowed[c] = 0;
+        chain_next[c] = 0;
+        late_starts[c].delete();
+        prod_values[c].delete();
+        prod_cycles[c].delete();
         class_reads[c] = 0;
         pauses_exact[c] = !class_paused_now(c);
       end
@@ -2209,6 +2343,8 @@ module txbuf_tb;
   task automatic commit(input int cls);
     prod_limit[cls] = producer[cls];
     write_class(cls, PROD, 32'(producer[cls] & 16'hFFFF));
+    prod_values[cls].push_back(producer[cls]);
+    prod_cycles[cls].push_back(cycle);
   endtask
 
   // wait for ring space, moving PROD if that is what holds the ring
@@ -2833,10 +2969,11 @@ module txbuf_tb;
       bench::fail($sformatf("CONS of class %0d reads %0d, model %0d", cls, data[15:0], model_cons[cls]));
     end
     producer[cls] = int'(data[15:0]);
-    prod_limit[cls] = producer[cls];
     fetch_next[cls] = producer[cls];
+    chain_next[cls] = producer[cls];
+    late_starts[cls].delete();
     model_cons[cls] = producer[cls];
-    write_class(cls, PROD, 32'(producer[cls]));
+    commit(cls);
   endtask
 
   // frames of one word or less among longer ones on every class, completions out of order
@@ -3004,6 +3141,7 @@ module txbuf_tb;
     for (int c = 0; c < CLASSES; c++) begin
       descriptor_errors_pending[c] = bench::chance(30) ? 1 : 0;
     end
+    descriptor_error_percent = 2;
     fork
       pauser(8'hFF, 200, 900, 600);
     join_none
@@ -3012,6 +3150,7 @@ module txbuf_tb;
       wait_core(100);
     end
     stop_pauser();
+    descriptor_error_percent = 0;
     resume_all();
     drain();
     check_status();
@@ -3103,61 +3242,117 @@ module txbuf_tb;
     end
     check_counters("errors, short latency");
 
-    failed_read_pairs();
-    check_counters("errors, read pairs");
+    failed_read_behind_written();
+    check_counters("errors, younger reads written and in flight");
+
+    failed_read_numbers();
+    check_counters("errors, read numbers");
   endtask
 
-  // Fail a descriptor read of each class while the next read of that class is in flight, until
-  // on every class a read of each parity has been dropped. The host completes in issue order, so
-  // the failed read always ends first.
-  task automatic failed_read_pairs();
-    bit done;
-    int younger;
-    bench::note("errors: a failed descriptor read with the next read of its class in flight, on every class");
+  // Fail a descriptor read of each class with seven younger reads of its class in flight, until
+  // on every class a read of each number has been dropped in flight. Each commit moves PROD by
+  // one entry, so that every read covers one entry. The host completes in issue order after one
+  // latency, long enough for the 64 commits of a round, so the failed read always ends first.
+  task automatic failed_read_numbers();
+    int missing[CLASSES];
+    int left;
+    bench::note("errors: a failed descriptor read with seven younger reads of its class in flight, on every class");
     host_in_order = 1;
-    host_latency_min = 60;
-    host_latency_max = 60;
+    host_latency_min = 1000;
+    host_latency_max = 1000;
     for (int c = 0; c < CLASSES; c++) begin
       enable_class(c, 0);
     end
-    for (int round = 0; round < 6; round++) begin
-      done = 1;
+    for (int round = 0; round < 4; round++) begin
+      left = 0;
       for (int c = 0; c < CLASSES; c++) begin
-        if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
-          done = 0;
+        missing[c] = 0;
+        for (int r = 0; r < DESC_READS; r++) begin
+          if (flight_drops[c][r] == 0) begin
+            missing[c]++;
+          end
         end
+        left += missing[c];
       end
-      if (done) begin
+      if (left == 0) begin
         break;
       end
 
-      // move a class on by one read where the next pair would drop a parity already seen
+      // move a class on by one read where the read to fail holds the only number still missing
       for (int c = 0; c < CLASSES; c++) begin
-        younger = (class_reads[c] + 1) % 2;
-        if (flight_drops[c][younger] > 0 && flight_drops[c][1 - younger] == 0) begin
+        if (missing[c] == 1 && flight_drops[c][class_reads[c] % DESC_READS] == 0) begin
           post_frame(c, 64, 0);
           commit(c);
         end
       end
       drain();
 
-      // post two lines of entries and fail the first read
+      // fail the next read of each class and issue seven behind it
       for (int c = 0; c < CLASSES; c++) begin
-        if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
+        if (missing[c] > 0) begin
           descriptor_errors_pending[c] = 1;
-          for (int i = 0; i < 16; i++) begin
+        end
+      end
+      for (int i = 0; i < DESC_READS; i++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          if (missing[c] > 0) begin
             post_frame(c, bench::random_range(64, 200), bench::random_range(0, 2));
+            commit(c);
           end
-          commit(c);
         end
       end
       drain();
     end
     for (int c = 0; c < CLASSES; c++) begin
-      bench::note($sformatf("errors: class %0d dropped %0d even and %0d odd reads in flight", c, flight_drops[c][0],
-                            flight_drops[c][1]));
-      if (flight_drops[c][0] == 0 || flight_drops[c][1] == 0) begin
-        bench::fail($sformatf("bench: class %0d never had a read of each parity dropped in flight", c));
+      bench::note($sformatf("errors: class %0d dropped in flight reads numbered 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", c,
+                            flight_drops[c][0], flight_drops[c][1], flight_drops[c][2], flight_drops[c][3],
+                            flight_drops[c][4], flight_drops[c][5], flight_drops[c][6], flight_drops[c][7]));
+      for (int r = 0; r < DESC_READS; r++) begin
+        if (flight_drops[c][r] == 0) begin
+          bench::fail($sformatf("bench: class %0d never had its read number %0d dropped in flight", c, r));
+        end
+      end
+    end
+    host_in_order = 0;
+  endtask
+
+  // Fail a descriptor read of five classes while two younger reads of its class have completed
+  // and wait behind it, and one is still in flight. Each read covers one entry and takes its
+  // latency from the plan. On odd classes the read in flight fails too, which is counted but
+  // rewinds nothing.
+  task automatic failed_read_behind_written();
+    logic [7:0] chosen;
+    int drops_before[CLASSES];
+    chosen = 8'b1011_0110;
+    bench::note("errors: a failed descriptor read with younger reads of its class written and in flight, on classes 1, 2, 4, 5 and 7");
+    host_in_order = 1;
+    host_latency_min = 40;
+    host_latency_max = 40;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (chosen[c]) begin
+        enable_class(c, 0);
+        plan_latency[c] = {400, 30, 900, 30};
+        plan_error[c] = {1'b1, 1'b0, 1'(c % 2), 1'b0};
+        drops_before[c] = mixed_drops[c];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (chosen[c]) begin
+          post_frame(c, bench::random_range(64, 600), bench::random_range(0, 2));
+          commit(c);
+        end
+      end
+    end
+    drain();
+    for (int c = 0; c < CLASSES; c++) begin
+      if (chosen[c]) begin
+        if (plan_latency[c].size() > 0) begin
+          bench::fail($sformatf("bench: class %0d issued fewer descriptor reads than planned", c));
+        end
+        if (mixed_drops[c] == drops_before[c]) begin
+          bench::fail($sformatf("bench: class %0d had no failed read with younger reads both written and in flight", c));
+        end
       end
     end
     host_in_order = 0;
@@ -3384,9 +3579,9 @@ module txbuf_tb;
       end
       bench::abandon_after(c, int'(data[15:0]));
       producer[c] = int'(data[15:0]);
-      prod_limit[c] = producer[c];
       fetch_next[c] = producer[c];
-      write_class(c, PROD, 32'(producer[c]));
+      chain_next[c] = producer[c];
+      commit(c);
     end
   endtask
 
@@ -3807,6 +4002,52 @@ module txbuf_tb;
     check_counters("single class");
   endtask
 
+  // All eight classes with 256-byte frames, at read latencies from 64 to 320 cycles. The run
+  // prints the share of line rate and of 400 Gb/s in frame bytes at each latency, and sets no
+  // rate bar.
+  task automatic test_all_busy();
+    int first;
+    int last;
+    longint cycles;
+    longint bytes;
+    real percent;
+    real share;
+    int latencies[$];
+    latencies = {64, 160, 240, 270, 290, 320};
+    host_latency_min = latencies[0];
+    host_latency_max = latencies[0];
+    host_in_order = 1;
+    feed_idle_percent = 0;
+    power_up();
+    default_classes(6);
+    axi_write(REG_CONTROL, 32'd0);
+    for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, 0);
+    end
+    feed_mix = 2;
+    feed_placement_max = 0;
+    feed_batch = 8;
+    start_feeders(8'hFF, 100000);
+    foreach (latencies[i]) begin
+      host_latency_min = latencies[i];
+      host_latency_max = latencies[i];
+      wait_core(600);
+      first = egress_log.size() - 1;
+      wait_core(2000);
+      last = egress_log.size() - 1;
+      cycles = bench::egress_rate_window(first, last, bytes);
+      percent = 100.0 * real'(bytes) / (real'(cycles) * 64.0 / 1.2);
+      share = 100.0 * real'(256 * (last - first)) / (real'(cycles) * 64.0 / 1.2);
+      $display("FIGURE all_busy_rate_pct_latency%0d %0.2f", latencies[i], percent);
+      $display("FIGURE all_busy_share_pct_latency%0d %0.2f", latencies[i], share);
+      bench::note($sformatf("all busy: read latency %0d cycles, %0d frames of 256 bytes in %0d cycles, %0.2f%% of line rate, %0.2f%% of 400 Gb/s in frame bytes",
+                            latencies[i], last - first, cycles, percent, share));
+    end
+    stop_feeders();
+    drain();
+    check_counters("all busy");
+  endtask
+
   task automatic test_xprop();
     host_latency_min = 4;
     host_latency_max = 30;
@@ -4111,11 +4352,12 @@ module txbuf_tb;
       pauses_exact[c] = 1;
       descriptor_outstanding[c] = 0;
       fetch_next[c] = 0;
-      late_read_allowed[c] = 0;
-      late_read_start[c] = 0;
+      chain_next[c] = 0;
       class_reads[c] = 0;
-      flight_drops[c][0] = 0;
-      flight_drops[c][1] = 0;
+      for (int r = 0; r < DESC_READS; r++) begin
+        flight_drops[c][r] = 0;
+      end
+      mixed_drops[c] = 0;
       descriptor_errors_pending[c] = 0;
       attribution_taken[0][c] = 0;
       pause_start[c] = -1.0;
@@ -4195,6 +4437,9 @@ module txbuf_tb;
       "workload": fork
         test_workload();
       join
+      "all_busy": fork
+        test_all_busy();
+      join
       "single_class": fork
         test_single_class();
       join
@@ -4206,9 +4451,11 @@ module txbuf_tb;
 
     bench::note($sformatf("%s: %0d frames checked, %0d host reads, %0d pause loads, %0d injected beats", test_name,
                    frames_checked, host_reads_total, pause_loads, injected_total));
-    bench::note($sformatf("%s: descriptor reads %0d second of their class, %0d completed ahead of an older one, %0d dropped after a failure (%0d already written, %0d issued before the rewind); %0d frames attributed late",
-                   test_name, second_reads, reordered_reads, dropped_reads + late_reads, discarded_reads, late_reads,
-                   ambiguous_frames));
+    bench::note($sformatf("%s: descriptor reads %0d behind an older read of their class, at most %0d of one class outstanding, %0d completed ahead of an older one, %0d dropped after a failure (%0d already written, %0d issued before the rewind); %0d frames attributed late",
+                   test_name, behind_reads, most_outstanding, reordered_reads, dropped_reads + late_reads, discarded_reads,
+                   late_reads, ambiguous_frames));
+    bench::note($sformatf("%s: %0d descriptor reads short of their line end and of PROD, at most %0d tags in use at one of them (limit %0d)",
+                   test_name, short_reads, most_tags_at_short_read, 64 - SPARE_TAGS + TAG_SLACK));
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
