@@ -169,6 +169,10 @@ foreach inst [instances_of fakeram7_256x256] {
 }
 
 # Place the register files at the band ends near their users
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+set m5_pin_gap [expr {round($regfile_pin_track_gap * $dbu)}]
 set edge_offset [snap_up [expr {round($regfile_edge_offset * $dbu)}] $site_width]
 set east_offset [snap_up [expr {round($regfile_east_offset * $dbu)}] $site_width]
 foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
@@ -181,6 +185,19 @@ foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
       set x [expr {$core_lx + $edge_offset}]
     } else {
       set x [expr {$core_ux - [snap_up [expr {$east_offset + [$master getWidth]}] $site_width]}]
+
+      # Step the east file west until the nearest M5 track beside its pin column stands
+      # at the gap that routed clean. With a track through the pins, the router shorted
+      # vias along it (378 markers), and at 0.012 um it left end-of-line faults on M4.
+      for {set tries 0} {$tries < 8} {incr tries} {
+        if {($x - $m5_origin) % $m5_pitch == $m5_pin_gap} {
+          break
+        }
+        set x [expr {$x - $site_width}]
+      }
+      if {$tries == 8} {
+        error "floorplan: no place for $name with its pins at the M5 track gap"
+      }
     }
     if {$side eq "top"} {
       set y [macro_row_y $master $orient [expr {$band_top - $halo - [$master getHeight]}] -1]

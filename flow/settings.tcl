@@ -14,6 +14,8 @@ set regfile_edge_offset 17.0
 # The east file stands clear of the north row's corner, where the router could not
 # reach its pins, and 15 um from the edge. Pins nearer the edge were not reached either.
 set regfile_east_offset 15.0
+# gap from the east file's pin column to the M5 track west of it
+set regfile_pin_track_gap 0.018
 set regfile_pin_keepout 5.0
 set mouth_side 10.0
 set mouth_depth 8.0
