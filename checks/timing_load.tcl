@@ -54,6 +54,10 @@ foreach line [lrange [split $annotation \n] 1 end] {
   } else {
     error "cannot find the unannotated driver $name"
   }
+  # An output left open, such as a full adder's unused carry, has no net and no load
+  if {$net eq "NULL"} {
+    continue
+  }
   set loads 0
   foreach load [$net getITerms] {
     incr loads [$load isInputSignal]
