@@ -6,7 +6,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all flow synth floorplan place detail_place cts global_route detail_route eco lane_trim final gds views route_image handoff image floorplan_check clean_flow
+.PHONY: all flow synth floorplan place detail_place cts global_route detail_route eco lane_trim final gds views route_image handoff image doc_images floorplan_check clean_flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -183,6 +183,11 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(FINAL)/image.log 2>&1 \
 	  || { tail -20 $(FINAL)/image.log; exit 1; }
 	@test -s $@
+
+# Small copies of the pictures for the documents, committed with this rule
+doc_images: $(FINAL)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN).png
+	convert $(FINAL)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_layout.png
+	convert $(FLOW_BUILD)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_placed.png
 
 # Everything that goes to the top-level owner
 handoff: final gds views route_image
