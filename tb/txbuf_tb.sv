@@ -317,6 +317,10 @@ module txbuf_tb;
   int class_reads[CLASSES];
   int flight_drops[CLASSES][DESC_READS];
 
+  // Reads dropped in flight by number, counted only where the failed read left a read number of
+  // its class unused.
+  int partial_drops[CLASSES][DESC_READS];
+
   // failures that dropped both a written and an in-flight younger read
   int mixed_drops[CLASSES];
 
@@ -941,6 +945,9 @@ module txbuf_tb;
             in_flight++;
             descriptor_reads[younger].dropped = 1;
             flight_drops[cls][descriptor_reads[younger].number]++;
+            if (descriptor_outstanding[cls] + 1 < DESC_READS) begin
+              partial_drops[cls][descriptor_reads[younger].number]++;
+            end
           end
         end
         if (written > 0 && in_flight > 0) begin
@@ -2918,6 +2925,52 @@ module txbuf_tb;
     expect_register(bench::class_register(7, CONS), 32'hFFFF, 32'd4, "CONS after the fourth descriptor");
   endtask
 
+  // A disabled class with a whole line posted from the start of a line, while the next class
+  // reads three entries. Every read of the other class must cover only its own entries.
+  task automatic posted_while_disabled();
+    int reader;
+    int held_entries;
+    int held_reads;
+    bench::note("disabled class: a whole line posted on each class in turn while the next class reads three entries");
+    for (int held = 0; held < CLASSES; held++) begin
+      reader = (held + 1) % CLASSES;
+
+      // bring the held class to the start of a line
+      if (producer[held] % 8 != 0) begin
+        enable_class(held, 0);
+        while (producer[held] % 8 != 0) begin
+          post_frame(held, 64, 0);
+        end
+        commit(held);
+        drain();
+      end
+      disable_class(held, 0);
+      wait_class_descriptor_reads(held);
+      held_reads = class_reads[held];
+
+      // post the held line, then read three entries on the next class
+      held_entries = (bench::ring_entries(held) < 10) ? bench::ring_entries(held) : 10;
+      for (int i = 0; i < held_entries; i++) begin
+        post_frame(held, 90 + 30 * i, i % 3);
+      end
+      commit(held);
+      enable_class(reader, 0);
+      for (int i = 0; i < 3; i++) begin
+        post_frame(reader, 70 + 40 * i, 1);
+      end
+      commit(reader);
+      wait_class_descriptor_reads(reader);
+      wait_core(100);
+      if (class_reads[held] != held_reads) begin
+        bench::fail($sformatf("disabled class %0d issued %0d descriptor reads", held, class_reads[held] - held_reads));
+      end
+      expect_register(bench::class_register(held, CONS), 32'hFFFF, 32'(model_cons[held] & 16'hFFFF),
+                      "CONS of a disabled class");
+      enable_class(held, 0);
+      drain();
+    end
+  endtask
+
   task automatic ring_sizes();
     bench::note("ring sizes: RING_SIZE 0 acts as 3, 15 as 12");
     disable_class(6, 0);
@@ -3013,6 +3066,7 @@ module txbuf_tb;
     ring_sizes();
     short_frames();
     rotation_order();
+    posted_while_disabled();
     check_counters("directed");
   endtask
 
@@ -3247,6 +3301,91 @@ module txbuf_tb;
 
     failed_read_numbers();
     check_counters("errors, read numbers");
+
+    failed_read_each_class();
+    check_counters("errors, one class at a time");
+  endtask
+
+  // post one entry and wait for the read that covers it
+  task automatic post_single_read(input int cls);
+    int reads_before;
+    longint start;
+    reads_before = class_reads[cls];
+    post_frame(cls, 64, 0);
+    commit(cls);
+    start = cycle;
+    while (class_reads[cls] == reads_before) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("class %0d issued no descriptor read for 2000 cycles with PROD at %0d and CONS at %0d: %s",
+                              cls, producer[cls], model_cons[cls], bench::state_summary()));
+      end
+    end
+  endtask
+
+  // Fail one read of a class at the given number, with the given count of younger reads in flight
+  // behind it, then issue nine more reads of one entry each, so that the class uses every number
+  // again. Other classes stay idle, so that no dropped beat of theirs can free a number of this one.
+  task automatic failed_read_round(input int cls, input int number, input int younger);
+    int errors_before;
+    longint start;
+    bench::note($sformatf("errors: class %0d fails its read number %0d with %0d younger reads in flight", cls, number,
+                          younger));
+
+    // bring the class to the read number
+    while (class_reads[cls] % DESC_READS != number) begin
+      post_single_read(cls);
+    end
+    drain();
+
+    // issue the failing read and the younger ones
+    plan_latency[cls] = {300};
+    plan_error[cls] = {1'b1};
+    for (int i = 0; i < younger; i++) begin
+      plan_latency[cls].push_back(500 + 10 * i);
+      plan_error[cls].push_back(1'b0);
+    end
+    errors_before = model_desc_errors[cls];
+    for (int i = 0; i <= younger; i++) begin
+      post_single_read(cls);
+    end
+
+    // wait for the failure before moving PROD again
+    start = cycle;
+    while (model_desc_errors[cls] == errors_before) begin
+      wait_core(4);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("bench: failing descriptor read of class %0d did not complete", cls));
+      end
+    end
+    for (int i = 0; i <= DESC_READS; i++) begin
+      post_single_read(cls);
+    end
+    drain();
+  endtask
+
+  // Each class fails at read number 0 and at 4 with six younger reads, and at 6 with two, so that
+  // every number is dropped in flight on every class while another number is unused.
+  task automatic failed_read_each_class();
+    bench::note("errors: a failed descriptor read with one to six younger reads of its class in flight, one class at a time");
+    host_in_order = 0;
+    host_latency_min = 10;
+    host_latency_max = 60;
+    for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, 0);
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      failed_read_round(c, 0, 6);
+      failed_read_round(c, 4, 6);
+      failed_read_round(c, 6, 2);
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int r = 0; r < DESC_READS; r++) begin
+        if (partial_drops[c][r] == 0) begin
+          bench::fail($sformatf("bench: class %0d never had its read number %0d dropped in flight with a number unused", c, r));
+        end
+      end
+    end
   endtask
 
   // Fail a descriptor read of each class with seven younger reads of its class in flight, until
@@ -4326,6 +4465,7 @@ module txbuf_tb;
     rx_phase_ns = bench::random_range(1, 1279) / 1000.0;
     case (test_name)
       "resets": timeout_us = 120;
+      "errors": timeout_us = 160;
       default: timeout_us = 80;
     endcase
     void'($value$plusargs("timeout_us=%d", timeout_us));
@@ -4356,6 +4496,7 @@ module txbuf_tb;
       class_reads[c] = 0;
       for (int r = 0; r < DESC_READS; r++) begin
         flight_drops[c][r] = 0;
+        partial_drops[c][r] = 0;
       end
       mixed_drops[c] = 0;
       descriptor_errors_pending[c] = 0;
