@@ -202,8 +202,10 @@ Ordering where requests meet
      - Strict classes first, by rotating priority, then deficit round robin classes, by rotating priority
    * - A completion write and an egress read on one bank
      - The egress read goes first; the write waits in the bank's queue
-   * - Two descriptor reads of one class completed out of order
-     - The later read's entries wait in their slots until the earlier read is written, so ``CONS`` and the frames keep ring order
+   * - Descriptor reads of one class completed out of order
+     - A later read's entries wait in their slots until every earlier read is written, so ``CONS`` and the frames keep ring order
+   * - A descriptor read of a class fails while later reads of the class are outstanding
+     - Every later read is dropped, whether written or still in flight, and the class reads again from the failed read's first entry
    * - A completion for a freed or reused tag
      - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
    * - Several classes ready to start a frame fetch at once

@@ -234,23 +234,23 @@ The outline follows from the cell area of the scan netlist at 52% starting utili
 =============================================== ==============
 Quantity                                        Value
 =============================================== ==============
-Cell area of the scan netlist                   13,748.5 um2
-Free area needed at 52%                         26,439 um2
+Cell area of the scan netlist                   14,333.9 um2
+Free area needed at 52%                         27,565 um2
 Macro rows with channels, gaps and halos        27,874 um2
 Register files with halos                       1,325 um2
-Core area                                       55,638 um2
-Core width, square root of area over 1.6         186.516 um
-Core height, north row on its pin tracks        299.16 um
-Aspect ratio                                    1:1.604
-Die                                             190.836 x 303.48 um
+Core area                                       56,764 um2
+Core width, square root of area over 1.6         188.406 um
+Core height, north row on its pin tracks        303.48 um
+Aspect ratio                                    1:1.611
+Die                                             192.726 x 307.8 um
 =============================================== ==============
 
 .. image:: images/txbuf_placed.png
    :alt: Placed txbuf, macro rows north and south, logic band and east strip
 
-The picture shows the placed layout of commit 1b965f8 (run r04), before the clock tree.
+The picture shows the placed layout of run r08, before the clock tree.
 
-The macro rows are 160 um wide, so the remaining 26.5 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.8%.
+The macro rows are 160 um wide, so the remaining 28.4 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.3%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
 
 Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
 
@@ -290,4 +290,4 @@ Length Depth 1  Depth 2  Depth 3
 
 Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fails and depths 2 and 3 never stall. The depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
 
-The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2. The design is far above the estimate of about 50,000 with its sizing parameter at the low end of its accepted range. At the current RTL synthesis gives 82,367 cells with 20,539 registers and 12,252 um2 of cell area, and the routed layout holds about 104,000 cells once scan, the clock trees, repair and hold buffers are in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800) and the descriptor beat and lookahead registers of the fetch units.
+The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2. The design is far above the estimate of about 50,000 with its sizing parameter at the low end of its accepted range. At the current RTL synthesis gives 86,440 cells with 21,162 registers and 12,791 um2 of cell area, and the routed layout of run r08 holds 108,372 cells once scan, the clock trees, repair and hold buffers are in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800), the descriptor beat and lookahead registers of the fetch units, and the state of eight descriptor reads per class (about 800).

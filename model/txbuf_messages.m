@@ -6,9 +6,11 @@
 -- frame records. A descriptor read covers one entry, and a frame beat
 -- fills one page.
 --
--- Left out: the four-phase pause handshake, descriptor batches, the
--- cycle timing of the units (see the pipeline model), pacing, counters,
--- the configuration reset and the byte rotation of unaligned buffers.
+-- Left out: the four-phase pause handshake, descriptor batches, more than
+-- one descriptor read of a class in flight (the testbench covers up to
+-- eight, with failures among them), the cycle timing of the units (see the
+-- pipeline model), pacing, counters, the configuration reset and the byte
+-- rotation of unaligned buffers.
 const
   CLASSES: 2;
   PAGES: 4;

@@ -1,35 +1,47 @@
 name,figure,value
-txbuf,bench_cycles,21744
-txbuf,bench_line_rate_pct,115.01
-txbuf,bench_pace_default_rate_pct,99.9851
-txbuf,bench_pace_gain100_rate_pct,100.003
+txbuf,bench_all_busy_rate_pct_latency160,121.4
+txbuf,bench_all_busy_rate_pct_latency240,117.67
+txbuf,bench_all_busy_rate_pct_latency270,105.52
+txbuf,bench_all_busy_rate_pct_latency290,98.4
+txbuf,bench_all_busy_rate_pct_latency320,89.71
+txbuf,bench_all_busy_rate_pct_latency64,121.93
+txbuf,bench_all_busy_share_pct_latency160,112.6
+txbuf,bench_all_busy_share_pct_latency240,109.15
+txbuf,bench_all_busy_share_pct_latency270,97.87
+txbuf,bench_all_busy_share_pct_latency290,91.27
+txbuf,bench_all_busy_share_pct_latency320,83.21
+txbuf,bench_all_busy_share_pct_latency64,113.1
+txbuf,bench_cycles,21844
+txbuf,bench_line_rate_pct,115.24
+txbuf,bench_pace_default_rate_pct,99.9798
+txbuf,bench_pace_gain100_rate_pct,100.002
 txbuf,bench_short_frame_start_gap,3
-txbuf,bench_single_class_rate_pct_latency24,125.49
-txbuf,bench_single_class_rate_pct_latency32,116.46
-txbuf,bench_single_class_rate_pct_latency40,104.28
-txbuf,bench_single_class_rate_pct_latency48,95.17
-txbuf,bench_single_class_rate_pct_latency52,90.99
-txbuf,bench_single_class_rate_pct_latency56,87.16
-txbuf,bench_single_class_rate_pct_latency64,79.5
-txbuf,bench_single_class_rate_pct_latency80,70.56
-txbuf,bench_single_class_share_pct_latency24,116.4
-txbuf,bench_single_class_share_pct_latency32,108.02
-txbuf,bench_single_class_share_pct_latency40,96.72
-txbuf,bench_single_class_share_pct_latency48,88.28
-txbuf,bench_single_class_share_pct_latency52,84.4
-txbuf,bench_single_class_share_pct_latency56,80.84
-txbuf,bench_single_class_share_pct_latency64,73.74
-txbuf,bench_single_class_share_pct_latency80,65.44
-txbuf,cell_area_um2,15597.1
-txbuf,core_area_um2,55798.1
-txbuf,die_area_um2,57914.9
+txbuf,bench_single_class_rate_pct_latency24,115
+txbuf,bench_single_class_rate_pct_latency32,115.03
+txbuf,bench_single_class_rate_pct_latency40,115.03
+txbuf,bench_single_class_rate_pct_latency48,115
+txbuf,bench_single_class_rate_pct_latency52,115
+txbuf,bench_single_class_rate_pct_latency56,113.7
+txbuf,bench_single_class_rate_pct_latency64,103.5
+txbuf,bench_single_class_rate_pct_latency80,86.12
+txbuf,bench_single_class_share_pct_latency24,106.67
+txbuf,bench_single_class_share_pct_latency32,106.69
+txbuf,bench_single_class_share_pct_latency40,106.69
+txbuf,bench_single_class_share_pct_latency48,106.67
+txbuf,bench_single_class_share_pct_latency52,106.67
+txbuf,bench_single_class_share_pct_latency56,105.47
+txbuf,bench_single_class_share_pct_latency64,96
+txbuf,bench_single_class_share_pct_latency80,79.88
+txbuf,cell_area_um2,16163.8
+txbuf,core_area_um2,57177.5
+txbuf,die_area_um2,59321.1
 txbuf,excepted_endpoints,598
 txbuf,exceptions,17
-txbuf,hold_slack_ns,0.004385
+txbuf,hold_slack_ns,0.003623
 txbuf,max_delays_ns,4.48
 txbuf,period_ns,1.06667
-txbuf,power_mw,134.919
-txbuf,setup_slack_ns,0.002678
-txbuf,synth_cells,82356
-txbuf,timed_endpoints,88361
-txbuf,wire_length_um,1.16541e+06
+txbuf,power_mw,135.975
+txbuf,setup_slack_ns,0.004638
+txbuf,synth_cells,86429
+txbuf,timed_endpoints,90897
+txbuf,wire_length_um,1.18387e+06
