@@ -13,6 +13,8 @@ r04    1b965f8  final          +11.9      -5.09      +4.2 (FF)    0          0  
 r05    1b965f8  sign-off       +4.9       0          +2.0 (SS)    0          0        15,566 um2 cells   IR drop and port buffers open
 r06    cf1b8ab  sign-off       +2.7       0          +4.4 (FF)    0          0        15,597 um2 cells   port buffers, IR drop 1.77%; recorded
 r07    8dcd45a  sign-off       +2.7       0          +4.4 (FF)    0          0        15,597 um2 cells   SIGNOFF PASS, same layout as r06
+r08    e886e5f  sign-off       +4.6       0          +3.6 (FF)    0          0        16,164 um2 cells   eight descriptor reads per class; recorded
+r09    908de75  sign-off       +4.6       0          +3.6 (FF)    0          0        16,164 um2 cells   SIGNOFF PASS; three mutants answered
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
