@@ -293,6 +293,7 @@ module txbuf_tb;
     int entries;
     bit written;
     bit dropped;
+    bit late;
     int number;
   } descriptor_state_t;
 
@@ -323,6 +324,14 @@ module txbuf_tb;
 
   // failures that dropped both a written and an in-flight younger read
   int mixed_drops[CLASSES];
+
+  // failures of the first read after a rewind
+  bit rewound[CLASSES];
+  int reread_serial[CLASSES];
+  int reread_failures[CLASSES];
+
+  // failures with late reads of the class outstanding
+  int late_behind_failures[CLASSES];
 
   // PROD values of each class and the cycles from which the block uses them
   int prod_values[CLASSES][$];
@@ -796,7 +805,11 @@ module txbuf_tb;
         if (descriptor_outstanding[cls] + 1 > most_outstanding) begin
           most_outstanding = descriptor_outstanding[cls] + 1;
         end
-        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped, class_reads[cls] % DESC_READS};
+        if (!dropped && rewound[cls]) begin
+          rewound[cls] = 0;
+          reread_serial[cls] = descriptor_serial;
+        end
+        descriptor_reads[descriptor_serial] = '{cls, first, entries, 0, dropped, dropped, class_reads[cls] % DESC_READS};
         class_reads[cls]++;
         read.descriptor = descriptor_serial;
         descriptor_serial++;
@@ -900,6 +913,7 @@ module txbuf_tb;
       int oldest;
       int written;
       int in_flight;
+      int late;
       if (!descriptor_reads.exists(serial)) begin
         fail($sformatf("bench: descriptor read %0d completed but is not known", serial));
         return;
@@ -926,6 +940,25 @@ module txbuf_tb;
       end
       if (error) begin
         model_desc_errors[cls]++;
+
+        // count second failures after a rewind
+        late = 0;
+        foreach (descriptor_reads[i]) begin
+          if (descriptor_reads[i].cls == cls && descriptor_reads[i].late) begin
+            late++;
+          end
+        end
+        if (serial == reread_serial[cls]) begin
+          reread_failures[cls]++;
+          note($sformatf("host: first descriptor read of class %0d after its rewind, from entry %0d, failed too", cls,
+                         state.start));
+        end
+        if (late > 0) begin
+          late_behind_failures[cls]++;
+          note($sformatf("host: descriptor read of class %0d from entry %0d failed with %0d late reads of its class outstanding",
+                         cls, state.start, late));
+        end
+        rewound[cls] = 1;
 
         // Reads still inside the block continue the chain that the host has seen, or start at
         // a rewind point that no read has reached yet.
@@ -1601,6 +1634,8 @@ module txbuf_tb;
         fetch_next[c] = 0;
         chain_next[c] = 0;
         late_starts[c].delete();
+        rewound[c] = 0;
+        reread_serial[c] = -1;
         prod_values[c].delete();
         prod_cycles[c].delete();
         class_reads[c] = 0;
@@ -3304,14 +3339,17 @@ module txbuf_tb;
 
     failed_read_each_class();
     check_counters("errors, one class at a time");
+
+    failed_read_after_rewind();
+    check_counters("errors, second failure after a rewind");
   endtask
 
   // post one entry and wait for the read that covers it
-  task automatic post_single_read(input int cls);
+  task automatic post_single_read(input int cls, input int length = 64);
     int reads_before;
     longint start;
     reads_before = class_reads[cls];
-    post_frame(cls, 64, 0);
+    post_frame(cls, length, 0);
     commit(cls);
     start = cycle;
     while (class_reads[cls] == reads_before) begin
@@ -3495,6 +3533,144 @@ module txbuf_tb;
       end
     end
     host_in_order = 0;
+  endtask
+
+  task automatic wait_desc_errors(input int cls, input int count);
+    longint start;
+    start = cycle;
+    while (model_desc_errors[cls] < count) begin
+      wait_core(4);
+      if (cycle - start > 4000) begin
+        bench::fail($sformatf("bench: class %0d has %0d failed descriptor reads, expected %0d", cls,
+                              model_desc_errors[cls], count));
+      end
+    end
+  endtask
+
+  task automatic wait_class_reads(input int cls, input int count);
+    longint start;
+    start = cycle;
+    while (class_reads[cls] < count) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("class %0d issued %0d descriptor reads, expected %0d: %s", cls, class_reads[cls], count,
+                              bench::state_summary()));
+      end
+    end
+  endtask
+
+  // issue 16 reads of one entry after a round, then check that the plan was used up
+  task automatic follow_reads(input int cls);
+    for (int i = 0; i < 16; i++) begin
+      post_single_read(cls, bench::random_range(64, 600));
+    end
+    drain();
+    if (plan_latency[cls].size() > 0) begin
+      bench::fail($sformatf("bench: class %0d issued fewer descriptor reads than planned", cls));
+    end
+  endtask
+
+  // Fail a read of one entry with two younger reads behind it, and fail the re-read of the three
+  // entries too while both younger reads are still in flight.
+  task automatic failed_reread_round(input int cls);
+    int errors_before;
+    bench::note($sformatf("errors: class %0d fails the first read after its rewind as well", cls));
+    drain();
+    plan_latency[cls] = {300, 700, 700, 60};
+    plan_error[cls] = {1'b1, 1'b0, 1'b0, 1'b1};
+    errors_before = model_desc_errors[cls];
+    for (int i = 0; i < 3; i++) begin
+      post_single_read(cls, bench::random_range(64, 600));
+    end
+    wait_desc_errors(cls, errors_before + 2);
+    follow_reads(cls);
+  endtask
+
+  // Hold the host request port while a failing read is in flight, so that two reads of one entry
+  // wait inside the block when the failed beat arrives and reach the host after the rewind as
+  // late reads. Then the re-read fails, or the read after it, while both late reads are still
+  // outstanding. On odd classes the second late read fails as well.
+  task automatic late_read_round(input int cls, input bit reread_fails);
+    int errors_before;
+    int late_before;
+    int reads_before;
+    string failing;
+    failing = "read after the re-read";
+    if (reread_fails) begin
+      failing = "re-read";
+    end
+    bench::note($sformatf("errors: class %0d fails its %s while late reads of its class are outstanding", cls, failing));
+    drain();
+    plan_latency[cls] = {300, 900, 900, 60};
+    plan_error[cls] = {1'b1, 1'b0, 1'(cls % 2), reread_fails};
+    if (!reread_fails) begin
+      plan_latency[cls].push_back(60);
+      plan_error[cls].push_back(1'b1);
+    end
+    errors_before = model_desc_errors[cls];
+    late_before = late_reads;
+    post_single_read(cls, bench::random_range(64, 600));
+
+    // hold requests across the failure
+    host_ready_percent = 0;
+    wait_core(4);
+    for (int i = 0; i < 2; i++) begin
+      post_frame(cls, bench::random_range(64, 600), bench::random_range(0, 2));
+      commit(cls);
+      wait_core(30);
+    end
+    wait_desc_errors(cls, errors_before + 1);
+    reads_before = class_reads[cls];
+    host_ready_percent = 100;
+
+    // late reads, then the re-read
+    wait_class_reads(cls, reads_before + 3);
+    if (late_reads - late_before != 2) begin
+      bench::fail($sformatf("bench: class %0d issued %0d late reads, planned 2", cls, late_reads - late_before));
+    end
+    if (!reread_fails) begin
+      post_single_read(cls, bench::random_range(64, 600));
+    end
+    wait_desc_errors(cls, errors_before + 2);
+    follow_reads(cls);
+  endtask
+
+  // Each chosen class fails its re-read once with reads dropped in flight and once with late
+  // reads outstanding, and a later read once with late reads outstanding.
+  task automatic failed_read_after_rewind();
+    int chosen[4] = '{0, 3, 5, 6};
+    int rereads_before[CLASSES];
+    int behind_before[CLASSES];
+    int cls;
+    bench::note("errors: a second failure after a rewind, on classes 0, 3, 5 and 6");
+    host_in_order = 0;
+    host_latency_min = 10;
+    host_latency_max = 60;
+    for (int c = 0; c < CLASSES; c++) begin
+      rereads_before[c] = reread_failures[c];
+      behind_before[c] = late_behind_failures[c];
+    end
+    foreach (chosen[i]) begin
+      cls = chosen[i];
+      failed_reread_round(cls);
+      late_read_round(cls, 1);
+      late_read_round(cls, 0);
+    end
+
+    // check that both sub-cases arose
+    foreach (chosen[i]) begin
+      cls = chosen[i];
+      bench::note($sformatf("errors: class %0d failed %0d first reads after a rewind and %0d reads with late reads outstanding",
+                            cls, reread_failures[cls] - rereads_before[cls], late_behind_failures[cls] - behind_before[cls]));
+      if (reread_failures[cls] - rereads_before[cls] < 2) begin
+        bench::fail($sformatf("bench: class %0d failed %0d first reads after a rewind, planned 2", cls,
+                              reread_failures[cls] - rereads_before[cls]));
+      end
+      if (late_behind_failures[cls] - behind_before[cls] < 2) begin
+        bench::fail($sformatf("bench: class %0d failed %0d reads with late reads outstanding, planned 2", cls,
+                              late_behind_failures[cls] - behind_before[cls]));
+      end
+    end
   endtask
 
   task automatic test_pause();
@@ -4499,6 +4675,10 @@ module txbuf_tb;
         partial_drops[c][r] = 0;
       end
       mixed_drops[c] = 0;
+      rewound[c] = 0;
+      reread_serial[c] = -1;
+      reread_failures[c] = 0;
+      late_behind_failures[c] = 0;
       descriptor_errors_pending[c] = 0;
       attribution_taken[0][c] = 0;
       pause_start[c] = -1.0;
