@@ -74,3 +74,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# Outline at RTL freeze: 52% starting utilization of the scan netlist's cell area,
+# core about 1:1.6, gives a die of 192.726 x 307.8 um (59,321 um2). The bound
+# leaves two placement rows of rounding and no growth.
+[[goal]]
+figure = "die_area_um2"
+max = 59500.0
