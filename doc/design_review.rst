@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and read only the requirements and the plan. Each finding below has the case that fails, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S6) came from a later reading of the plan and the requirements, in which nothing was run; each case held for the plan and is fixed in the specification. Bench runs are named by their ``+test`` argument.
+The plan was read against the requirements once, before any design work, in four readings that each looked for one kind of failure: ordinary operation (twice), limits, errors and mode changes, and the budgets. Only the requirements and the plan were read, and nothing was run. Each finding below has the case that fails, its severity, the fix now in the specification, and the test or run that covers it. A second set of cases (S1 to S6) came from a later reading of the plan and the requirements, in which nothing was run; each case held for the plan and is fixed in the specification. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
