@@ -291,3 +291,5 @@ Length Depth 1  Depth 2  Depth 3
 Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fails and depths 2 and 3 never stall. The depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
 
 The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2. The design is far above the estimate of about 50,000 with its sizing parameter at the low end of its accepted range. At the current RTL synthesis gives 86,440 cells with 21,162 registers and 12,791 um2 of cell area, and the routed layout of run r08 holds 108,372 cells once scan, the clock trees, repair and hold buffers are in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800), the descriptor beat and lookahead registers of the fetch units, and the state of eight descriptor reads per class (about 800).
+
+The planned size is therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, for the reasons above. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline was fixed at RTL freeze from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.
