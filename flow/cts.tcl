@@ -65,8 +65,8 @@ estimate_parasitics -placement
 # Match the config tree to the core tree, since the two talk as synchronous clocks
 source [file join $flow_dir clock_balance.tcl]
 
-# Pad the lane registers' scan inputs that miss hold, then keep the lane outputs and
-# the forwarding inverters out of repair, which would judge them before their clocks
+# Move the scan inputs off the lane outputs, then keep the lane outputs and the
+# forwarding inverters out of repair, which would judge them before their clocks
 # are tuned
 source [file join $flow_dir lane_scan.tcl]
 foreach net [lane_nets] {

@@ -35,8 +35,12 @@ foreach net [$block getNets] {
 
 # Repair slew, capacitance, setup and hold
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Size up the hold buffers that now drive near a limit, then pad the ends that lost hold
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 report_worst_slack -max
 report_worst_slack -min

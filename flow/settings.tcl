@@ -106,6 +106,7 @@ set lane_register_inset 8.0
 set lane_trim_vts {R L SL}
 set lane_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set lane_delay_buffer BUFx2_ASAP7_75t_R
+set lane_scan_buffer BUFx2_ASAP7_75t_R
 set lane_delay_step 25
 set lane_delay_limit 6
 
@@ -116,6 +117,12 @@ set hold_margin 20
 set routed_hold_margin 10
 set eco_hold_margin 5
 set hold_buffer_percent 20
+
+# Slew and load kept in hand by repair on the routes, in percent of each library limit.
+# Hold buffers that drive a row of register-file inputs come next to the slew limit
+# without it.
+set slew_margin 12
+set cap_margin 12
 
 # Global routing: capacity kept back on each layer for the detailed router
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
