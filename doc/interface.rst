@@ -92,7 +92,7 @@ Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only 
 
 A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``.
 
-A class has at most eight descriptor reads outstanding, and each read of a class starts at the entry after the read before. A read covers whole entries within one 64-byte line, never more than the class's free slots (those neither filled nor reserved), and never an entry at or beyond ``PROD``. A read that stops short of both the end of its line and ``PROD`` covers at least two entries, and is started only while at least 16 tags are free, unless the class is paused and the read is cut at its fetch floor. The count is taken when the read is picked, so a few more tags can be in use by the time the request reaches the host. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. Every later read of the class is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. Reads of the class that were already on their way inside the block when the failed beat arrived can still reach the host after it. Each starts at the entry after the read that the class issued before it, and each is dropped when it completes.
+A class has at most eight descriptor reads outstanding, and each read of a class starts at the entry after the read before. A read covers whole entries within one 64-byte line, never more than the class's free slots (those neither filled nor reserved), and never an entry at or beyond ``PROD``. A read that stops short of both the end of its line and ``PROD`` is picked only while tags are spare, and covers at least two entries unless its class is paused and the read ends at the fetch floor. A paused class may also end a read at its fetch floor while tags are scarce, if its free slots would have held the whole stretch to the end of the line or to ``PROD``. The txbuf specification, section Descriptor fetch, defines spare tags and the cycles in which a read can be picked in terms of what is seen at the host ports. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. Every later read of the class is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. Reads of the class that were already on their way inside the block when the failed beat arrived can still reach the host after it. Each starts at the entry after the read that the class issued before it, and each is dropped when it completes.
 
 Read-latency bounds
 ~~~~~~~~~~~~~~~~~~~

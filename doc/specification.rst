@@ -21,7 +21,7 @@ A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and `
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
-A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. While at least 16 of the 64 tags are free, it also fetches a shorter stretch once two slots are free (``DESC_MIN_READ``). One class alone therefore refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
+A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. It also fetches a shorter stretch, cut at its free slots, when at least two slots are free (``DESC_MIN_READ``) and tags are spare in the cycle in which the read is picked. Tags are spare in cycle t when at most 48 tags (64 less ``DESC_SPARE_TAGS``) were in use in cycle t-1. A tag is in use from the first cycle in which its request is offered on ``host_rd_valid`` up to and including the cycle of its ``done_en``, which comes two cycles after its last beat is taken at the port at the earliest. A picked read is registered, moves on to the descriptor request register when that is empty or taken, and is loaded into the host request register when ``host_rd_valid`` is low and a tag is free, ahead of any frame read. It is therefore picked at least two cycles before its request is first offered, and earlier when it waits for the port. One class alone refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The cut needs no spare tags when the free slots would have held the whole stretch, and otherwise the read needs two free slots and spare tags as above. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
 
 The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. The number of a dropped read is not used again until its beat has arrived.
 

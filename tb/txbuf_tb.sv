@@ -25,16 +25,14 @@ module txbuf_tb;
   localparam int DESC_MIN_READ = 2;
   localparam int SPARE_TAGS = 16;
 
-  // The block takes its count of tags in use, itself registered, when it picks a descriptor
-  // read, a few cycles before the host takes the request. Requests in the three cycles around
-  // the pick miss that count, and requests are at least two cycles apart, so a short read can
-  // find up to two more tags in use than the limit.
-  localparam int TAG_SLACK = 2;
-
-  // A picked descriptor read can wait inside the block for a free tag, which can take as long as
-  // the slowest completion. PROD values and pauses within this many cycles before the request
-  // are taken as possibly seen at the pick.
-  localparam int PICK_WINDOW = 2048;
+  // The block counts the tags in use and lets a class pick a short read only while the count of
+  // the cycle before the pick is at most 64 - SPARE_TAGS. The testbench cannot see the pick, so
+  // it derives the cycles in which the pick can have been made from the request port, and a lower
+  // bound of the count in each cycle from the ports: a tag is in use from the cycle in which its
+  // request is first offered, and it leaves the count TAG_END_CYCLES after its last beat is taken
+  // at the earliest.
+  localparam int HISTORY = 65536;
+  localparam int TAG_END_CYCLES = 3;
 
   // Inputs driven from timed processes change this long after the clock edge, so that no
   // simulator lets a flop sample them at the edge at which they were driven.
@@ -311,7 +309,40 @@ module txbuf_tb;
   int discarded_reads = 0;
   int late_reads = 0;
   int short_reads = 0;
+  int paused_short_reads = 0;
+  int floor_short_reads = 0;
+  int exact_picks = 0;
+  int widest_pick = 0;
   int most_tags_at_short_read = -1;
+
+  // Port history of the core cycles, by cycle modulo HISTORY: requests first offered, taken
+  // beats, last beats of tags in use, and what follows from them.
+  bit valid_at[HISTORY];
+  int beats_at[HISTORY];
+  int ends_at[HISTORY];
+  longint loads_by[HISTORY];
+  longint beats_by[HISTORY];
+  longint ends_by[HISTORY];
+  int tags_low[HISTORY];
+  longint open_by[HISTORY];
+  realtime time_at[HISTORY];
+  longint last_serials[$];
+  longint beat_serial = 0;
+  longint tracked_from = -1;
+  longint loads_base = 0;
+  longint ends_base = 0;
+  int certain_ends = 0;
+  longint last_load = -1;
+  longint request_first_cycle = 0;
+
+  // pick cycles of the last descriptor request
+  longint descriptor_load = -1;
+  longint descriptor_open = -1;
+
+  // fetch floor of each class, and the value before its last change
+  int floor_of[CLASSES] = '{default: 2};
+  int floor_before[CLASSES] = '{default: 2};
+  longint floor_changed[CLASSES];
 
   // Descriptor reads of each class since the last core reset, and the reads dropped in flight
   // after an older read of their class failed, by their number (that count modulo DESC_READS).
@@ -333,9 +364,22 @@ module txbuf_tb;
   // failures with late reads of the class outstanding
   int late_behind_failures[CLASSES];
 
-  // PROD values of each class and the cycles from which the block uses them
+  // Latency of late reads and of the re-read after a rewind, for the late-read rounds, and the
+  // late read of a round that fails. A latency of 0 leaves the read to the plan or the host.
+  int late_latency[CLASSES];
+  int late_failing[CLASSES];
+  int late_in_round[CLASSES];
+  int reread_latency[CLASSES];
+  bit reread_error[CLASSES];
+
+  // late-read rounds by the count of late reads, with the other classes idle and busy
+  int late_rounds[2][5];
+
+  // PROD values of each class, from the cycle in which their write starts until the cycle after
+  // the next write ends
   int prod_values[CLASSES][$];
-  longint prod_cycles[CLASSES][$];
+  longint prod_from[CLASSES][$];
+  longint prod_until[CLASSES][$];
 
   bit epoch_known = 0;
   logic epoch_expected = 1'b0;
@@ -489,6 +533,7 @@ module txbuf_tb;
   bit rx_pulse = 0;
 
   bit feeders_stop = 0;
+  bit feeders_hold = 0;
   int feeders_running = 0;
   int feed_min_length = 64;
   int feed_max_length = 1518;
@@ -615,36 +660,168 @@ module txbuf_tb;
       return 0;
     endfunction
 
-    // a pause of the class that the block may have seen in the last span
-    static function automatic bit paused_lately(input int cls, input realtime span);
-      realtime from;
-      from = $realtime - span - lane_delay();
-      if (pause_start[cls] >= 0.0 && pause_expiry[cls] > from) begin
+    // a pause of the class that the core may have seen between two times
+    static function automatic bit paused_between(input int cls, input realtime from, input realtime to);
+      realtime late;
+      late = lane_delay();
+      if (pause_start[cls] >= 0.0 && pause_start[cls] <= to && pause_expiry[cls] + late >= from) begin
         return 1;
       end
       for (int i = 0; i < window_until[cls].size(); i++) begin
-        if (window_until[cls][i] > from) begin
+        if (window_from[cls][i] <= to && window_until[cls][i] + late >= from) begin
           return 1;
         end
       end
       return 0;
     endfunction
 
-    // a PROD value of the class that the block may have used within PICK_WINDOW cycles
-    static function automatic bit prod_seen(input int cls, input int value);
-      while (prod_cycles[cls].size() > 1 && prod_cycles[cls][1] < cycle - PICK_WINDOW) begin
+    // a PROD value of the class that the block may have used between two cycles
+    static function automatic bit prod_between(input int cls, input int value, input longint first, input longint last);
+      while (prod_until[cls].size() > 1 && prod_until[cls][0] < cycle - HISTORY) begin
         void'(prod_values[cls].pop_front());
-        void'(prod_cycles[cls].pop_front());
+        void'(prod_from[cls].pop_front());
+        void'(prod_until[cls].pop_front());
       end
       if (((prod_limit[cls] - value) & 16'hFFFF) == 0) begin
         return 1;
       end
       for (int i = 0; i < prod_values[cls].size(); i++) begin
-        if (((prod_values[cls][i] - value) & 16'hFFFF) == 0) begin
+        if (((prod_values[cls][i] - value) & 16'hFFFF) == 0 && prod_from[cls][i] <= last && prod_until[cls][i] >= first) begin
           return 1;
         end
       end
       return 0;
+    endfunction
+
+    static function automatic void prod_written(input int cls, input int value, input longint from, input longint ended);
+      for (int i = 0; i < prod_until[cls].size(); i++) begin
+        if (prod_until[cls][i] > ended + 1) begin
+          prod_until[cls][i] = ended + 1;
+        end
+      end
+      prod_values[cls].push_back(value);
+      prod_from[cls].push_back(from);
+      prod_until[cls].push_back(64'h7FFF_FFFF_FFFF_FFFF);
+    endfunction
+
+    // The smallest stretch to the end of the line or to PROD that the class may have had for a
+    // read from first, picked between two cycles.
+    static function automatic int least_open(input int cls, input int first, input longint earliest, input longint latest);
+      int least;
+      int posted;
+      least = 8 - first % 8;
+      posted = (prod_limit[cls] - first) & 16'hFFFF;
+      if (posted < least) begin
+        least = posted;
+      end
+      for (int i = 0; i < prod_values[cls].size(); i++) begin
+        posted = (prod_values[cls][i] - first) & 16'hFFFF;
+        if (prod_from[cls][i] <= latest && prod_until[cls][i] >= earliest && posted < least) begin
+          least = posted;
+        end
+      end
+      return least;
+    endfunction
+
+    // A paused class cuts a read at its fetch floor, so that it ends where the frame fetch's head
+    // plus FLOOR lies. It needs no spare tags when its free slots would have held the whole stretch.
+    static function automatic bit floor_cut(input int cls, input int first, input int entries, input longint earliest,
+                                            input longint latest, input bit whole);
+      int floors[2];
+      int ending;
+      ending = first + entries;
+      floors = '{floor_of[cls], floor_of[cls]};
+      if (earliest <= floor_changed[cls] + 1) begin
+        floors[1] = floor_before[cls];
+      end
+      foreach (floors[i]) begin
+        if (floors[i] < DESC_SLOTS && ending - floors[i] <= taken_bound(cls)) begin
+          if (!whole || DESC_SLOTS - floors[i] >= least_open(cls, first, earliest, latest) - entries) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // Follow the request and completion ports one cycle behind, so that the processes that
+    // sample them have finished with the cycle.
+    static function automatic void follow_ports(input longint last);
+      int slot;
+      int previous;
+      longint high;
+      slot = int'(last % HISTORY);
+      previous = int'((last + HISTORY - 1) % HISTORY);
+      ends_at[(slot + 2) % HISTORY] = 0;
+      beats_at[(slot + 2) % HISTORY] = 0;
+      time_at[slot] = $realtime - core_period_ns;
+      loads_by[slot] = loads_by[previous] + longint'(valid_at[slot] && !valid_at[previous]);
+      beats_by[slot] = beats_by[previous] + beats_at[slot];
+      ends_by[slot] = ends_by[previous] + ends_at[slot];
+      if (valid_at[slot] && !valid_at[previous]) begin
+        last_load = last - 1;
+      end
+      if (!core_running || core_resetting) begin
+        tracked_from = -1;
+        tags_low[slot] = 0;
+        open_by[slot] = -1;
+        return;
+      end
+      if (tracked_from < 0) begin
+        tracked_from = last;
+        loads_base = loads_by[previous];
+        ends_base = ends_by[previous];
+        last_serials.delete();
+        certain_ends = 0;
+        last_load = -1;
+        descriptor_load = -1;
+        descriptor_open = -1;
+      end
+
+      // count the tags that are certainly still in use
+      if (last - TAG_END_CYCLES >= tracked_from) begin
+        tags_low[slot] = int'(loads_by[slot] - loads_base - (ends_by[(last - TAG_END_CYCLES) % HISTORY] - ends_base));
+      end else begin
+        tags_low[slot] = int'(loads_by[slot] - loads_base);
+      end
+
+      // The beat pipeline holds at most three beats, so a tag has ended once three more beats
+      // have been taken after its last one.
+      while (certain_ends < last_serials.size() && last_serials[certain_ends] + 4 <= beats_by[previous]) begin
+        certain_ends++;
+      end
+      high = loads_by[previous] - loads_base - certain_ends;
+      open_by[slot] = open_by[previous];
+      if (!valid_at[slot] && high < 64 && last > tracked_from) begin
+        open_by[slot] = last;
+      end
+      if (last_load > open_by[slot]) begin
+        open_by[slot] = last_load;
+      end
+    endfunction
+
+    // Bound the cycles in which the block picked a descriptor request that was first offered in
+    // cycle first. The request waited in the block's pick and request registers while the port
+    // was closed, and a request behind another could be picked once the other left the pick.
+    static function automatic void pick_window(input longint first, output longint earliest, output longint latest);
+      longint load;
+      longint open;
+      load = first - 1;
+      latest = load - 2;
+      open = open_by[(load - 1) % HISTORY];
+      if (descriptor_load >= 0 && open == descriptor_load) begin
+        earliest = descriptor_open;
+      end else begin
+        earliest = open - 1;
+      end
+      if (earliest < tracked_from + 1) begin
+        earliest = tracked_from + 1;
+      end
+      if (earliest > latest) begin
+        earliest = latest;
+      end
+      descriptor_load = load;
+      descriptor_open = open;
     endfunction
 
     static function automatic realtime lane_delay();
@@ -687,6 +864,10 @@ module txbuf_tb;
       int used;
       int late;
       int tags;
+      longint earliest;
+      longint latest;
+      bit paused;
+      bit at_floor;
       bit dropped;
       int available;
       logic [63:0] offset;
@@ -777,21 +958,50 @@ module txbuf_tb;
                          cls, entries, first, used, DESC_SLOTS));
         end
 
-        // check a read that stops short of its line end and of PROD
-        if ((first + entries) % 8 != 0 && !prod_seen(cls, first + entries) &&
-            !paused_lately(cls, PICK_WINDOW * core_period_ns)) begin
-          tags = tags_in_epoch(tag[6]);
+        // Check a read that stops short of its line end and of PROD. Tags were spare in the cycle
+        // before the pick, and the read covers DESC_MIN_READ entries or ends at the floor of its
+        // paused class. Or else the class was paused, its free slots held the whole stretch, and
+        // the read ends at its floor.
+        pick_window(request_first_cycle, earliest, latest);
+        if (latest - earliest >= HISTORY - 8) begin
+          fail($sformatf("bench: descriptor read of class %0d picked in a window of %0d cycles, beyond the history",
+                         cls, latest - earliest + 1));
+        end
+        if (latest == earliest) begin
+          exact_picks++;
+        end
+        if (latest - earliest + 1 > widest_pick) begin
+          widest_pick = int'(latest - earliest + 1);
+        end
+        if ((first + entries) % 8 != 0 && !prod_between(cls, first + entries, earliest, latest)) begin
           short_reads++;
-          if (tags > most_tags_at_short_read) begin
-            most_tags_at_short_read = tags;
+          tags = 64;
+          for (longint n = earliest; n <= latest; n++) begin
+            if (tags_low[(n - 1) % HISTORY] < tags) begin
+              tags = tags_low[(n - 1) % HISTORY];
+            end
           end
-          if (entries < DESC_MIN_READ) begin
-            fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, fewer than %0d, short of its line end and of PROD %0d",
-                           cls, entries, first, DESC_MIN_READ, prod_limit[cls]));
+          paused = paused_between(cls, time_at[earliest % HISTORY], time_at[latest % HISTORY]);
+          at_floor = paused && floor_cut(cls, first, entries, earliest, latest, 0);
+          if (paused) begin
+            paused_short_reads++;
           end
-          if (tags > 64 - SPARE_TAGS + TAG_SLACK) begin
-            fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, short of its line end and of PROD, with %0d tags in use",
-                           cls, entries, first, tags));
+          if (at_floor) begin
+            floor_short_reads++;
+          end
+          if (!(at_floor && floor_cut(cls, first, entries, earliest, latest, 1))) begin
+            if (tags > most_tags_at_short_read) begin
+              most_tags_at_short_read = tags;
+            end
+            if (entries < DESC_MIN_READ && !at_floor) begin
+              fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, fewer than %0d, short of its line end and of PROD %0d%s",
+                             cls, entries, first, DESC_MIN_READ, prod_limit[cls],
+                             paused ? ", while paused and not cut at its fetch floor" : ""));
+            end
+            if (tags > 64 - SPARE_TAGS) begin
+              fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, short of its line end and of PROD, picked in cycles %0d to %0d with at least %0d tags in use in the cycle before%s",
+                             cls, entries, first, earliest, latest, tags, paused ? ", while paused and not cut at its fetch floor" : ""));
+            end
           end
         end
 
@@ -816,7 +1026,19 @@ module txbuf_tb;
         descriptor_outstanding[cls]++;
         read.cls = cls;
         read.entries = entries;
-        if (plan_latency[cls].size() > 0) begin
+        if (dropped && late_latency[cls] > 0) begin
+          late_in_round[cls]++;
+          read.ready_cycle = cycle + late_latency[cls];
+          if (late_in_round[cls] == late_failing[cls]) begin
+            read.error_beat = 0;
+          end
+        end else if (!dropped && reread_latency[cls] > 0 && reread_serial[cls] == read.descriptor) begin
+          read.ready_cycle = cycle + reread_latency[cls];
+          if (reread_error[cls]) begin
+            read.error_beat = 0;
+          end
+          reread_latency[cls] = 0;
+        end else if (plan_latency[cls].size() > 0) begin
           read.ready_cycle = cycle + plan_latency[cls].pop_front();
           if (plan_error[cls].pop_front()) begin
             read.error_beat = 0;
@@ -1018,6 +1240,12 @@ module txbuf_tb;
                        active_read.tag, active_read.frame, active_read.cls, last, error));
       end
       stale = active_read.injected || (epoch_known && active_read.tag[6] !== epoch_expected);
+      beats_at[cycle % HISTORY]++;
+      if (last && !stale && core_running) begin
+        ends_at[cycle % HISTORY]++;
+        last_serials.push_back(beat_serial);
+      end
+      beat_serial++;
       if (stale) begin
         if (core_running) begin
           model_stale++;
@@ -1637,7 +1865,8 @@ module txbuf_tb;
         rewound[c] = 0;
         reread_serial[c] = -1;
         prod_values[c].delete();
-        prod_cycles[c].delete();
+        prod_from[c].delete();
+        prod_until[c].delete();
         class_reads[c] = 0;
         pauses_exact[c] = !class_paused_now(c);
       end
@@ -2104,7 +2333,19 @@ module txbuf_tb;
   endtask
 
   task automatic write_class(input int cls, input int offset, input logic [31:0] data);
+    longint from;
+    from = cycle;
+    if (offset == FLOOR) begin
+      floor_before[cls] = floor_of[cls];
+      floor_of[cls] = int'(data[4:0]);
+    end
     axi_write(bench::class_register(cls, offset), data);
+    if (offset == FLOOR) begin
+      floor_changed[cls] = cycle;
+    end
+    if (offset == PROD) begin
+      bench::prod_written(cls, int'(data[15:0]), from, cycle);
+    end
   endtask
 
   task automatic read_class(input int cls, input int offset, output logic [31:0] data);
@@ -2262,6 +2503,12 @@ module txbuf_tb;
     if (cfg) begin
       cfg_running = 0;
       cfg_rst_n = 1'b0;
+      for (int c = 0; c < CLASSES; c++) begin
+        floor_before[c] = floor_of[c];
+        floor_of[c] = 2;
+        floor_changed[c] = cycle + 64;
+        bench::prod_written(c, 0, cycle, cycle + 64);
+      end
     end
     if (rx) begin
       rx_running = 0;
@@ -2385,8 +2632,6 @@ module txbuf_tb;
   task automatic commit(input int cls);
     prod_limit[cls] = producer[cls];
     write_class(cls, PROD, 32'(producer[cls] & 16'hFFFF));
-    prod_values[cls].push_back(producer[cls]);
-    prod_cycles[cls].push_back(cycle);
   endtask
 
   // wait for ring space, moving PROD if that is what holds the ring
@@ -2496,6 +2741,9 @@ module txbuf_tb;
       end
       post_frame(cls, length, bench::random_range(0, feed_placement_max), error_read, bench::random_range(0, 2));
       batch++;
+      while (feeders_hold) begin
+        wait_core(4);
+      end
       if (batch >= feed_batch) begin
         commit(cls);
         batch = 0;
@@ -3547,14 +3795,15 @@ module txbuf_tb;
     end
   endtask
 
-  task automatic wait_class_reads(input int cls, input int count);
+  // wait until one class has sent its frames and has no descriptor read outstanding
+  task automatic drain_class(input int cls);
     longint start;
     start = cycle;
-    while (class_reads[cls] < count) begin
-      wait_core(1);
-      if (cycle - start > 2000) begin
-        bench::fail($sformatf("class %0d issued %0d descriptor reads, expected %0d: %s", cls, class_reads[cls], count,
-                              bench::state_summary()));
+    while (bench::queued_frame(cls, 0) >= 0 || descriptor_outstanding[cls] > 0 ||
+           model_cons[cls] != prod_limit[cls]) begin
+      wait_core(16);
+      if (cycle - start > 40000) begin
+        bench::fail($sformatf("class %0d did not drain: %s", cls, bench::state_summary()));
       end
     end
   endtask
@@ -3564,7 +3813,7 @@ module txbuf_tb;
     for (int i = 0; i < 16; i++) begin
       post_single_read(cls, bench::random_range(64, 600));
     end
-    drain();
+    drain_class(cls);
     if (plan_latency[cls].size() > 0) begin
       bench::fail($sformatf("bench: class %0d issued fewer descriptor reads than planned", cls));
     end
@@ -3575,7 +3824,7 @@ module txbuf_tb;
   task automatic failed_reread_round(input int cls);
     int errors_before;
     bench::note($sformatf("errors: class %0d fails the first read after its rewind as well", cls));
-    drain();
+    drain_class(cls);
     plan_latency[cls] = {300, 700, 700, 60};
     plan_error[cls] = {1'b1, 1'b0, 1'b0, 1'b1};
     errors_before = model_desc_errors[cls];
@@ -3586,91 +3835,156 @@ module txbuf_tb;
     follow_reads(cls);
   endtask
 
-  // Hold the host request port while a failing read is in flight, so that two reads of one entry
-  // wait inside the block when the failed beat arrives and reach the host after the rewind as
-  // late reads. Then the re-read fails, or the read after it, while both late reads are still
-  // outstanding. On odd classes the second late read fails as well.
-  task automatic late_read_round(input int cls, input bit reread_fails);
+  // Hold the host request port while a failing read is in flight, and post one entry at a time so
+  // that up to three reads of the class wait in the block's request, descriptor request and pick
+  // registers when the failed beat arrives. The port opens the given count of cycles after the
+  // failed beat, and the waiting reads reach the host after the rewind as late reads, each of
+  // which takes 900 cycles. Then the re-read fails, or the read after it, while the late reads are
+  // still outstanding. On odd classes the last late read fails as well. With other classes busy,
+  // their reads can take the block's registers first, so a round has from none to three late reads.
+  task automatic late_read_round(input int cls, input bit reread_fails, input int held, input int release_delay,
+                                 input bit busy);
     int errors_before;
     int late_before;
-    int reads_before;
+    int late;
+    longint start;
     string failing;
     failing = "read after the re-read";
     if (reread_fails) begin
       failing = "re-read";
     end
-    bench::note($sformatf("errors: class %0d fails its %s while late reads of its class are outstanding", cls, failing));
-    drain();
-    plan_latency[cls] = {300, 900, 900, 60};
-    plan_error[cls] = {1'b1, 1'b0, 1'(cls % 2), reread_fails};
-    if (!reread_fails) begin
-      plan_latency[cls].push_back(60);
-      plan_error[cls].push_back(1'b1);
-    end
+    bench::note($sformatf("errors: class %0d fails its %s with %0d reads held, port open %0d cycles after the failure, other classes %s",
+                          cls, failing, held, release_delay, busy ? "busy" : "idle"));
+    drain_class(cls);
+    plan_latency[cls] = {300};
+    plan_error[cls] = {1'b1};
+    late_latency[cls] = 900;
+    late_failing[cls] = (cls % 2 == 1) ? held : 0;
+    late_in_round[cls] = 0;
+    reread_latency[cls] = 60;
+    reread_error[cls] = reread_fails;
     errors_before = model_desc_errors[cls];
     late_before = late_reads;
     post_single_read(cls, bench::random_range(64, 600));
 
-    // hold requests across the failure
+    // hold requests across the failure, and PROD of the busy classes
+    feeders_hold = busy;
     host_ready_percent = 0;
     wait_core(4);
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < held; i++) begin
       post_frame(cls, bench::random_range(64, 600), bench::random_range(0, 2));
       commit(cls);
       wait_core(30);
     end
     wait_desc_errors(cls, errors_before + 1);
-    reads_before = class_reads[cls];
+    wait_core(release_delay);
     host_ready_percent = 100;
+    feeders_hold = 0;
 
     // late reads, then the re-read
-    wait_class_reads(cls, reads_before + 3);
-    if (late_reads - late_before != 2) begin
-      bench::fail($sformatf("bench: class %0d issued %0d late reads, planned 2", cls, late_reads - late_before));
+    start = cycle;
+    while (rewound[cls]) begin
+      wait_core(1);
+      if (cycle - start > 4000) begin
+        bench::fail($sformatf("class %0d issued no read from its rewind point: %s", cls, bench::state_summary()));
+      end
     end
+    late = late_reads - late_before;
+    late_rounds[busy][(late > 4) ? 4 : late]++;
+    bench::note($sformatf("errors: class %0d had %0d late reads", cls, late));
     if (!reread_fails) begin
+      plan_latency[cls] = {60};
+      plan_error[cls] = {1'b1};
       post_single_read(cls, bench::random_range(64, 600));
     end
     wait_desc_errors(cls, errors_before + 2);
+    late_latency[cls] = 0;
+    reread_latency[cls] = 0;
     follow_reads(cls);
   endtask
 
-  // Each chosen class fails its re-read once with reads dropped in flight and once with late
-  // reads outstanding, and a later read once with late reads outstanding.
+  // Each chosen class fails its re-read once with reads dropped in flight. Then it fails its
+  // re-read and a later read with late reads outstanding, in rounds that hold one to three reads,
+  // open the port at several delays after the failed beat, and run with the other classes idle,
+  // then busy.
   task automatic failed_read_after_rewind();
     int chosen[4] = '{0, 3, 5, 6};
+    int delays[5] = '{0, 1, 3, 8, 40};
     int rereads_before[CLASSES];
     int behind_before[CLASSES];
     int cls;
+    int round;
     bench::note("errors: a second failure after a rewind, on classes 0, 3, 5 and 6");
     host_in_order = 0;
     host_latency_min = 10;
     host_latency_max = 60;
     for (int c = 0; c < CLASSES; c++) begin
+      enable_class(c, 0);
       rereads_before[c] = reread_failures[c];
       behind_before[c] = late_behind_failures[c];
     end
     foreach (chosen[i]) begin
-      cls = chosen[i];
-      failed_reread_round(cls);
-      late_read_round(cls, 1);
-      late_read_round(cls, 0);
+      failed_reread_round(chosen[i]);
+    end
+    round = 0;
+    for (int busy = 0; busy < 2; busy++) begin
+      if (busy) begin
+        bench::note("errors: late-read rounds with classes 1, 2, 4 and 7 busy");
+        feed_min_length = 64;
+        feed_max_length = 600;
+        start_feeders(8'b1001_0110, 100000);
+      end
+      foreach (chosen[i]) begin
+        for (int held = 1; held <= 3; held++) begin
+          late_read_round(chosen[i], round % 2 == 0, held, delays[round % 5], busy);
+          round++;
+        end
+      end
+      if (busy) begin
+        stop_feeders();
+        drain();
+      end
     end
 
-    // check that both sub-cases arose
+    // check that every sub-case arose
+    bench::note($sformatf("errors: late-read rounds by late reads 0 to 3, other classes idle: %0d %0d %0d %0d, busy: %0d %0d %0d %0d",
+                          late_rounds[0][0], late_rounds[0][1], late_rounds[0][2], late_rounds[0][3],
+                          late_rounds[1][0], late_rounds[1][1], late_rounds[1][2], late_rounds[1][3]));
     foreach (chosen[i]) begin
       cls = chosen[i];
       bench::note($sformatf("errors: class %0d failed %0d first reads after a rewind and %0d reads with late reads outstanding",
                             cls, reread_failures[cls] - rereads_before[cls], late_behind_failures[cls] - behind_before[cls]));
       if (reread_failures[cls] - rereads_before[cls] < 2) begin
-        bench::fail($sformatf("bench: class %0d failed %0d first reads after a rewind, planned 2", cls,
+        bench::fail($sformatf("bench: class %0d failed %0d first reads after a rewind, planned at least 2", cls,
                               reread_failures[cls] - rereads_before[cls]));
       end
       if (late_behind_failures[cls] - behind_before[cls] < 2) begin
-        bench::fail($sformatf("bench: class %0d failed %0d reads with late reads outstanding, planned 2", cls,
+        bench::fail($sformatf("bench: class %0d failed %0d reads with late reads outstanding, planned at least 2", cls,
                               late_behind_failures[cls] - behind_before[cls]));
       end
     end
+    for (int late = 1; late <= 3; late++) begin
+      if (late_rounds[0][late] == 0) begin
+        bench::fail($sformatf("bench: no late-read round with the other classes idle had %0d late reads", late));
+      end
+    end
+
+    // With the other classes busy, the request register mostly holds one of their frame reads when
+    // the port closes, so rounds with three late reads are rare.
+    if (late_rounds[1][1] == 0 || late_rounds[1][2] + late_rounds[1][3] == 0) begin
+      bench::fail("bench: the late-read rounds with the other classes busy had not both one and more late reads");
+    end
+  endtask
+
+  // the rewind-failure case of the errors run alone
+  task automatic test_rewind();
+    host_latency_min = 10;
+    host_latency_max = 60;
+    power_up();
+    default_classes();
+    axi_write(REG_CONTROL, 32'd0);
+    failed_read_after_rewind();
+    check_counters("rewind");
   endtask
 
   task automatic test_pause();
@@ -3772,6 +4086,73 @@ module txbuf_tb;
 
     pause_durations();
     check_counters("pause durations");
+
+    paused_refill();
+    check_counters("pause, refill while tags are scarce");
+  endtask
+
+  // Two paused classes refill their slots while frame reads of the other classes hold nearly every
+  // tag. Class 2 has FLOOR 16 and reaches a point where only three slots are free in the middle of
+  // a line, which it may read only while tags are spare. Class 3 has FLOOR 12 and cuts its second
+  // read at the floor, which it may do whatever the tag count.
+  task automatic paused_refill();
+    int reads_before;
+    int scarce;
+    longint start;
+    bench::note("pause: paused classes refill their slots while tags are scarce");
+    write_class(2, FLOOR, 16);
+    write_class(3, FLOOR, 12);
+
+    // leave each class's fetch index three entries into a line
+    for (int c = 2; c <= 3; c++) begin
+      while (producer[c] % 8 != 3) begin
+        post_frame(c, 64, 0);
+      end
+      commit(c);
+    end
+    drain();
+
+    // fill the tags with frame reads of the other classes
+    host_latency_min = 400;
+    host_latency_max = 400;
+    start_feeders(8'b1111_0011, 100000);
+    wait_core(1500);
+    pause_classes(8'b0000_1100, 65535);
+    wait_core(40);
+    reads_before = class_reads[2];
+    for (int c = 2; c <= 3; c++) begin
+      for (int i = 0; i < 20; i++) begin
+        post_frame(c, 64, 0);
+      end
+      commit(c);
+    end
+
+    // count the cycles in which tags are certainly scarce once class 2 has read to its line ends
+    start = cycle;
+    while (class_reads[2] < reads_before + 2) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail("bench: paused class 2 did not read the rest of its lines");
+      end
+    end
+    scarce = 0;
+    for (int i = 0; i < 1000; i++) begin
+      wait_core(1);
+      if (tags_low[(cycle - 2) % HISTORY] > 64 - SPARE_TAGS) begin
+        scarce++;
+      end
+    end
+    bench::note($sformatf("pause: tags scarce in %0d of 1000 cycles while paused class 2 had three slots free, %0d reads of class 2 since",
+                          scarce, class_reads[2] - reads_before));
+    if (scarce < 500) begin
+      bench::fail($sformatf("bench: tags were scarce in only %0d of 1000 cycles", scarce));
+    end
+
+    stop_feeders();
+    host_latency_min = 60;
+    host_latency_max = 160;
+    pause_classes(8'b0000_1100, 0);
+    drain();
   endtask
 
   // Pause every class at once with quanta that set each timer bit up to 13 in some class and clear
@@ -4408,6 +4789,7 @@ module txbuf_tb;
           end
         end else begin
           request_first_time = $realtime;
+          request_first_cycle = cycle;
         end
         if ($isunknown({host_rd_addr, host_rd_len, host_rd_tag})) begin
           bench::fail("host read request has unknown bits");
@@ -4436,6 +4818,14 @@ module txbuf_tb;
       request_accepted = 0;
     end
     host_rd_ready <= bench::chance(host_ready_percent);
+  end
+
+  // port history
+  always @(posedge core_clk) begin : port_history
+    valid_at[cycle % HISTORY] = (host_rd_valid === 1'b1);
+    if (cycle > 0) begin
+      bench::follow_ports(cycle - 1);
+    end
   end
 
   // completion port
@@ -4743,6 +5133,9 @@ module txbuf_tb;
       "errors": fork
         test_errors();
       join
+      "rewind": fork
+        test_rewind();
+      join
       "pause": fork
         test_pause();
       join
@@ -4775,8 +5168,11 @@ module txbuf_tb;
     bench::note($sformatf("%s: descriptor reads %0d behind an older read of their class, at most %0d of one class outstanding, %0d completed ahead of an older one, %0d dropped after a failure (%0d already written, %0d issued before the rewind); %0d frames attributed late",
                    test_name, behind_reads, most_outstanding, reordered_reads, dropped_reads + late_reads, discarded_reads,
                    late_reads, ambiguous_frames));
-    bench::note($sformatf("%s: %0d descriptor reads short of their line end and of PROD, at most %0d tags in use at one of them (limit %0d)",
-                   test_name, short_reads, most_tags_at_short_read, 64 - SPARE_TAGS + TAG_SLACK));
+    bench::note($sformatf("%s: %0d descriptor reads short of their line end and of PROD, %0d of them possibly paused and %0d at the fetch floor; at most %0d tags in use before the pick of one that needed spare tags (limit %0d)",
+                   test_name, short_reads, paused_short_reads, floor_short_reads, most_tags_at_short_read, 64 - SPARE_TAGS));
+    bench::note($sformatf("%s: %0d of %0d descriptor reads picked in a known cycle, the widest window %0d cycles", test_name,
+                   exact_picks, descriptor_serial, widest_pick));
+    $display("FIGURE short_read_most_tags %0d", most_tags_at_short_read);
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
