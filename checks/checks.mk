@@ -1,6 +1,7 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift
+SOURCE_CHECKS := bench_faults
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -24,16 +25,16 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
+.PHONY: checks checks-negative $(CHECKS) $(SOURCE_CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
 
 # Run every check, and fail after all have run
 checks:
 	@failed=""; \
-	for check in $(CHECKS); do \
+	for check in $(CHECKS) $(SOURCE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
-	echo "checks: PASS, $(words $(CHECKS)) of $(words $(CHECKS))"
+	echo "checks: PASS, $(words $(CHECKS) $(SOURCE_CHECKS)) of $(words $(CHECKS) $(SOURCE_CHECKS))"
 
 # Extract the routed design
 $(CHECK_SPEF): $(CHECK_DEF) checks/extract.tcl
@@ -106,3 +107,22 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+# Testbench checks on faulty copies of the RTL: each run must stop at the check that the fault
+# breaks, with the text given here in its BENCH FAIL line
+BENCH_FAULTS := spare_tags_49 paused_short_read rewind_class
+
+bench_faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
+	@echo "bench_faults: PASS, $(words $(BENCH_FAULTS)) faults caught"
+
+bench-fault-spare_tags_49:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_spare_tags_49.log bench checks/bench_fault.sh \
+	  tests/cases/bench/spare_tags_49.patch "tags in use in the cycle before" "+test=random +seed=11"
+
+bench-fault-paused_short_read:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_paused_short_read.log bench checks/bench_fault.sh \
+	  tests/cases/bench/paused_short_read.patch "while paused and not cut at its fetch floor" "+test=pause +seed=4"
+
+bench-fault-rewind_class:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rewind_class.log bench checks/bench_fault.sh \
+	  tests/cases/bench/rewind_class.patch "expected entry" "+test=rewind +seed=3"
