@@ -110,7 +110,7 @@ scan_shift-negative: $(NEGATIVE)/cut_clock.def
 
 # Testbench checks on faulty copies of the RTL: each run must stop at the check that the fault
 # breaks, with the text given here in its BENCH FAIL line
-BENCH_FAULTS := spare_tags_49 paused_short_read rewind_class
+BENCH_FAULTS := spare_tags_49 paused_short_read floor_cut_short rewind_class
 
 bench_faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
 	@echo "bench_faults: PASS, $(words $(BENCH_FAULTS)) faults caught"
@@ -122,6 +122,10 @@ bench-fault-spare_tags_49:
 bench-fault-paused_short_read:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_paused_short_read.log bench checks/bench_fault.sh \
 	  tests/cases/bench/paused_short_read.patch "while paused and not cut at its fetch floor" "+test=pause +seed=4"
+
+bench-fault-floor_cut_short:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_floor_cut_short.log bench checks/bench_fault.sh \
+	  tests/cases/bench/floor_cut_short.patch "while paused and not cut at its fetch floor" "+test=pause +seed=4"
 
 bench-fault-rewind_class:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rewind_class.log bench checks/bench_fault.sh \

@@ -339,6 +339,11 @@ module txbuf_tb;
   longint descriptor_load = -1;
   longint descriptor_open = -1;
 
+  // Ring entries of each class whose frames have offered their first read, and the cycles in
+  // which they did. The frame fetch had taken every entry up to such an entry by then.
+  int taken_entries[CLASSES][$];
+  longint taken_cycles[CLASSES][$];
+
   // fetch floor of each class, and the value before its last change
   int floor_of[CLASSES] = '{default: 2};
   int floor_before[CLASSES] = '{default: 2};
@@ -723,6 +728,22 @@ module txbuf_tb;
       return least;
     endfunction
 
+    // Lower bound of the descriptors that the frame fetch of a class had taken in a cycle
+    static function automatic int taken_low(input int cls, input longint when);
+      int low;
+      low = 0;
+      while (taken_cycles[cls].size() > 1 && taken_cycles[cls][1] < cycle - HISTORY) begin
+        void'(taken_entries[cls].pop_front());
+        void'(taken_cycles[cls].pop_front());
+      end
+      foreach (taken_cycles[cls][i]) begin
+        if (taken_cycles[cls][i] <= when && taken_entries[cls][i] + 1 > low) begin
+          low = taken_entries[cls][i] + 1;
+        end
+      end
+      return low;
+    endfunction
+
     // A paused class cuts a read at its fetch floor, so that it ends where the frame fetch's head
     // plus FLOOR lies. It needs no spare tags when its free slots would have held the whole stretch.
     static function automatic bit floor_cut(input int cls, input int first, input int entries, input longint earliest,
@@ -735,7 +756,8 @@ module txbuf_tb;
         floors[1] = floor_before[cls];
       end
       foreach (floors[i]) begin
-        if (floors[i] < DESC_SLOTS && ending - floors[i] <= taken_bound(cls)) begin
+        if (floors[i] < DESC_SLOTS && ending - floors[i] <= taken_bound(cls) &&
+            ending - floors[i] >= taken_low(cls, earliest)) begin
           if (!whole || DESC_SLOTS - floors[i] >= least_open(cls, first, earliest, latest) - entries) begin
             return 1;
           end
@@ -1068,6 +1090,10 @@ module txbuf_tb;
         end
         if (frame_table[index].reads_seen & (1 << int'(offset / 512))) begin
           fail($sformatf("host read %0d of frame %0d (class %0d) issued twice", offset / 512, index, frame.cls));
+        end
+        if (frame_table[index].reads_seen == 0) begin
+          taken_entries[frame.cls].push_back(frame.ring_index);
+          taken_cycles[frame.cls].push_back(request_first_cycle);
         end
         frame_table[index].reads_seen = frame_table[index].reads_seen | (1 << int'(offset / 512));
         if (pause_monitor_on && in_pause_window(frame.cls, request_first_time, park_delay())) begin
@@ -1867,6 +1893,8 @@ module txbuf_tb;
         prod_values[c].delete();
         prod_from[c].delete();
         prod_until[c].delete();
+        taken_entries[c].delete();
+        taken_cycles[c].delete();
         class_reads[c] = 0;
         pauses_exact[c] = !class_paused_now(c);
       end
