@@ -64,6 +64,7 @@
   "bench": {
     "top": "txbuf_tb",
     "files": [
+      "tb/txb_grant_check.sv",
       "tb/txbuf_tb.sv"
     ],
     "inc": [],

@@ -20,4 +20,5 @@ rtl/txb_bank.sv
 rtl/txb_sched.sv
 rtl/txb_egress.sv
 rtl/txbuf.sv
+tb/txb_grant_check.sv
 tb/txbuf_tb.sv

@@ -190,6 +190,8 @@ module txbuf_tb;
     .scan_out       (scan_out)
   );
 
+  txb_grant_check grant_check (.*);
+
   string test_name = "directed";
   int seed = 1;
   real core_period_ns = 1.066667;
@@ -4777,6 +4779,7 @@ module txbuf_tb;
                    late_reads, ambiguous_frames));
     bench::note($sformatf("%s: %0d descriptor reads short of their line end and of PROD, at most %0d tags in use at one of them (limit %0d)",
                    test_name, short_reads, most_tags_at_short_read, 64 - SPARE_TAGS + TAG_SLACK));
+    grant_check.report(test_name);
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
