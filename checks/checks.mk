@@ -24,7 +24,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
+.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+  grant_latency-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -64,7 +65,7 @@ scan_shift:
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing grant_latency-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -106,3 +107,10 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+# The bench must catch one more register stage ahead of the lanes
+grant_latency-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/grant_latency.log bench_fault tests/bench_fault.sh \
+	  tests/cases/grant_latency/egress_stage.patch +test=all_busy +seed=10
+	@grep -q "grant to first egress word: .* not the 5 of the bank read timing" $(NEGATIVE)/grant_latency.log \
+	  || { echo "negative: FAIL, no grant latency message, see $(NEGATIVE)/grant_latency.log"; exit 1; }

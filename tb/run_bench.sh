@@ -4,7 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb/verilator
+build=${BENCH_BUILD:-build/tb/verilator}
+files=${BENCH_FILES:-tb/txbuf_tb.f}
 period_ns=1.066667
 jobs=${JOBS:-4}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -42,7 +43,7 @@ done
 mkdir -p "$build"
 echo "run_bench: building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module txbuf_tb \
-    -f tb/txbuf_tb.f "${libraries[@]}" --Mdir "$build" -o txbuf_tb -j "$jobs" > "$build/build.log" 2>&1; then
+    -f "$files" "${libraries[@]}" --Mdir "$build" -o txbuf_tb -j "$jobs" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "run_bench: build failed, see $build/build.log"
   exit 1
