@@ -81,7 +81,8 @@
       "+test=pacing +seed=7",
       "+test=workload +seed=8",
       "+test=single_class +seed=9",
-      "+test=all_busy +seed=10"
+      "+test=all_busy +seed=10",
+      "+test=scan_resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,7 @@ runs=(
   "+test=workload +seed=8"
   "+test=single_class +seed=9"
   "+test=all_busy +seed=10"
+  "+test=scan_resets +seed=13"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -4365,6 +4365,8 @@ module txbuf_tb;
     check_counters("all busy");
   endtask
 
+  `include "tb/txbuf_tb_scan.svh"
+
   task automatic test_xprop();
     host_latency_min = 4;
     host_latency_max = 30;
@@ -4525,7 +4527,7 @@ module txbuf_tb;
         lanes_must_idle = 0;
       end
     end
-    if (check) begin
+    if (check && scan_mode !== 1'b1) begin
       if (host_cpl_ready === 1'b1) begin
         bench::fail($sformatf("host_cpl_ready high while the core is in reset (edge %0d after the pin %s)",
                               core_pulse && core_edges_high > 0 ? core_edges_high : core_edges_low,
@@ -4558,7 +4560,7 @@ module txbuf_tb;
         cfg_edges_low = 0;
       end
     end
-    if (check) begin
+    if (check && scan_mode !== 1'b1) begin
       if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1) begin
         bench::fail($sformatf("AXI ready high while the configuration logic is in reset (aw %b w %b ar %b, edge %0d after the pin %s)",
                               axi_awready, axi_wready, axi_arready, cfg_edges_high > 0 ? cfg_edges_high : cfg_edges_low,
@@ -4590,7 +4592,7 @@ module txbuf_tb;
         rx_edges_low = 0;
       end
     end
-    if (check && pause_ack === 1'b1) begin
+    if (check && scan_mode !== 1'b1 && pause_ack === 1'b1) begin
       bench::fail($sformatf("pause_ack high while the receive logic is in reset (edge %0d after the pin %s)",
                             rx_edges_high > 0 ? rx_edges_high : rx_edges_low, rx_edges_high > 0 ? "rose" : "fell"));
     end
@@ -4768,6 +4770,9 @@ module txbuf_tb;
       join
       "xprop": fork
         test_xprop();
+      join
+      "scan_resets": fork
+        test_scan_resets();
       join
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
