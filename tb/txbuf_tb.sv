@@ -3104,6 +3104,7 @@ module txbuf_tb;
     short_frames();
     rotation_order();
     posted_while_disabled();
+    fetch_order();
     check_counters("directed");
   endtask
 
@@ -4366,6 +4367,7 @@ module txbuf_tb;
   endtask
 
   `include "tb/txbuf_tb_scan.svh"
+  `include "tb/txbuf_tb_fetch.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
