@@ -4787,6 +4787,7 @@ module txbuf_tb;
     bench::note($sformatf("%s: %0d descriptor reads short of their line end and of PROD, at most %0d tags in use at one of them (limit %0d)",
                    test_name, short_reads, most_tags_at_short_read, 64 - SPARE_TAGS + TAG_SLACK));
     grant_check.report(test_name);
+    fetch_report();
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
