@@ -5,6 +5,7 @@ CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
+BENCH_NEGATIVE := grant_latency-negative fetch_wait-negative fetch_order-negative scan_resets-negative
 
 # The shift simulation takes the placed design until the routed one exists
 SCAN_DEF ?= $(firstword $(wildcard $(CHECK_DEF)) $(FLOW_BUILD)/detail_place/$(DESIGN).def)
@@ -25,7 +26,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  grant_latency-negative
+  bench-negative $(BENCH_NEGATIVE)
 
 # Run every check, and fail after all have run
 checks:
@@ -65,7 +66,7 @@ scan_shift:
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing grant_latency-negative
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing bench-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -108,9 +109,33 @@ scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
 
+# Bench checks, each on a faulty copy of the RTL
+bench-negative: $(BENCH_NEGATIVE)
+
 # The bench must catch one more register stage ahead of the lanes
 grant_latency-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/grant_latency.log bench_fault tests/bench_fault.sh \
 	  tests/cases/grant_latency/egress_stage.patch +test=all_busy +seed=10
 	@grep -q "grant to first egress word: .* not the 5 of the bank read timing" $(NEGATIVE)/grant_latency.log \
 	  || { echo "negative: FAIL, no grant latency message, see $(NEGATIVE)/grant_latency.log"; exit 1; }
+
+# The bench must catch frame reads picked by fixed priority
+fetch_wait-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/fetch_wait.log bench_fault tests/bench_fault.sh \
+	  tests/cases/fetch_wait/fixed_priority.patch +test=all_busy +seed=10
+	@grep -q "waited through .* frame reads of other classes" $(NEGATIVE)/fetch_wait.log \
+	  || { echo "negative: FAIL, no fetch wait message, see $(NEGATIVE)/fetch_wait.log"; exit 1; }
+
+# The bench must catch a start pointer that falls back after an idle cycle
+fetch_order-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/fetch_order.log bench_fault tests/bench_fault.sh \
+	  tests/cases/fetch_order/start_pointer_idle.patch +test=directed +seed=1
+	@grep -q "fetch order: classes read their frames in the order" $(NEGATIVE)/fetch_order.log \
+	  || { echo "negative: FAIL, no fetch order message, see $(NEGATIVE)/fetch_order.log"; exit 1; }
+
+# The bench must catch a receive reset held by its scan bypass
+scan_resets-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_resets.log bench_fault tests/bench_fault.sh \
+	  tests/cases/scan_resets/rx_bypass_low.patch +test=scan_resets +seed=13
+	@grep -q "pause_ack" $(NEGATIVE)/scan_resets.log \
+	  || { echo "negative: FAIL, no pause_ack message, see $(NEGATIVE)/scan_resets.log"; exit 1; }
