@@ -99,7 +99,9 @@ The lane window follows from the 483 ps requirement. The lane clock rises half a
 Resets
 ~~~~~~
 
-Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every clock gate is forced open while its domain is in reset, so gated registers see the reset. Every ready or acknowledge output is low while the logic behind it is in reset. In scan mode the synchronizers are bypassed.
+Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every clock gate is forced open while its domain is in reset, so gated registers see the reset. Every ready or acknowledge output is low while the logic behind it is in reset.
+
+With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
 
 ================ ============== ============================================================================
 Reset            Minimum        What it does alone
@@ -188,6 +190,10 @@ Descriptor fetch and frame fetch
 
 ``desc_avail[c]`` is high while class ``c`` has a descriptor in its slots. A pulse of ``desc_rd_en`` for class ``c`` in cycle t removes its head descriptor, returns it on ``desc_rd_data`` with ``desc_rd_valid`` in cycle t+1, and ``desc_avail`` reflects the removal from cycle t+1. Descriptor reads reach the request arbiter in the frame fetch by ``dreq_valid``/``dreq_ready``, and descriptor beats come back from the aligner by ``dcpl_valid``/``dcpl_ready`` with the class and the error flag. The prefetch and the frame fetch both number the descriptor reads of each class 0 to 7 and round again, in the order of the ``dreq`` handshake, and reset the count with the core. The frame fetch writes the number into the tag context, and the aligner returns it on ``dcpl_read`` with the descriptor beat. The prefetch keeps the first slot and the count of each read under its number, and issues a read only when its number is free, so a class whose reads complete out of order can wait for the older number. The frame fetch counts the tags in use and raises ``tag_spare``, one cycle later, while at most 48 are in use.
 
+The frame fetch makes three picks among the classes: it takes a head descriptor from the slots into its hold register (``desc_rd_en``), takes a free page for a frame (``alloc_en``) and issues a frame read. Each pick uses rotating priority from the class after the one it served last and keeps that place through cycles without a request, and a descriptor read from the prefetch goes to the host ahead of every frame read. A class passed over at a pick therefore waits for at most one pick of each of the seven other classes. Classes that become able to take a descriptor in the same cycle, as after one pause request resumes them, issue their first frame reads in rotation order from the class after the one that took a descriptor last.
+
+This bounds the frame reads of other classes that go out while a class waits for its next frame read, as long as the class is not paused or parked, has the frame's descriptor past ``CONS`` with no frame of its own waiting for a discard ahead of it, has room under its quota for the frame's pages and in its frame records, and a tag is free. Because the quotas sum to 256 pages at most, a page is then free for it. Each other class prepares at most one read at a time, so at most seven reads of other classes are ready when the wait begins. While the class waits for its descriptor (at most seven other takes, one a cycle) and for it to arrive and load (three cycles), the page offer, which comes at most every other cycle, lets at most six more reads be prepared. Each of the class's one or two pages waits for at most seven pages of other classes, which prepare at most 14 reads, and at the issue at most seven frame reads of other classes go first. At most 7 + 6 + 14 + 7 = 34 frame reads of other classes therefore go out during the wait. Descriptor reads come on top, because they go first. The testbench counts these reads in every run and fails a wait longer than 34; the directed run also checks the rotation order after a common resume.
+
 Frame fetch and page manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -223,6 +229,24 @@ Word 0 on the lanes               g + 5
 ================================= ====================
 
 Grant to first egress word is thus five cycles, one under the limit of six.
+
+The grant is not seen at the ports, so the testbench takes it from the completions. With nothing in the way, a frame is granted eight cycles after the block accepts the last completion beat of its reads, and nine when that beat leaves a partial word to flush (section Frame reads):
+
+================================= ====================
+Step                              Cycle
+================================= ====================
+Last completion beat accepted     c
+Beat register, tag context read   c + 1
+Aligner output, ``done_en``       c + 2
+Macro write, drain starts         c + 3
+Write count reaches the snapshot  c + 4
+Drain ends                        c + 5
+``frame_ready``                   c + 6
+Eligibility flag                  c + 7
+Registered winner, grant          c + 8
+================================= ====================
+
+No frame is granted earlier, so a frame whose first word is on the lanes in cycle c + 13 (c + 14 with a flush) was granted five cycles before. The testbench finds the reads of each frame by its first word and counts every frame that starts then as a measured grant. A later start fails the run unless something could have held the grant: another frame on the lanes from c - 4 on, a reset or a register write nearby, a pause or park, the pacing balance, a deficit that one refill leaves negative, or a beat of another read that can stall the aligner. A run that sends frames but measures no grant fails as well. Every one of the twelve runs measures from 7 to 2,937 grants, all at five cycles.
 
 Floorplan
 ---------
