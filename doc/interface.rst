@@ -209,6 +209,6 @@ Ordering where requests meet
    * - A completion for a freed or reused tag
      - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
    * - Several classes ready to start a frame fetch at once
-     - The order of their host reads is free; each class's own reads keep descriptor order
+     - Their first frame reads go out by rotating priority from the class after the one that took a descriptor from its slots last, and descriptor reads go first; each class's own reads keep descriptor order, and a waiting class sees at most 34 frame reads of other classes go first (specification, section Descriptor fetch and frame fetch)
    * - Every page of a class's quota held
      - Fetch of that class waits; other classes with pages in their quota go on

@@ -101,8 +101,6 @@ Resets
 
 Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every clock gate is forced open while its domain is in reset, so gated registers see the reset. Every ready or acknowledge output is low while the logic behind it is in reset.
 
-With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
-
 ================ ============== ============================================================================
 Reset            Minimum        What it does alone
 ================ ============== ============================================================================
@@ -126,6 +124,8 @@ Reset            Minimum        What it does alone
 ================ ============== ============================================================================
 
 The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates forced open, and margin. A ready output stays low at every edge at which its logic samples reset, and rises no earlier than the third rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost. Statistics counters and ``STALE`` are core registers, so a configuration reset alone keeps them. The epoch is cleared by ``por_n`` and toggled by the end of the core reset that comes with it, so the first epoch after power-up is 1.
+
+With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
 
 Modes
 ~~~~~
@@ -246,7 +246,7 @@ Eligibility flag                  c + 7
 Registered winner, grant          c + 8
 ================================= ====================
 
-No frame is granted earlier, so a frame whose first word is on the lanes in cycle c + 13 (c + 14 with a flush) was granted five cycles before. The testbench finds the reads of each frame by its first word and counts every frame that starts then as a measured grant. A later start fails the run unless something could have held the grant: another frame on the lanes from c - 4 on, a reset or a register write nearby, a pause or park, the pacing balance, a deficit that one refill leaves negative, or a beat of another read that can stall the aligner. A run that sends frames but measures no grant fails as well. Every one of the twelve runs measures from 7 to 2,937 grants, all at five cycles.
+No frame is granted earlier, so a frame whose first word is on the lanes in cycle c + 13 (c + 14 with a flush) reached them at most five cycles after its grant. The testbench finds the reads of each frame by its first word and counts every frame that starts then as a measured grant. A later start fails the run unless something could have held the grant: another frame on the lanes from c - 4 on, a reset or a register write nearby, a pause or park, the pacing balance, a deficit that one refill leaves negative, or a beat of another read that can stall the aligner. A run that sends frames but measures no grant fails as well. The check holds the five cycles of the table above, not only the limit of six, so one register stage added ahead of the lanes fails it. Each of the twelve runs measures between 7 and 2,937 grants, every one at five cycles.
 
 Floorplan
 ---------
