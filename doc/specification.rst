@@ -192,7 +192,7 @@ Descriptor fetch and frame fetch
 
 The frame fetch makes three picks among the classes: it takes a head descriptor from the slots into its hold register (``desc_rd_en``), takes a free page for a frame (``alloc_en``) and issues a frame read. Each pick uses rotating priority from the class after the one it served last and keeps that place through cycles without a request, and a descriptor read from the prefetch goes to the host ahead of every frame read. A class passed over at a pick therefore waits for at most one pick of each of the seven other classes. Classes that become able to take a descriptor in the same cycle, as after one pause request resumes them, issue their first frame reads in rotation order from the class after the one that took a descriptor last.
 
-This bounds the frame reads of other classes that go out while a class waits for its next frame read, as long as the class is not paused or parked, has the frame's descriptor past ``CONS`` with no frame of its own waiting for a discard ahead of it, has room under its quota for the frame's pages and in its frame records, and a tag is free. Because the quotas sum to 256 pages at most, a page is then free for it. Each other class prepares at most one read at a time, so at most seven reads of other classes are ready when the wait begins. While the class waits for its descriptor (at most seven other takes, one a cycle) and for it to arrive and load (three cycles), the page offer, which comes at most every other cycle, lets at most six more reads be prepared. Each of the class's one or two pages waits for at most seven pages of other classes, which prepare at most 14 reads, and at the issue at most seven frame reads of other classes go first. At most 7 + 6 + 14 + 7 = 34 frame reads of other classes therefore go out during the wait. Descriptor reads come on top, because they go first. The testbench counts these reads in every run and fails a wait longer than 34; the directed run also checks the rotation order after a common resume.
+This bounds the frame reads of other classes that go out while a class waits for its next frame read, as long as the class is not paused or parked, has the frame's descriptor past ``CONS`` with no frame of its own waiting for a discard ahead of it, has room under its quota for the frame's pages and in its frame records, and a tag is free. Because the quotas sum to 256 pages at most, a page is then free for it. Each other class prepares at most one read at a time, so at most seven reads of other classes are ready when the wait begins. While the class waits for its descriptor (at most seven other takes, one a cycle) and for it to arrive and load (three cycles), the page offer, which comes at most every other cycle, lets at most six more reads be prepared. Each of the class's one or two pages waits for at most seven pages of other classes, which prepare at most 14 reads, and at the issue at most seven frame reads of other classes go first. At most 7 + 6 + 14 + 7 = 34 frame reads of other classes therefore go out during the wait. Descriptor reads come on top, because they go first. The testbench counts these reads in every run and fails a wait longer than 34, and the twelve runs reach at most 13. The directed run also checks the rotation order after a common resume.
 
 Frame fetch and page manager
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
