@@ -401,9 +401,7 @@ module txb_grant_check #(
         end
       end
     end else if (!active) begin
-      if (in_frame) begin
-        in_frame = 0;
-      end
+      in_frame = 0;
     end
     if (active) begin
       last_active = cycle;
