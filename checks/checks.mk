@@ -6,6 +6,8 @@ CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
+BENCH_FAULTS := spare_tags_49 paused_short_read floor_cut_short rewind_class egress_stage fixed_priority \
+  start_pointer_idle rx_bypass_low
 
 # The shift simulation takes the placed design until the routed one exists
 SCAN_DEF ?= $(firstword $(wildcard $(CHECK_DEF)) $(FLOW_BUILD)/detail_place/$(DESIGN).def)
@@ -25,7 +27,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(SOURCE_CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
+.PHONY: checks checks-negative $(CHECKS) $(SOURCE_CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+  $(addprefix bench-fault-,$(BENCH_FAULTS))
 
 # Run every check, and fail after all have run
 checks:
@@ -110,7 +113,6 @@ scan_shift-negative: $(NEGATIVE)/cut_clock.def
 
 # Testbench checks on faulty copies of the RTL: each run must stop at the check that the fault
 # breaks, with the text given here in its BENCH FAIL line
-BENCH_FAULTS := spare_tags_49 paused_short_read floor_cut_short rewind_class
 
 bench_faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
 	@echo "bench_faults: PASS, $(words $(BENCH_FAULTS)) faults caught"
@@ -130,3 +132,19 @@ bench-fault-floor_cut_short:
 bench-fault-rewind_class:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rewind_class.log bench checks/bench_fault.sh \
 	  tests/cases/bench/rewind_class.patch "expected entry" "+test=rewind +seed=3"
+
+bench-fault-egress_stage:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_egress_stage.log bench checks/bench_fault.sh \
+	  tests/cases/grant_latency/egress_stage.patch "not the 5 of the bank read timing" "+test=all_busy +seed=10"
+
+bench-fault-fixed_priority:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_fixed_priority.log bench checks/bench_fault.sh \
+	  tests/cases/fetch_wait/fixed_priority.patch "frame reads of other classes" "+test=all_busy +seed=10"
+
+bench-fault-start_pointer_idle:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_start_pointer_idle.log bench checks/bench_fault.sh \
+	  tests/cases/fetch_order/start_pointer_idle.patch "fetch order: classes read their frames in the order" "+test=directed +seed=1"
+
+bench-fault-rx_bypass_low:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rx_bypass_low.log bench checks/bench_fault.sh \
+	  tests/cases/scan_resets/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"

@@ -188,6 +188,8 @@ module txbuf_tb;
     .scan_out       (scan_out)
   );
 
+  txb_grant_check grant_check (.*);
+
   string test_name = "directed";
   int seed = 1;
   real core_period_ns = 1.066667;
@@ -678,6 +680,11 @@ module txbuf_tb;
         end
       end
       return 0;
+    endfunction
+
+    // a pause of the class that the block may have seen in the last span
+    static function automatic bit paused_lately(input int cls, input realtime span);
+      return paused_between(cls, $realtime - span, $realtime);
     endfunction
 
     // a PROD value of the class that the block may have used between two cycles
@@ -3378,6 +3385,7 @@ module txbuf_tb;
     short_frames();
     rotation_order();
     posted_while_disabled();
+    fetch_order();
     check_counters("directed");
   endtask
 
@@ -4772,6 +4780,9 @@ module txbuf_tb;
     check_counters("all busy");
   endtask
 
+  `include "tb/txbuf_tb_scan.svh"
+  `include "tb/txbuf_tb_fetch.svh"
+
   task automatic test_xprop();
     host_latency_min = 4;
     host_latency_max = 30;
@@ -4941,7 +4952,7 @@ module txbuf_tb;
         lanes_must_idle = 0;
       end
     end
-    if (check) begin
+    if (check && scan_mode !== 1'b1) begin
       if (host_cpl_ready === 1'b1) begin
         bench::fail($sformatf("host_cpl_ready high while the core is in reset (edge %0d after the pin %s)",
                               core_pulse && core_edges_high > 0 ? core_edges_high : core_edges_low,
@@ -4974,7 +4985,7 @@ module txbuf_tb;
         cfg_edges_low = 0;
       end
     end
-    if (check) begin
+    if (check && scan_mode !== 1'b1) begin
       if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1) begin
         bench::fail($sformatf("AXI ready high while the configuration logic is in reset (aw %b w %b ar %b, edge %0d after the pin %s)",
                               axi_awready, axi_wready, axi_arready, cfg_edges_high > 0 ? cfg_edges_high : cfg_edges_low,
@@ -5006,7 +5017,7 @@ module txbuf_tb;
         rx_edges_low = 0;
       end
     end
-    if (check && pause_ack === 1'b1) begin
+    if (check && scan_mode !== 1'b1 && pause_ack === 1'b1) begin
       bench::fail($sformatf("pause_ack high while the receive logic is in reset (edge %0d after the pin %s)",
                             rx_edges_high > 0 ? rx_edges_high : rx_edges_low, rx_edges_high > 0 ? "rose" : "fell"));
     end
@@ -5188,6 +5199,9 @@ module txbuf_tb;
       "xprop": fork
         test_xprop();
       join
+      "scan_resets": fork
+        test_scan_resets();
+      join
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -5201,6 +5215,8 @@ module txbuf_tb;
     bench::note($sformatf("%s: %0d of %0d descriptor reads picked in a known cycle, the widest window %0d cycles", test_name,
                    exact_picks, descriptor_serial, widest_pick));
     $display("FIGURE short_read_most_tags %0d", most_tags_at_short_read);
+    grant_check.report(test_name);
+    fetch_report();
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
