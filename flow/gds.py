@@ -63,6 +63,9 @@ if missing:
     sys.exit(1)
 print(f"gds: {replaced} cells from their layouts, {len(emptied)} left empty: {' '.join(sorted(emptied))}")
 
-# Write the top cell and what it holds
-layout.write(out_file)
+# Write the top cell and what it holds, without the writer's dates, so that the
+# manifest's sum of the GDS holds for every build from the same layout
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds: wrote {out_file}")
