@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -24,7 +24,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing
+.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+  lef_abstract-closed_track lef_abstract-taller
 
 # Run every check, and fail after all have run
 checks:
@@ -60,11 +61,18 @@ m7_reservation:
 scan_shift:
 	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
 
+# Checks of the hand-off views
+CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
+
+lef_abstract: $(CHECK_LEF)
+	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
+
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
+  lef_abstract-taller
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -106,3 +114,20 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+# A lane pin moved by one track, a reserved track closed, a block taller than its die
+$(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/lef_abstract/spoil.py $< $@ $*
+
+lef_abstract-negative: $(NEGATIVE)/moved_pin.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+lef_abstract-closed_track: $(NEGATIVE)/closed_track.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_track.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+lef_abstract-taller: $(NEGATIVE)/taller.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py

@@ -1,7 +1,7 @@
 # Block abstract
 
 # Lift the NoC reservation, which keeps this block's router off the tracks that the
-# top uses, so that the abstract leaves those tracks open
+# top uses; the abstract draws it again below
 set noc_tech_layer [$tech findLayer $noc_layer]
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $noc_tech_layer} {
@@ -9,54 +9,66 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Write the abstract twice: with merged shapes, and with the exact shapes, whose
-# gaps on the NoC layer are the reserved tracks. Merging closes those gaps.
-write_abstract_lef $results/${design}_merged.lef
-write_abstract_lef -bloat_factor 0 $results/${design}_exact.lef
+# Write the abstract with every layer in use blocked over the whole die
+write_abstract_lef -bloat_occupied_layers $results/${design}_occupied.lef
 
-# Return the lines of one layer's obstructions, and the file without them
-proc obstruction_lines {path layer} {
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-  set inside 0
-  set current ""
-  set kept {}
-  set taken {}
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set inside 1
-    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
-      set inside 0
-      set current ""
-    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-      set current $name
-    }
-    if {$inside && $current eq $layer} {
-      lappend taken $line
-    } else {
-      lappend kept $line
-    }
+# Find the reserved tracks, every third from the first as the floorplan drew them
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] eq $noc_tech_layer} {
+    set noc_tracks [$grid getGridX]
   }
-  return [list $kept $taken]
+}
+set reserved {}
+for {set index 0} {$index < [llength $noc_tracks]} {incr index $noc_track_period} {
+  lappend reserved [lindex $noc_tracks $index]
 }
 
-# Splice the exact shapes of the NoC layer into the merged abstract
-lassign [obstruction_lines $results/${design}_merged.lef $noc_layer] merged unused
-lassign [obstruction_lines $results/${design}_exact.lef $noc_layer] unused exact
-set spliced {}
-set in_obstructions 0
-foreach line $merged {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obstructions 1
-  } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
-    lappend spliced {*}$exact
-    set in_obstructions 0
+# Block the NoC layer between the reserved tracks only
+# Each reserved track stays open by half the wire width and the layer's spacing either side,
+# so that the top's link on it keeps its spacing to the block's obstructions.
+set die_box [$block getDieArea]
+set reach [expr {[$noc_tech_layer getWidth] / 2 + [$noc_tech_layer getSpacing]}]
+set noc_lines [list "    LAYER $noc_layer ;"]
+set left [$die_box xMin]
+foreach x [concat $reserved [expr {[$die_box xMax] + $reach}]] {
+  set right [expr {min($x - $reach, [$die_box xMax])}]
+  if {$right > $left} {
+    lappend noc_lines [format "      RECT %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+      [expr {double([$die_box yMin]) / $dbu}] [expr {double($right) / $dbu}] [expr {double([$die_box yMax]) / $dbu}]]
   }
-  lappend spliced $line
+  set left [expr {$x + $reach}]
+}
+
+# Replace the NoC layer's cover in the abstract by those strips
+set file [open $results/${design}_occupied.lef]
+set lines [split [read $file] "\n"]
+close $file
+set kept {}
+set inside 0
+set current ""
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set inside 1
+  } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+    set inside 0
+    set current ""
+  } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+    set current $name
+    if {$current eq $noc_layer} {
+      lappend kept {*}$noc_lines
+      incr replaced
+    }
+  }
+  if {!$inside || $current ne $noc_layer} {
+    lappend kept $line
+  }
+}
+if {$replaced != 1} {
+  error "abstract: found the $noc_layer cover $replaced times in the abstract"
 }
 set file [open $results/$design.lef w]
-puts -nonewline $file [join $spliced "\n"]
+puts -nonewline $file [join $kept "\n"]
 close $file
-file delete $results/${design}_merged.lef $results/${design}_exact.lef
-puts "views: wrote $results/$design.lef, [llength $exact] lines of exact $noc_layer shapes"
+file delete $results/${design}_occupied.lef
+puts "views: wrote $results/$design.lef, [expr {[llength $noc_lines] - 1}] $noc_layer strips between [llength $reserved] reserved tracks"
