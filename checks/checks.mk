@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -63,9 +63,14 @@ scan_shift:
 
 # Checks of the hand-off views
 CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
+CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
 
 lef_abstract: $(CHECK_LEF)
 	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
+
+abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(VIEW_BUILD)/$(DESIGN)_fast.lib
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
+	  $(CHECK_RUN) checks/abstract_timing.tcl
 
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
@@ -131,3 +136,17 @@ lef_abstract-closed_track: $(NEGATIVE)/closed_track.lef
 lef_abstract-taller: $(NEGATIVE)/taller.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
 	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+# Host setup arcs 20 ps longer in the fast model. The check also fails on the models as
+# written, so this case passes only if it names the group that passes without the fault.
+$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
+
+abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
+	@$(EXPECT_FAILURE) $(NEGATIVE)/abstract_timing.log abstract_timing env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) CHECK_MODEL_FF=$(NEGATIVE)/late_host_setup.lib \
+	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
+	  openroad -exit -no_splash checks/abstract_timing.tcl
+	@grep '^abstract_timing: ff host setup' $(NEGATIVE)/abstract_timing.log \
+	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }

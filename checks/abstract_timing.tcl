@@ -1,0 +1,368 @@
+# Timing abstract against flat timing
+
+set limit 2.0
+set corners {ss ff}
+set groups {
+  host {host_*}
+  axi {axi_*}
+  lanes {lane*_data* lane*_ctrl*}
+  pause {pause_*}
+  scan {scan_in* scan_out*}
+}
+
+# Write the worst setup and hold slack of each port group
+# A group's figure is the worst path from its inputs or to its outputs, with its end points.
+proc group_figures {groups} {
+  set figures [dict create]
+  foreach {group patterns} $groups {
+    set ports [get_ports $patterns]
+    set inputs [lsearch -all -inline -exact -not [lmap port $ports {
+      expr {[get_property $port direction] eq "input" ? $port : ""}}] ""]
+    set outputs [lsearch -all -inline -exact -not [lmap port $ports {
+      expr {[get_property $port direction] eq "output" ? $port : ""}}] ""]
+    dict set figures $group ports [llength $ports]
+    foreach {check side} {setup max hold min} {
+      set worst ""
+      set where ""
+      foreach {way members} [list -from $inputs -to $outputs] {
+        if {[llength $members] == 0} {
+          continue
+        }
+        set path [lindex [find_timing_paths $way $members -path_delay $side -group_path_count 1] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set slack [get_property $path slack]
+        if {![is_time $slack]} {
+          continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        }
+      }
+      dict set figures $group $check $worst
+      dict set figures $group ${check}_path $where
+    }
+  }
+  return $figures
+}
+
+# Hand a session's figures to the comparison
+proc write_result {figures} {
+  set file [open $::env(CHECK_RESULT) w]
+  puts $file $figures
+  close $file
+}
+
+# Time the routed block flat
+if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "flat"} {
+  # Read the port budgets against the built tree, as the sign-off command does
+  set ::clock_tree_built 1
+  source [file join [file dirname [info script]] timing_load.tcl]
+
+  # Write the constraints as this corner holds them, which the wrapper then takes
+  write_sdc -digits 4 $::env(CHECK_HELD_SDC)
+
+  # Read the clock arrival at each register that a port budget refers to
+  set file [open $::env(CHECK_HELD_SDC)]
+  set held [read $file]
+  close $file
+  set arrivals [dict create]
+  foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $held] {
+    if {[dict exists $arrivals $pin]} {
+      continue
+    }
+    with_output_to_variable report [list report_arrival -digits 4 [get_pins $pin]]
+    foreach line [split $report \n] {
+      if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late] && [is_time $early] && [is_time $late]} {
+        dict set arrivals $pin $clock [list $early $late]
+      }
+    }
+    if {![dict exists $arrivals $pin]} {
+      error "cannot read the clock arrival at $pin"
+    }
+  }
+  # Read the leakage of the whole block, which needs no activity
+  with_output_to_variable report {report_power -digits 6}
+  if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $report -> internal switching leakage total]
+      || ![string is double -strict $leakage]} {
+    error "cannot read the leakage from report_power"
+  }
+
+  write_result [dict create figures [group_figures $groups] arrivals $arrivals leakage $leakage]
+  puts "abstract_timing: timed the block flat at $::env(CHECK_CORNER), [dict size $arrivals] reference registers"
+  exit 0
+}
+
+# Time a wrapper that holds the block as one Liberty cell
+if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
+  proc is_time {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e9}]
+  }
+  foreach path [concat $::env(CHECK_TECH_LEF) $::env(CHECK_LEF) $::env(CHECK_MODEL) $::env(CHECK_HELD_SDC) \
+                  $::env(CHECK_FLAT_RESULT) $::env(CHECK_DRIVER_LIBS)] {
+    if {![file readable $path]} {
+      error "cannot read $path"
+    }
+  }
+  read_lef $::env(CHECK_TECH_LEF)
+  read_lef $::env(CHECK_LEF)
+  read_liberty $::env(CHECK_MODEL)
+  foreach lib $::env(CHECK_DRIVER_LIBS) {
+    read_liberty $lib
+  }
+  set cells [get_lib_cells */txbuf]
+  if {[llength $cells] != 1} {
+    error "expected one txbuf cell in $::env(CHECK_MODEL), found [llength $cells]"
+  }
+
+  # Write the wrapper, one port for each of the cell's pins
+  set widths [dict create]
+  set directions [dict create]
+  foreach pin [get_lib_pins -of_objects [lindex $cells 0]] {
+    set name [get_property $pin name]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+      set width [expr {[dict exists $widths $base] ? [dict get $widths $base] : 0}]
+      dict set widths $base [expr {max($width, $index + 1)}]
+    } elseif {[regexp {^\w+$} $name]} {
+      set base $name
+      dict set widths $base 0
+    } else {
+      continue
+    }
+    dict set directions $base [get_property $pin direction]
+  }
+  set wrapper [file rootname $::env(CHECK_RESULT)]_wrapper.v
+  set file [open $wrapper w]
+  puts $file "module txbuf_wrapper ([join [dict keys $widths] {, }]);"
+  dict for {name width} $widths {
+    set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $file "  [dict get $directions $name] $range$name;"
+  }
+  puts $file "  txbuf u_txbuf ([join [lmap name [dict keys $widths] {string cat . $name ( $name )}] {, }]);"
+  puts $file "endmodule"
+  close $file
+  read_verilog $wrapper
+  link_design txbuf_wrapper
+
+  # Turn the block's constraints into the wrapper's
+  # A port budget counts from the clock at the register nearest the mean arrival, so the
+  # wrapper moves it by that register's flat arrival. Lines that name pins or cells inside
+  # the block are left out. The 5 % derates stay, as the chip sets them: the model holds
+  # its setup and hold arcs derated but its output arcs and clock tree delays without.
+  set file [open $::env(CHECK_FLAT_RESULT)]
+  set arrivals [dict get [read $file] arrivals]
+  close $file
+  set file [open $::env(CHECK_HELD_SDC)]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  set kept {}
+  set left_out {}
+  foreach line [split $text \n] {
+    if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} $line \
+           -> command value middle pin rest]} {
+      if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $middle -> clock]} {
+        error "cannot read the clock of: $line"
+      }
+      if {![dict exists $arrivals $pin $clock]} {
+        error "no flat arrival of $clock at $pin"
+      }
+      lassign [dict get $arrivals $pin $clock] early late
+      if {[regexp {\-max} $middle] == [regexp {\-min} $middle]} {
+        error "a budget for both -min and -max: $line"
+      }
+      # The timer takes the late arrival for -max and the early one for -min, inputs and outputs alike
+      set arrival [expr {[regexp {\-max} $middle] ? $late : $early}]
+      if {$command eq "set_input_delay"} {
+        set value [expr {$value + $arrival}]
+      } else {
+        set value [expr {$value - $arrival}]
+      }
+      lappend kept "$command $value $middle$rest"
+    } elseif {[string match "*get_pins*" $line] || [string match "*get_lib_cells*" $line]} {
+      lappend left_out $line
+    } else {
+      lappend kept $line
+    }
+  }
+  set wrapper_sdc [file rootname $::env(CHECK_RESULT)]_wrapper.sdc
+  set file [open $wrapper_sdc w]
+  puts $file [join $kept \n]
+  close $file
+  read_sdc $wrapper_sdc
+  set_propagated_clock [all_clocks]
+  puts "abstract_timing: wrapper constraints in $wrapper_sdc, [llength $left_out] lines left out"
+  foreach line $left_out {
+    puts "abstract_timing: left out: [string range $line 0 160]"
+  }
+
+  # Count the model's arcs into the forwarded lane clocks
+  set lane_clock_arcs 0
+  foreach pin [get_pins u_txbuf/lane*_clk] {
+    incr lane_clock_arcs [llength [get_timing_edges -to $pin]]
+  }
+
+  write_result [dict create figures [group_figures $groups] lane_clock_arcs $lane_clock_arcs]
+  puts "abstract_timing: timed the wrapper at $::env(CHECK_CORNER), $lane_clock_arcs arcs into the lane clock pins"
+  exit 0
+}
+
+# Start the flat sessions, one a corner, then the wrappers
+foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF CHECK_LEF CHECK_MODEL_SS CHECK_MODEL_FF CHECK_LIBS_SS CHECK_LIBS_FF LEF_FILES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "abstract_timing: FAIL, $name is not set"
+    exit 1
+  }
+}
+set build $::env(CHECK_BUILD)/abstract_timing
+file mkdir $build
+set ::env(CHECK_TECH_LEF) [lindex $::env(LEF_FILES) 0]
+
+# Run the sessions of one role at every corner side by side
+proc run_sessions {role} {
+  global build corners
+  set sessions {}
+  foreach corner $corners {
+    set corner_name [string toupper $corner]
+    set ::env(CHECK_ROLE) $role
+    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_SDC) constraints/func.sdc
+    set ::env(CHECK_LIBS) $::env(CHECK_LIBS_$corner_name)
+    set ::env(CHECK_MODEL) $::env(CHECK_MODEL_$corner_name)
+    # The wrapper's port drivers come from the buffer library of the corner
+    set ::env(CHECK_DRIVER_LIBS) [lsearch -all -inline $::env(CHECK_LIBS) *INVBUF_RVT*]
+    set ::env(CHECK_HELD_SDC) $build/${corner}_held.sdc
+    set ::env(CHECK_FLAT_RESULT) $build/${corner}_flat.tcl
+    set ::env(CHECK_RESULT) $build/${corner}_$role.tcl
+    file delete $::env(CHECK_RESULT)
+    puts "abstract_timing: timing the [expr {$role eq "flat" ? "routed block flat" : "wrapper"}] at $corner"
+    lappend sessions $corner [open "|openroad -exit -no_splash -threads 1 [info script] >& $build/${corner}_$role.log" w]
+  }
+  unset ::env(CHECK_ROLE)
+  set failed 0
+  foreach {corner session} $sessions {
+    if {[catch {close $session}] || ![file readable $build/${corner}_$role.tcl]} {
+      puts "abstract_timing: FAIL, the $role session at $corner failed, see $build/${corner}_$role.log"
+      set failed 1
+    }
+  }
+  if {$failed} {
+    exit 1
+  }
+}
+run_sessions flat
+run_sessions model
+
+# Checks that the model cannot carry
+# A lane's data and its forwarded clock share the core tree inside the block, and the model
+# gives them as separate arcs from core_clk, so the chip's derates split that common path
+# without the credit that flat timing gives it. The pause ports have only
+# set_max_delay -ignore_clock_latency bounds, and the model counts the clock tree into every arc.
+set not_carried {
+  lanes {setup hold}
+  pause {setup hold}
+}
+set not_carried_reasons {
+  lanes "forwarded lane clocks, see the lane table"
+  pause "asynchronous bounds, met inside the block"
+}
+
+# Compare each group at each corner
+set misses {}
+set compared 0
+foreach corner $corners {
+  set figures [dict create]
+  foreach role {flat model} {
+    set file [open $build/${corner}_$role.tcl]
+    set result [read $file]
+    close $file
+    dict set figures $role [dict get $result figures]
+  }
+  if {[dict get $result lane_clock_arcs] == 0} {
+    lappend misses "$corner: the model has no arc into the lane clock pins"
+  }
+  puts ""
+  puts "abstract_timing: [string toupper $corner], worst slack of each port group (ps)"
+  puts [format "  %-6s %-5s %10s %10s %8s  %s" group check flat model diff "flat path"]
+  foreach {group patterns} $groups {
+    set counts [lmap role {flat model} {dict get $figures $role $group ports}]
+    if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+      lappend misses "$corner $group: [lindex $counts 0] ports in the block, [lindex $counts 1] in the wrapper"
+    }
+    foreach check {setup hold} {
+      set flat [dict get $figures flat $group $check]
+      set model [dict get $figures model $group $check]
+      set path [dict get $figures flat $group ${check}_path]
+      set carried [expr {!([dict exists $not_carried $group] && $check in [dict get $not_carried $group])}]
+      if {$flat eq "" && $model eq ""} {
+        puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check none none "" "no constrained path"]
+        continue
+      }
+      if {$flat eq "" || $model eq ""} {
+        set diff ""
+      } else {
+        set diff [expr {$model - $flat}]
+      }
+      set shown [lmap value [list $flat $model] {expr {$value eq "" ? "none" : [format %.1f $value]}}]
+      puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check {*}$shown \
+        [expr {$diff eq "" ? "" : [format %+.1f $diff]}] \
+        [expr {$carried ? $path : "not carried: [dict get $not_carried_reasons $group]"}]]
+      if {!$carried} {
+        continue
+      }
+      incr compared
+      if {$diff eq ""} {
+        lappend misses "$corner $group $check: only the [expr {$flat eq "" ? "model" : "flat block"}] has a constrained path"
+      } elseif {abs($diff) > $limit} {
+        lappend misses "$corner $group $check: model [format %.1f $model] ps against flat [format %.1f $flat] ps ($path)"
+      }
+    }
+  }
+}
+
+# Write the clock arrivals and leakage of each corner for the integration notes
+set table_file [expr {[info exists ::env(CHECK_CLOCK_TABLE)] ? $::env(CHECK_CLOCK_TABLE) : "doc/integration_clocks.rst"}]
+set def_sum [lindex [exec md5sum $::env(CHECK_DEF)] 0]
+set rule "=========  ======  ==========  ==========  =================================================="
+set rows {}
+set leakage_row {}
+foreach corner $corners {
+  set file [open $build/${corner}_flat.tcl]
+  set result [read $file]
+  close $file
+  dict for {pin clocks} [dict get $result arrivals] {
+    dict for {clock times} $clocks {
+      lappend rows [list $clock [string toupper $corner] {*}$times $pin]
+    }
+  }
+  lappend leakage_row "[format %.3f [expr {[dict get $result leakage] * 1e3}]] mW at [string toupper $corner]"
+}
+set table [open $table_file w]
+puts $table ".. Generated by checks/abstract_timing.tcl (make abstract_timing) from $::env(CHECK_DEF) (md5 $def_sum)."
+puts $table ""
+puts $table $rule
+puts $table "Clock      Corner  Early (ps)  Late (ps)   Register at the mean arrival"
+puts $table $rule
+foreach row [lsort -index 0 $rows] {
+  lassign $row clock corner early late pin
+  puts $table [format "%-9s  %-6s  %-10.1f  %-10.1f  ``%s``" $clock $corner $early $late $pin]
+}
+puts $table $rule
+puts $table ""
+puts $table "Leakage of the whole block, from the libraries without activity: [join $leakage_row {, }]."
+close $table
+puts "abstract_timing: wrote $table_file"
+
+# Judge the model
+puts ""
+set summary "$compared group checks compared at [llength $corners] corners, limit $limit ps"
+foreach miss $misses {
+  puts "abstract_timing: $miss"
+}
+if {[llength $misses] > 0} {
+  puts "abstract_timing: FAIL, [llength $misses] misses, $summary"
+  exit 1
+}
+puts "abstract_timing: PASS, $summary"
+exit 0
