@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .PHONY: all flow synth floorplan place detail_place cts global_route detail_route eco lane_trim final gds views view_files \
-  publish_views route_image handoff image doc_images floorplan_check clean_flow
+  publish_views pin_table route_image handoff image doc_images floorplan_check clean_flow
 .DELETE_ON_ERROR:
 
 all: flow
@@ -212,11 +212,16 @@ $(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(FINAL)/$
   $(FINAL)/$(DESIGN).spef flow/manifest.py
 	@python3 flow/manifest.py $@ $(filter-out flow/manifest.py,$^)
 
-# Copy the rebuilt views into views/, to be committed
-publish_views: view_files
+# Copy the rebuilt views into views/, and write the pin table of the integration notes,
+# both to be committed
+publish_views: view_files pin_table
 	@mkdir -p views
 	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) views/
 	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into views/"
+
+pin_table: $(FINAL)/$(DESIGN).odb flow/pin_table.py flow/settings.tcl
+	@python3 flow/pin_table.py $(FINAL)/$(DESIGN).def flow/settings.tcl $(FLOW_BUILD)/place/scan_chains.txt \
+	  doc/integration_pins.rst
 
 # Picture of the routed layout
 route_image: $(FINAL)/$(DESIGN).png

@@ -1,22 +1,103 @@
 Integration notes
 =================
 
-This page is for the owner of the chip level. It lists what txbuf expects from its neighbours and what is handed over with it.
+txbuf is one flat hard block with 11 SRAM macros, placed twice on the chip, once for each 400GbE port. This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
+
+Figures that depend on the final layout are given as substitutions defined at the end of this page. Each names the run and the report figure that it comes from.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
+
+=================================== =========== ===============================================================
+File                                Committed   Content
+=================================== =========== ===============================================================
+views/txbuf.lef                     yes         Abstract: size, pins, and obstructions over every layer in use
+views/txbuf_slow.lib                yes         Timing model at SS (0.63 V, 100 C)
+views/txbuf_fast.lib                yes         Timing model at FF (0.77 V, 0 C)
+views/txbuf_func.sdc                yes         Functional constraints as read on the final layout
+views/txbuf_shift.sdc               yes         Scan shift constraints as read on the final layout
+views/manifest.txt                  yes         Size and SHA-256 of each view above and below, and the commit they come from
+build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
+build/flow/final/txbuf.v            no          Final netlist without fill, decap and tap cells
+build/flow/final/txbuf.spef         no          Parasitics of the kit's one extraction rule set, for SS and FF alike
+doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes at SS and FF
+=================================== =========== ===============================================================
+
+Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate and carries a 10% derate inside the models. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
+
+Placement
+---------
+
+The die is 192.726 um wide and 307.8 um high. Place the block in orientation R0 or MY. Both keep the reserved M7 tracks vertical and the AXI4-Lite port on the north edge. MY mirrors the block about its vertical axis, so the host port lies on the east edge and the lanes on the west edge. Rotations by 90 degrees are not allowed, because the NoC links must cross the block from north to south on M7. MX and R180 are not covered by the block's checks.
+
+Every third M7 track of the block is reserved for the NoC links, and the abstract leaves those tracks open while it blocks the rest of M7 and all of M1 to M6, M8 and M9 over the whole die. Put the block's origin where its reserved tracks fall on the chip's NoC tracks. With the chip's NoC tracks at ``x = t + 0.192 k`` um, an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um, and an MY instance at ``x = t - 0.134`` um plus a multiple of 0.192 um. The block's M7 tracks then lie on the chip's 0.064 um grid as well. Keep your own cells and wires out of the block except the NoC links on the reserved tracks, and keep a placement halo of 2.16 um around it, the block's own core margin, so that your rows and taps end clear of its edge.
+
+The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The table below gives them by edge, and the abstract gives the exact place of each bit.
+
+Pins
+~~~~
+
+.. include:: integration_pins.rst
+
+Supplies
+--------
+
+The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide at a pitch of 10.8 um and running the full height of the block (see the table above, which gives the first strap in an R0 and an MY instance). Run your M9 straps over them at the same places, or drop onto them from above. The block has no other supply pin and needs no level shifter or isolation.
+
+The static drop inside the block, fed at its M9 pins at the sustained workload's power, is |block_ir_drop| of the supply (run |final_run|, figure ``ir_drop_pct``). The drops of the two levels add against the requirement of 3% per rail, so the chip grid may drop at most |chip_ir_share| between its bumps and the block's M9 pins.
 
 Clocks
 ------
 
-``core_clk`` comes from the chip PLL at 937.5 MHz with a duty cycle of 50% plus or minus 0.5% at the pin. ``cfg_clk`` must come from the chip's clock generator as ``core_clk`` divided by two, rising with ``core_clk`` at the block's pins, because core and configuration registers exchange data as synchronous paths and the AXI fabric shares that phase. ``rx_clk`` comes from the receive MAC and is asynchronous to both. The block balances its ``cfg_clk`` tree to its ``core_clk`` tree. Insertion delay is at most 350 ps, to match the MAC and the host bridge.
+================ ============ =============================================================================
+Port             Frequency    What the chip must provide
+================ ============ =============================================================================
+``core_clk``     937.5 MHz    From the chip PLL, with a duty cycle of 50% plus or minus 0.5% (5.3 ps) at the pin
+``cfg_clk``      468.75 MHz   ``core_clk`` divided by two in the chip's clock generator, rising with ``core_clk`` at the pins
+``rx_clk``       781.25 MHz   From the receive MAC, asynchronous to both others
+================ ============ =============================================================================
 
-In scan shift mode the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz with ``scan_mode`` and ``scan_en`` high and every reset deasserted.
+The duty cycle of ``core_clk`` matters because each lane clock rises on the falling edge of ``core_clk``, so a duty error moves the lane clock within its data eye. ``cfg_clk`` must keep the phase of ``core_clk`` at the pins, because core and configuration registers exchange data as synchronous paths and the block balances its ``cfg_clk`` tree to its ``core_clk`` tree. No path other than the pause port's synchronizers joins ``rx_clk`` to the other clocks.
 
-Resets and power-up
--------------------
+The port budgets of the host and AXI4-Lite ports count from the clock at the block's register nearest the mean arrival, so balance the chip's tree to the latency of that register. The table gives it at each corner from the block's pins, with a BUFx2 driving each clock pin as the constraints set. It is written by ``make abstract_timing`` from the final layout.
 
-The resets are asynchronous and active low, and each is synchronized inside the block for assertion and release. Give each reset at least eight cycles of its own clock while that clock runs. At power-up assert ``por_n`` together with ``core_rst_n``, and reset the host bridge at the same time. Afterwards ``por_n`` stays high. Two core resets must lie further apart than the bridge's longest completion latency.
+.. include:: integration_clocks.rst
+
+The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figure ``clock_latency_ns``), within the limit of 350 ps. The worst hold slack left inside the block is |hold_margin| (figure ``hold_slack_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
+
+Timing with the models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models carry setup and hold of the host, AXI4-Lite and scan ports. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference, and where one is over the 2 ps that it allows it fails (see the open items). Until it passes, use the models for planning and sign off the chip with flat timing across the boundary, from both netlists and their parasitics.
+
+The models cannot carry three kinds of check, and the chip must time them as follows:
+
+- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and doc/lane_table.rst gives the result. Route each lane's 72 pins and its clock to the MAC as a matched bundle, so that the lane's skew at the MAC stays within the window of the lane table less the skew that your routing adds.
+- Lane clock pulse widths. The 480 ps high and low times are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
+- Asynchronous bounds. The pause inputs, ``pause_ack``, the raw resets and the paused levels into core have ``set_max_delay -ignore_clock_latency`` bounds that the block meets on its own, and the models give them as ordinary arcs that include the clock tree. Hold the bounds in the next section on your side.
+
+Pause port and resets
+---------------------
+
+The pause handshake is four-phase and asynchronous. The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall. ``pause_req`` enters a two-flop synchronizer on ``rx_clk``, and the class enables and quanta are captured at least two ``rx_clk`` cycles after it, once the synchronized request rises. The block bounds each pause input from its pin to its first register by one ``rx_clk`` period (1,280 ps), which uses the whole skew that this capture allows, so ``pause_class_en`` and ``pause_quanta`` must reach the pins no later than ``pause_req`` does. ``pause_ack`` leaves a register on ``rx_clk`` within 1,280 ps of its clock edge and must enter a synchronizer in the MAC.
+
+The resets are asynchronous and active low, and each is synchronized inside the block by three flops on its own clock, for assertion and release alike. Hold each for at least its minimum length while its clock runs:
+
+================ ================= ===========================================================
+Reset            Minimum length    Order
+================ ================= ===========================================================
+``core_rst_n``   8 ``core_clk``    At power-up together with ``por_n`` and the host bridge's reset
+``cfg_rst_n``    8 ``cfg_clk``     Any time, alone or with the others
+``rx_rst_n``     8 ``rx_clk``      Any time, alone or with the others
+``por_n``        as ``core_rst_n`` Only together with ``core_rst_n``, and only at power-up
+================ ================= ===========================================================
+
+Assert and release ``por_n`` only while ``core_rst_n`` is low. Two core resets must lie further apart than the host bridge's longest completion latency, because completions of reads issued before a reset are told apart only by an epoch bit. Every ready and acknowledge output is low while its logic is in reset and rises no earlier than the third rising edge of its clock after the reset pin rises. What each reset clears alone is given in the specification, section "Resets".
 
 Software start-up
------------------
+~~~~~~~~~~~~~~~~~
 
 1. Program each class's ``RING_BASE_LO``, ``RING_BASE_HI``, ``RING_SIZE``, ``QUANTUM``, ``QUOTA`` and ``FLOOR``, keeping the quotas' sum at or under 256.
 2. Set ``STRICT`` for the strict-priority classes and ``ENABLE`` for every class in use.
@@ -26,15 +107,44 @@ Software start-up
 After a configuration reset alone, read ``CONS`` of each class and write ``PROD`` equal to it before enabling the class again. After a core reset alone, disable the classes and write each ``PROD`` to 0 first.
 
 Neighbours
+~~~~~~~~~~
+
+The host bridge sits on the west edge and must follow the contract in the interface description: aligned 64-byte beats, beats of one tag contiguous and in address order, the epoch bit returned as issued, and an err beat that also carries last. Host ports have 480 ps outside the block, and AXI4-Lite ports 1,173 ps. Each lane's data and control bits are valid at least 483 ps either side of the rising edge of its own lane clock at the pins, into 15 fF.
+
+Test
+----
+
+The block has 16 scan chains of scan flops, stitched by placement, and none mixes clock domains. The chain table above gives each chain's clock, length and ports. The scan flops have only an inverted output, so a chain inverts its data where it holds an odd number of flops and inverters, and the project's shift simulation (``make scan_shift``) flushes every chain through the routed netlist.
+
+To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1 and drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz from one timebase, so the three clocks are synchronous then. It holds every reset deasserted. Scan mode routes the raw resets past their synchronizers, and the clock gates per class (8) and per bank (4) take ``scan_en`` on their test enable, so every flop shifts. For capture the tester lowers ``scan_en``, keeps ``scan_mode`` at 1 and pulses the clocks at the shift frequency. Capture is not a timed mode of its own: its paths are the functional ones, timed at 937.5 MHz with ``scan_mode`` at 0, except those through the reset bypass, so keep capture at 100 MHz. The functional ports carry nothing while the tester works, and the neighbours must ignore them.
+
+Power
+-----
+
+On the sustained workload of the testbench, at line rate with classes pausing and resuming, the block draws |workload_power| (run |final_run|, figure ``power_mw``, at the sign-off command's power corner), of which |workload_leakage| is leakage. The leakage at SS and FF is in the clock table above. Each 256x256 macro is counted at 6 mW and each two-port register file at 2 mW, as the specification's limits give, so the power is an estimate.
+
+Lane table
 ----------
 
-The host bridge sits on the west edge and must follow the contract in the interface description: aligned 64-byte beats, beats of one tag contiguous and in address order, the epoch bit returned as issued, and an err beat that also carries last. The receive MAC drives the pause handshake on the east edge, which is asynchronous, and takes the eight lanes with their forwarded clocks. Each lane's data and control bits are valid at least 483 ps either side of the rising edge of its own lane clock at the pins, into 15 fF.
+doc/lane_table.rst gives each lane at SS and FF, from the routed layout with extracted parasitics. Skew is the arrival of the lane's data and control bits at the pins less the arrival of its own clock at its pin, with the credit for their common path. Every bit must lie within the window given above the table, which is the 483 ps requirement less uncertainty and the duty-cycle error of ``core_clk``. The clock columns give each lane clock's latency at its pin, and the offset of the latest lane from the earliest must stay within 150 ps. High and low times must be at least 480 ps.
 
-The top level keeps every third M7 track free across the block for the NoC links, starting from the block's origin, and the block's supply pins are its M9 straps.
+What equivalence and the crossing check cover
+---------------------------------------------
 
-Hand-off views
---------------
+Equivalence of the netlists with the RTL is proved in functional mode only, with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` not compared. The scan chains are checked by the project's shift simulation instead. The sign-off command's crossing check covers every crossing inside the block (the pause synchronizer, the qualified class enables and quanta, the paused levels into core and the reset synchronizers) and holds each to its listed scheme. Crossings on the chip side of the pins are yours to check.
 
-``make handoff`` builds the final database and writes the hand-off views into ``build/flow/final``: the GDS (``txbuf.gds``), the LEF abstract (``txbuf.lef``, which leaves the reserved M7 tracks open), a Liberty timing view for the slow and the fast corner (``txbuf_slow.lib``, ``txbuf_fast.lib``, each written in a session of its own from constraints without driving cells), the final netlist (``txbuf.v``), the SPEF (``txbuf.spef``) and the constraints of both modes (``txbuf_func.sdc``, ``txbuf_shift.sdc``, written by the timer from ``constraints/func.sdc`` and ``constraints/shift.sdc`` as read on the final layout). The fakeram and fakeregfile macros have no layout in the kit, so the GDS leaves them as empty cells of their LEF size for the chip's own views. The lane table with the data-to-clock skew of each lane at SS and FF, the lane-to-lane clock skew and the lane clock pulse widths is written by ``make lane_table`` into doc/lane_table.rst.
+Open items
+----------
 
-Equivalence of the netlists with the RTL is proved in functional mode only, with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` uncompared; the scan chains are checked by the project's shift simulation instead, and the clock-domain crossings by the sign-off command's crossing check.
+- The timing models differ from flat timing by more than 2 ps in several port groups (above), so ``make abstract_timing`` fails. The differences come from the models as written, not from the wrapper.
+- The abstract is checked in orientation R0 only. MY follows from it by mirroring, and MX and R180 are not covered.
+- Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
+- Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
+
+.. |final_run| replace:: **[run name of the final sign-off]**
+.. |block_ir_drop| replace:: **[ir_drop_pct, %]**
+.. |chip_ir_share| replace:: **[3% less ir_drop_pct]**
+.. |insertion_delay| replace:: **[clock_latency_ns, ps]**
+.. |hold_margin| replace:: **[hold_slack_ns, ps]**
+.. |workload_power| replace:: **[power_mw, mW]**
+.. |workload_leakage| replace:: **[leakage_power_mw, mW]**
