@@ -59,6 +59,19 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 15
 
+# hand-off views in views/, which make handoff rebuilds in build/views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # memory macros
 [[macro]]
 name = "fakeram7_256x256"
