@@ -143,33 +143,37 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 	@test -s $@
 
 # Timing views at each corner and the abstract, from the final constraints, and the
-# functional check at the fast corner, from the constraints as written
+# functional check at the fast corner, from the constraints as written. They read the
+# parasitics that the project's checks extract from the routed DEF, as the sign-off
+# command does, because the layout tool's own extraction moved port slacks by up to
+# 10 ps against them.
 views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc
 
-$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl
+.SECONDEXPANSION:
+$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl $$(CHECK_SPEF)
 	$(call view_session,slow,$(SLOW_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/slow/$(DESIGN)_slow.lib $(FINAL)/slow/$(DESIGN).lef $(FINAL)/
 
-$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
+$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $$(CHECK_SPEF)
 	$(call view_session,fast,$(FAST_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/fast/$(DESIGN)_fast.lib $(FINAL)/
 
-$(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl $(SDC_SOURCES)
+$(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl $(SDC_SOURCES) $$(CHECK_SPEF)
 	$(call view_session,fast_check,$(FAST_LIBS),0,$(SDC_FILE))
 
 define view_session
 	@echo "views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
 	@mkdir -p $(FINAL)/$(1)
-	@RESULTS=$(FINAL)/$(1) VIEW_NAME=$(1) VIEW_MODEL=$(3) SDC_FILE=$(4) VIEW_SPEF=$(FINAL)/$(DESIGN).spef \
+	@RESULTS=$(FINAL)/$(1) VIEW_NAME=$(1) VIEW_MODEL=$(3) SDC_FILE=$(4) VIEW_SPEF=$(CHECK_SPEF) \
 	  LIB_FILES='$(2)' INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(FINAL)/$(1)/views.log | grep -E '^[a-z]+: |^(worst|tns) ' \
 	  || { tail -20 $(FINAL)/$(1)/views.log; exit 1; }
 endef
 
-$(FINAL)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN).odb flow/shift.tcl constraints/shift.sdc
+$(FINAL)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN).odb flow/shift.tcl constraints/shift.sdc $$(CHECK_SPEF)
 	@echo "shift: $(LAYOUT_TOOL), flow/shift.tcl"
 	@mkdir -p $(FINAL)/shift
-	@RESULTS=$(FINAL)/shift SDC_FILE=constraints/shift.sdc INPUT_SPEF=$(FINAL)/$(DESIGN).spef \
+	@RESULTS=$(FINAL)/shift SDC_FILE=constraints/shift.sdc INPUT_SPEF=$(CHECK_SPEF) \
 	  INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  $(LAYOUT_RUN) flow/shift.tcl 2>&1 | tee $(FINAL)/shift/shift.log | grep -E '^[a-z]+: |^(worst|tns) ' \
 	  || { tail -20 $(FINAL)/shift/shift.log; exit 1; }
@@ -209,7 +213,7 @@ $(VIEW_BUILD)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN)_shift.sdc
 
 # Size and sum of every view, with the commit that they were built from
 $(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v \
-  $(FINAL)/$(DESIGN).spef flow/manifest.py
+  $$(CHECK_SPEF) flow/manifest.py
 	@python3 flow/manifest.py $@ $(filter-out flow/manifest.py,$^)
 
 # Copy the rebuilt views into views/, and write the pin table of the integration notes,

@@ -21,11 +21,11 @@ views/txbuf_shift.sdc               yes         Scan shift constraints as read o
 views/manifest.txt                  yes         Size and SHA-256 of each view above and below, and the commit they come from
 build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
 build/flow/final/txbuf.v            no          Final netlist without fill, decap and tap cells
-build/flow/final/txbuf.spef         no          Parasitics of the kit's one extraction rule set, for SS and FF alike
+build/checks/parasitics/\*.spef     no          Parasitics of the routed DEF, extracted with the kit's one rule set for SS and FF alike
 doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes at SS and FF
 =================================== =========== ===============================================================
 
-Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate and carries a 10% derate inside the models. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
+Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers and from the parasitics in the table, which are extracted from the routed DEF as the sign-off command extracts them. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate and carries a 10% derate inside the models. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
 
 Placement
 ---------
@@ -70,7 +70,7 @@ The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figur
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The models carry setup and hold of the host, AXI4-Lite and scan ports. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference, and where one is over the 2 ps that it allows it fails (see the open items). Until it passes, use the models for planning and sign off the chip with flat timing across the boundary, from both netlists and their parasitics.
+The models carry setup and hold of the host, AXI4-Lite and scan ports, with the exception below. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference and fails where one is over the 2 ps that it allows. The host and output paths agree, but the AXI4-Lite and scan inputs do not. Their pins lie at the north and south edges over the gap between two bank macros, where no cell can be placed, so each drives a long wire to its first cell in the logic band. The model can only give that wire as capacitance at the pin, so your driver sees it lumped, and the model reads hold of these inputs several picoseconds optimistic and setup pessimistic. Time hold of ``axi_*`` and ``scan_in`` inputs flat across the boundary, from both netlists and their parasitics, and use the models for the other ports.
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
@@ -136,7 +136,7 @@ Equivalence of the netlists with the RTL is proved in functional mode only, with
 Open items
 ----------
 
-- The timing models differ from flat timing by more than 2 ps in several port groups (above), so ``make abstract_timing`` fails. The differences come from the models as written, not from the wrapper.
+- The timing models differ from flat timing by more than 2 ps on the AXI4-Lite and scan inputs (above), so ``make abstract_timing`` fails. The difference comes from the long wires between those pins and their first cells, which a model can only give as pin capacitance.
 - The abstract is checked in orientation R0 only. MY follows from it by mirroring, and MX and R180 are not covered.
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
