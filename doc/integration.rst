@@ -44,7 +44,7 @@ Pins
 Supplies
 --------
 
-The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide at a pitch of 10.8 um and running the full height of the block (see the table above, which gives the first strap in an R0 and an MY instance). Run your M9 straps over them at the same places, or drop onto them from above. The block has no other supply pin and needs no level shifter or isolation.
+The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide at a pitch of 10.8 um, running north to south over the core's height (the table above gives the first strap of each in an R0 and an MY instance). Run your M9 straps over them at the same places. The block has no other supply pin and needs no level shifter or isolation.
 
 The static drop inside the block, fed at its M9 pins at the sustained workload's power, is |block_ir_drop| of the supply (run |final_run|, figure ``ir_drop_pct``). The drops of the two levels add against the requirement of 3% per rail, so the chip grid may drop at most |chip_ir_share| between its bumps and the block's M9 pins.
 
@@ -74,7 +74,7 @@ The models carry setup and hold of the host, AXI4-Lite and scan ports, with the 
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
-- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and doc/lane_table.rst gives the result. Route each lane's 72 pins and its clock to the MAC as a matched bundle, so that the lane's skew at the MAC stays within the window of the lane table less the skew that your routing adds.
+- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and doc/lane_table.rst gives the result. The 483 ps window holds at the block's pins, so route each lane's 72 bits and its clock to the MAC as a matched bundle, and budget the skew that your routing adds against the MAC's own window.
 - Lane clock pulse widths. The 480 ps high and low times are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
 - Asynchronous bounds. The pause inputs, ``pause_ack``, the raw resets and the paused levels into core have ``set_max_delay -ignore_clock_latency`` bounds that the block meets on its own, and the models give them as ordinary arcs that include the clock tree. Hold the bounds in the next section on your side.
 
