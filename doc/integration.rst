@@ -70,7 +70,7 @@ The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figur
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The models carry setup and hold of the host, AXI4-Lite and scan ports, with the exception below. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference and fails where one is over the 2 ps that it allows. The host and output paths agree, but the AXI4-Lite and scan inputs do not. Their pins lie at the north and south edges over the gap between two bank macros, where no cell can be placed, so each drives a long wire to its first cell in the logic band. The model can only give that wire as capacitance at the pin, so your driver sees it lumped, and the model reads hold of these inputs several picoseconds optimistic and setup pessimistic. Time hold of ``axi_*`` and ``scan_in`` inputs flat across the boundary, from both netlists and their parasitics, and use the models for the other ports.
+The models carry setup and hold of the host, AXI4-Lite and scan ports, with the exception below. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference and fails where one is over the 2 ps that it allows. The host and output paths agree, but the AXI4-Lite and scan inputs do not. Their pins lie at the north and south edges over the gap between two bank macros, where no cell can be placed, so each drives a long wire to its first cell in the logic band. The model can only give that wire as capacitance at the pin, so your driver sees it lumped, and the model reads hold of these inputs several picoseconds optimistic and setup pessimistic. Time hold of ``axi_*`` and ``scan_in`` inputs flat across the boundary, from both netlists and their parasitics, with your real drivers, and use the models for the other ports. Their hold margin inside the block assumes the BUFx2 driver of the constraints, and a stronger driver takes most of it.
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
