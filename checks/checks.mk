@@ -36,13 +36,15 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
 	echo "checks: PASS, $(words $(CHECKS)) of $(words $(CHECKS))"
 
-# Extract the routed design
+# Extract the routed design, without the extractor's date, so that the manifest's sum
+# of this hand-off SPEF holds for every extraction of one layout
 $(CHECK_SPEF): $(CHECK_DEF) checks/extract.tcl
 	@echo "extract: $(CHECK_DEF)"
 	@mkdir -p $(@D)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@.new $(CHECK_RUN) -threads $(CHECK_JOBS) checks/extract.tcl \
 	  > $(CHECKS_BUILD)/extract.log 2>&1 || { grep '^extract: ' $(CHECKS_BUILD)/extract.log; tail -5 $(CHECKS_BUILD)/extract.log; exit 1; }
 	@grep '^extract: ' $(CHECKS_BUILD)/extract.log
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.new
 	@mv $@.new $@
 
 # Checks of the routed design
