@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing
 SOURCE_CHECKS := bench_faults
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
@@ -28,7 +28,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(SOURCE_CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  $(addprefix bench-fault-,$(BENCH_FAULTS))
+  lef_abstract-closed_track lef_abstract-taller $(addprefix bench-fault-,$(BENCH_FAULTS))
 
 # Run every check, and fail after all have run
 checks:
@@ -39,13 +39,15 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
 	echo "checks: PASS, $(words $(CHECKS) $(SOURCE_CHECKS)) of $(words $(CHECKS) $(SOURCE_CHECKS))"
 
-# Extract the routed design
+# Extract the routed design, without the extractor's date, so that the manifest's sum
+# of this hand-off SPEF holds for every extraction of one layout
 $(CHECK_SPEF): $(CHECK_DEF) checks/extract.tcl
 	@echo "extract: $(CHECK_DEF)"
 	@mkdir -p $(@D)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@.new $(CHECK_RUN) -threads $(CHECK_JOBS) checks/extract.tcl \
 	  > $(CHECKS_BUILD)/extract.log 2>&1 || { grep '^extract: ' $(CHECKS_BUILD)/extract.log; tail -5 $(CHECKS_BUILD)/extract.log; exit 1; }
 	@grep '^extract: ' $(CHECKS_BUILD)/extract.log
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.new
 	@mv $@.new $@
 
 # Checks of the routed design
@@ -64,11 +66,23 @@ m7_reservation:
 scan_shift:
 	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
 
+# Checks of the hand-off views
+CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
+CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
+
+lef_abstract: $(CHECK_LEF)
+	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
+
+abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(VIEW_BUILD)/$(DESIGN)_fast.lib
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
+	  $(CHECK_RUN) checks/abstract_timing.tcl
+
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
+  lef_abstract-taller
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -148,3 +162,34 @@ bench-fault-start_pointer_idle:
 bench-fault-rx_bypass_low:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rx_bypass_low.log bench checks/bench_fault.sh \
 	  tests/cases/scan_resets/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"
+
+# A lane pin moved by one track, a reserved track closed, a block taller than its die
+$(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/lef_abstract/spoil.py $< $@ $*
+
+lef_abstract-negative: $(NEGATIVE)/moved_pin.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+lef_abstract-closed_track: $(NEGATIVE)/closed_track.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_track.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+lef_abstract-taller: $(NEGATIVE)/taller.lef
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
+	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+
+# Host setup arcs 20 ps longer in the fast model. The check also fails on the models as
+# written, so this case passes only if it names the group that passes without the fault.
+$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
+
+abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
+	@$(EXPECT_FAILURE) $(NEGATIVE)/abstract_timing.log abstract_timing env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) CHECK_MODEL_FF=$(NEGATIVE)/late_host_setup.lib \
+	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
+	  openroad -exit -no_splash checks/abstract_timing.tcl
+	@grep '^abstract_timing: ff host setup' $(NEGATIVE)/abstract_timing.log \
+	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
