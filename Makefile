@@ -295,9 +295,12 @@ model:
 	$(MAKE) -C model
 
 # Sign-off: every layout result and view, the sign-off command, then the
-# project's own checks, which all run even when the command fails
+# project's own checks, which all run even when the command fails. SIGNOFF_FLAGS=--release
+# applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
 	@status=0; \
-	signoff run signoff/txbuf.toml --out build/signoff/txbuf -j $(THREADS) || status=1; \
+	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks xprop || status=1; \
 	exit $$status
