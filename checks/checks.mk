@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift formal
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -60,6 +60,12 @@ m7_reservation:
 scan_shift:
 	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
 
+# Proof of the descriptor read numbers on the RTL
+FORMAL_SOURCES := rtl/txb_pkg.sv rtl/txb_desc_fetch.sv rtl/txb_rf_2p_128x64.sv
+
+formal:
+	@formal/prove.sh rtl $(CHECKS_BUILD)/formal
+
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
@@ -106,3 +112,11 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+# A grant that leaves its read number free, in a copy of the RTL
+formal-negative:
+	@rm -rf $(NEGATIVE)/formal_rtl
+	@mkdir -p $(NEGATIVE)/formal_rtl
+	@cp $(FORMAL_SOURCES) $(NEGATIVE)/formal_rtl/
+	@patch -s -p2 -d $(NEGATIVE)/formal_rtl < tests/cases/formal/grant_not_busy.patch
+	@$(EXPECT_FAILURE) $(NEGATIVE)/formal.log formal formal/prove.sh $(NEGATIVE)/formal_rtl $(NEGATIVE)/formal_proof
