@@ -7,7 +7,8 @@ RUN = BUILD=$(BUILD) THREADS=$(THREADS) TIME_LIMIT=$(TIME_LIMIT) ./run_model.sh
 
 # The frame runs keep one descriptor read of one entry per class in
 # flight. The descriptor read runs give class 0 three entries and class 1
-# one, with frames of one page. Each size keeps its run within the limit.
+# one, with frames of one page, and one of them gives class 1 two entries.
+# Each size keeps its run within the limit.
 ONE_READ := READS=1 LINE=1
 READ_SIZE := ENTRIES=3 ENTRIES1=1 MAX_PAGES=1 READ_PAGES=1 LONGEST1=1
 
@@ -34,6 +35,7 @@ messages: rumur
 reads: rumur
 	$(RUN) reads_resets txbuf_messages.m pass $(READ_SIZE)
 	$(RUN) reads_deadlock txbuf_messages.m pass $(READ_SIZE) CORE_RESETS=false
+	$(RUN) reads_both_classes txbuf_messages.m pass $(READ_SIZE) ENTRIES1=2
 
 # Pipeline, once for a pausing deficit round robin class and once for a
 # pausing strict class

@@ -37,7 +37,7 @@ Three entries per class, frames of one page                         27.7 million
 Three entries in class 0 and one in class 1, frames of three pages  30 million (3 threads)
 =================================================================== ===============================
 
-The runs therefore split the size. The frame runs keep one read of one entry per class (``READS=1 LINE=1``), and give exactly the state counts of the model before the change. The descriptor read runs give class 0 three entries and class 1 one, with frames of one page (``ENTRIES=3 ENTRIES1=1 MAX_PAGES=1 READ_PAGES=1 LONGEST1=1``). ``make model THREADS=3 all broken`` ran every run in 19.9 minutes:
+The runs therefore split the size. The frame runs keep one read of one entry per class (``READS=1 LINE=1``), and give exactly the state counts of the model before the change. The descriptor read runs give class 0 three entries and class 1 one, with frames of one page (``ENTRIES=3 ENTRIES1=1 MAX_PAGES=1 READ_PAGES=1 LONGEST1=1``). ``make model THREADS=3 all broken`` ran every run in 19.9 minutes, before reads_both_classes was added and run alone:
 
 ======================== ============ ========== ======= ========================================================
 Run                      States       Time       Result  Before (one read per class, 2 threads)
@@ -46,11 +46,12 @@ messages_resets          2,967,456    98 s       pass    2,967,456 states, 119 s
 messages_deadlock        1,078,932    87 s       pass    1,078,932 states, 88 s
 reads_resets             882,448      28 s       pass    new
 reads_deadlock           861,736      67 s       pass    new
+reads_both_classes       6,049,840    207 s      pass    new, class 1 with two entries
 pipeline_pause_drr       2,550,748    168 s      pass    2,550,748 states, 261 s
 pipeline_pause_strict    2,687,324    179 s      pass    2,687,324 states, 278 s
 ======================== ============ ========== ======= ========================================================
 
-In reads_resets the covers were reached 1,632 times (read cut to the free slots), 98,320 (two reads outstanding), 39,312 (written read waiting), 297,984 (dropped read in flight) and 246,192 (busy next number). Every broken copy failed as it must. The two new ones fail at once:
+The deadlock check of reads_both_classes ran past 300 s in its liveness pass, so only the run with resets gives class 1 two entries. In reads_resets the covers were reached 1,632 times (read cut to the free slots), 98,320 (two reads outstanding), 39,312 (written read waiting), 297,984 (dropped read in flight) and 246,192 (busy next number). Every broken copy failed as it must. The two new ones fail at once:
 
 ======================== =========================================================== ========= =======
 Broken copy              Error                                                       States    Time
@@ -66,4 +67,4 @@ No pass run found a counterexample. The traces of the two new broken copies are 
 What the models leave out
 -------------------------
 
-The message model leaves out the four-phase pause handshake, the cycle timing of the units, the frame fetch holding one descriptor ahead of its frame, the one-cycle lag of the spare-tag flag, pacing, counters, the configuration reset and the byte rotation of unaligned buffers. At its run sizes it never has more than two descriptor reads of a class in flight, never has several reads of a class beside frames of more than one page, and has several reads in one class only. The pipeline model leaves out completion errors, stale completions and resets, descriptor fetch, pacing, rotating priority among several strict or several deficit round robin classes, both classes pausing in one run, page allocation one page at a time and the cycle that a tag waits to be freed. It keeps a deficit as its sign.
+The message model leaves out the four-phase pause handshake, the cycle timing of the units, the frame fetch holding one descriptor ahead of its frame, the one-cycle lag of the spare-tag flag, pacing, counters, the configuration reset and the byte rotation of unaligned buffers. At its run sizes it never has more than two descriptor reads of a class in flight, never has several reads of a class beside frames of more than one page, and checks deadlock with several reads in class 0 only. The pipeline model leaves out completion errors, stale completions and resets, descriptor fetch, pacing, rotating priority among several strict or several deficit round robin classes, both classes pausing in one run, page allocation one page at a time and the cycle that a tag waits to be freed. It keeps a deficit as its sign.
