@@ -35,6 +35,7 @@ Three entries and three slots per class, frames of three pages      13.6 million
 Two entries per class, two read numbers, frames of three pages      29 million (3 threads)
 Three entries per class, frames of one page                         27.7 million (3 threads)
 Three entries in class 0 and one in class 1, frames of three pages  30 million (3 threads)
+As reads_resets below, with eight read numbers                      22.9 million (3 threads)
 =================================================================== ===============================
 
 The runs therefore split the size. The frame runs keep one read of one entry per class (``READS=1 LINE=1``), and give exactly the state counts of the model before the change. The descriptor read runs give class 0 three entries and class 1 one, with frames of one page (``ENTRIES=3 ENTRIES1=1 MAX_PAGES=1 READ_PAGES=1 LONGEST1=1``). ``make model THREADS=3 all broken`` ran every run in 19.9 minutes, before reads_both_classes was added and run alone:
