@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal
 SOURCE_CHECKS := bench_faults
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
@@ -76,6 +76,12 @@ lef_abstract: $(CHECK_LEF)
 abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(VIEW_BUILD)/$(DESIGN)_fast.lib
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
+
+# Proof of the descriptor read numbers on the RTL
+FORMAL_SOURCES := rtl/txb_pkg.sv rtl/txb_desc_fetch.sv rtl/txb_rf_2p_128x64.sv
+
+formal:
+	@formal/prove.sh rtl $(CHECKS_BUILD)/formal
 
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
@@ -193,3 +199,11 @@ abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
 	  openroad -exit -no_splash checks/abstract_timing.tcl
 	@grep '^abstract_timing: ff host setup' $(NEGATIVE)/abstract_timing.log \
 	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
+
+# A grant that leaves its read number free, in a copy of the RTL
+formal-negative:
+	@rm -rf $(NEGATIVE)/formal_rtl
+	@mkdir -p $(NEGATIVE)/formal_rtl
+	@cp $(FORMAL_SOURCES) $(NEGATIVE)/formal_rtl/
+	@patch -s -p2 -d $(NEGATIVE)/formal_rtl < tests/cases/formal/grant_not_busy.patch
+	@$(EXPECT_FAILURE) $(NEGATIVE)/formal.log formal formal/prove.sh $(NEGATIVE)/formal_rtl $(NEGATIVE)/formal_proof
