@@ -16,6 +16,7 @@ r07    8dcd45a  sign-off       +2.7       0          +4.4 (FF)    0          0  
 r08    e886e5f  sign-off       +4.6       0          +3.6 (FF)    0          0        16,164 um2 cells   eight descriptor reads per class; recorded
 r09    908de75  sign-off       +4.6       0          +3.6 (FF)    0          0        16,164 um2 cells   SIGNOFF PASS; three mutants answered
 r10    62c3f5e  function       not timed  not timed  not timed    not run    not run  not run            rewind failures case; bench, mutants, gates pass
+r11    d384088  sign-off       +9.3       0          +6.9 (SS)    0          0        16,222 um2 cells   lane scan taps, 12% slew margin; recorded
 r12    491e457  proof, models  not timed  not timed  not timed    not run    not run  not run            read-number proof 101 s; models pass
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 

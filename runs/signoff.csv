@@ -12,10 +12,12 @@ txbuf,bench_all_busy_share_pct_latency290,91.27
 txbuf,bench_all_busy_share_pct_latency320,83.21
 txbuf,bench_all_busy_share_pct_latency64,113.1
 txbuf,bench_cycles,21844
+txbuf,bench_grant_to_first_word_cycles,5
 txbuf,bench_line_rate_pct,115.24
 txbuf,bench_pace_default_rate_pct,99.9798
 txbuf,bench_pace_gain100_rate_pct,100.002
 txbuf,bench_short_frame_start_gap,3
+txbuf,bench_short_read_most_tags,47
 txbuf,bench_single_class_rate_pct_latency24,115
 txbuf,bench_single_class_rate_pct_latency32,115.03
 txbuf,bench_single_class_rate_pct_latency40,115.03
@@ -32,16 +34,16 @@ txbuf,bench_single_class_share_pct_latency52,106.67
 txbuf,bench_single_class_share_pct_latency56,105.47
 txbuf,bench_single_class_share_pct_latency64,96
 txbuf,bench_single_class_share_pct_latency80,79.88
-txbuf,cell_area_um2,16163.8
+txbuf,cell_area_um2,16221.7
 txbuf,core_area_um2,57177.5
 txbuf,die_area_um2,59321.1
 txbuf,excepted_endpoints,598
 txbuf,exceptions,17
-txbuf,hold_slack_ns,0.003623
+txbuf,hold_slack_ns,0.006859
 txbuf,max_delays_ns,4.48
 txbuf,period_ns,1.06667
-txbuf,power_mw,135.975
-txbuf,setup_slack_ns,0.004638
+txbuf,power_mw,136.169
+txbuf,setup_slack_ns,0.009287
 txbuf,synth_cells,86429
 txbuf,timed_endpoints,90897
-txbuf,wire_length_um,1.18387e+06
+txbuf,wire_length_um,1.18733e+06
