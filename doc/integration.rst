@@ -3,7 +3,7 @@ Integration notes
 
 txbuf is one flat hard block with 11 SRAM macros, placed twice on the chip, once for each 400GbE port. This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
 
-Figures that depend on the final layout are given as substitutions defined at the end of this page. Each names the run and the report figure that it comes from.
+Figures that depend on the layout come from sign-off run r11 (the layout of commit ffd3423), and each names the report figure that it comes from.
 
 Hand-off views
 --------------
@@ -65,7 +65,7 @@ The port budgets of the host and AXI4-Lite ports count from the clock at the blo
 
 .. include:: integration_clocks.rst
 
-The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figure ``clock_latency_ns``), within the limit of 350 ps. The worst hold slack left inside the block is |hold_margin| (figure ``hold_slack_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
+The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figure ``clock_latency_ns``), within the limit of 350 ps. The worst hold slack left inside the block is |hold_margin| (figures ``hold_slack_ns`` and ``hold_slack_func_FF_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -141,10 +141,10 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-.. |final_run| replace:: **[run name of the final sign-off]**
-.. |block_ir_drop| replace:: **[ir_drop_pct, %]**
-.. |chip_ir_share| replace:: **[3% less ir_drop_pct]**
-.. |insertion_delay| replace:: **[clock_latency_ns, ps]**
-.. |hold_margin| replace:: **[hold_slack_ns, ps]**
-.. |workload_power| replace:: **[power_mw, mW]**
-.. |workload_leakage| replace:: **[leakage_power_mw, mW]**
+.. |final_run| replace:: r11
+.. |block_ir_drop| replace:: 1.76%
+.. |chip_ir_share| replace:: 1.24%
+.. |insertion_delay| replace:: 305.0 ps
+.. |hold_margin| replace:: +6.9 ps at a lane output at SS, and +9.7 ps between registers at FF
+.. |workload_power| replace:: 136.2 mW
+.. |workload_leakage| replace:: 1.52 mW
