@@ -302,5 +302,6 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
 	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks xprop || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
