@@ -74,7 +74,7 @@ The models carry setup and hold of the host, AXI4-Lite and scan ports, with the 
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
-- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and doc/lane_table.rst gives the result. The 483 ps window holds at the block's pins, so route each lane's 72 bits and its clock to the MAC as a matched bundle, and budget the skew that your routing adds against the MAC's own window.
+- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and the lane table, Egress lane timing, gives the result. The 483 ps window holds at the block's pins, so route each lane's 72 bits and its clock to the MAC as a matched bundle, and budget the skew that your routing adds against the MAC's own window.
 - Lane clock pulse widths. The 480 ps high and low times are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
 - Asynchronous bounds. The pause inputs, ``pause_ack``, the raw resets and the paused levels into core have ``set_max_delay -ignore_clock_latency`` bounds that the block meets on its own, and the models give them as ordinary arcs that include the clock tree. Hold the bounds in the next section on your side.
 
@@ -126,7 +126,7 @@ On the sustained workload of the testbench, at line rate with classes pausing an
 Lane table
 ----------
 
-doc/lane_table.rst gives each lane at SS and FF, from the routed layout with extracted parasitics. Skew is the arrival of the lane's data and control bits at the pins less the arrival of its own clock at its pin, with the credit for their common path. Every bit must lie within the window given above the table, which is the 483 ps requirement less uncertainty and the duty-cycle error of ``core_clk``. The clock columns give each lane clock's latency at its pin, and the offset of the latest lane from the earliest must stay within 150 ps. High and low times must be at least 480 ps.
+The lane table, Egress lane timing, gives each lane at SS and FF, from the routed layout with extracted parasitics. Skew is the arrival of the lane's data and control bits at the pins less the arrival of its own clock at its pin, with the credit for their common path. Every bit must lie within the window given above the table, which is the 483 ps requirement less uncertainty and the duty-cycle error of ``core_clk``. The clock columns give each lane clock's latency at its pin, and the offset of the latest lane from the earliest must stay within 150 ps. High and low times must be at least 480 ps.
 
 What equivalence and the crossing check cover
 ---------------------------------------------

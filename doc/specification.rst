@@ -1,7 +1,7 @@
 txbuf specification
 ===================
 
-txbuf is the transmit buffer of one 400GbE port of the DPU. It fetches frames from host memory for eight traffic classes, holds them in a 64 KiB banked buffer and sends them to the MAC at one 64-byte word per core cycle. Priority flow control from the receive MAC pauses classes, and the scheduler skips a paused class at the next frame boundary. The block is one flat level on ASAP7 with 11 SRAM macros, at a 937.5 MHz core clock. Ports and registers are in the interface description (doc/interface.rst). The design review's findings and their tests are in doc/design_review.rst.
+txbuf is the transmit buffer of one 400GbE port of the DPU. It fetches frames from host memory for eight traffic classes, holds them in a 64 KiB banked buffer and sends them to the MAC at one 64-byte word per core cycle. Priority flow control from the receive MAC pauses classes, and the scheduler skips a paused class at the next frame boundary. The block is one flat level on ASAP7 with 11 SRAM macros, at a 937.5 MHz core clock. Ports and registers are in the interface description. The design review's findings and their tests are in the design review.
 
 Data flow
 ---------
