@@ -155,19 +155,19 @@ bench-fault-rewind_class:
 
 bench-fault-egress_stage:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_egress_stage.log bench checks/bench_fault.sh \
-	  tests/cases/grant_latency/egress_stage.patch "not the 5 of the bank read timing" "+test=all_busy +seed=10"
+	  tests/cases/bench/egress_stage.patch "not the 5 of the bank read timing" "+test=all_busy +seed=10"
 
 bench-fault-fixed_priority:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_fixed_priority.log bench checks/bench_fault.sh \
-	  tests/cases/fetch_wait/fixed_priority.patch "frame reads of other classes" "+test=all_busy +seed=10"
+	  tests/cases/bench/fixed_priority.patch "frame reads of other classes" "+test=all_busy +seed=10"
 
 bench-fault-start_pointer_idle:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_start_pointer_idle.log bench checks/bench_fault.sh \
-	  tests/cases/fetch_order/start_pointer_idle.patch "fetch order: classes read their frames in the order" "+test=directed +seed=1"
+	  tests/cases/bench/start_pointer_idle.patch "fetch order: classes read their frames in the order" "+test=directed +seed=1"
 
 bench-fault-rx_bypass_low:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rx_bypass_low.log bench checks/bench_fault.sh \
-	  tests/cases/scan_resets/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"
+	  tests/cases/bench/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"
 
 # A lane pin moved by one track, a reserved track closed, a block taller than its die
 $(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
