@@ -1,13 +1,10 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal
-SOURCE_CHECKS := bench_faults
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
-BENCH_FAULTS := spare_tags_49 paused_short_read floor_cut_short rewind_class egress_stage fixed_priority \
-  start_pointer_idle rx_bypass_low
 
 # The shift simulation takes the placed design until the routed one exists
 SCAN_DEF ?= $(firstword $(wildcard $(CHECK_DEF)) $(FLOW_BUILD)/detail_place/$(DESIGN).def)
@@ -27,17 +24,17 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(SOURCE_CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller $(addprefix bench-fault-,$(BENCH_FAULTS))
+.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+  lef_abstract-closed_track lef_abstract-taller
 
 # Run every check, and fail after all have run
 checks:
 	@failed=""; \
-	for check in $(CHECKS) $(SOURCE_CHECKS); do \
+	for check in $(CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
-	echo "checks: PASS, $(words $(CHECKS) $(SOURCE_CHECKS)) of $(words $(CHECKS) $(SOURCE_CHECKS))"
+	echo "checks: PASS, $(words $(CHECKS)) of $(words $(CHECKS))"
 
 # Extract the routed design, without the extractor's date, so that the manifest's sum
 # of this hand-off SPEF holds for every extraction of one layout
@@ -131,43 +128,9 @@ scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
 
-# Testbench checks on faulty copies of the RTL: each run must stop at the check that the fault
-# breaks, with the text given here in its BENCH FAIL line
-
-bench_faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
-	@echo "bench_faults: PASS, $(words $(BENCH_FAULTS)) faults caught"
-
-bench-fault-spare_tags_49:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_spare_tags_49.log bench checks/bench_fault.sh \
-	  tests/cases/bench/spare_tags_49.patch "tags in use in the cycle before" "+test=random +seed=11"
-
-bench-fault-paused_short_read:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_paused_short_read.log bench checks/bench_fault.sh \
-	  tests/cases/bench/paused_short_read.patch "while paused and not cut at its fetch floor" "+test=pause +seed=4"
-
-bench-fault-floor_cut_short:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_floor_cut_short.log bench checks/bench_fault.sh \
-	  tests/cases/bench/floor_cut_short.patch "while paused and not cut at its fetch floor" "+test=pause +seed=4"
-
-bench-fault-rewind_class:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rewind_class.log bench checks/bench_fault.sh \
-	  tests/cases/bench/rewind_class.patch "expected entry" "+test=rewind +seed=3"
-
-bench-fault-egress_stage:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_egress_stage.log bench checks/bench_fault.sh \
-	  tests/cases/bench/egress_stage.patch "not the 5 of the bank read timing" "+test=all_busy +seed=10"
-
-bench-fault-fixed_priority:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_fixed_priority.log bench checks/bench_fault.sh \
-	  tests/cases/bench/fixed_priority.patch "frame reads of other classes" "+test=all_busy +seed=10"
-
-bench-fault-start_pointer_idle:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_start_pointer_idle.log bench checks/bench_fault.sh \
-	  tests/cases/bench/start_pointer_idle.patch "fetch order: classes read their frames in the order" "+test=directed +seed=1"
-
-bench-fault-rx_bypass_low:
-	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rx_bypass_low.log bench checks/bench_fault.sh \
-	  tests/cases/bench/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"
+# Testbench faults
+# The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml
+# and expects the bench run named there to fail, so none of them needs a target here.
 
 # A lane pin moved by one track, a reserved track closed, a block taller than its die
 $(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py

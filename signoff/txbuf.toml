@@ -132,3 +132,36 @@ reason = "Every register access answers OKAY, as the interface description state
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "Registers are 32 bits wide and address bits 1:0 are ignored, as the interface description states."
+
+# testbench faults
+[[fault]]
+patch = "tests/cases/bench/spare_tags_49.patch"
+fails = "bench:run/test=random,seed=11"
+
+[[fault]]
+patch = "tests/cases/bench/paused_short_read.patch"
+fails = "bench:run/test=pause,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/floor_cut_short.patch"
+fails = "bench:run/test=pause,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/rewind_class.patch"
+fails = "bench:run/test=errors,seed=3"
+
+[[fault]]
+patch = "tests/cases/bench/egress_stage.patch"
+fails = "bench:run/test=all_busy,seed=10"
+
+[[fault]]
+patch = "tests/cases/bench/fixed_priority.patch"
+fails = "bench:run/test=all_busy,seed=10"
+
+[[fault]]
+patch = "tests/cases/bench/start_pointer_idle.patch"
+fails = "bench:run/test=directed,seed=1"
+
+[[fault]]
+patch = "tests/cases/bench/rx_bypass_low.patch"
+fails = "bench:run/test=scan_resets,seed=13"
