@@ -132,6 +132,9 @@ $(FINAL)/inputs.md5: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb FORCE
 $(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.md5
 	$(call layout_stage,final,INPUT_DB=$(FLOW_BUILD)/lane_trim/$(DESIGN).odb SDC_FILE=$(SDC_FILE))
 
+# The final stage writes the DEF that the checks extract
+$(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).odb ;
+
 # GDS, merged from the routed DEF and the cells' layouts
 gds: $(FINAL)/$(DESIGN).gds
 
