@@ -2,6 +2,7 @@
 
 set limit 2.0
 set corners {ss ff}
+set strong_driver BUFx24_ASAP7_75t_R
 set groups {
   host {host_*}
   axi {axi_*}
@@ -48,6 +49,23 @@ proc group_figures {groups} {
   return $figures
 }
 
+# Time the groups again with the kit's strongest buffer on every group input, since an
+# input's hold depends on the chip's driver
+proc driver_figures {groups} {
+  set figures [dict create constraints [group_figures $groups]]
+  set inputs {}
+  foreach {group patterns} $groups {
+    foreach port [get_ports $patterns] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      }
+    }
+  }
+  set_driving_cell -lib_cell $::strong_driver -pin Y $inputs
+  dict set figures strong [group_figures $groups]
+  return $figures
+}
+
 # Hand a session's figures to the comparison
 proc write_result {figures} {
   set file [open $::env(CHECK_RESULT) w]
@@ -90,7 +108,7 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "flat"} {
     error "cannot read the leakage from report_power"
   }
 
-  write_result [dict create figures [group_figures $groups] arrivals $arrivals leakage $leakage]
+  write_result [dict create figures [driver_figures $groups] arrivals $arrivals leakage $leakage]
   puts "abstract_timing: timed the block flat at $::env(CHECK_CORNER), [dict size $arrivals] reference registers"
   exit 0
 }
@@ -203,7 +221,7 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
     incr lane_clock_arcs [llength [get_timing_edges -to $pin]]
   }
 
-  write_result [dict create figures [group_figures $groups] lane_clock_arcs $lane_clock_arcs]
+  write_result [dict create figures [driver_figures $groups] lane_clock_arcs $lane_clock_arcs]
   puts "abstract_timing: timed the wrapper at $::env(CHECK_CORNER), $lane_clock_arcs arcs into the lane clock pins"
   exit 0
 }
@@ -282,40 +300,43 @@ foreach corner $corners {
   if {[dict get $result lane_clock_arcs] == 0} {
     lappend misses "$corner: the model has no arc into the lane clock pins"
   }
-  puts ""
-  puts "abstract_timing: [string toupper $corner], worst slack of each port group (ps)"
-  puts [format "  %-6s %-5s %10s %10s %8s  %s" group check flat model diff "flat path"]
-  foreach {group patterns} $groups {
-    set counts [lmap role {flat model} {dict get $figures $role $group ports}]
-    if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
-      lappend misses "$corner $group: [lindex $counts 0] ports in the block, [lindex $counts 1] in the wrapper"
-    }
-    foreach check {setup hold} {
-      set flat [dict get $figures flat $group $check]
-      set model [dict get $figures model $group $check]
-      set path [dict get $figures flat $group ${check}_path]
-      set carried [expr {!([dict exists $not_carried $group] && $check in [dict get $not_carried $group])}]
-      if {$flat eq "" && $model eq ""} {
-        puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check none none "" "no constrained path"]
-        continue
+  foreach driver {constraints strong} {
+    set driver_name [expr {$driver eq "strong" ? "$strong_driver on every input" : "the constraints' input driver"}]
+    puts ""
+    puts "abstract_timing: [string toupper $corner], $driver_name, worst slack of each port group (ps)"
+    puts [format "  %-6s %-5s %10s %10s %8s  %s" group check flat model diff "flat path"]
+    foreach {group patterns} $groups {
+      set counts [lmap role {flat model} {dict get $figures $role $driver $group ports}]
+      if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+        lappend misses "$corner $driver $group: [lindex $counts 0] ports in the block, [lindex $counts 1] in the wrapper"
       }
-      if {$flat eq "" || $model eq ""} {
-        set diff ""
-      } else {
-        set diff [expr {$model - $flat}]
-      }
-      set shown [lmap value [list $flat $model] {expr {$value eq "" ? "none" : [format %.1f $value]}}]
-      puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check {*}$shown \
-        [expr {$diff eq "" ? "" : [format %+.1f $diff]}] \
-        [expr {$carried ? $path : "not carried: [dict get $not_carried_reasons $group]"}]]
-      if {!$carried} {
-        continue
-      }
-      incr compared
-      if {$diff eq ""} {
-        lappend misses "$corner $group $check: only the [expr {$flat eq "" ? "model" : "flat block"}] has a constrained path"
-      } elseif {abs($diff) > $limit} {
-        lappend misses "$corner $group $check: model [format %.1f $model] ps against flat [format %.1f $flat] ps ($path)"
+      foreach check {setup hold} {
+        set flat [dict get $figures flat $driver $group $check]
+        set model [dict get $figures model $driver $group $check]
+        set path [dict get $figures flat $driver $group ${check}_path]
+        set carried [expr {!([dict exists $not_carried $group] && $check in [dict get $not_carried $group])}]
+        if {$flat eq "" && $model eq ""} {
+          puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check none none "" "no constrained path"]
+          continue
+        }
+        if {$flat eq "" || $model eq ""} {
+          set diff ""
+        } else {
+          set diff [expr {$model - $flat}]
+        }
+        set shown [lmap value [list $flat $model] {expr {$value eq "" ? "none" : [format %.1f $value]}}]
+        puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check {*}$shown \
+          [expr {$diff eq "" ? "" : [format %+.1f $diff]}] \
+          [expr {$carried ? $path : "not carried: [dict get $not_carried_reasons $group]"}]]
+        if {!$carried} {
+          continue
+        }
+        incr compared
+        if {$diff eq ""} {
+          lappend misses "$corner $driver $group $check: only the [expr {$flat eq "" ? "model" : "flat block"}] has a constrained path"
+        } elseif {abs($diff) > $limit} {
+          lappend misses "$corner $driver $group $check: model [format %.1f $model] ps against flat [format %.1f $flat] ps ($path)"
+        }
       }
     }
   }
