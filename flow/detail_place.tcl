@@ -7,6 +7,7 @@ source [file join $flow_dir port_buffers.tcl]
 
 # Put a buffer on every port that switches, ahead of repair, which keeps them
 buffer_every_port
+place_port_buffers
 
 # Buffer the long and heavy nets, the scan enable among them
 estimate_parasitics -placement
@@ -16,6 +17,8 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+lassign [port_buffer_distance] distance where
+puts "ports: farthest cell [format %.1f $distance] um from its pin ($where)"
 set cells_legalized 1
 
 # Report timing at the slow corner

@@ -56,12 +56,13 @@ set pause_ports [ports_like {pause_* rx_clk rx_rst_n}]
 set_io_pin_constraint -pin_names $pause_ports \
   -region right:$band_low-[expr {$lanes_top - $lane_count * $lane_region}]
 
-# Put the register bus on the north edge and scan on the south edge, over the gap between banks
-set gap_middle [um [expr {$core_lx + ($slot_x(0,hi) + $ram_width + $slot_x(1,lo)) / 2}]]
-set_io_pin_constraint -pin_names [ports_like {axi_*}] \
-  -region top:[expr {$gap_middle - $north_pin_span / 2}]-[expr {$gap_middle + $north_pin_span / 2}]
-set_io_pin_constraint -pin_names [ports_like {scan_*}] \
-  -region bottom:[expr {$gap_middle - $south_pin_span / 2}]-[expr {$gap_middle + $south_pin_span / 2}]
+# Put the register bus on the north edge and scan on the south edge, over the east strip.
+# Over the blocked gap between banks their port buffers landed in the band, 84 um from
+# the pins, and the timing models lumped up to 22 fF of wire at each pin.
+set strip_low [expr {[um [expr {$core_lx + $row_width}]] + $edge_pin_inset}]
+set strip_high [expr {[um $core_ux] - $edge_pin_inset}]
+set_io_pin_constraint -pin_names [ports_like {axi_*}] -region top:$strip_low-$strip_high
+set_io_pin_constraint -pin_names [ports_like {scan_*}] -region bottom:$strip_low-$strip_high
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -write_pin_placement $results/pins.tcl

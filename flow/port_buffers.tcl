@@ -86,3 +86,63 @@ proc buffer_every_port {} {
     error "ports: [llength $left] ports meet logic without a buffer, such as [lmap bterm [lrange $left 0 4] {$bterm getName}]"
   }
 }
+
+# Move each port buffer to its pin, lanes and clocks aside. A timing model shows a pin
+# as the load it drives, so the wire from pin to buffer must be short, whatever the
+# placer chose for the buffer before it was a port buffer.
+proc place_port_buffers {} {
+  set core [$::block getCoreArea]
+  set moved 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^lane\d+_} $name]
+        || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|CKBUF)} [$master getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "ports: $moved port buffers moved to their pins"
+}
+
+# Report the port buffer farthest from its pin
+proc port_buffer_distance {} {
+  set dbu [$::block getDefUnits]
+  set worst 0
+  set where ""
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^lane\d+_} $name]
+        || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      set inst_box [[$iterm getInst] getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax] - [$inst_box xMin] - [$inst_box xMax]) / 2.0)
+        + abs(([$box yMin] + [$box yMax] - [$inst_box yMin] - [$inst_box yMax]) / 2.0)) / $dbu}]
+      if {$distance > $worst} {
+        set worst $distance
+        set where "$name to [[$iterm getInst] getName]"
+      }
+    }
+  }
+  return [list $worst $where]
+}

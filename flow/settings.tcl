@@ -50,8 +50,7 @@ set clock_pin_window 2.0
 set lane_count 8
 set lane_region 8.5
 set lane_top_offset 38.0
-set north_pin_span 20.0
-set south_pin_span 20.0
+set edge_pin_inset 2.0
 
 # Routing
 set min_routing_layer M2
