@@ -4125,6 +4125,224 @@ module txbuf_tb;
 
     paused_refill();
     check_counters("pause, refill while tags are scarce");
+
+    floor_reads_failing();
+    check_counters("pause, failed reads cut at the floor");
+  endtask
+
+  // descriptor reads of a class that a failure dropped and whose beat is still to come
+  function automatic int dropped_outstanding(input int cls);
+    int count;
+    count = 0;
+    foreach (descriptor_reads[i]) begin
+      if (descriptor_reads[i].cls == cls && descriptor_reads[i].dropped) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // ring entry of a logged descriptor read
+  function automatic int logged_entry(input int index);
+    return int'((descriptor_log[index].address - ring_address[descriptor_log[index].cls]) >> 3);
+  endfunction
+
+  // A paused class reads the first of three posted entries alone at its floor, resumes and reads
+  // the other two, and the floor read fails. Its younger reads complete with the given latencies,
+  // before the failure or after it, and must be dropped either way. An older read of the given
+  // entries may be in flight across the failure, with FLOOR one above it. The class is paused
+  // again before the failure or just after its re-read leaves, so that CONS can be read before
+  // any frame of the class is fetched.
+  task automatic floor_read_fails(input int cls, input int line_offset, input int older, input int younger_latency[$],
+                                  input bit paused_at_failure);
+    int base;
+    int floor_entry;
+    int first_log;
+    int reads_before;
+    int errors_before;
+    int frames_before;
+    int entries;
+    int reread_entries;
+    logic [7:0] mask;
+    logic [31:0] data;
+    longint start;
+    string latencies;
+    string state;
+    mask = 8'(1 << cls);
+    state = "running";
+    if (paused_at_failure) begin
+      state = "paused";
+    end
+    latencies = $sformatf("%0d", younger_latency[0]);
+    for (int i = 1; i < younger_latency.size(); i++) begin
+      latencies = {latencies, $sformatf(" and %0d", younger_latency[i])};
+    end
+    bench::note($sformatf("pause: class %0d fails a read cut at its floor, %0d entries into a line and %0d above an older read, younger reads end %s cycles after issue, class %s at the failure",
+                          cls, line_offset + older, older, latencies, state));
+
+    // bring the fetch index to the line offset
+    drain_class(cls);
+    while (producer[cls] % 8 != line_offset) begin
+      post_frame(cls, 64, 0);
+    end
+    commit(cls);
+    drain_class(cls);
+    base = producer[cls];
+    floor_entry = base + older;
+    errors_before = model_desc_errors[cls];
+    frames_before = class_frames_seen[cls];
+
+    // issue the older read, which ends after the failure
+    if (older > 0) begin
+      plan_latency[cls] = {700};
+      plan_error[cls] = {1'b0};
+      reads_before = class_reads[cls];
+      for (int i = 0; i < older; i++) begin
+        post_frame(cls, bench::random_range(64, 600), bench::random_range(0, 2));
+      end
+      commit(cls);
+      start = cycle;
+      while (class_reads[cls] == reads_before) begin
+        wait_core(1);
+        if (cycle - start > 2000) begin
+          bench::fail($sformatf("class %0d issued no read of entries %0d to %0d", cls, base, floor_entry - 1));
+        end
+      end
+    end
+
+    // pause with FLOOR one above the older read and post three entries
+    write_class(cls, FLOOR, older + 1);
+    pause_classes(mask, 65535);
+    wait_core(8);
+    plan_latency[cls] = {300};
+    plan_error[cls] = {1'b1};
+    foreach (younger_latency[i]) begin
+      plan_latency[cls].push_back(younger_latency[i]);
+      plan_error[cls].push_back(1'b0);
+    end
+    reread_latency[cls] = 800;
+    reread_error[cls] = 0;
+    reads_before = class_reads[cls];
+    first_log = descriptor_log.size();
+    for (int i = 0; i < 3; i++) begin
+      post_frame(cls, bench::random_range(64, 600), bench::random_range(0, 2));
+    end
+    commit(cls);
+
+    // check the read at the floor
+    start = cycle;
+    while (class_reads[cls] == reads_before) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("paused class %0d with FLOOR %0d issued no descriptor read", cls, older + 1));
+      end
+    end
+    wait_core(100);
+    if (class_reads[cls] != reads_before + 1 || descriptor_log[first_log].entries != 1 ||
+        logged_entry(first_log) != floor_entry % bench::ring_entries(cls)) begin
+      bench::fail($sformatf("paused class %0d with FLOOR %0d issued %0d reads, the first of %0d entries from entry %0d, expected one read of entry %0d",
+                            cls, older + 1, class_reads[cls] - reads_before, descriptor_log[first_log].entries,
+                            logged_entry(first_log), floor_entry % bench::ring_entries(cls)));
+    end
+
+    // resume and read the other two entries
+    pause_classes(mask, 0);
+    start = cycle;
+    while (fetch_next[cls] != floor_entry + 3) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("class %0d did not read entries %0d to %0d after its resume: %s", cls, floor_entry + 1,
+                              floor_entry + 2, bench::state_summary()));
+      end
+    end
+    if (class_reads[cls] != reads_before + 1 + younger_latency.size()) begin
+      bench::fail($sformatf("class %0d read entries %0d to %0d in %0d reads, expected %0d", cls, floor_entry + 1,
+                            floor_entry + 2, class_reads[cls] - reads_before - 1, younger_latency.size()));
+    end
+    if (paused_at_failure) begin
+      pause_classes(mask, 65535);
+    end
+
+    // the failure, then the re-read from the floor read's entry
+    wait_desc_errors(cls, errors_before + 1);
+    start = cycle;
+    while (rewound[cls]) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("class %0d issued no read from entry %0d after its failure: %s", cls, floor_entry,
+                              bench::state_summary()));
+      end
+    end
+    entries = descriptor_log[descriptor_log.size() - 1].entries;
+    reread_entries = paused_at_failure ? 1 : 3;
+    if (entries != reread_entries) begin
+      bench::fail($sformatf("class %0d re-read %0d entries from entry %0d after its failure, expected %0d", cls, entries,
+                            floor_entry, reread_entries));
+    end
+    if (!paused_at_failure) begin
+      pause_classes(mask, 65535);
+    end
+
+    // CONS once the dropped and older reads have ended, with the re-read still out
+    start = cycle;
+    while (dropped_outstanding(cls) > 0 || descriptor_outstanding[cls] > 1) begin
+      wait_core(1);
+      if (cycle - start > 2000) begin
+        bench::fail($sformatf("descriptor reads of class %0d did not complete", cls));
+      end
+    end
+    read_class(cls, CONS, data);
+    if (data[15:0] !== 16'(floor_entry)) begin
+      bench::fail($sformatf("CONS of class %0d reads %0d after its floor read from entry %0d failed and its younger reads ended, expected %0d",
+                            cls, data[15:0], floor_entry, 16'(floor_entry)));
+    end
+    if (descriptor_outstanding[cls] == 0) begin
+      bench::fail($sformatf("bench: the re-read of class %0d ended before CONS was read", cls));
+    end
+
+    // CONS once every read has ended, with no frame fetched
+    wait_class_descriptor_reads(cls);
+    read_class(cls, CONS, data);
+    if (data[15:0] !== 16'(floor_entry + reread_entries) || model_cons[cls] != floor_entry + reread_entries) begin
+      bench::fail($sformatf("CONS of class %0d reads %0d after its failed floor read, expected %0d (model %0d)", cls,
+                            data[15:0], 16'(floor_entry + reread_entries), model_cons[cls]));
+    end
+    if (class_frames_seen[cls] != frames_before) begin
+      bench::fail($sformatf("paused class %0d sent %0d frames", cls, class_frames_seen[cls] - frames_before));
+    end
+
+    // resume and send the frames in order
+    pause_classes(mask, 0);
+    drain_class(cls);
+    wait_core(50);
+    if (class_frames_seen[cls] != frames_before + older + 3 || retired[cls] != floor_entry + 3) begin
+      bench::fail($sformatf("class %0d sent %0d frames and retired up to entry %0d after its failed floor read, expected %0d up to %0d",
+                            cls, class_frames_seen[cls] - frames_before, retired[cls], older + 3, floor_entry + 3));
+    end
+    if (model_desc_errors[cls] != errors_before + 1) begin
+      bench::fail($sformatf("class %0d counted %0d failed descriptor reads, expected one", cls,
+                            model_desc_errors[cls] - errors_before));
+    end
+    expect_register(bench::class_register(cls, CONS), 32'hFFFF, 32'(floor_entry + 3), "CONS after the failed floor read");
+    expect_register(bench::class_register(cls, DONE), 32'hFFFF, 32'(floor_entry + 3), "DONE after the failed floor read");
+    expect_register(bench::class_register(cls, DESC_ERRORS), 32'hFFFF_FFFF, 32'(model_desc_errors[cls]),
+                    "DESC_ERRORS after the failed floor read");
+    write_class(cls, FLOOR, 2);
+  endtask
+
+  // The message model's trace first: the younger read ends good after the failure of a read cut
+  // at the floor. Then younger reads written before the failure, failures while the class is
+  // paused again, a floor read two entries before its line end, whose younger reads are split at
+  // the line, and floor reads above an older read that ends after the failure.
+  task automatic floor_reads_failing();
+    bench::note("pause: a read cut at the fetch floor fails");
+    host_in_order = 0;
+    floor_read_fails(6, 2, 0, {600}, 0);
+    floor_read_fails(6, 4, 0, {40}, 0);
+    floor_read_fails(0, 1, 0, {600}, 1);
+    floor_read_fails(0, 6, 0, {40, 600}, 1);
+    floor_read_fails(6, 0, 2, {600}, 0);
+    floor_read_fails(6, 1, 2, {40}, 0);
   endtask
 
   // Two paused classes refill their slots while frame reads of the other classes hold nearly every
