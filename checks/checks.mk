@@ -7,7 +7,7 @@ CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
 BENCH_FAULTS := spare_tags_49 paused_short_read floor_cut_short rewind_class egress_stage fixed_priority \
-  start_pointer_idle rx_bypass_low
+  start_pointer_idle rx_bypass_low floor_read_keeps_younger
 
 # The shift simulation takes the placed design until the routed one exists
 SCAN_DEF ?= $(firstword $(wildcard $(CHECK_DEF)) $(FLOW_BUILD)/detail_place/$(DESIGN).def)
@@ -168,6 +168,10 @@ bench-fault-start_pointer_idle:
 bench-fault-rx_bypass_low:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_rx_bypass_low.log bench checks/bench_fault.sh \
 	  tests/cases/scan_resets/rx_bypass_low.patch "pause_ack" "+test=scan_resets +seed=13"
+
+bench-fault-floor_read_keeps_younger:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/bench_floor_read_keeps_younger.log bench checks/bench_fault.sh \
+	  tests/cases/bench/floor_read_keeps_younger.patch "after its failed floor read" "+test=pause +seed=4"
 
 # A lane pin moved by one track, a reserved track closed, a block taller than its die
 $(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
