@@ -165,3 +165,7 @@ fails = "bench:run/test=directed,seed=1"
 [[fault]]
 patch = "tests/cases/bench/rx_bypass_low.patch"
 fails = "bench:run/test=scan_resets,seed=13"
+
+[[fault]]
+patch = "tests/cases/bench/floor_read_keeps_younger.patch"
+fails = "bench:run/test=pause,seed=4"
