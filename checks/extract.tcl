@@ -36,7 +36,10 @@ if {$routed == 0 || $routed < $signal_nets} {
   exit 1
 }
 
-# Extract with the kit's rules
+# Extract with the kit's rules and its via resistances, which the rules leave out.
+# Without the vias, lane hold read 3.5 to 4.5 ps higher than in sign-off at SS.
+read_liberty [lsearch -inline $::env(CHECK_LIBS_SS) *INVBUF_RVT*]
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 rc
 extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $spef]
