@@ -127,7 +127,7 @@ FINAL := $(FLOW_BUILD)/final
 final: $(FINAL)/$(DESIGN).odb
 
 $(FINAL)/inputs.md5: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/lane_trim/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/clock_report.tcl flow/final.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOW_BUILD)/lane_trim/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/clock_report.tcl flow/final.tcl flow/timing_report.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.md5
 	$(call layout_stage,final,INPUT_DB=$(FLOW_BUILD)/lane_trim/$(DESIGN).odb SDC_FILE=$(SDC_FILE))
@@ -153,15 +153,15 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc
 
 .SECONDEXPANSION:
-$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl $$(CHECK_SPEF)
+$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl flow/abstract.tcl $$(CHECK_SPEF)
 	$(call view_session,slow,$(SLOW_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/slow/$(DESIGN)_slow.lib $(FINAL)/slow/$(DESIGN).lef $(FINAL)/
 
-$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl $$(CHECK_SPEF)
+$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl $$(CHECK_SPEF)
 	$(call view_session,fast,$(FAST_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/fast/$(DESIGN)_fast.lib $(FINAL)/
 
-$(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl $(SDC_SOURCES) $$(CHECK_SPEF)
+$(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl $(SDC_SOURCES) $$(CHECK_SPEF)
 	$(call view_session,fast_check,$(FAST_LIBS),0,$(SDC_FILE))
 
 define view_session

@@ -27,14 +27,11 @@ source [file join $flow_dir constraints.tcl]
 
 # Report timing and lanes at this corner
 source [file join $flow_dir clock_report.tcl]
-report_checks -path_delay max -group_path_count 5 -format end > $results/timing.txt
-report_checks -path_delay min -group_path_count 5 -format end >> $results/timing.txt
-report_checks -path_delay max >> $results/timing.txt
-report_checks -path_delay min >> $results/timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/drv.txt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set stage_name views
+if {$::env(VIEW_MODEL)} {
+  puts "views: this session reads the constraints without their port drivers, as the model needs, so its slacks are not the block's"
+}
+source [file join $flow_dir timing_report.tcl]
 
 # Write the timing model, and the abstract once
 if {$::env(VIEW_MODEL)} {
