@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir constraints.tcl]
 source [file join $flow_dir clock_nets.tcl]
+source [file join $flow_dir port_buffers.tcl]
 
 # Estimate clock wires as M5, since the kit's figure for them is far too high
 set_wire_rc -clock -layer $clock_wire_layer
@@ -81,7 +82,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
+hold_port_buffers LOCKED
 improve_placement
+hold_port_buffers PLACED
 
 # Delay each forwarded lane clock against its data, and keep the delay cells as tuned
 estimate_parasitics -placement
@@ -96,6 +99,8 @@ detailed_placement
 global_connect
 check_placement -verbose
 set cells_legalized 1
+lassign [port_buffer_distance] distance where
+puts "ports: farthest cell [format %.1f $distance] um from its pin ($where)"
 
 # Report the trees and timing at the slow corner
 estimate_parasitics -placement

@@ -15,7 +15,9 @@ repair_design
 
 # Legalize
 detailed_placement
+hold_port_buffers LOCKED
 improve_placement
+hold_port_buffers PLACED
 check_placement -verbose
 lassign [port_buffer_distance] distance where
 puts "ports: farthest cell [format %.1f $distance] um from its pin ($where)"

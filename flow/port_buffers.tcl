@@ -87,12 +87,9 @@ proc buffer_every_port {} {
   }
 }
 
-# Move each port buffer to its pin, lanes and clocks aside. A timing model shows a pin
-# as the load it drives, so the wire from pin to buffer must be short, whatever the
-# placer chose for the buffer before it was a port buffer.
-proc place_port_buffers {} {
-  set core [$::block getCoreArea]
-  set moved 0
+# Return the buffers that stand alone on a port, lanes and clocks aside
+proc port_buffer_cells {} {
+  set found {}
   foreach bterm [$::block getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
@@ -105,10 +102,21 @@ proc place_port_buffers {} {
       continue
     }
     set inst [[lindex $iterms 0] getInst]
-    set master [$inst getMaster]
-    if {![regexp {^(BUF|CKBUF)} [$master getName]]} {
-      continue
+    if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+      lappend found [list $inst $bterm]
     }
+  }
+  return $found
+}
+
+# Move each port buffer to its pin. A timing model shows a pin as the load it drives,
+# so the wire from pin to buffer must be short, whatever the placer chose for the
+# buffer before it was a port buffer.
+proc place_port_buffers {} {
+  set core [$::block getCoreArea]
+  foreach pair [port_buffer_cells] {
+    lassign $pair inst bterm
+    set master [$inst getMaster]
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
     set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
@@ -116,9 +124,16 @@ proc place_port_buffers {} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    incr moved
   }
-  puts "ports: $moved port buffers moved to their pins"
+  puts "ports: [llength [port_buffer_cells]] port buffers moved to their pins"
+}
+
+# Hold the port buffers beside their pins, or free them again. The placer's wire
+# length pass otherwise drew some of them 28 um inward.
+proc hold_port_buffers {status} {
+  foreach pair [port_buffer_cells] {
+    [lindex $pair 0] setPlacementStatus $status
+  }
 }
 
 # Report the port buffer farthest from its pin
