@@ -116,11 +116,20 @@ $(FLOW_BUILD)/eco/$(DESIGN).odb: $(FLOW_BUILD)/eco/inputs.md5
 # Lane clock trim on the extracted routes
 lane_trim: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb
 
-$(FLOW_BUILD)/lane_trim/inputs.md5: $(FLOW_BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/eco/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/lane_trim.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+$(FLOW_BUILD)/lane_trim/inputs.md5: $(FLOW_BUILD)/eco/$(DESIGN).odb $(FLOW_BUILD)/eco/$(DESIGN)_check.spef FORCE
+	$(call stamp,$(FLOW_BUILD)/eco/$(DESIGN).odb $(FLOW_BUILD)/eco/$(DESIGN)_check.spef $(LAYOUT_READS) flow/clock_nets.tcl flow/lane_trim.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/lane_trim/$(DESIGN).odb: $(FLOW_BUILD)/lane_trim/inputs.md5
-	$(call layout_stage,lane_trim,INPUT_DB=$(FLOW_BUILD)/eco/$(DESIGN).odb INPUT_SPEF=$(FLOW_BUILD)/eco/$(DESIGN).spef)
+	$(call layout_stage,lane_trim,INPUT_DB=$(FLOW_BUILD)/eco/$(DESIGN).odb INPUT_SPEF=$(FLOW_BUILD)/eco/$(DESIGN)_check.spef)
+
+# Trim the lanes on the extraction of the checks, whose lane figures follow sign-off's.
+# On the layout tool's own, a lane that it read balanced was 5.6 ps off centre in sign-off.
+$(FLOW_BUILD)/eco/$(DESIGN)_check.spef: $(FLOW_BUILD)/eco/$(DESIGN).odb checks/extract.tcl
+	@echo "extract: $(FLOW_BUILD)/eco/$(DESIGN).def"
+	@CHECK_DEF=$(FLOW_BUILD)/eco/$(DESIGN).def CHECK_SPEF=$@.new $(CHECK_RUN) -threads $(THREADS) checks/extract.tcl \
+	  > $(@D)/extract.log 2>&1 || { grep '^extract: ' $(@D)/extract.log; tail -5 $(@D)/extract.log; exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE ""/' $@.new
+	@mv $@.new $@
 
 # Final database, netlist, parasitics and functional constraints
 FINAL := $(FLOW_BUILD)/final
