@@ -158,9 +158,9 @@ $(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/ab
 abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
 	@$(EXPECT_FAILURE) $(NEGATIVE)/abstract_timing.log abstract_timing env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) CHECK_MODEL_FF=$(NEGATIVE)/late_host_setup.lib \
-	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
+	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst CHECK_HOLD_TABLE=$(NEGATIVE)/integration_hold.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  openroad -exit -no_splash checks/abstract_timing.tcl
-	@grep '^abstract_timing: ff host setup' $(NEGATIVE)/abstract_timing.log \
+	@grep '^abstract_timing: ff constraints host setup' $(NEGATIVE)/abstract_timing.log \
 	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
 
 # A grant that leaves its read number free, in a copy of the RTL
