@@ -3,7 +3,7 @@ Integration notes
 
 txbuf is one flat hard block with 11 SRAM macros, placed twice on the chip, once for each 400GbE port. This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
 
-Figures that depend on the layout come from sign-off run r11 (the layout of commit ffd3423), and each names the report figure that it comes from.
+Figures that depend on the layout come from sign-off run |final_run| (the layout of commit |layout_commit|), and each names the report figure or check that it comes from.
 
 Hand-off views
 --------------
@@ -34,7 +34,7 @@ The die is 192.726 um wide and 307.8 um high. Place the block in orientation R0 
 
 Every third M7 track of the block is reserved for the NoC links, and the abstract leaves those tracks open while it blocks the rest of M7 and all of M1 to M6, M8 and M9 over the whole die. Put the block's origin where its reserved tracks fall on the chip's NoC tracks. With the chip's NoC tracks at ``x = t + 0.192 k`` um, an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um, and an MY instance at ``x = t - 0.134`` um plus a multiple of 0.192 um. The block's M7 tracks then lie on the chip's 0.064 um grid as well. Keep your own cells and wires out of the block except the NoC links on the reserved tracks, and keep a placement halo of 2.16 um around it, the block's own core margin, so that your rows and taps end clear of its edge.
 
-The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The table below gives them by edge, and the abstract gives the exact place of each bit.
+The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The AXI4-Lite pins sit at the east end of the north edge and the scan pins at the east end of the south edge, over the logic strip beside the macro rows, so the NoC links cross the rest of both edges clear of pins. Every input and output other than the lanes and the clocks drives or is driven by one buffer placed within 4.7 um of its pin (run |final_run|, the farthest cell from a pin as the final stage reports it), so each pin shows one cell to your driver or load. The table below gives the pins by edge, and the abstract gives the exact place of each bit.
 
 Pins
 ~~~~
@@ -65,12 +65,14 @@ The port budgets of the host and AXI4-Lite ports count from the clock at the blo
 
 .. include:: integration_clocks.rst
 
-The insertion delay of ``core_clk`` is |insertion_delay| (run |final_run|, figure ``clock_latency_ns``), within the limit of 350 ps. The worst hold slack left inside the block is |hold_margin| (figures ``hold_slack_ns`` and ``hold_slack_func_FF_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
+The clock insertion delay is measured two ways, and both are within the limit of 350 ps. The sign-off command gives |insertion_delay| (run |final_run|, figure ``clock_latency_ns``, the latest of its clock arrival figures, here ``cfg_clk`` at SS). The project's clock tree check (``make clock_tree``) gives |own_insertion|, the latest arrival at any register or macro clock pin of ``core_clk`` and ``cfg_clk`` (a register file's read clock at SS), counted from the clock port with its BUFx2 driver as the mean of early and late arrival. The worst hold slack left inside the block is |hold_margin| (figures ``hold_slack_ns`` and ``hold_slack_func_FF_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The models carry setup and hold of the host, AXI4-Lite and scan ports, with the exception below. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block. The check reports each group's difference and fails where one is over the 2 ps that it allows. The host and output paths agree, but the AXI4-Lite and scan inputs do not. Their pins lie at the north and south edges over the gap between two bank macros, where no cell can be placed, so each drives a long wire to its first cell in the logic band. The model can only give that wire as capacitance at the pin, so your driver sees it lumped, and the model reads hold of these inputs several picoseconds optimistic and setup pessimistic. Time hold of ``axi_*`` and ``scan_in`` inputs flat across the boundary, from both netlists and their parasitics, with your real drivers, and use the models for the other ports. Their hold margin inside the block assumes the BUFx2 driver of the constraints, and a stronger driver takes most of it.
+The models carry setup and hold of the host, AXI4-Lite and scan ports. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block, once with the BUFx2 driver of the constraints on every input and once with BUFx24, the kit's strongest buffer. The check fails where a group differs by more than 2 ps. On the layout of run |final_run| every carried group agreed within |model_agreement| at SS and FF with either driver. The hold of the inputs inside the block depends on your driver, as the table gives (worst hold slack of each group in flat timing, from the same check):
+
+.. include:: integration_hold.rst
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
@@ -136,15 +138,17 @@ Equivalence of the netlists with the RTL is proved in functional mode only, with
 Open items
 ----------
 
-- The timing models differ from flat timing by more than 2 ps on the AXI4-Lite and scan inputs (above), so ``make abstract_timing`` fails. The difference comes from the long wires between those pins and their first cells, which a model can only give as pin capacitance.
 - The abstract is checked in orientation R0 only. MY follows from it by mirroring, and MX and R180 are not covered.
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-.. |final_run| replace:: r11
+.. |final_run| replace:: r14
+.. |layout_commit| replace:: 176d004
 .. |block_ir_drop| replace:: 1.76%
 .. |chip_ir_share| replace:: 1.24%
-.. |insertion_delay| replace:: 305.0 ps
-.. |hold_margin| replace:: +6.9 ps at a lane output at SS, and +9.7 ps between registers at FF
-.. |workload_power| replace:: 136.2 mW
-.. |workload_leakage| replace:: 1.52 mW
+.. |insertion_delay| replace:: 313.1 ps
+.. |own_insertion| replace:: 324.9 ps
+.. |model_agreement| replace:: 0.7 ps
+.. |hold_margin| replace:: +6.1 ps at a lane output at SS, and +9.9 ps between registers at FF
+.. |workload_power| replace:: 135.9 mW
+.. |workload_leakage| replace:: 1.55 mW

@@ -278,7 +278,7 @@ The picture shows the placed layout of run r08, before the clock tree.
 
 The macro rows are 160 um wide, so the remaining 28.4 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.3%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
 
-Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
+Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge, both at the east end over the logic strip beside the macro rows. Every port other than the lanes and the clocks has its own buffer, placed beside its pin and held there while the placer shortens wires, so that the timing models see one cell input at each pin. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
 
 =========== ========= ========= ======================================================
 Layer       Width     Pitch     Notes
