@@ -98,7 +98,7 @@ The worst setup and hold are lane outputs at SS, where the lane trim can move a 
 Layout report against sign-off
 ------------------------------
 
-The final stage's report (build/flow/final/timing.txt) now gives the core paths apart from the lanes, and the lanes with the whole credit of the clock path that a lane's data and its forwarded clock share. The layout tool credits only the derates on that path, because the two edges run in opposite directions there (lane 0 on the layout of commit ffd3423: 28.2 ps of credit against sign-off's 44.7 ps, -6.8 against +9.8 ps of setup on the same parasitics). The view sessions report the same way, and a model session says that it reads the constraints without port drivers. No report of the final layout shows VIOLATED. On the final layout the core paths compare with sign-off as follows:
+The final stage's report (build/flow/final/timing.txt) now gives the core paths apart from the lanes, and the lanes with the whole credit of the clock path that a lane's data and its forwarded clock share. The layout tool credits only the derates on that path, because the two edges run in opposite directions there (lane 0 on the layout of commit ffd3423: 28.2 ps of credit against sign-off's 44.7 ps, -6.8 against +9.8 ps of setup on the same parasitics). The view sessions report the same way, and a model session says that it reads the constraints without port drivers. No timing report of the final layout shows VIOLATED; the full path of lane 0 (lane0_path.txt) keeps the tool's figures under a line that gives the credited slacks and the reason. On the final layout the core paths compare with sign-off as follows:
 
 =============================== ======================== ========================
 Core paths (all but the lanes)  Implementation report    Sign-off, run r14
