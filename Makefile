@@ -62,7 +62,7 @@ $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.md5
 place: $(FLOW_BUILD)/place/$(DESIGN).odb
 
 $(FLOW_BUILD)/place/inputs.md5: $(FLOW_BUILD)/floorplan/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_READS) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOW_BUILD)/floorplan/$(DESIGN).odb $(LAYOUT_READS) flow/place.tcl flow/netlist_trace.tcl flow/spares.tcl flow/scan_stitch.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/place/$(DESIGN).odb: $(FLOW_BUILD)/place/inputs.md5
 	$(call layout_stage,place,INPUT_DB=$(FLOW_BUILD)/floorplan/$(DESIGN).odb)

@@ -8,7 +8,9 @@ source [file join $flow_dir constraints.tcl]
 global_placement -density $place_density
 puts "place: first placement done"
 
-# Stitch the scan chains by location
+# Put the spare cells over the logic, then stitch the scan chains by location
+source [file join $flow_dir netlist_trace.tcl]
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir scan_stitch.tcl]
 
 # Place again from the first placement, driven by timing; this also buffers and sizes

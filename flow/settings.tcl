@@ -75,6 +75,21 @@ set scan_flop_twin {SDFHx%s_ASAP7_75t_%s}
 set scan_chain_count 16
 set scan_chains {core_clk 13 cfg_clk 2 rx_clk 1}
 
+# Spare cells: groups on a staggered grid over the logic, each group in two rows,
+# flops first. Rows of groups are one pitch apart and every other row is offset by
+# half a pitch, so that no cell is more than about 16 um from a group.
+set spare_pitch 25.0
+set spare_edge_margin 6.0
+set spare_min_neighbours 40
+set spare_search 8.0
+set spare_rows {
+  {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R
+   AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+   OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R}
+}
+set spare_domains {core_clk cfg_clk}
+
 # Placement
 set place_density 0.60
 set port_buffer_cell BUFx4_ASAP7_75t_R
