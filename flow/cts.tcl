@@ -6,6 +6,10 @@ source [file join $flow_dir constraints.tcl]
 source [file join $flow_dir clock_nets.tcl]
 source [file join $flow_dir port_buffers.tcl]
 
+# Hold the port buffers beside their pins through the whole stage; the tree and
+# repair steps moved one of them 9 um inward otherwise
+hold_port_buffers LOCKED
+
 # Estimate clock wires as M5, since the kit's figure for them is far too high
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -82,9 +86,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
-hold_port_buffers LOCKED
 improve_placement
-hold_port_buffers PLACED
 
 # Delay each forwarded lane clock against its data, and keep the delay cells as tuned
 estimate_parasitics -placement
@@ -118,6 +120,7 @@ report_design_area
 source [file join $flow_dir place_checks.tcl]
 
 # Save the trees
+hold_port_buffers PLACED
 write_db $results/$design.odb
 write_def $results/$design.def
 puts "cts: wrote $results/$design.odb"

@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir clock_nets.tcl]
+source [file join $flow_dir port_buffers.tcl]
+
+# Hold the port buffers beside their pins through the whole stage; the tree and
+# repair steps moved one of them 9 um inward otherwise
+hold_port_buffers LOCKED
 
 # Read the constraints on estimated wires, since the port budgets follow the tree
 set_wire_rc -clock -layer $clock_wire_layer
@@ -62,6 +67,7 @@ source [file join $flow_dir place_checks.tcl]
 
 # Save the design and its guides
 write_guides $results/$design.guide
+hold_port_buffers PLACED
 write_db $results/$design.odb
 write_def $results/$design.def
 puts "route: wrote $results/$design.odb"
