@@ -6,7 +6,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all flow synth floorplan place detail_place cts global_route detail_route eco lane_trim final gds views view_files \
+.PHONY: all flow synth floorplan place spare_map spare_image detail_place cts global_route detail_route eco lane_trim final gds views view_files \
   publish_views pin_table route_image handoff image doc_images floorplan_check clean_flow
 .DELETE_ON_ERROR:
 
@@ -228,11 +228,22 @@ $(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(FINAL)/$
   $$(CHECK_SPEF) flow/manifest.py
 	@python3 flow/manifest.py $@ $(filter-out flow/manifest.py,$^)
 
+# Map of the spare cells: instance, cell, place and clock
+SPARE_MAP := $(VIEW_BUILD)/$(DESIGN)_spares.csv
+spare_map: $(SPARE_MAP)
+
+$(SPARE_MAP): $(FINAL)/$(DESIGN).odb flow/spare_map.tcl flow/netlist_trace.tcl
+	@mkdir -p $(@D)
+	@echo "spares: $(LAYOUT_TOOL), flow/spare_map.tcl"
+	@INPUT_DB=$(FINAL)/$(DESIGN).odb SPARE_MAP=$@.new $(LAYOUT_RUN) flow/spare_map.tcl 2>&1 | tee $(FINAL)/spare_map.log \
+	  | grep -E '^spare: ' || { tail -20 $(FINAL)/spare_map.log; exit 1; }
+	@mv $@.new $@
+
 # Copy the rebuilt views into views/, and write the pin table of the integration notes,
 # both to be committed
-publish_views: view_files pin_table
+publish_views: view_files pin_table spare_map
 	@mkdir -p views
-	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) views/
+	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) $(SPARE_MAP) views/
 	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into views/"
 
 pin_table: $(FINAL)/$(DESIGN).odb flow/pin_table.py flow/settings.tcl
@@ -250,12 +261,13 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/image.tcl
 	@test -s $@
 
 # Small copies of the pictures for the documents, committed with this rule
-doc_images: $(FINAL)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN).png
+doc_images: $(FINAL)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN)_spares.png
 	convert $(FINAL)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_layout.png
 	convert $(FLOW_BUILD)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_placed.png
+	convert $(FLOW_BUILD)/$(DESIGN)_spares.png -resize 600x -colors 64 doc/images/txbuf_spares.png
 
 # Everything that goes to the top-level owner
-handoff: final gds views view_files route_image
+handoff: final gds views view_files route_image spare_map
 
 define layout_stage
 	@echo "$(1): $(LAYOUT_TOOL), flow/$(1).tcl"
@@ -266,8 +278,12 @@ define layout_stage
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-# Picture of the placed layout
+# Picture of the placed layout, and a copy with the spare cell groups marked
 image: $(FLOW_BUILD)/$(DESIGN).png
+spare_image: $(FLOW_BUILD)/$(DESIGN)_spares.png
+
+$(FLOW_BUILD)/$(DESIGN)_spares.png: $(FLOW_BUILD)/$(DESIGN).png $(SPARE_MAP) flow/mark_spares.py
+	@python3 flow/mark_spares.py $< $(SPARE_MAP) $(FLOW_BUILD)/detail_place/$(DESIGN).def $@
 
 $(FLOW_BUILD)/$(DESIGN).png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb flow/image.tcl
 	@echo "image: openroad, flow/image.tcl"
