@@ -301,6 +301,40 @@ The project's clock tree check measures skew and insertion delay over every regi
 
 The layout stages time with ``scan_en`` free instead of held at 0, so that hold repair also covers the shift paths, whose 10 ns clock leaves setup trivial. Sign-off reads the constraints of each mode as written.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a functional change after sign-off can be made in the metal layers alone. The groups stand on a staggered grid at a pitch of 25 um over the logic band and the east strip. Rows of groups are 25 um apart and every other row is shifted by half a pitch, so no point between three neighbouring groups is more than 15.6 um from the nearest one (the centre of the triangle that they form). A row whose grid points stop more than half a pitch short of the core edge gets one more group at the edge. A grid point takes a group where at least 40 cells stand within 12.5 um of it after the first global placement, and the group goes to the nearest free place within 8 um of the point, clear of fixed cells, macro halos and placement blockages and at least 6 um inside the core.
+
+Each group holds the same 18 cells in two abutted rows:
+
+============== ===== ==================================================================
+Cell           Count Use
+============== ===== ==================================================================
+``SDFHx1``     2     A new register bit, such as a control bit, a counter bit or a
+                     pipeline stage
+``NAND2x1``    2     Address and enable decode
+``NOR2x1``     2     Address and enable decode
+``AND2x2``     2     Address and enable decode
+``OR2x2``      1     Merging two enables or flags
+``AO21x1``     2     Adding a term to a read data or next-state bit (old | select & data)
+``AO22x1``     1     A two-input multiplexer on a read path
+``OAI21x1``    1     A gated term of the other polarity
+``XOR2x1``     1     A counter or parity bit
+``INVx2``      2     Turning a register's inverted output the right way up
+``BUFx4``      1     Driving a select to several gates, or a long new wire
+``TIELOx1``    1     Holds every spare input of the group at 0
+============== ===== ==================================================================
+
+The mix follows the changes that this RTL is most likely to need after sign-off: register-map bits and fields read over the configuration read path, counter and enable bits, and muxing on the read path. Every register of the design has only an inverted output, so the decode cells come in both polarities and each group has two inverters. Two-input cells are chosen over wider ones because an address or enable decode of any width can be built from them, one group at a time.
+
+The combinational spares have their inputs on the group's tie cell and their outputs open, are placed fixed and are marked ``dont_touch``, so that repair leaves them alone. The spare flops have their data input tied low, their clock pin on the clock of the flops around them (``core_clk`` or ``cfg_clk``, whichever has more flops within 12.5 um of the group), so that the tree builder gives them a leaf like any other sink, and their scan pins stitched into the chains of that clock by location. A flop taken by a change keeps its clock and full scan. The flops are not marked ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink. The spares come in after the first global placement, so the starting utilization is measured without them.
+
+``make spare_map`` writes the map of every spare cell (instance, cell, place and clock) from the routed layout to ``views/txbuf_spares.csv``, and reports the group count, the spares' share of the cell area and how far the logic cells lie from the nearest group. The picture shows the placed layout with the groups marked.
+
+.. image:: images/txbuf_spares.png
+   :alt: Placed txbuf with the spare cell groups marked
+
 Size
 ----
 
