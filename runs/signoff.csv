@@ -34,16 +34,16 @@ txbuf,bench_single_class_share_pct_latency52,106.67
 txbuf,bench_single_class_share_pct_latency56,105.47
 txbuf,bench_single_class_share_pct_latency64,96
 txbuf,bench_single_class_share_pct_latency80,79.88
-txbuf,cell_area_um2,16203.9
+txbuf,cell_area_um2,16335.4
 txbuf,core_area_um2,57177.5
 txbuf,die_area_um2,59321.1
 txbuf,excepted_endpoints,598
 txbuf,exceptions,17
-txbuf,hold_slack_ns,0.006069
+txbuf,hold_slack_ns,0.006392
 txbuf,max_delays_ns,4.48
 txbuf,period_ns,1.06667
-txbuf,power_mw,135.86
-txbuf,setup_slack_ns,0.006503
+txbuf,power_mw,136.254
+txbuf,setup_slack_ns,0.00477
 txbuf,synth_cells,86429
-txbuf,timed_endpoints,90897
-txbuf,wire_length_um,1.17551e+06
+txbuf,timed_endpoints,91121
+txbuf,wire_length_um,1.17345e+06
