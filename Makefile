@@ -290,6 +290,7 @@ FORCE:
 # Equivalence, own checks and continuous integration
 include tools/equiv.mk
 include checks/checks.mk
+include eco/eco.mk
 include ci.mk
 
 .PHONY: bench xprop model signoff signoff_report

@@ -1,0 +1,149 @@
+Metal-only ECO routing
+======================
+
+A functional change after sign-off is made in metal alone. The netlist of the
+routed base layout is edited in place: spare cells get new inputs and outputs,
+and a register pin can move to another net, but no cell is added, removed,
+moved or resized. The scripts here route only the changed connections and keep
+every other wire of the base exactly where it is, so that the masks above the
+patch stay as they are. Each changed mask is paid for, so the patch is kept on
+the lowest layers that can carry it (M2 to M4 by default).
+
+The router cannot be trusted with this on the routed database. An incremental
+route also moves neighbouring wires and clock trunks to make way, whatever
+their wire type, and marking wires as fixed stalls it. The routing is therefore
+done in a scratch session on the DEF, in which every other net is turned into a
+special net whose wiring becomes special wires. The router keeps those in place
+and spaces to them as fixed shapes. Only the new wiring of the changed nets is
+then spliced into the edited DEF, and every other line of that DEF is kept byte
+for byte.
+
+Steps
+-----
+
+The mapping of the change writes two files: the edited DEF and a change list.
+From these, ``make eco_route`` runs the scratch session (``eco/route.tcl``) and
+the splice (``eco/splice.py``), ``make eco_check`` checks the patched DEF, and
+``make eco_gds`` merges its GDS as the flow does and counts its vias.
+
+=================== =================================== ==============================================
+Variable            Default                             Meaning
+=================== =================================== ==============================================
+``ECO_BUILD``       ``build/eco``                       Folder of the results
+``ECO_EDITED``      ``$(ECO_BUILD)/edited.def``         Edited DEF
+``ECO_CHANGES``     ``$(ECO_BUILD)/changes.txt``        Change list
+``ECO_BASE``        ``build/flow/final/txbuf``          Base layout (``.def``, ``.gds``, and ``.odb``
+                                                        for the test)
+``ECO_TOP_LAYER``   ``M4``                              Highest layer that the patch may use
+=================== =================================== ==============================================
+
+The results in ``ECO_BUILD`` are ``scratch.def`` with its log and violation
+report, ``patched.def``, ``patched.gds``, and the logs of the check and the GDS
+merge.
+
+Change list
+-----------
+
+The change list is plain text with one change a line. Names are written as in
+the DEF, escapes included. Blank lines and lines that begin with ``#`` are
+skipped, and any other line stops every step.
+
+================================ ==========================================================================
+Line                             Meaning
+================================ ==========================================================================
+``route NET``                    The net has no wiring left in the edited DEF: it is new, or its pins
+                                 changed and the mapping removed its old wiring. All its pins are routed.
+``branch NET INSTANCE PIN``      The net keeps its wiring and gains the pin. Only a branch from the
+                                 nearest pin of the net to the new one is routed, and it is appended to
+                                 the net's routing as ``NEW`` segments.
+================================ ==========================================================================
+
+Every net that loses a pin must be listed as ``route`` with its wiring removed,
+because its old wiring still lands on that pin (a spare cell's tie net, or the
+old net of a moved register pin). Left in place, that wiring is a short with the
+pin's new net, which the router reports. A net may carry several branches. A
+net must not be both routed and branched.
+
+Scratch session
+---------------
+
+``eco/route.tcl`` reads the kit's LEFs and the edited DEF, and then:
+
+#. reads the change list and checks each line against the layout: a ``route``
+   net exists, has no wiring and has two pins or more, and a ``branch`` pin is
+   already on its net, which has wiring;
+#. gives the sinks of each branched net a temporary net (``eco_branch_N``)
+   together with the nearest pin of the net that can start a branch, and takes
+   those pins off the held net for this session only;
+#. turns every other net into a special net with its wire shapes as special
+   wires, and stops if a net that the list leaves out has no wiring but two
+   pins or more;
+#. routes the listed and temporary nets, globally and in detail, on M2 up to
+   ``ECO_TOP_LAYER``;
+#. stops if the router leaves a violation, if a routed net is open, or if any
+   special wire differs from before the route, and writes ``scratch.def``.
+
+A held net's wiring lands on its start pin, which belongs to the temporary net
+in the session. A via there would be a short with the pin, so it is split: its
+bottom metal goes to the temporary net, its top metal stays with the held net,
+and its cut becomes a blockage that keeps new cuts at their spacing. A pin that
+a wire of the net (not a via) touches cannot start a branch, because that wire
+would be a short with the pin. The next nearest pin is taken then.
+
+The splice (``eco/splice.py``) writes the edited DEF with the routing of each
+``route`` net taken from the scratch DEF and the routing of each temporary net
+appended to its net. It reads every spliced routing line against DEF's wiring
+syntax, checks that the scratch nets have the same pins as the edited ones,
+copies the definition of any via that the edited DEF lacks, and stops on
+anything that it cannot read or match.
+
+Checks
+------
+
+``make eco_check`` runs two checks on the patched DEF:
+
+- ``eco/check.tcl`` checks the design rules in the area of the changed nets
+  with 2 um around it, with every other wire in place, and finds opens in each
+  changed net. The router's own report leaves out some violations (among
+  cells, and of fill, blockages and supply wires), which this check counts.
+- ``eco/held_wiring.py`` compares the patched DEF with the base DEF. The
+  special nets, blockages (the M7 reservation among them), vias and
+  non-default rules must be identical, and so must the lines of every net that
+  the change list does not name. A branched net must keep its routing lines.
+
+``make eco_gds`` counts the cuts of every via layer in the patched GDS and the
+base GDS, and expects the difference that the signal vias of the two DEFs give.
+A GDS streamed without its vias fails there.
+
+The sign-off command's ``frozen`` check then judges the patch. A via counts on
+both metals that it joins, so a patch routed up to M4 changes M1 to M4 and V1
+to V3, and the ``[frozen]`` table can hold V4 and every layer above.
+
+``make eco-negative`` shows each step failing on a bad input: a scratch session
+on a layout whose new pins are walled in by blockages, a splice from a scratch
+DEF without routing, an open in a changed net, a held wire moved by one track,
+and a GDS without the patch's vias.
+
+Test
+----
+
+``make eco_test ECO_BASE=DIR/txbuf`` tests the method on a routed layout. The
+edit in ``tests/cases/eco_route/test_edit.tcl`` replaces four decaps beside a
+scan flop with two NAND2, a NOR2 and a buffer. Their inputs join three nearby
+nets (four branches), two new nets join the gates, the flop's D pin moves to
+the buffer's output, and its old net is routed anew to the NOR2. The test then
+runs ``eco_check`` and ``eco_gds`` on the result. Run r16 gives its figures.
+
+Limits
+------
+
+- A branch starts on a pin of its net, never on its wiring.
+- Branches of one net are routed as separate nets, so they keep the spacing of
+  different nets to each other and to their own net's wiring. This can only
+  cost room.
+- Routing layers above the held patch are not reachable, so a patch that
+  cannot close on M2 to ``ECO_TOP_LAYER`` needs a higher setting, which changes
+  more masks.
+- The open count compares every pair of shapes of a net, which is slow on a
+  net of thousands of pins.
+- Timing and antennas of the patched layout are left to sign-off.
