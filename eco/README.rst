@@ -61,8 +61,10 @@ Line                             Meaning
 Every net that loses a pin must be listed as ``route`` with its wiring removed,
 because its old wiring still lands on that pin (a spare cell's tie net, or the
 old net of a moved register pin). Left in place, that wiring is a short with the
-pin's new net, which the router reports. A net may carry several branches. A
-net must not be both routed and branched.
+pin's new net, which the router reports. A net that gains a pin without a
+``branch`` line keeps its wiring and is left open there, which the comparison
+with the base DEF (below) reports, since that net's statement changed. A net may
+carry several branches. A net must not be both routed and branched.
 
 Scratch session
 ---------------
