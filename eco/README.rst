@@ -146,6 +146,9 @@ Limits
 - Routing layers above the held patch are not reachable, so a patch that
   cannot close on M2 to ``ECO_TOP_LAYER`` needs a higher setting, which changes
   more masks.
-- The open count compares every pair of shapes of a net, which is slow on a
-  net of thousands of pins.
+- A net that loses a pin is routed anew as a whole, although only the wire to
+  that pin would have to go, so it changes more wire than the change needs.
+- The open count compares every pair of shapes of a net. The largest signal
+  net of the layout in run r16 (74 pins, 488 shapes) takes 80 ms, but a net
+  of thousands of pins would be slow.
 - Timing and antennas of the patched layout are left to sign-off.
