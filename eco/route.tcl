@@ -109,6 +109,17 @@ proc centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Leave out the start pins that an earlier session found shut in by the held wiring
+set avoid {}
+if {[info exists ::env(ECO_AVOID_PINS)]} {
+  set avoid $::env(ECO_AVOID_PINS)
+}
+proc term_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [$term getName]
+  }
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
 set count 0
 set start_pins {}
 foreach {name sinks} $branches {
@@ -116,6 +127,10 @@ foreach {name sinks} $branches {
   set wiring [wire_shapes [$net getWire]]
   set starts {}
   foreach term [concat [$net getBTerms] [$net getITerms]] {
+    if {[term_name $term] in $avoid} {
+      puts "scratch: [term_name $term] left out as a start, as an earlier session found it shut in"
+      continue
+    }
     if {$term ni $sinks && [can_start $wiring [term_shapes $term]]} {
       lappend starts $term
     }
