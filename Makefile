@@ -306,7 +306,7 @@ FORCE:
 # Equivalence, own checks and continuous integration
 include tools/equiv.mk
 include checks/checks.mk
-include eco/eco.mk
+include eco/layout.mk
 include ci.mk
 
 .PHONY: bench xprop model signoff signoff_report
@@ -324,8 +324,8 @@ model:
 	$(MAKE) -C model
 
 # Sign-off: every layout result and view, the sign-off command, then the
-# project's own checks, which all run even when the command fails. SIGNOFF_FLAGS=--release
-# applies the release bars.
+# project's own checks, which all run even when the command fails; then the same for
+# the ECO on the base layout. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
@@ -333,4 +333,8 @@ signoff: handoff
 	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	echo "signoff: the release's ECO on the base layout"; \
+	$(MAKE) --no-print-directory eco_source eco_synth eco_layout || status=1; \
+	signoff run signoff/txbuf_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf_eco -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status

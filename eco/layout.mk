@@ -7,17 +7,79 @@ ECO_BASE ?= $(FINAL)/$(DESIGN)
 ECO_TOP_LAYER ?= M4
 TECH_LEF := $(firstword $(LEF_FILES))
 
-.PHONY: eco_route eco_check eco_gds eco_test eco-negative
+.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks
+
+# The release's ECO: the STATUS parked flags on the base's spare cells
+ECO_MAIN := build/eco
+ECO_SYNTH ?= $(ECO_MAIN)/synth/$(DESIGN).v
+ECO_DEF := $(ECO_MAIN)/patched.def
+
+eco_map: $(ECO_MAIN)/edited.def
+eco_cones: $(ECO_MAIN)/cones.txt
+eco_layout: $(ECO_MAIN)/patched.gds eco_cones
+	@$(MAKE) --no-print-directory eco_check
+
+# Map the change onto the spare cells of the routed base: the edited DEF, the change
+# list for the router and the registers that it patches
+$(ECO_MAIN)/edited.def: $(FINAL)/$(DESIGN).odb eco/map.tcl
+	@echo "eco_map: $(LAYOUT_TOOL), eco/map.tcl"
+	@mkdir -p $(@D)
+	@RESULTS=$(@D) INPUT_DB=$(FINAL)/$(DESIGN).odb ECO_EDITED=$@.new ECO_CHANGES=$(ECO_MAIN)/changes.txt.new \
+	  $(LAYOUT_RUN) eco/map.tcl 2>&1 | tee $(@D)/map.log | grep -E '^eco: ' || { tail -20 $(@D)/map.log; exit 1; }
+	@mv $(ECO_MAIN)/changes.txt.new $(ECO_MAIN)/changes.txt
+	@mv $@.new $@
+
+$(ECO_MAIN)/changes.txt $(ECO_MAIN)/patched_registers.txt: $(ECO_MAIN)/edited.def ;
+
+# Compare the registers' cones of the base's and the changed RTL's netlists
+$(ECO_MAIN)/cones.txt: $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) $(ECO_MAIN)/patched_registers.txt eco/cones.py
+	@python3 eco/cones.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) $(ECO_MAIN)/patched_registers.txt $@.new
+	@mv $@.new $@
+
+# Time the new paths at SS and FF on the checks' extraction of the patched layout, and
+# run the project's checks on it, with their tables in the ECO's folder
+ECO_CHECK_ENV = CHECK_LANE_TABLE=$(ECO_MAIN)/checks/lane_table.rst CHECK_CLOCK_TABLE=$(ECO_MAIN)/checks/integration_clocks.rst \
+  CHECK_HOLD_TABLE=$(ECO_MAIN)/checks/integration_hold.rst
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_DEF) CHECKS_BUILD=$(ECO_MAIN)/checks
+
+eco_checks: $(ECO_DEF)
+	@mkdir -p $(ECO_MAIN)/checks
+	@status=0; \
+	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) eco_timing || status=1; \
+	for table in lane_table integration_clocks integration_hold; do \
+	  if cmp -s doc/$$table.rst $(ECO_MAIN)/checks/$$table.rst; then echo "eco_checks: doc/$$table.rst holds for the ECO layout"; \
+	  else echo "eco_checks: doc/$$table.rst differs on the ECO layout"; diff doc/$$table.rst $(ECO_MAIN)/checks/$$table.rst | head -20; fi; \
+	done; \
+	exit $$status
+
+eco_timing: $(CHECK_SPEF)
+	@CHECK_CORNER=SS CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc \
+	  CHECK_LIBS='$(strip $(call check_libs,SS))' ECO_TIMING_REPORT=$(CHECKS_BUILD)/eco_timing_SS.txt \
+	  $(CHECK_RUN) eco/timing.tcl 2>&1 | tee $(CHECKS_BUILD)/eco_timing_SS.log | grep -E '^eco_timing: ' \
+	  && grep -q '^eco_timing: SS PASS' $(CHECKS_BUILD)/eco_timing_SS.log
+	@CHECK_CORNER=FF CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc \
+	  CHECK_LIBS='$(strip $(call check_libs,FF))' ECO_TIMING_REPORT=$(CHECKS_BUILD)/eco_timing_FF.txt \
+	  $(CHECK_RUN) eco/timing.tcl 2>&1 | tee $(CHECKS_BUILD)/eco_timing_FF.log | grep -E '^eco_timing: ' \
+	  && grep -q '^eco_timing: FF PASS' $(CHECKS_BUILD)/eco_timing_FF.log
 
 eco_route: $(ECO_BUILD)/patched.def
 
 # Route the changed nets in a scratch session that holds every other wire
 $(ECO_BUILD)/scratch.def: $(ECO_EDITED) $(ECO_CHANGES) eco/route.tcl eco/shapes.tcl
 	@echo "eco_route: $(LAYOUT_TOOL), eco/route.tcl, up to $(ECO_TOP_LAYER)"
-	@start=$$(date +%s); \
-	RESULTS=$(@D) ECO_DEF=$(ECO_EDITED) ECO_CHANGES=$(ECO_CHANGES) ECO_SCRATCH=$@.new ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-	  $(LAYOUT_RUN) eco/route.tcl 2>&1 | tee $(@D)/scratch.log | grep -E '^scratch: ' \
-	  || { tail -20 $(@D)/scratch.log; exit 1; }; \
+	@start=$$(date +%s); avoid=""; \
+	for attempt in 1 2 3 4; do \
+	  if RESULTS=$(@D) ECO_DEF=$(ECO_EDITED) ECO_CHANGES=$(ECO_CHANGES) ECO_SCRATCH=$@.new ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	    ECO_AVOID_PINS="$$avoid" $(LAYOUT_RUN) eco/route.tcl 2>&1 | tee $(@D)/scratch.log | grep -E '^scratch: '; then \
+	    break; fi; \
+	  pin=$$(grep -o 'No access point for [^ ]*' $(@D)/scratch.log | head -1 | cut -d' ' -f5); \
+	  if [ -z "$$pin" ] || ! grep -q "^scratch: eco_branch_[0-9]* for .* from $$pin to" $(@D)/scratch.log; then \
+	    tail -20 $(@D)/scratch.log; exit 1; fi; \
+	  echo "eco_route: the branch start $$pin is shut in by the held wiring, so the session runs again without it"; \
+	  avoid="$$avoid $$pin"; \
+	done; \
+	test -s $@.new || { echo "eco_route: no routed scratch DEF after four sessions"; exit 1; }; \
 	mv $@.new $@; \
 	echo "eco_route: scratch session done in $$(( $$(date +%s) - start )) s"
 
