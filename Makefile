@@ -317,3 +317,6 @@ signoff: handoff
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	exit $$status
+
+# Release 1.2 function change, as patches on a copy of the frozen sources
+include eco/eco.mk
