@@ -75,7 +75,7 @@ Reference model and the testbench's model of the parked flags that STATUS bits 1
            all(bank_schedule(256, 1, ahead, 4000, False) == 0 for ahead in range(4, 20)))
 --- a/tb/txbuf_tb.sv
 +++ b/tb/txbuf_tb.sv
-@@ -429,6 +429,12 @@
+@@ -429,6 +429,15 @@
    bit pause_monitor_on = 0;
    int pause_loads = 0;
  
@@ -84,11 +84,14 @@ Reference model and the testbench's model of the parked flags that STATUS bits 1
 +  int offered_reads[int];
 +  realtime last_offer_time[CLASSES] = '{default: -1.0e6};
 +  bit offer_held = 0;
++  localparam int QUOTA_UNKNOWN = 0;
++  localparam int QUOTA_ROOM = 1;
++  localparam int QUOTA_FULL = 2;
 +
    typedef struct {
      bit write;
      logic [11:0] address;
-@@ -1415,6 +1421,60 @@
+@@ -1415,6 +1424,60 @@
        return pause_start[cls] >= 0.0 && pause_expiry[cls] > $realtime;
      endfunction
  
@@ -120,11 +123,11 @@ Reference model and the testbench's model of the parked flags that STATUS bits 1
 +
 +    // Parked flag of a class that STATUS sampled between two times: 1 or 0, or -1 where a read offer
 +    // or a pause edge lies too near to tell. A frame is parked when its class is paused after some
-+    // of its reads and before the rest, and stays parked after the pause until its next read.
-+    // Whether the class then held its whole page quota is not seen at the ports, so the caller
-+    // states that it did not.
++    // of its reads and before the rest, and stays parked after the pause until its next read while
++    // the class holds fewer pages than its quota. The pages held are not seen at the ports, so the
++    // caller states them for the time since the pause ended: QUOTA_UNKNOWN, QUOTA_ROOM or QUOTA_FULL.
 +    static function automatic int expected_parked(input int cls, input realtime read_start, input realtime read_end,
-+                                                  input bit below_quota);
++                                                  input int quota_state);
 +      realtime margin;
 +      int frame;
 +      margin = 12 * RX_PERIOD_NS;
@@ -139,9 +142,9 @@ Reference model and the testbench's model of the parked flags that STATUS bits 1
 +          pause_expiry[cls] > read_end + margin) begin
 +        return 1;
 +      end
-+      if (below_quota && paused_after(cls, last_offer_time[cls], margin) &&
++      if (quota_state != QUOTA_UNKNOWN && paused_after(cls, last_offer_time[cls], margin) &&
 +          (pause_start[cls] < 0.0 || pause_expiry[cls] < read_start - margin - 4.0)) begin
-+        return 1;
++        return quota_state == QUOTA_ROOM ? 1 : 0;
 +      end
 +      return -1;
 +    endfunction
@@ -149,7 +152,7 @@ Reference model and the testbench's model of the parked flags that STATUS bits 1
      // check one lane on its own clock
      static function automatic void check_lane_alone(input int lane, input logic [63:0] data, input logic [7:0] ctrl);
        int count;
-@@ -5077,6 +5137,24 @@
+@@ -5077,6 +5140,24 @@
      host_rd_ready <= bench::chance(host_ready_percent);
    end
  
