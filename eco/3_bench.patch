@@ -43,7 +43,7 @@ Testbench: STATUS parked flags in every STATUS check, and directed cases in the 
    endtask
  
    // descriptor reads of a class that a failure dropped and whose beat is still to come
-@@ -4533,6 +4551,231 @@
+@@ -4533,6 +4551,234 @@
      check_status();
    endtask
  
@@ -195,11 +195,11 @@ Testbench: STATUS parked flags in every STATUS check, and directed cases in the 
 +
 +  // A class whose frame is loaded but has offered no read does not park. The request port is held
 +  // with a read of another class in it, the class loads its frame once a first pause ends, and is
-+  // paused again before it can issue.
++  // paused again before it can issue. FLOOR 2 lets the paused class fetch the descriptor.
 +  task automatic park_unstarted(input int cls, input int other);
 +    int frame;
 +    int held_frame;
-+    bench::note($sformatf("pause: STATUS parked flag of class %0d, paused before its frame's first read", cls));
++    write_class(cls, FLOOR, 2);
 +    enable_class(cls, 0);
 +    enable_class(other, 0);
 +    pause_classes(8'(1 << cls), 65535);
@@ -241,7 +241,10 @@ Testbench: STATUS parked flags in every STATUS check, and directed cases in the 
 +      park_one_class(c);
 +    end
 +    park_at_quota(2, 3);
-+    park_unstarted(7, 1);
++    bench::note("pause: STATUS parked flags of a class paused before its frame's first read, on each class");
++    for (int c = 0; c < CLASSES; c++) begin
++      park_unstarted(c, (c + 1) % CLASSES);
++    end
 +
 +    cls = 4;
 +    bench::note("pause: STATUS parked flags of a paused class whose frame has issued its last read");
@@ -275,7 +278,15 @@ Testbench: STATUS parked flags in every STATUS check, and directed cases in the 
    task automatic check_floor(input int cls, input int floor_value);
      logic [31:0] data;
      axi_read(bench::class_register(cls, CONS), data);
-@@ -5513,6 +5756,8 @@
+@@ -5370,6 +5616,7 @@
+     case (test_name)
+       "resets": timeout_us = 120;
+       "errors": timeout_us = 160;
++      "pause": timeout_us = 100;
+       default: timeout_us = 80;
+     endcase
+     void'($value$plusargs("timeout_us=%d", timeout_us));
+@@ -5513,6 +5760,8 @@
                     test_name, short_reads, paused_short_reads, floor_short_reads, most_tags_at_short_read, 64 - SPARE_TAGS));
      bench::note($sformatf("%s: %0d of %0d descriptor reads picked in a known cycle, the widest window %0d cycles", test_name,
                     exact_picks, descriptor_serial, widest_pick));
