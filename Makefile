@@ -338,3 +338,6 @@ signoff: handoff
 	signoff run signoff/txbuf_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf_eco -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status
+
+# Release 1.2 function change, as patches on a copy of the frozen sources
+include eco/eco.mk
