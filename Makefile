@@ -334,7 +334,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	echo "signoff: the release's ECO on the base layout"; \
-	$(MAKE) --no-print-directory eco_source eco_synth eco_layout || status=1; \
+	{ $(MAKE) --no-print-directory eco_source eco_synth && $(MAKE) --no-print-directory eco_layout; } || status=1; \
 	signoff run signoff/txbuf_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf_eco -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status

@@ -5,8 +5,32 @@ design = "build/eco/source/design.json"
 # make eco_source writes the patched copy, make eco_synth its netlist
 [files]
 synth = "build/eco/synth/txbuf.v"
-def = "build/eco/final/txbuf.def"
-gds = "build/eco/final/txbuf.gds"
+def = "build/eco/patched.def"
+gds = "build/eco/patched.gds"
+
+# The ECO keeps the base's cells, places, pins, outline, ports and clock trees, and
+# every mask above the highest layer that it routes on (M4)
+[frozen]
+start = "build/flow/final/txbuf.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# A metal-only change: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # testbench faults on the patched copy
 [[fault]]
