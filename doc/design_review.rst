@@ -176,3 +176,43 @@ Found by the project
      - moderate
      - Up to eight reads per class, and reads of two entries or more while 16 tags are spare; line rate now holds to about 66 cycles, which is still short of the plan and listed as open
      - ``single_class``, ``all_busy``; ``errors`` for failed reads with younger reads written and in flight
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (spare cells in the base layout, then the ``STATUS`` parked flags as a change in metal alone) had the same kind of reading, against the requirements and the plan, before the work started. Nothing was run for it.
+
+.. list-table:: Findings on the release 1.2 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - M1 cannot be a held mask of the ECO. A spare's pins are on M1 and routing starts on M2, so each used spare gets a new V1 via, and a via counts as a change on both metals that it joins. An incremental route also moves other nets' wires on any layer
+     - serious
+     - The frozen table holds the masks above the patch's highest new wire or via (V4 and M5 up, with the patch routed on M2 to M4). Every other net is held by routing the changed nets in a scratch session in which the held nets are special, and splicing only their wiring into the patched DEF
+     - The ECO run record's mask list and the ``frozen`` check of signoff/txbuf_eco.toml (run r18); ``make eco_check`` compares every held net's wiring with the base
+   * - R19
+     - ``make signoff`` left the ECO out, so a fresh clone signed off only the base, while the requirements have it rebuild every level to GDS, ECOs included
+     - serious
+     - ``make signoff`` builds the base, signs it off and runs the own checks, then applies the ECO, signs it off with its own configuration and runs the own checks on the ECO layout, and fails if either fails
+     - The release run from a fresh clone (run r19)
+   * - R20
+     - The interface description kept only in eco/: the released block reports parked flags in ``STATUS`` 15:8 while doc/interface.rst said that unused bits read 0, and eco/ may only hold RTL and test patches
+     - serious
+     - Documents edited in place, saying that the base layout without the ECO reads 0 there
+     - The interface description's ``STATUS`` row
+   * - R21
+     - The field's meaning was stated wider than the RTL's parked flag: a paused class holding only ready frames, or whose frame's last read has issued, reads 0, so "a paused class holding pages" is not what the bit shows
+     - serious
+     - The field is the parked flag as the frame fetch keeps it: set while a started frame's reads are still to issue, and possibly still set after the pause ends until the frame's next read issues. The documents claim no more
+     - The ``pause`` run reads ``STATUS`` with a frame parked, after the pause ends (still set), after the next read issues (clear), and for a class whose last read has issued (0)
+   * - R22
+     - The ECO cannot keep release 1.1's masks: adding spare cells re-places and re-routes the block, so every mask changes against 1.1
+     - serious
+     - The spare-cell base is signed off as the frozen design and named by its commit; the README says that every mask changed against 1.1 and that the ECO keeps the base's own upper layers
+     - The README's release 1.2 section; the base sign-off (run r17)
