@@ -136,6 +136,32 @@ nets (four branches), two new nets join the gates, the flop's D pin moves to
 the buffer's output, and its old net is routed anew to the NOR2. The test then
 runs ``eco_check`` and ``eco_gds`` on the result. Run r16 gives its figures.
 
+The release 1.2 change
+----------------------
+
+Release 1.2 adds the frame fetch's parked flags to ``STATUS`` bits 15:8 (the interface description, section Registers). The frozen design is the base layout with spare cells; its RTL, testbench and scripts stay as they are, and the change lives here:
+
+=============================== ==========================================================================
+File                            Role
+=============================== ==========================================================================
+``1_model.patch``               The reference model's and the testbench model's parked flags
+``2_rtl.patch``                 ``txb_regs`` reads ``{16'd0, parked, paused}`` for ``STATUS``, and the top
+                                wires ``parked`` to it
+``3_bench.patch``               The ``pause`` run's ``STATUS`` reads while a frame is parked and after
+``eco.mk``                      ``make eco_source`` applies the patches to a copy in build/eco/source,
+                                ``make eco_synth`` synthesizes the copy as the base is synthesized
+``cones.py``                    Compares the registers' input cones of the base's and the copy's netlists
+``map.tcl``                     Maps the change onto spare cells of the routed base and writes the edited
+                                DEF, the change list and the registers that it patches
+``timing.tcl``                  Times the new paths at SS and FF on the checks' extraction
+=============================== ==========================================================================
+
+No tool computes the patch. The cone comparison (``make eco_cones``) lists every register whose input cone differs between the two netlists and fails unless each register that ``map.tcl`` patches is among them. For this change the eight registers ``u_regs.axi_rdata[15:8]`` each read one more register, the parked flag of their class. Synthesis also restructures two cones of the scheduler whose RTL did not change; the comparison lists them, and the ``equiv`` check of the ECO layout proves them equal. ``map.tcl`` then builds, from the nearest free spares, the decode of a pending ``STATUS`` read from the inverted outputs of ``read_address`` and ``read_pending`` (four AND2, three NAND2, three NOR2 and a BUFx4 that drives the select), an INVx2 beside each parked flag, and an AO21 beside each read data register that adds ``select & parked`` to the register's old next state. Each register's D pin moves to its AO21, and the old net ends on the AO21's B input. A pending ``STATUS`` read always loads the read data register, so the result is the changed RTL's next state in every cycle.
+
+``make eco_layout`` runs the mapping, the scratch route (up to M4), the splice, the cone comparison, the GDS and ``eco_check``. ``make eco_checks`` runs the project's checks on the patched layout, with their tables written in build/eco/checks and compared with the committed ones, and ``make eco_timing`` reports the new paths. signoff/txbuf_eco.toml signs the result off with the block's limits, the patched copy as its design and the patched netlist as ``files.synth``. ``make signoff`` runs all of it after the base.
+
+A branch start that the held wiring shuts in (the router reports a pin without an access point) is left out, and the scratch session runs again with the next nearest pin of that net, up to four sessions.
+
 Limits
 ------
 
