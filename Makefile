@@ -331,10 +331,10 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
 	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(BASE_TABLES) $(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	echo "signoff: the release's ECO on the base layout"; \
-	{ $(MAKE) --no-print-directory eco_source eco_synth && $(MAKE) --no-print-directory eco_layout; } || status=1; \
+	{ $(MAKE) --no-print-directory eco_source eco_synth && $(MAKE) --no-print-directory eco_layout eco_views; } || status=1; \
 	signoff run signoff/txbuf_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf_eco -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco_checks || status=1; \
 	exit $$status

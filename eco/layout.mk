@@ -7,7 +7,7 @@ ECO_BASE ?= $(FINAL)/$(DESIGN)
 ECO_TOP_LAYER ?= M4
 TECH_LEF := $(firstword $(LEF_FILES))
 
-.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks
+.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views
 
 # The release's ECO: the STATUS parked flags on the base's spare cells
 ECO_MAIN := build/eco
@@ -37,19 +37,22 @@ $(ECO_MAIN)/cones.txt: $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) $(ECO_MAIN)/
 	@mv $@.new $@
 
 # Time the new paths at SS and FF on the checks' extraction of the patched layout, and
-# run the project's checks on it, with their tables in the ECO's folder
-ECO_CHECK_ENV = CHECK_LANE_TABLE=$(ECO_MAIN)/checks/lane_table.rst CHECK_CLOCK_TABLE=$(ECO_MAIN)/checks/integration_clocks.rst \
-  CHECK_HOLD_TABLE=$(ECO_MAIN)/checks/integration_hold.rst
-ECO_CHECK_VARS = CHECK_DEF=$(ECO_DEF) CHECKS_BUILD=$(ECO_MAIN)/checks
+# run the project's checks on it. The ECO layout is the one that is handed off, so its
+# lane, clock and hold tables are the ones in doc/; make signoff writes the base's into
+# build/checks, and each table is compared with the base's.
+BASE_TABLES = CHECK_LANE_TABLE=$(CHECKS_BUILD)/lane_table.rst CHECK_CLOCK_TABLE=$(CHECKS_BUILD)/integration_clocks.rst \
+  CHECK_HOLD_TABLE=$(CHECKS_BUILD)/integration_hold.rst
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_DEF) CHECKS_BUILD=$(ECO_MAIN)/checks CHECK_LEF=$(ECO_VIEWS)/$(DESIGN).lef \
+  CHECK_MODELS='CHECK_MODEL_SS=$(ECO_VIEWS)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(ECO_VIEWS)/$(DESIGN)_fast.lib'
 
-eco_checks: $(ECO_DEF)
+eco_checks: $(ECO_DEF) eco_views
 	@mkdir -p $(ECO_MAIN)/checks
 	@status=0; \
-	$(ECO_CHECK_ENV) $(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) eco_timing || status=1; \
 	for table in lane_table integration_clocks integration_hold; do \
-	  if cmp -s doc/$$table.rst $(ECO_MAIN)/checks/$$table.rst; then echo "eco_checks: doc/$$table.rst holds for the ECO layout"; \
-	  else echo "eco_checks: doc/$$table.rst differs on the ECO layout"; diff doc/$$table.rst $(ECO_MAIN)/checks/$$table.rst | head -20; fi; \
+	  if [ ! -f $(CHECKS_BUILD)/$$table.rst ]; then echo "eco_checks: no base table $(CHECKS_BUILD)/$$table.rst to compare"; \
+	  else echo "eco_checks: doc/$$table.rst differs from the base's in $$(diff doc/$$table.rst $(CHECKS_BUILD)/$$table.rst | grep -c '^<') lines"; fi; \
 	done; \
 	exit $$status
 
@@ -140,3 +143,56 @@ eco-negative: $(ECO_TEST)/patched.def
 	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/gds_vias_unpatched.log gds_vias $(PYTHON_EXE) eco/gds_vias.py $(ECO_BASE).def \
 	  $(ECO_BASE).gds $(ECO_TEST)/patched.def $(ECO_BASE).gds --lef $(TECH_LEF)
 	@echo "negative: PASS, every ECO step failed on its bad input"
+
+# Views of the ECO layout, written as the base's are. The LEF is compared line by line
+# with the base's, and the timing models, which do differ, go to views/eco with
+# make publish_eco_views
+ECO_VIEWS := $(ECO_MAIN)/views
+ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib)
+
+eco_views: $(ECO_VIEW_FILES)
+	@if diff <(sort $(ECO_VIEWS)/slow/$(DESIGN).lef) <(sort $(FINAL)/$(DESIGN).lef) > /dev/null; then \
+	  echo "eco_views: the ECO layout's LEF holds the base's lines, in another order"; \
+	else echo "eco_views: FAIL, the ECO layout's LEF differs from the base's"; exit 1; fi
+	@for view in slow fast; do \
+	  echo "eco_views: txbuf_$$view.lib differs from the base's in \
+	$$(diff $(ECO_VIEWS)/$$view/$(DESIGN)_$$view.lib $(FINAL)/$(DESIGN)_$$view.lib | grep -c '^<') lines"; \
+	done
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/slow/$(DESIGN)_slow.lib
+	$(call view_copy,$(ECO_VIEWS)/slow/$(DESIGN).lef,#,flow/abstract.tcl on the ECO layout,)
+	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
+
+$(ECO_VIEWS)/$(DESIGN)_slow.lib: $(ECO_VIEWS)/slow/$(DESIGN)_slow.lib
+	$(call view_copy,$<,/*,flow/views.tcl at SS on the ECO layout,. */)
+	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
+
+$(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/fast/$(DESIGN)_fast.lib
+	$(call view_copy,$<,/*,flow/views.tcl at FF on the ECO layout,. */)
+	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
+
+publish_eco_views: $(ECO_VIEW_FILES)
+	@mkdir -p views/eco
+	@cp $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib views/eco/
+	@echo "views: copied the ECO layout's timing models into views/eco/"
+
+$(ECO_MAIN)/$(DESIGN).odb: $(ECO_DEF) eco/database.tcl
+	@ECO_DEF=$(ECO_DEF) ECO_DB=$@.new $(LAYOUT_RUN) eco/database.tcl > $(ECO_MAIN)/database.log 2>&1 \
+	  || { tail -20 $(ECO_MAIN)/database.log; exit 1; }
+	@mv $@.new $@
+
+define eco_view
+	@echo "eco_views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
+	@mkdir -p $(ECO_MAIN)/views/$(1)
+	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_MAIN)/checks/parasitics/build_eco_patched.spef
+	@RESULTS=$(ECO_MAIN)/views/$(1) VIEW_NAME=$(1) VIEW_MODEL=1 SDC_FILE=$(FINAL)/$(DESIGN)_func.sdc \
+	  VIEW_SPEF=$(ECO_MAIN)/checks/parasitics/build_eco_patched.spef LIB_FILES='$(2)' INPUT_DB=$(ECO_MAIN)/$(DESIGN).odb \
+	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_RUN) flow/views.tcl > $(ECO_MAIN)/views/$(1)/views.log 2>&1 \
+	  || { tail -20 $(ECO_MAIN)/views/$(1)/views.log; exit 1; }
+endef
+
+$(ECO_MAIN)/views/slow/$(DESIGN)_slow.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl
+	$(call eco_view,slow,$(SLOW_LIBS))
+
+$(ECO_MAIN)/views/fast/$(DESIGN)_fast.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl
+	$(call eco_view,fast,$(FAST_LIBS))

@@ -32,6 +32,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# timing models of the ECO layout, which make eco_views rebuilds in build/eco/views;
+# the LEF and the constraints are the base's
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/eco/views/*.lib"
+
 # testbench faults on the patched copy
 [[fault]]
 patch = "tests/cases/eco/status_parked_zero.patch"
