@@ -47,3 +47,51 @@ txbuf,setup_slack_ns,0.00477
 txbuf,synth_cells,86429
 txbuf,timed_endpoints,91121
 txbuf,wire_length_um,1.17345e+06
+txbuf_eco,bench_all_busy_rate_pct_latency160,121.4
+txbuf_eco,bench_all_busy_rate_pct_latency240,117.67
+txbuf_eco,bench_all_busy_rate_pct_latency270,105.52
+txbuf_eco,bench_all_busy_rate_pct_latency290,98.4
+txbuf_eco,bench_all_busy_rate_pct_latency320,89.71
+txbuf_eco,bench_all_busy_rate_pct_latency64,121.93
+txbuf_eco,bench_all_busy_share_pct_latency160,112.6
+txbuf_eco,bench_all_busy_share_pct_latency240,109.15
+txbuf_eco,bench_all_busy_share_pct_latency270,97.87
+txbuf_eco,bench_all_busy_share_pct_latency290,91.27
+txbuf_eco,bench_all_busy_share_pct_latency320,83.21
+txbuf_eco,bench_all_busy_share_pct_latency64,113.1
+txbuf_eco,bench_cycles,21844
+txbuf_eco,bench_grant_to_first_word_cycles,5
+txbuf_eco,bench_line_rate_pct,115.24
+txbuf_eco,bench_pace_default_rate_pct,99.9798
+txbuf_eco,bench_pace_gain100_rate_pct,100.002
+txbuf_eco,bench_short_frame_start_gap,3
+txbuf_eco,bench_short_read_most_tags,47
+txbuf_eco,bench_single_class_rate_pct_latency24,115
+txbuf_eco,bench_single_class_rate_pct_latency32,115.03
+txbuf_eco,bench_single_class_rate_pct_latency40,115.03
+txbuf_eco,bench_single_class_rate_pct_latency48,115
+txbuf_eco,bench_single_class_rate_pct_latency52,115
+txbuf_eco,bench_single_class_rate_pct_latency56,113.7
+txbuf_eco,bench_single_class_rate_pct_latency64,103.5
+txbuf_eco,bench_single_class_rate_pct_latency80,86.12
+txbuf_eco,bench_single_class_share_pct_latency24,106.67
+txbuf_eco,bench_single_class_share_pct_latency32,106.69
+txbuf_eco,bench_single_class_share_pct_latency40,106.69
+txbuf_eco,bench_single_class_share_pct_latency48,106.67
+txbuf_eco,bench_single_class_share_pct_latency52,106.67
+txbuf_eco,bench_single_class_share_pct_latency56,105.47
+txbuf_eco,bench_single_class_share_pct_latency64,96
+txbuf_eco,bench_single_class_share_pct_latency80,79.88
+txbuf_eco,cell_area_um2,16335.4
+txbuf_eco,core_area_um2,57177.5
+txbuf_eco,die_area_um2,59321.1
+txbuf_eco,excepted_endpoints,598
+txbuf_eco,exceptions,17
+txbuf_eco,hold_slack_ns,0.006393
+txbuf_eco,max_delays_ns,4.48
+txbuf_eco,period_ns,1.06667
+txbuf_eco,power_mw,136.257
+txbuf_eco,setup_slack_ns,0.00477
+txbuf_eco,synth_cells,86399
+txbuf_eco,timed_endpoints,91121
+txbuf_eco,wire_length_um,1.17492e+06
