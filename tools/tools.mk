@@ -13,5 +13,8 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # Layout: one session a stage, each running one script of flow/
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
+# Layout tool settings that a view session reads before it writes a timing model
+LAYOUT_MODEL_SETTINGS := tools/timing_model.tcl
+
 # Versions, for the stage stamps and tools/README.rst
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
