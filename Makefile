@@ -162,11 +162,13 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc
 
 .SECONDEXPANSION:
-$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl flow/abstract.tcl $$(CHECK_SPEF)
+$(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl flow/abstract.tcl \
+  $(LAYOUT_MODEL_SETTINGS) $$(CHECK_SPEF)
 	$(call view_session,slow,$(SLOW_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/slow/$(DESIGN)_slow.lib $(FINAL)/slow/$(DESIGN).lef $(FINAL)/
 
-$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl $$(CHECK_SPEF)
+$(FINAL)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl \
+  $(LAYOUT_MODEL_SETTINGS) $$(CHECK_SPEF)
 	$(call view_session,fast,$(FAST_LIBS),1,$(FINAL)/$(DESIGN)_func.sdc)
 	@mv $(FINAL)/fast/$(DESIGN)_fast.lib $(FINAL)/
 
@@ -176,7 +178,7 @@ $(FINAL)/fast_check/timing.txt: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock
 define view_session
 	@echo "views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
 	@mkdir -p $(FINAL)/$(1)
-	@RESULTS=$(FINAL)/$(1) VIEW_NAME=$(1) VIEW_MODEL=$(3) SDC_FILE=$(4) VIEW_SPEF=$(CHECK_SPEF) \
+	@RESULTS=$(FINAL)/$(1) VIEW_NAME=$(1) VIEW_MODEL=$(3) SDC_FILE=$(4) VIEW_SPEF=$(CHECK_SPEF) MODEL_SETTINGS=$(LAYOUT_MODEL_SETTINGS) \
 	  LIB_FILES='$(2)' INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	  $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(FINAL)/$(1)/views.log | grep -E '^[a-z]+: |^(worst|tns) ' \
 	  || { tail -20 $(FINAL)/$(1)/views.log; exit 1; }

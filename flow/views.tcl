@@ -34,7 +34,13 @@ if {$::env(VIEW_MODEL)} {
 source [file join $flow_dir timing_report.tcl]
 
 # Write the timing model, and the abstract once
+# The layout tool's settings come first, so that the model times every input of a
+# gate on its own, as the flat check and the chip's timer do.
 if {$::env(VIEW_MODEL)} {
+  if {[info exists ::env(MODEL_SETTINGS)] && $::env(MODEL_SETTINGS) ne ""} {
+    source $::env(MODEL_SETTINGS)
+    puts "views: read $::env(MODEL_SETTINGS) for the model"
+  }
   write_timing_model -library_name ${design}_${view} $results/${design}_${view}.lib
   puts "views: wrote $results/${design}_${view}.lib"
   if {$view eq "slow"} {
