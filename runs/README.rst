@@ -21,6 +21,7 @@ r12    491e457  proof, models  not timed  not timed  not timed    not run    not
 r13    6051c23  release        +9.3       0          +6.9 (SS)    0          0        16,222 um2 cells   fresh clone, --release: SIGNOFF PASS
 r14    09bfd59  sign-off       +6.5       0          +6.1 (SS)    0          0        16,204 um2 cells   port buffers at their pins; models within 0.7 ps; recorded
 r15    86e9898  release        +6.5       0          +6.1 (SS)    0          0        16,204 um2 cells   fresh clone, --release: SIGNOFF PASS, make signoff exits 0
+r16    2891b87  views          not timed  not timed  not timed    not run    not run  not run            models time gate inputs alone; 0.9 ps
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
