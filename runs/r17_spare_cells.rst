@@ -39,4 +39,5 @@ The project's checks (``make checks``) passed the clock tree (skew 30.9 ps, inse
     abstract_timing: ss constraints axi hold: model 41.8 ps against flat 48.3 ps (axi_arvalid to u_regs.stat_class[1]$_SDFFE_PP0P_/D)
     abstract_timing: ff constraints axi hold: model 18.0 ps against flat 21.6 ps (axi_arvalid to u_regs.stat_class[1]$_SDFFE_PP0P_/D)
 
-The model is the pessimistic side. Every other group (host, lanes, pause, scan) agreed within the bar. The LEF is unchanged against release 1.1; the timing models and constraints were written anew.
+
+The model was the pessimistic side, and every other group (host, lanes, pause, scan) agreed within the bar. Run r18 found the cause in how the layout tool writes the timing models (it timed two inputs of one gate as switching together) and wrote the models anew; the timing model check then passed on this layout. The LEF is unchanged against release 1.1.
