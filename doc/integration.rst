@@ -8,20 +8,27 @@ Figures that depend on the layout come from sign-off run |final_run| (the layout
 Hand-off views
 --------------
 
+Release 1.2 is the base layout with spare cells and, on it, one change made in metal alone (the ``STATUS`` parked flags, interface description, section Global registers). The ECO layout is the one that you integrate. Its LEF, constraints, pins and clock trees are the base's, and its timing models differ from the base's by the new loads on the registers that the change reads (``axi_arready`` leaves about 8.5 ps later at SS), so take the models in views/eco. ``make eco_views`` writes them and ``make publish_eco_views`` copies them there.
+
 ``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
 
 =================================== =========== ===============================================================
 File                                Committed   Content
 =================================== =========== ===============================================================
 views/txbuf.lef                     yes         Abstract: size, pins, and obstructions over every layer in use
-views/txbuf_slow.lib                yes         Timing model at SS (0.63 V, 100 C)
-views/txbuf_fast.lib                yes         Timing model at FF (0.77 V, 0 C)
+views/eco/txbuf_slow.lib            yes         Timing model of the ECO layout at SS (0.63 V, 100 C)
+views/eco/txbuf_fast.lib            yes         Timing model of the ECO layout at FF (0.77 V, 0 C)
+views/txbuf_slow.lib                yes         Timing model of the base layout at SS
+views/txbuf_fast.lib                yes         Timing model of the base layout at FF
+views/txbuf_spares.csv              yes         Spare cells: instance, cell, place and clock
 views/txbuf_func.sdc                yes         Functional constraints as read on the final layout
 views/txbuf_shift.sdc               yes         Scan shift constraints as read on the final layout
 views/manifest.txt                  yes         Size and SHA-256 of each view above and below, and the commit they come from
-build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
-build/flow/final/txbuf.v            no          Final netlist without fill, decap and tap cells
-build/checks/parasitics/\*.spef     no          Parasitics of the routed DEF, extracted with the kit's one rule set for SS and FF alike
+build/eco/patched.gds               no          Layout of the ECO, with the memory macros as empty cells of their LEF size
+build/eco/txbuf.v                   no          Netlist of the ECO layout without fill, decap and tap cells
+build/eco/checks/parasitics/\*.spef no          Parasitics of the ECO layout's DEF, extracted with the kit's one rule set for SS and FF alike
+build/flow/final/txbuf.gds          no          Layout of the base, without the ECO
+build/flow/final/txbuf.v            no          Netlist of the base
 doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes at SS and FF
 =================================== =========== ===============================================================
 
@@ -142,13 +149,13 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-.. |final_run| replace:: r14
-.. |layout_commit| replace:: 176d004
+.. |final_run| replace:: r19
+.. |layout_commit| replace:: 6933146, the base layout of commit 5d3d773 with the ECO
 .. |block_ir_drop| replace:: 1.76%
 .. |chip_ir_share| replace:: 1.24%
-.. |insertion_delay| replace:: 313.1 ps
-.. |own_insertion| replace:: 324.9 ps
-.. |model_agreement| replace:: 0.7 ps
-.. |hold_margin| replace:: +6.1 ps at a lane output at SS, and +9.9 ps between registers at FF
-.. |workload_power| replace:: 135.9 mW
-.. |workload_leakage| replace:: 1.55 mW
+.. |insertion_delay| replace:: 288.5 ps
+.. |own_insertion| replace:: 307.1 ps
+.. |model_agreement| replace:: 0.9 ps
+.. |hold_margin| replace:: +6.4 ps at a lane output at SS, and +10.0 ps at FF
+.. |workload_power| replace:: 136.3 mW
+.. |workload_leakage| replace:: 1.53 mW

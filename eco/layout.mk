@@ -176,9 +176,9 @@ publish_eco_views: $(ECO_VIEW_FILES)
 	@cp $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib views/eco/
 	@echo "views: copied the ECO layout's timing models into views/eco/"
 
-$(ECO_MAIN)/$(DESIGN).odb: $(ECO_DEF) eco/database.tcl
-	@ECO_DEF=$(ECO_DEF) ECO_DB=$@.new $(LAYOUT_RUN) eco/database.tcl > $(ECO_MAIN)/database.log 2>&1 \
-	  || { tail -20 $(ECO_MAIN)/database.log; exit 1; }
+$(ECO_MAIN)/$(DESIGN).odb: $(ECO_DEF) eco/database.tcl flow/settings.tcl
+	@ECO_DEF=$(ECO_DEF) ECO_DB=$@.new ECO_NETLIST=$(ECO_MAIN)/$(DESIGN).v $(LAYOUT_RUN) eco/database.tcl \
+	  > $(ECO_MAIN)/database.log 2>&1 || { tail -20 $(ECO_MAIN)/database.log; exit 1; }
 	@mv $@.new $@
 
 define eco_view
