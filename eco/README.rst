@@ -7,7 +7,7 @@ and a register pin can move to another net, but no cell is added, removed,
 moved or resized. The scripts here route only the changed connections and keep
 every other wire of the base exactly where it is, so that the masks above the
 patch stay as they are. Each changed mask is paid for, so the patch is kept on
-the lowest layers that can carry it (M2 to M4 by default).
+the lowest layers that can carry it (M2 and M3 by default, the fewest on which a route can turn).
 
 The router cannot be trusted with this on the routed database. An incremental
 route also moves neighbouring wires and clock trunks to make way, whatever
@@ -34,7 +34,7 @@ Variable            Default                             Meaning
 ``ECO_CHANGES``     ``$(ECO_BUILD)/changes.txt``        Change list
 ``ECO_BASE``        ``build/flow/final/txbuf``          Base layout (``.def``, ``.gds``, and ``.odb``
                                                         for the test)
-``ECO_TOP_LAYER``   ``M4``                              Highest layer that the patch may use
+``ECO_TOP_LAYER``   ``M3``                              Highest layer that the patch may use
 =================== =================================== ==============================================
 
 The results in ``ECO_BUILD`` are ``scratch.def`` with its log and violation
@@ -118,8 +118,8 @@ base GDS, and expects the difference that the signal vias of the two DEFs give.
 A GDS streamed without its vias fails there.
 
 The sign-off command's ``frozen`` check then judges the patch. A via counts on
-both metals that it joins, so a patch routed up to M4 changes M1 to M4 and V1
-to V3, and the ``[frozen]`` table can hold V4 and every layer above.
+both metals that it joins, so a patch routed up to M3 changes M1 to M3, V1
+and V2, and the ``[frozen]`` table can hold V3 and every layer above.
 
 ``make eco-negative`` shows each step failing on a bad input: a scratch session
 on a layout whose new pins are walled in by blockages, a splice from a scratch
@@ -158,7 +158,9 @@ File                            Role
 
 No tool computes the patch. The cone comparison (``make eco_cones``) lists every register whose input cone differs between the two netlists and fails unless each register that ``map.tcl`` patches is among them. For this change the eight registers ``u_regs.axi_rdata[15:8]`` each read one more register, the parked flag of their class. Synthesis also restructures two cones of the scheduler whose RTL did not change; the comparison lists them, and the ``equiv`` check of the ECO layout proves them equal. ``map.tcl`` then builds, from the nearest free spares, the decode of a pending ``STATUS`` read from the inverted outputs of ``read_address`` and ``read_pending`` (four AND2, three NAND2, three NOR2 and a BUFx4 that drives the select), an INVx2 beside each parked flag, and an AO21 beside each read data register that adds ``select & parked`` to the register's old next state. Each register's D pin moves to its AO21, and the old net ends on the AO21's B input. A pending ``STATUS`` read always loads the read data register, so the result is the changed RTL's next state in every cycle.
 
-``make eco_layout`` runs the mapping, the scratch route (up to M4), the splice, the cone comparison, the GDS and ``eco_check``. ``make eco_checks`` runs the project's checks on the patched layout, with their tables written in build/eco/checks and compared with the committed ones, and ``make eco_timing`` reports the new paths. signoff/txbuf_eco.toml signs the result off with the block's limits, the patched copy as its design and the patched netlist as ``files.synth``. ``make signoff`` runs all of it after the base.
+``make eco_layout`` runs the mapping, the scratch route (up to M3), the splice, the cone comparison, the GDS and ``eco_check``. ``make eco_checks`` runs the project's checks on the patched layout, whose tables are the ones in doc/, and compares them with the base's in build/checks, and ``make eco_timing`` reports the new paths. signoff/txbuf_eco.toml signs the result off with the block's limits, the patched copy as its design and the patched netlist as ``files.synth``. ``make signoff`` runs all of it after the base.
+
+The route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3; laid up to M3, the patch routed with no violation and leaves V3 and M4 unchanged as well. The change then costs five masks: M1, V1, M2, V2 and M3.
 
 A branch start that the held wiring shuts in (the router reports a pin without an access point) is left out, and the scratch session runs again with the next nearest pin of that net, up to four sessions.
 

@@ -4,7 +4,7 @@ ECO_BUILD ?= build/eco
 ECO_EDITED ?= $(ECO_BUILD)/edited.def
 ECO_CHANGES ?= $(ECO_BUILD)/changes.txt
 ECO_BASE ?= $(FINAL)/$(DESIGN)
-ECO_TOP_LAYER ?= M4
+ECO_TOP_LAYER ?= M3
 TECH_LEF := $(firstword $(LEF_FILES))
 
 .PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views
@@ -185,14 +185,14 @@ define eco_view
 	@echo "eco_views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
 	@mkdir -p $(ECO_MAIN)/views/$(1)
 	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_MAIN)/checks/parasitics/build_eco_patched.spef
-	@RESULTS=$(ECO_MAIN)/views/$(1) VIEW_NAME=$(1) VIEW_MODEL=1 SDC_FILE=$(FINAL)/$(DESIGN)_func.sdc \
+	@RESULTS=$(ECO_MAIN)/views/$(1) VIEW_NAME=$(1) VIEW_MODEL=1 SDC_FILE=$(FINAL)/$(DESIGN)_func.sdc MODEL_SETTINGS=$(LAYOUT_MODEL_SETTINGS) \
 	  VIEW_SPEF=$(ECO_MAIN)/checks/parasitics/build_eco_patched.spef LIB_FILES='$(2)' INPUT_DB=$(ECO_MAIN)/$(DESIGN).odb \
 	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_RUN) flow/views.tcl > $(ECO_MAIN)/views/$(1)/views.log 2>&1 \
 	  || { tail -20 $(ECO_MAIN)/views/$(1)/views.log; exit 1; }
 endef
 
-$(ECO_MAIN)/views/slow/$(DESIGN)_slow.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl
+$(ECO_MAIN)/views/slow/$(DESIGN)_slow.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl $(LAYOUT_MODEL_SETTINGS)
 	$(call eco_view,slow,$(SLOW_LIBS))
 
-$(ECO_MAIN)/views/fast/$(DESIGN)_fast.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl
+$(ECO_MAIN)/views/fast/$(DESIGN)_fast.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl $(LAYOUT_MODEL_SETTINGS)
 	$(call eco_view,fast,$(FAST_LIBS))
