@@ -150,13 +150,12 @@ eco-negative: $(ECO_TEST)/patched.def
 ECO_VIEWS := $(ECO_MAIN)/views
 ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib)
 
-eco_views: $(ECO_VIEW_FILES)
+eco_views: $(ECO_VIEW_FILES) eco/compare_models.py
 	@if diff <(sort $(ECO_VIEWS)/slow/$(DESIGN).lef) <(sort $(FINAL)/$(DESIGN).lef) > /dev/null; then \
 	  echo "eco_views: the ECO layout's LEF holds the base's lines, in another order"; \
 	else echo "eco_views: FAIL, the ECO layout's LEF differs from the base's"; exit 1; fi
 	@for view in slow fast; do \
-	  echo "eco_views: txbuf_$$view.lib differs from the base's in \
-	$$(diff $(ECO_VIEWS)/$$view/$(DESIGN)_$$view.lib $(FINAL)/$(DESIGN)_$$view.lib | grep -c '^<') lines"; \
+	  python3 eco/compare_models.py $(ECO_VIEWS)/$$view/$(DESIGN)_$$view.lib $(FINAL)/$(DESIGN)_$$view.lib || exit 1; \
 	done
 
 $(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/slow/$(DESIGN)_slow.lib
@@ -171,7 +170,7 @@ $(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/fast/$(DESIGN)_fast.lib
 	$(call view_copy,$<,/*,flow/views.tcl at FF on the ECO layout,. */)
 	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
 
-publish_eco_views: $(ECO_VIEW_FILES)
+publish_eco_views: $(ECO_VIEW_FILES) eco/compare_models.py
 	@mkdir -p views/eco
 	@cp $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib views/eco/
 	@echo "views: copied the ECO layout's timing models into views/eco/"
