@@ -68,8 +68,12 @@ eco_timing: $(CHECK_SPEF)
 
 eco_route: $(ECO_BUILD)/patched.def
 
-# Route the changed nets in a scratch session that holds every other wire
-$(ECO_BUILD)/scratch.def: $(ECO_EDITED) $(ECO_CHANGES) eco/route.tcl eco/shapes.tcl
+# Route the changed nets in a scratch session that holds every other wire. The stamp
+# holds the top layer, so that the route is laid again when the setting changes.
+$(ECO_BUILD)/route_settings.md5: FORCE
+	$(call stamp,/dev/null,$(ECO_TOP_LAYER))
+
+$(ECO_BUILD)/scratch.def: $(ECO_EDITED) $(ECO_CHANGES) eco/route.tcl eco/shapes.tcl $(ECO_BUILD)/route_settings.md5
 	@echo "eco_route: $(LAYOUT_TOOL), eco/route.tcl, up to $(ECO_TOP_LAYER)"
 	@start=$$(date +%s); avoid=""; \
 	for attempt in 1 2 3 4; do \
