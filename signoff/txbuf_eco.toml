@@ -9,11 +9,12 @@ def = "build/eco/patched.def"
 gds = "build/eco/patched.gds"
 
 # The ECO keeps the base's cells, places, pins, outline, ports and clock trees, and
-# every mask above the highest layer that it routes on (M3), V0 below M1 too
+# every mask from V4 up, V0 too. Its new wires lie on M2 and M3, and V3 and M4 change
+# only where an old next-state net, laid again as a whole, loses a via.
 [frozen]
 start = "build/flow/final/txbuf.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 # A metal-only change: no cell added, removed, moved or resized
 [[goal]]
