@@ -160,7 +160,7 @@ No tool computes the patch. The cone comparison (``make eco_cones``) lists every
 
 ``make eco_layout`` runs the mapping, the scratch route (up to M3), the splice, the cone comparison, the GDS and ``eco_check``. ``make eco_checks`` runs the project's checks on the patched layout, whose tables are the ones in doc/, and compares them with the base's in build/checks, and ``make eco_timing`` reports the new paths. signoff/txbuf_eco.toml signs the result off with the block's limits, the patched copy as its design and the patched netlist as ``files.synth``. ``make signoff`` runs all of it after the base.
 
-The route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3; laid up to M3, the patch routed with no violation and leaves V3 and M4 unchanged as well. The change then costs five masks: M1, V1, M2, V2 and M3.
+The route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3, and laid up to M3 the patch routed with no violation. V3 and M4 still change by one via: the old next-state net ``_079249_`` is laid again as a whole, and its old wiring had a VIA34. The change therefore costs seven masks (M1 to M4, V1 to V3); cutting only the wire to the lost pin instead of the whole net would keep V3 and M4.
 
 A branch start that the held wiring shuts in (the router reports a pin without an access point) is left out, and the scratch session runs again with the next nearest pin of that net, up to four sessions.
 
