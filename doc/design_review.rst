@@ -194,8 +194,8 @@ The plan for release 1.2 (spare cells in the base layout, then the ``STATUS`` pa
    * - R18
      - M1 cannot be a held mask of the ECO. A spare's pins are on M1 and routing starts on M2, so each used spare gets a new V1 via, and a via counts as a change on both metals that it joins. An incremental route also moves other nets' wires on any layer
      - serious
-     - The frozen table holds the masks above the patch's highest new wire or via (V4 and M5 up, with the patch routed on M2 to M4). Every other net is held by routing the changed nets in a scratch session in which the held nets are special, and splicing only their wiring into the patched DEF
-     - The ECO run record's mask list and the ``frozen`` check of signoff/txbuf_eco.toml (run r18); ``make eco_check`` compares every held net's wiring with the base
+     - The frozen table holds V0 and the masks from V4 up. The patch routes on M2 and M3, and its highest change is one VIA34 that an old net, laid again as a whole, loses. Every other net is held by routing the changed nets in a scratch session in which the held nets are special, and splicing only their wiring into the patched DEF
+     - The ECO run record's mask list and the ``frozen`` check of signoff/txbuf_eco.toml (run r19); ``make eco_check`` compares every held net's wiring with the base
    * - R19
      - ``make signoff`` left the ECO out, so a fresh clone signed off only the base, while the requirements have it rebuild every level to GDS, ECOs included
      - serious
