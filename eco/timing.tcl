@@ -28,7 +28,11 @@ foreach {name nets} {parked eco_parked_* decode eco_status_drive} {
     set start [get_full_name [get_property [lindex $paths 0] startpoint]]
     set end [get_full_name [get_property [lindex $paths 0] endpoint]]
     puts $file "== $name $check at $corner"
-    with_output_to_variable text {report_checks -through $through -path_delay $delay -fields {slew cap}}
+    with_output_to_variable text [list report_checks -through $through -path_delay $delay -fields {slew cap}]
+    if {![regexp {slack} $text]} {
+      puts "eco_timing: FAIL, no path report through $nets at $corner"
+      exit 1
+    }
     puts $file $text
     puts "eco_timing: $corner $name $check [format %+.1f $slack] ps, $start to $end"
     if {$slack < 0} {
