@@ -162,6 +162,8 @@ No tool computes the patch. The cone comparison (``make eco_cones``) lists every
 
 The route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3, and laid up to M3 the patch routed with no violation. V3 and M4 still change by one via: the old next-state net ``_079249_`` is laid again as a whole, and its old wiring had a VIA34. The change therefore costs seven masks (M1 to M4, V1 to V3); cutting only the wire to the lost pin instead of the whole net would keep V3 and M4.
 
+``make eco-negative-change`` shows the cone comparison failing on a patched register list that names a register whose cone did not change (``tests/cases/eco/cones_unchanged_register.txt``), and the path timing failing on the base layout, which has no new path.
+
 A branch start that the held wiring shuts in (the router reports a pin without an access point) is left out, and the scratch session runs again with the next nearest pin of that net, up to four sessions.
 
 Limits

@@ -7,7 +7,7 @@ ECO_BASE ?= $(FINAL)/$(DESIGN)
 ECO_TOP_LAYER ?= M3
 TECH_LEF := $(firstword $(LEF_FILES))
 
-.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views
+.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views eco-negative-change
 
 # The release's ECO: the STATUS parked flags on the base's spare cells
 ECO_MAIN := build/eco
@@ -199,3 +199,13 @@ $(ECO_MAIN)/views/slow/$(DESIGN)_slow.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.
 
 $(ECO_MAIN)/views/fast/$(DESIGN)_fast.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl $(LAYOUT_MODEL_SETTINGS)
 	$(call eco_view,fast,$(FAST_LIBS))
+
+# The change's own checks on bad inputs: a patched register list that names a register
+# whose cone did not change, and the path timing on the base layout, which has no new path
+eco-negative-change: $(ECO_SYNTH)
+	@mkdir -p $(ECO_NEGATIVE)
+	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/cones.log cones python3 eco/cones.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) \
+	  tests/cases/eco/cones_unchanged_register.txt $(ECO_NEGATIVE)/cones.txt
+	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/eco_timing.log eco_timing $(MAKE) --no-print-directory \
+	  CHECK_DEF=$(FINAL)/$(DESIGN).def CHECKS_BUILD=$(ECO_NEGATIVE) eco_timing
+	@echo "negative: PASS, the cone comparison and the path timing failed on their bad inputs"
