@@ -332,6 +332,8 @@ The mix follows the changes that this RTL is most likely to need after sign-off:
 
 The combinational spares have their inputs on the group's tie cell and their outputs open, are placed fixed and are marked ``dont_touch``, so that repair leaves them alone. The spare flops have their data input tied low, their clock pin on the clock of the flops around them (``core_clk`` or ``cfg_clk``, whichever has more flops within 12.5 um of the group), so that the tree builder gives them a leaf like any other sink, and their scan pins stitched into the chains of that clock by location. A flop taken by a change keeps its clock and full scan. The flops are not marked ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink. The spares come in after the first global placement, so the starting utilization is measured without them.
 
+The base layout of run r17 holds 56 groups, 1,008 spare cells of 123.3 um2, which is 0.76% of the design's own 16,205 um2 of cells (without spares, taps, fill and decaps). 99.45% of the logic cells lie within 16 um of a group, and the farthest, a hold buffer at the west edge, lies 21.3 um away. One grid point at the south edge of the band found no free place.
+
 ``make spare_map`` writes the map of every spare cell (instance, cell, place and clock) from the routed layout to ``views/txbuf_spares.csv``, and reports the group count, the spares' share of the cell area and how far the logic cells lie from the nearest group. The picture shows the placed layout with the groups marked.
 
 .. image:: images/txbuf_spares.png

@@ -24,6 +24,7 @@ r15    86e9898  release        +6.5       0          +6.1 (SS)    0          0  
 r16    889a75e  ECO test       not timed  not timed  not timed    0          0        not noted          metal-only ECO routing holds V4 to M9 at top layer M4
 r17    5d3d773  sign-off       +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   spare cells, frozen base of 1.2; recorded
 r18    2891b87  views          not timed  not timed  not timed    not run    not run  not run            models time gate inputs alone; 0.9 ps
+r19    1fc9545  ECO sign-off   +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   STATUS parked flags in metal alone; 7 masks; recorded
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
