@@ -87,11 +87,11 @@ txbuf_eco,core_area_um2,57177.5
 txbuf_eco,die_area_um2,59321.1
 txbuf_eco,excepted_endpoints,598
 txbuf_eco,exceptions,17
-txbuf_eco,hold_slack_ns,0.006393
+txbuf_eco,hold_slack_ns,0.006392
 txbuf_eco,max_delays_ns,4.48
 txbuf_eco,period_ns,1.06667
 txbuf_eco,power_mw,136.257
 txbuf_eco,setup_slack_ns,0.00477
 txbuf_eco,synth_cells,86399
 txbuf_eco,timed_endpoints,91121
-txbuf_eco,wire_length_um,1.17492e+06
+txbuf_eco,wire_length_um,1.17499e+06
