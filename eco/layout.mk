@@ -7,7 +7,7 @@ ECO_BASE ?= $(FINAL)/$(DESIGN)
 ECO_TOP_LAYER ?= M3
 TECH_LEF := $(firstword $(LEF_FILES))
 
-.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views eco-negative-change
+.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views eco-negative-change eco_image
 
 # The release's ECO: the STATUS parked flags on the base's spare cells
 ECO_MAIN := build/eco
@@ -209,3 +209,16 @@ eco-negative-change: $(ECO_SYNTH)
 	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/eco_timing.log eco_timing $(MAKE) --no-print-directory \
 	  CHECK_DEF=$(FINAL)/$(DESIGN).def CHECKS_BUILD=$(ECO_NEGATIVE) eco_timing
 	@echo "negative: PASS, the cone comparison and the path timing failed on their bad inputs"
+
+# Picture of the changed nets' wiring alone, over the area of the change, and its small
+# copy for the documents, committed with this rule
+eco_image: $(ECO_MAIN)/$(DESIGN)_eco_nets.png
+	convert $< -resize 500x -colors 64 doc/images/txbuf_eco_nets.png
+
+$(ECO_MAIN)/$(DESIGN)_eco_nets.png: $(ECO_DEF) $(ECO_MAIN)/changes.txt eco/changed_nets.py flow/image.tcl
+	@python3 eco/changed_nets.py $(ECO_DEF) $(ECO_MAIN)/changes.txt $(ECO_MAIN)/changed_nets.def
+	@echo "image: openroad, flow/image.tcl, the ECO's nets"
+	@IMAGE_DEF=$(ECO_MAIN)/changed_nets.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.05 IMAGE_AREA="108 135 170 220" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(ECO_MAIN)/image.log 2>&1 \
+	  || { tail -20 $(ECO_MAIN)/image.log; exit 1; }
+	@test -s $@

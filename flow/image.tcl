@@ -13,7 +13,10 @@ set area {}
 foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
   lappend area [expr {double($value) / $dbu}]
 }
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  set area $::env(IMAGE_AREA)
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) -area $area \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
-puts "image: wrote $::env(IMAGE_FILE), die [join $area { }] um"
+puts "image: wrote $::env(IMAGE_FILE), [join $area { }] um"
