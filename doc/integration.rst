@@ -8,7 +8,7 @@ Figures that depend on the layout come from sign-off run |final_run| (the layout
 Hand-off views
 --------------
 
-Release 1.2 is the base layout with spare cells and, on it, one change made in metal alone (the ``STATUS`` parked flags, interface description, section Global registers). The ECO layout is the one that you integrate. Its LEF, constraints, pins and clock trees are the base's, and its timing models differ from the base's by the new loads on the registers that the change reads (``axi_arready`` leaves about 11.2 ps later at SS), so take the models in views/eco. ``make eco_views`` writes them and ``make publish_eco_views`` copies them there.
+Release 1.2 is the base layout with spare cells and, on it, one change made in metal alone (the ``STATUS`` parked flags, interface description, section Global registers). The ECO layout is the one that you integrate. Its LEF, constraints, pins and clock trees are the base's, and its timing models differ from the base's by the new loads on the registers that the change reads (at SS, ``axi_arready`` leaves up to 34.8 ps later at the largest load of its table, ``axi_rdata[9]`` and ``axi_rdata[15]`` up to 10.4 ps), so take the models in views/eco. ``make eco_views`` writes them and ``make publish_eco_views`` copies them there.
 
 ``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
 

@@ -44,6 +44,6 @@ The run ended SIGNOFF PASS with 30 checks passed (lock, antenna and levels not a
 
 The new paths on the checks' extraction (``make eco_timing``): from the parked flags, setup +575.6 ps at SS (``parked[7]`` to ``axi_rdata[15]``) and hold +60.3 ps at FF; from the address decode, setup +1,462.1 ps at SS and hold +121.8 ps at FF. The longest of them crosses from ``core_clk`` to ``cfg_clk`` with one core period, through an INVx2 that drives 17.7 fF at a 160 ps slew.
 
-The project's checks on the ECO layout (``make eco_checks``) passed: clock tree (skew 30.9 ps, insertion 307.1 ps), SLVT share, lane table (-30.6 to +8.2 ps), scan shift (16 of 16 chains), M7 reservation, LEF abstract, timing models (24 of 24 comparisons within 0.9 ps, with the ECO's own models), read-number proof. The lane, clock and hold tables differ from the base's by at most 0.2 ps. The ECO's LEF holds the base's lines; its timing models differ in ``axi_arready``'s clock-to-output arc (11.2 ps at SS, since ``read_pending`` drives the new decode too), and in no other arc by more than 2.3 ps.
+The project's checks on the ECO layout (``make eco_checks``) passed: clock tree (skew 30.9 ps, insertion 307.1 ps), SLVT share, lane table (-30.6 to +8.2 ps), scan shift (16 of 16 chains), M7 reservation, LEF abstract, timing models (24 of 24 comparisons within 0.9 ps, with the ECO's own models), read-number proof. The lane, clock and hold tables differ from the base's by at most 0.2 ps. The ECO's LEF holds the base's lines; its timing models differ from the base's most in ``axi_arready``'s clock-to-output arc (up to 34.8 ps at SS, at the largest load of its table, since ``read_pending`` drives the new decode too) and in those of ``axi_rdata[9]`` and ``axi_rdata[15]`` (up to 10.4 ps), and in no other arc by more than 2.2 ps (FF: 1.0 ps), as the release run r20 compared them.
 
 Not run: the sign-off deck over the whole die; it ran on the windows that the sign-off command draws, as for the base. ``make eco_check`` checked the design rules over the area of the changed nets with 2 um around it, every other wire in place, and found 0 violations and 0 opens.
