@@ -149,8 +149,8 @@ lef_abstract-taller: $(NEGATIVE)/taller.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
 	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
-# Host setup arcs 20 ps longer in the fast model. The check also fails on the models as
-# written, so this case passes only if it names the group that passes without the fault.
+# Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
+# that group, so that a miss of another group does not count as the fault's.
 $(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
