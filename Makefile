@@ -326,20 +326,15 @@ model:
 	$(MAKE) -C model
 
 # Sign-off: every layout result and view, the sign-off command, then the
-# project's own checks, which all run even when the command fails; then the same for
-# the ECO on the base layout. SIGNOFF_FLAGS=--release applies the release bars.
+# project's own checks and the ECO scripts' bad-input tests, which all run even when
+# the command fails. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
 	@status=0; \
 	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
-	$(BASE_TABLES) $(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
-	echo "signoff: the release's ECO on the base layout"; \
-	{ $(MAKE) --no-print-directory eco_source eco_synth && $(MAKE) --no-print-directory eco_layout eco_views; } || status=1; \
-	signoff run signoff/txbuf_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf_eco -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco_checks || status=1; \
+	$(MAKE) --no-print-directory eco-negative eco-negative-change || status=1; \
 	exit $$status
 
-# Release 1.2 function change, as patches on a copy of the frozen sources
-include eco/eco.mk

@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-eco ci-flow ci-floorplan ci-early ci-equiv
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -21,10 +21,6 @@ ci:
 # Lock, design and testbench, with mutants
 ci-signoff:
 	signoff run signoff/txbuf.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI_OUT)/signoff -j $(THREADS)
-
-# Release 1.2 ECO: the patched copy, then its lock, design and testbench
-ci-eco: eco_source
-	signoff run signoff/txbuf_eco.toml --only lock,design,bench --out $(CI_OUT)/eco -j $(THREADS)
 
 # Flow through global placement, which stops on an unconstrained endpoint,
 # an unmatched constraint, an illegal macro or an unconnected supply

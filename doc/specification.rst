@@ -41,7 +41,7 @@ The pause unit loads the timer of each class named in ``pause_class_en`` with it
 
 A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than its quota. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
-From release 1.2, ``STATUS`` bits 15:8 read the frame fetch's parked flags, one per class, beside the paused flags in bits 7:0. Both are core registers under the core reset, and ``txb_regs`` reads them over the same synchronous path. Software that reads only the paused flag cannot tell a class that has stopped between frames from one that holds a frame in mid-fetch with its pages, which waits for its next read. The exact set and clear cycles are given in the interface description, section Global registers. The change is made as an ECO on the frozen layout, so the frozen base without it reads 0 there.
+``STATUS`` bits 15:8 read the frame fetch's parked flags, one per class, beside the paused flags in bits 7:0. Both are core registers under the core reset, and ``txb_regs`` reads them over the same synchronous path. Software that reads only the paused flag cannot tell a class that has stopped between frames from one that holds a frame in mid-fetch with its pages, which waits for its next read. The exact set and clear cycles are given in the interface description, section Global registers. Release 1.2 added them as a metal change on its frozen layout, and release 1.3 holds them in the RTL.
 
 Scheduling
 ~~~~~~~~~~

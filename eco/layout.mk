@@ -7,55 +7,14 @@ ECO_BASE ?= $(FINAL)/$(DESIGN)
 ECO_TOP_LAYER ?= M3
 TECH_LEF := $(firstword $(LEF_FILES))
 
-.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_map eco_cones eco_layout eco_timing eco_checks eco_views publish_eco_views eco-negative-change eco_image
+.PHONY: eco_route eco_check eco_gds eco_test eco-negative eco_timing eco-negative-change
 
-# The release's ECO: the STATUS parked flags on the base's spare cells
-ECO_MAIN := build/eco
-ECO_SYNTH ?= $(ECO_MAIN)/synth/$(DESIGN).v
-ECO_DEF := $(ECO_MAIN)/patched.def
+# Release 1.2's change (the STATUS parked flags on the base's spare cells) is part of the RTL
+# since release 1.3. Its mapping (eco/map.tcl) and path timing (eco/timing.tcl) stay as the
+# pattern for the next metal change; the rules that applied it are in release 1.2's commit.
+ECO_SYNTH ?= $(FLOW_BUILD)/synth/$(DESIGN).v
 
-eco_map: $(ECO_MAIN)/edited.def
-eco_cones: $(ECO_MAIN)/cones.txt
-eco_layout: $(ECO_MAIN)/patched.gds eco_cones
-	@$(MAKE) --no-print-directory eco_check
-
-# Map the change onto the spare cells of the routed base: the edited DEF, the change
-# list for the router and the registers that it patches
-$(ECO_MAIN)/edited.def: $(FINAL)/$(DESIGN).odb eco/map.tcl
-	@echo "eco_map: $(LAYOUT_TOOL), eco/map.tcl"
-	@mkdir -p $(@D)
-	@RESULTS=$(@D) INPUT_DB=$(FINAL)/$(DESIGN).odb ECO_EDITED=$@.new ECO_CHANGES=$(ECO_MAIN)/changes.txt.new \
-	  $(LAYOUT_RUN) eco/map.tcl 2>&1 | tee $(@D)/map.log | grep -E '^eco: ' || { tail -20 $(@D)/map.log; exit 1; }
-	@mv $(ECO_MAIN)/changes.txt.new $(ECO_MAIN)/changes.txt
-	@mv $@.new $@
-
-$(ECO_MAIN)/changes.txt $(ECO_MAIN)/patched_registers.txt: $(ECO_MAIN)/edited.def ;
-
-# Compare the registers' cones of the base's and the changed RTL's netlists
-$(ECO_MAIN)/cones.txt: $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) $(ECO_MAIN)/patched_registers.txt eco/cones.py
-	@python3 eco/cones.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) $(ECO_MAIN)/patched_registers.txt $@.new
-	@mv $@.new $@
-
-# Time the new paths at SS and FF on the checks' extraction of the patched layout, and
-# run the project's checks on it. The ECO layout is the one that is handed off, so its
-# lane, clock and hold tables are the ones in doc/; make signoff writes the base's into
-# build/checks, and each table is compared with the base's.
-BASE_TABLES = CHECK_LANE_TABLE=$(CHECKS_BUILD)/lane_table.rst CHECK_CLOCK_TABLE=$(CHECKS_BUILD)/integration_clocks.rst \
-  CHECK_HOLD_TABLE=$(CHECKS_BUILD)/integration_hold.rst
-ECO_CHECK_VARS = CHECK_DEF=$(ECO_DEF) CHECKS_BUILD=$(ECO_MAIN)/checks CHECK_LEF=$(ECO_VIEWS)/$(DESIGN).lef \
-  CHECK_MODELS='CHECK_MODEL_SS=$(ECO_VIEWS)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(ECO_VIEWS)/$(DESIGN)_fast.lib'
-
-eco_checks: $(ECO_DEF) eco_views
-	@mkdir -p $(ECO_MAIN)/checks
-	@status=0; \
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks || status=1; \
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) eco_timing || status=1; \
-	for table in lane_table integration_clocks integration_hold; do \
-	  if [ ! -f $(CHECKS_BUILD)/$$table.rst ]; then echo "eco_checks: no base table $(CHECKS_BUILD)/$$table.rst to compare"; \
-	  else echo "eco_checks: doc/$$table.rst differs from the base's in $$(diff doc/$$table.rst $(CHECKS_BUILD)/$$table.rst | grep -c '^<') lines"; fi; \
-	done; \
-	exit $$status
-
+# Time a change's new paths at SS and FF on the checks' extraction
 eco_timing: $(CHECK_SPEF)
 	@CHECK_CORNER=SS CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=constraints/func.sdc \
 	  CHECK_LIBS='$(strip $(call check_libs,SS))' ECO_TIMING_REPORT=$(CHECKS_BUILD)/eco_timing_SS.txt \
@@ -148,60 +107,9 @@ eco-negative: $(ECO_TEST)/patched.def
 	  $(ECO_BASE).gds $(ECO_TEST)/patched.def $(ECO_BASE).gds --lef $(TECH_LEF)
 	@echo "negative: PASS, every ECO step failed on its bad input"
 
-# Views of the ECO layout, written as the base's are. The LEF is compared line by line
-# with the base's, and the timing models, which do differ, go to views/eco with
-# make publish_eco_views
-ECO_VIEWS := $(ECO_MAIN)/views
-ECO_VIEW_FILES := $(addprefix $(ECO_VIEWS)/,$(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib)
-
-eco_views: $(ECO_VIEW_FILES) eco/compare_models.py
-	@if diff <(sort $(ECO_VIEWS)/slow/$(DESIGN).lef) <(sort $(FINAL)/$(DESIGN).lef) > /dev/null; then \
-	  echo "eco_views: the ECO layout's LEF holds the base's lines, in another order"; \
-	else echo "eco_views: FAIL, the ECO layout's LEF differs from the base's"; exit 1; fi
-	@for view in slow fast; do \
-	  python3 eco/compare_models.py $(ECO_VIEWS)/$$view/$(DESIGN)_$$view.lib $(FINAL)/$(DESIGN)_$$view.lib || exit 1; \
-	done
-
-$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/slow/$(DESIGN)_slow.lib
-	$(call view_copy,$(ECO_VIEWS)/slow/$(DESIGN).lef,#,flow/abstract.tcl on the ECO layout,)
-	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
-
-$(ECO_VIEWS)/$(DESIGN)_slow.lib: $(ECO_VIEWS)/slow/$(DESIGN)_slow.lib
-	$(call view_copy,$<,/*,flow/views.tcl at SS on the ECO layout,. */)
-	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
-
-$(ECO_VIEWS)/$(DESIGN)_fast.lib: $(ECO_VIEWS)/fast/$(DESIGN)_fast.lib
-	$(call view_copy,$<,/*,flow/views.tcl at FF on the ECO layout,. */)
-	@sed -i '1s/make handoff/make eco_views/; 1s/make publish_views/make publish_eco_views/' $@
-
-publish_eco_views: $(ECO_VIEW_FILES) eco/compare_models.py
-	@mkdir -p views/eco
-	@cp $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib views/eco/
-	@echo "views: copied the ECO layout's timing models into views/eco/"
-
-$(ECO_MAIN)/$(DESIGN).odb: $(ECO_DEF) eco/database.tcl flow/settings.tcl
-	@ECO_DEF=$(ECO_DEF) ECO_DB=$@.new ECO_NETLIST=$(ECO_MAIN)/$(DESIGN).v $(LAYOUT_RUN) eco/database.tcl \
-	  > $(ECO_MAIN)/database.log 2>&1 || { tail -20 $(ECO_MAIN)/database.log; exit 1; }
-	@mv $@.new $@
-
-define eco_view
-	@echo "eco_views: $(LAYOUT_TOOL), flow/views.tcl, $(1)"
-	@mkdir -p $(ECO_MAIN)/views/$(1)
-	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(ECO_MAIN)/checks/parasitics/build_eco_patched.spef
-	@RESULTS=$(ECO_MAIN)/views/$(1) VIEW_NAME=$(1) VIEW_MODEL=1 SDC_FILE=$(FINAL)/$(DESIGN)_func.sdc MODEL_SETTINGS=$(LAYOUT_MODEL_SETTINGS) \
-	  VIEW_SPEF=$(ECO_MAIN)/checks/parasitics/build_eco_patched.spef LIB_FILES='$(2)' INPUT_DB=$(ECO_MAIN)/$(DESIGN).odb \
-	  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_RUN) flow/views.tcl > $(ECO_MAIN)/views/$(1)/views.log 2>&1 \
-	  || { tail -20 $(ECO_MAIN)/views/$(1)/views.log; exit 1; }
-endef
-
-$(ECO_MAIN)/views/slow/$(DESIGN)_slow.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl flow/abstract.tcl $(LAYOUT_MODEL_SETTINGS)
-	$(call eco_view,slow,$(SLOW_LIBS))
-
-$(ECO_MAIN)/views/fast/$(DESIGN)_fast.lib: $(ECO_MAIN)/$(DESIGN).odb flow/views.tcl $(LAYOUT_MODEL_SETTINGS)
-	$(call eco_view,fast,$(FAST_LIBS))
-
 # The change's own checks on bad inputs: a patched register list that names a register
-# whose cone did not change, and the path timing on the base layout, which has no new path
+# whose cone did not change (the netlist against itself), and the path timing on the base
+# layout, which has no new path
 eco-negative-change: $(ECO_SYNTH)
 	@mkdir -p $(ECO_NEGATIVE)
 	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/cones.log cones python3 eco/cones.py $(FLOW_BUILD)/synth/$(DESIGN).v $(ECO_SYNTH) \
@@ -209,16 +117,3 @@ eco-negative-change: $(ECO_SYNTH)
 	@$(EXPECT_FAILURE) $(ECO_NEGATIVE)/eco_timing.log eco_timing $(MAKE) --no-print-directory \
 	  CHECK_DEF=$(FINAL)/$(DESIGN).def CHECKS_BUILD=$(ECO_NEGATIVE) eco_timing
 	@echo "negative: PASS, the cone comparison and the path timing failed on their bad inputs"
-
-# Picture of the changed nets' wiring alone, over the area of the change, and its small
-# copy for the documents, committed with this rule
-eco_image: $(ECO_MAIN)/$(DESIGN)_eco_nets.png
-	convert $< -resize 500x -colors 64 doc/images/txbuf_eco_nets.png
-
-$(ECO_MAIN)/$(DESIGN)_eco_nets.png: $(ECO_DEF) $(ECO_MAIN)/changes.txt eco/changed_nets.py flow/image.tcl
-	@python3 eco/changed_nets.py $(ECO_DEF) $(ECO_MAIN)/changes.txt $(ECO_MAIN)/changed_nets.def
-	@echo "image: openroad, flow/image.tcl, the ECO's nets"
-	@IMAGE_DEF=$(ECO_MAIN)/changed_nets.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.05 IMAGE_AREA="108 135 170 220" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/image.tcl > $(ECO_MAIN)/image.log 2>&1 \
-	  || { tail -20 $(ECO_MAIN)/image.log; exit 1; }
-	@test -s $@

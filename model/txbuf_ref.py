@@ -266,6 +266,44 @@ def pause_timeline(schedule, classes):
     return intervals, pauses, ambiguous
 
 
+def status_word(paused, parked):
+    """STATUS as software reads it: paused flags in bits 7:0 and parked
+    flags in bits 15:8, bit c and bit 8 + c for class c."""
+    return ((parked & 0xFF) << 8) | (paused & 0xFF)
+
+
+def parked_flags(cycles, paused, frames, quota_full=()):
+    """Parked flag of one class in each core cycle, as STATUS bit 8 + class
+    reads it.
+
+    paused holds the cycles in which the core sees the class paused, and
+    quota_full those in which the class holds its whole page quota. Each
+    frame is a pair: the cycles in which its reads issue, and its count of
+    reads. A frame is in mid-fetch from the cycle after its first read
+    issues up to the cycle in which its last read issues. The flag sets in
+    the cycle after one in which the class is paused with a frame in
+    mid-fetch, and holds until a read of the class issues or, with the
+    class no longer paused, until it holds its whole quota."""
+    paused = set(paused)
+    quota_full = set(quota_full)
+    issues = set()
+    fetching = set()
+    for reads, count in frames:
+        reads = sorted(reads)
+        issues.update(reads)
+        if not reads:
+            continue
+        last = reads[-1] if len(reads) >= count else cycles
+        fetching.update(range(reads[0] + 1, last + 1))
+    flags = []
+    flag = False
+    for cycle in range(cycles):
+        flags.append(flag)
+        held = flag and cycle not in issues and cycle not in quota_full
+        flag = (cycle in paused and cycle in fetching) or held
+    return flags
+
+
 def build_case(case):
     """Host memory with the rings written, and the class settings."""
     memory = HostMemory()
@@ -538,6 +576,26 @@ def self_test():
     ], [1, 2])
     check("a request for a paused class reloads its timer", pauses[1] == 2 and len(intervals[1]) == 2)
     check("quanta 0 never pauses", pauses[2] == 0)
+
+    # Parked flags
+    check("STATUS holds paused flags in bits 7:0 and parked flags in bits 15:8",
+          status_word(0x21, 0x20) == 0x2021)
+    flags = parked_flags(120, range(30, 61), [([10, 20, 80, 90], 4)])
+    check("a frame paused in mid-fetch reads parked from the cycle after the pause is seen",
+          not any(flags[:31]) and all(flags[31:61]))
+    check("the parked flag stays set after the pause until the next read issues",
+          all(flags[61:81]) and not any(flags[81:]))
+    flags = parked_flags(120, range(30, 61), [([10, 20, 80, 90], 4)], quota_full=[70])
+    check("a parked class that holds its whole quota clears once the pause is over",
+          all(flags[31:71]) and not any(flags[71:]))
+    flags = parked_flags(120, range(30, 61), [([10, 20, 80, 90], 4)], quota_full=range(40, 50))
+    check("a full quota during the pause leaves the flag set", all(flags[31:81]))
+    flags = parked_flags(120, range(30, 61), [([10], 1), ([12, 14], 2)])
+    check("a paused class whose frames have issued their last reads reads 0", not any(flags))
+    flags = parked_flags(120, range(30, 61), [([], 2)])
+    check("a paused class whose frame has issued no read reads 0", not any(flags))
+    flags = parked_flags(120, range(30, 61), [([10], 3)])
+    check("a frame with reads still to issue stays parked past the window", all(flags[31:]))
 
     # Bank schedule
     check("256-byte frames never stall at depth 1",

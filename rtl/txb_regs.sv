@@ -37,6 +37,7 @@ module txb_regs (
   // status from core, read as synchronous paths
   input  logic [7:0][15:0] ring_cons,
   input  logic [7:0]       paused,
+  input  logic [7:0]       parked,
   output logic [2:0]       stat_class,
   output logic [2:0]       stat_index,
   input  logic [31:0]      stat_data,
@@ -339,7 +340,7 @@ module txb_regs (
         WORD_ID: read_value = BLOCK_ID;
         WORD_CONTROL: read_value = {31'd0, pace_enable};
         WORD_PACE_GAIN: read_value = {16'd0, pace_gain};
-        WORD_STATUS: read_value = {24'd0, paused};
+        WORD_STATUS: read_value = {16'd0, parked, paused};
         WORD_STALE: read_value = stale_count;
         default: read_value = '0;
       endcase

@@ -270,6 +270,7 @@ module txbuf (
     .pace_gain    (pace_gain),
     .ring_cons    (ring_cons),
     .paused       (paused),
+    .parked       (parked),
     .stat_class   (stat_class),
     .stat_index   (stat_index),
     .stat_data    (stat_data),

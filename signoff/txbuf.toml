@@ -56,3 +56,11 @@ fails = "bench:run/test=scan_resets,seed=13"
 [[fault]]
 patch = "tests/cases/bench/floor_read_keeps_younger.patch"
 fails = "bench:run/test=pause,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/status_parked_zero.patch"
+fails = "bench:run/test=pause,seed=4"
+
+[[fault]]
+patch = "tests/cases/bench/status_parked_swapped.patch"
+fails = "bench:run/test=pause,seed=4"
