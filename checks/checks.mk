@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -62,6 +62,10 @@ m7_reservation:
 
 scan_shift:
 	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
+
+# Power window of the workload run, against the one that the sign-off configuration states
+power_window:
+	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/power_window.sh
 
 # Checks of the hand-off views
 CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
@@ -127,6 +131,10 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+power_window-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/power_window.log power_window env $(CHECK_ENV) \
+	  checks/power_window.sh tests/cases/power_window/cut_short.args
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml

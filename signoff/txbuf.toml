@@ -64,3 +64,12 @@ fails = "bench:run/test=pause,seed=4"
 [[fault]]
 patch = "tests/cases/bench/status_parked_swapped.patch"
 fails = "bench:run/test=pause,seed=4"
+
+# The power window is the workload's measured stretch: it starts at the core edge at which the
+# bench takes its first frame of the rate window (200 frames in its egress log) and ends 12,000
+# core cycles of 1.067 ns later, when the bench stops its feeders. checks/power_window.sh derives
+# both edges from a run of the bench on the RTL, whose times are those of the netlist run that
+# gives the activity.
+[power]
+from_ns = 3578.185
+to_ns = 16382.185
