@@ -33,23 +33,25 @@ for model in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_
   echo "-v $cells/asap7sc7p5t_$model.v" >> "$list"
 done
 
-# build the unchanged bench with the monitor bound into it
+# Build the unchanged bench with the monitor bound into it. Unknown values take random values
+# as in the sign-off's runs: with Verilator's default constants the workload ends 68 cycles
+# later (21,912 against 21,844), so its window would not be the power check's.
 binary=$work/txbuf_tb
-if [ ! -x "$binary" ] || [ -n "$(find rtl tb macros checks/power_window.sv -newer "$binary" 2>/dev/null | head -1)" ]; then
+if [ ! -x "$binary" ] || [ -n "$(find -L rtl tb macros checks/power_window.sv -newer "$binary" 2>/dev/null | head -1)" ]; then
   echo "power_window: building in $work"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module txbuf_tb -f "$list" \
-      --Mdir "$work" -o txbuf_tb -j "$jobs" > "$work/build.log" 2>&1; then
+  if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
+      -Wno-style --top-module txbuf_tb -f "$list" --Mdir "$work" -o txbuf_tb -j "$jobs" > "$work/build.log" 2>&1; then
     grep -m5 '%Error' "$work/build.log"
     echo "power_window: FAIL, build failed, see $work/build.log"
     exit 1
   fi
 fi
 
-# run at the period that run_bench.sh and the sign-off's activity run round to (1.067 ns)
+# run at the period that the sign-off's activity run rounds to (1.067 ns)
 echo "power_window: running $plusargs"
 log=$work/$case.log
 # shellcheck disable=SC2086
-timeout 300 "$binary" $plusargs +period_ns=1.066667 > "$log" 2>&1
+timeout 300 "$binary" +verilator+seed+1 $plusargs +period_ns=1.0667 > "$log" 2>&1
 status=$?
 grep '^power_window: \|^FIGURE cycles' "$log"
 
