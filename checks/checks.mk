@@ -24,7 +24,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+.PHONY: checks checks-negative power_table load_enables power_table-negative load_enables-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
   lef_abstract-closed_track lef_abstract-taller
 
 # Run every check, and fail after all have run
@@ -67,6 +67,22 @@ scan_shift:
 power_window:
 	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/power_window.sh
 
+# Power of a sign-off run by kind and by unit, and the activity of the load enables in the
+# power window. Neither is a pass or fail of the design: both fail only when they can't run.
+POWER_RUN ?= build/signoff/txbuf
+POWER_TABLES = $(CHECKS_BUILD)/power_tables/$(notdir $(POWER_RUN))
+
+power_table:
+	@mkdir -p $(POWER_TABLES)
+	@POWER_RUN=$(POWER_RUN) POWER_CLOCK_PINS=$(POWER_TABLES)/clock_pins.tsv $(CHECK_RUN) checks/register_clock_power.tcl \
+	  > $(POWER_TABLES)/clock_pins.log 2>&1 || { tail -3 $(POWER_TABLES)/clock_pins.log; exit 1; }
+	@grep '^register_clock_power: ' $(POWER_TABLES)/clock_pins.log
+	@python3 checks/power_table.py $(POWER_RUN) --clock-pins $(POWER_TABLES)/clock_pins.tsv > $(POWER_TABLES)/power.rst
+	@echo "power_table: PASS, tables in $(POWER_TABLES)/power.rst"
+
+load_enables:
+	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/load_enables.sh
+
 # Checks of the hand-off views
 CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
 CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
@@ -89,7 +105,7 @@ NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller
+  lef_abstract-taller power_table-negative load_enables-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -135,6 +151,15 @@ scan_shift-negative: $(NEGATIVE)/cut_clock.def
 power_window-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/power_window.log power_window env $(CHECK_ENV) \
 	  checks/power_window.sh tests/cases/power_window/cut_short.args
+
+# An instance table with a line cut short, and a configuration without a power window
+power_table-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/power_table.log power_table python3 checks/power_table.py tests/cases/power_table/cut_line \
+	  --clock-pins tests/cases/power_table/cut_line/clock_pins.tsv
+
+load_enables-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/load_enables.log load_enables env POWER_CONFIG=tests/cases/load_enables/no_window.toml \
+	  $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml
