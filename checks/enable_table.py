@@ -12,12 +12,12 @@ def fail(message):
     sys.exit(1)
 
 
-def rst_table(header, rows, left=3):
+def rst_table(header, rows, numbers):
     widths = [max(len(str(row[i])) for row in [header] + rows) for i in range(len(header))]
     line = "  ".join("=" * width for width in widths)
     out = [line, "  ".join(str(header[i]).ljust(widths[i]) for i in range(len(header))).rstrip(), line]
     for row in rows:
-        out.append("  ".join(str(row[i]).rjust(widths[i]) if i >= left else str(row[i]).ljust(widths[i])
+        out.append("  ".join(str(row[i]).rjust(widths[i]) if i in numbers else str(row[i]).ljust(widths[i])
                              for i in range(len(header))).rstrip())
     out.append(line)
     return "\n".join(out)
@@ -60,9 +60,11 @@ def main():
         unit = "+".join(group["units"])
         names = sorted({re.sub(r"\[\d+\]", "[*]", name) for name in group["registers"]})
         names = [re.sub(r"^u_\w+?(\[\d+\])?\.", "", name) for name in names]
+        if len(names) > 5:
+            names = names[:4] + [f"and {len(names) - 4} more"]
         key = (unit, ", ".join(names))
         family = families.setdefault(key, {"enables": [], "bits": 0, "weighted": 0.0, "shares": [], "clocks": set()})
-        family["enables"].append(group["enable"])
+        family["enables"].append(group["enable"] if group["polarity"] else "~" + group["enable"])
         family["bits"] += group["width"]
         family["weighted"] += share * group["width"]
         family["shares"].append(share)
@@ -72,24 +74,26 @@ def main():
     units = collections.defaultdict(lambda: [0, 0.0, 0])
     for (unit, names), family in sorted(families.items(), key=lambda item: (item[0][0], -item[1]["bits"])):
         enables = family["enables"]
-        enable = enables[0] if len(enables) == 1 and not enables[0].startswith("$") else f"{len(enables)} nets"
-        enable = re.sub(r"^u_\w+?(\[\d+\])?\.", "", enable)
+        enable = enables[0] if len(enables) == 1 else f"{len(enables)} nets"
+        if enable.lstrip("~").startswith("$"):
+            enable = "logic"
+        enable = re.sub(r"^(~?)u_\w+?(\[\d+\])?\.", r"\1", enable)
         clock = ", ".join(sorted(family["clocks"]))
         if len(family["clocks"]) > 2:
-            clock = f"{len(family['clocks'])} gated clocks"
+            clock = f"{len(family['clocks'])} class gated clocks"
         shares = family["shares"]
-        spread = f"{100 * min(shares):.1f} to {100 * max(shares):.1f}" if len(shares) > 1 else ""
+        spread = f"{100 * min(shares):.2f} to {100 * max(shares):.2f}" if len(shares) > 1 else ""
         rows.append([unit, names, enable, family["bits"], f"{100 * family['weighted'] / family['bits']:.2f}", spread, clock])
         units[unit][0] += family["bits"]
         units[unit][1] += family["weighted"]
         units[unit][2] += len(enables)
-    print(rst_table(["Unit", "Registers", "Enable", "Bits", "Active %", "Range %", "Clock"], rows))
+    print(rst_table(["Unit", "Registers", "Enable", "Bits", "Active %", "Range %", "Clock"], rows, {3, 4, 5}))
     print()
     summary = [[unit, values[2], values[0], f"{100 * values[1] / values[0]:.2f}"] for unit, values in sorted(units.items())]
     total_bits = sum(values[0] for values in units.values())
     summary.append(["Total", sum(values[2] for values in units.values()), total_bits,
                     f"{100 * sum(values[1] for values in units.values()) / total_bits:.2f}"])
-    print(rst_table(["Unit", "Enables", "Bits", "Active %"], summary, left=1))
+    print(rst_table(["Unit", "Enables", "Bits", "Active %"], summary, {1, 2, 3}))
     print(f"load_enables: {len(groups)} enables of {total_bits} bits in {len(families)} registers")
 
 

@@ -26,6 +26,7 @@ r17    5d3d773  sign-off       +4.8       0          +6.4 (SS)    0          0  
 r18    2891b87  views          not timed  not timed  not timed    not run    not run  not run            models time gate inputs alone; 0.9 ps
 r19    1fc9545  ECO sign-off   +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   STATUS parked flags in metal alone; 7 masks; recorded
 r20    3335ac0  release        +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   fresh clone, --release: base and ECO SIGNOFF PASS, exit 0
+r21    3335ac0  power          not timed  not timed  not timed    not run    not run  16,335 um2 cells   power window; 138.6 mW within it
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
