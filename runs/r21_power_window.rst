@@ -87,7 +87,7 @@ Own cells                             43.567      45.724
 Power by unit in the window
 ---------------------------
 
-Registers, macros, clock gates and ties carry their unit in their name; the 64,705 synthesized cells and the layout's buffers do not. The script gives each such cell the unit of its nearest named loads (by majority, level by level back through the netlist, clock pins aside), and a cell that reaches no named load the unit of its nearest named drivers. Clock tree buffers without a unit name and spare cells are listed apart. The unit of a shared cell is thus its main consumer's, so the split between units (the banks differ by up to 1,900 cells) is an estimate, while the totals are exact. Macro power here is the Liberty part alone.
+Registers, macros, clock gates and ties carry their unit in their name; the 64,705 synthesized cells and the layout's buffers do not. The script gives each such cell the unit of its nearest named loads (by majority, level by level back through the netlist, clock pins aside), and a cell that reaches no named load the unit of its nearest named drivers. Clock tree buffers without a unit name and spare cells are listed apart. The unit of a shared cell is thus its main consumer's, so the split between units is an estimate, while the totals are exact. The banks differ in their layout buffers, not in their logic: each bank's attributed synthesized cells lie between 2,555 and 2,659, while ``u_bank0`` takes 1,855 hold and 1,828 repair buffers against 557 and 1,101 for ``u_bank1``. Macro power here is the Liberty part alone.
 
 ===================  ======  =========  ===========  ======  =========  ========  ========  =============  ==============
 Unit                 Cells   Registers  With enable  Macros  Macros mW  Cells mW  % of own  Clock pins mW  With enable mW
