@@ -33,10 +33,7 @@ for model in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_
   echo "-v $cells/asap7sc7p5t_$model.v" >> "$list"
 done
 
-# Build the unchanged bench with the monitor bound into it, as the sign-off builds its runs. The
-# workload's schedule depends on the order in which the simulator runs processes of one instant:
-# built with Verilator's default for unknown values, this bench and monitor end 68 cycles later
-# (21,912 against 21,844), and its window would not be the power check's.
+# build the unchanged bench with the monitor bound into it, as the sign-off builds its runs
 binary=$work/txbuf_tb
 if [ ! -x "$binary" ] || [ -n "$(find -L rtl tb macros checks/power_window.sv -newer "$binary" 2>/dev/null | head -1)" ]; then
   echo "power_window: building in $work"

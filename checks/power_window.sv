@@ -11,7 +11,11 @@ module power_window_monitor (
 
   realtime edges[$];
   realtime filled_at = -1.0;
+  realtime stopped_at = -1.0;
   bit reported = 0;
+
+  // The monitor never waits on a delay of its own. One that did changed the order in which the
+  // simulator ran the bench's processes, and the workload then ended at cycle 21,912, not 21,844.
 
   // record each rising core edge
   always @(posedge core_clk) begin
@@ -19,36 +23,37 @@ module power_window_monitor (
   end
 
   // find the edge by which the egress log holds its first 200 frames
-  always @(posedge core_clk) begin
-    realtime now;
-    now = $realtime;
-    #0.1;
-    if (filled_at < 0.0 && frames_checked >= FIRST_FRAMES) begin
-      filled_at = now;
-      $display("power_window: %0d frames in the egress log at the core edge of %0.3f ns", frames_checked, now);
+  always @(negedge core_clk) begin
+    if (filled_at < 0.0 && edges.size() > 0 && frames_checked >= FIRST_FRAMES) begin
+      filled_at = edges[edges.size() - 1];
+      $display("power_window: %0d frames in the egress log at the core edge of %0.3f ns", frames_checked, filled_at);
     end
   end
 
   // The workload stops its feeders in the same instant as the edge that ends the window, so the
   // window starts exactly workload_cycles edges earlier.
   always @(posedge feeders_stop) begin
-    realtime stop;
+    if (stopped_at < 0.0) begin
+      stopped_at = $realtime;
+    end
+  end
+
+  // report at the falling edge after the stop
+  always @(negedge core_clk) begin
+    int last;
     realtime from;
     realtime period;
-    int last;
-    stop = $realtime;
-    #0.1;
-    if (!reported) begin
+    if (stopped_at >= 0.0 && !reported) begin
       reported = 1;
       last = -1;
       foreach (edges[i]) begin
-        if (edges[i] == stop) begin
+        if (edges[i] == stopped_at) begin
           last = i;
         end
       end
       if (last < workload_cycles) begin
-        $display("power_window: FAIL, the feeders stopped at %0.3f ns, not %0d core edges after the run began", stop,
-                 workload_cycles);
+        $display("power_window: FAIL, the feeders stopped at %0.3f ns, not %0d core edges after the run began",
+                 stopped_at, workload_cycles);
       end else begin
         from = edges[last - workload_cycles];
         period = edges[last] - edges[last - 1];
@@ -58,7 +63,7 @@ module power_window_monitor (
         end else begin
           $display("power_window: window of %0d core cycles of %0.3f ns, edges %0d to %0d", workload_cycles, period,
                    last - workload_cycles, last);
-          $display("POWER_WINDOW %0.3f %0.3f", from, stop);
+          $display("POWER_WINDOW %0.3f %0.3f", from, stopped_at);
         end
       end
     end

@@ -14,7 +14,7 @@ The window starts at the core edge at which the workload task records its first 
     from_ns = 3471.485
     to_ns = 16275.485
 
-The power check counts a toggle at time t when from_ns < t <= to_ns, in nanoseconds of the netlist simulation, with the core period rounded to 1.067 ns as the bench rounds it. The window therefore holds exactly the 12,000 rising core edges after the start edge, and the check reports ``workload_ns`` 12804.0 = 12,000 x 1.067 ns. The RTL run is built as the sign-off builds its runs (``--x-assign unique --x-initial unique``, ``+verilator+seed+1``), and it reaches the same cycle counts as the activity run of the power check (250 frames at cycle 3,807, 1,250 at 14,753, the end at 21,844), so its times are the netlist run's. The same bench and monitor built with Verilator's default for unknown values reach 250 frames at cycle 3,896 and end at 21,912 (``--x-assign 0`` and ``1`` alike), so that window would have been 3578.185 to 16382.185 ns, 100 cycles late. The assignment of unknown values is not the cause itself: ``tb/run_bench.sh``, with the default, ends at 21,844, and so did the default build with a port trace module in place of the window monitor. The workload's schedule thus depends on the order in which the simulator runs the processes of one instant, and a change to the bench, the monitor or the build can move the window. Both schedules pass. The window is the same for the release 1.2 RTL and for the current RTL, whose only change is the STATUS parked flags.
+The power check counts a toggle at time t when from_ns < t <= to_ns, in nanoseconds of the netlist simulation, with the core period rounded to 1.067 ns as the bench rounds it. The window therefore holds exactly the 12,000 rising core edges after the start edge, and the check reports ``workload_ns`` 12804.0 = 12,000 x 1.067 ns. The RTL run is built as the sign-off builds its runs (``--x-assign unique --x-initial unique``, ``+verilator+seed+1``), and it reaches the same cycle counts as the activity run of the power check (250 frames at cycle 3,807, 1,250 at 14,753, the end at 21,844), so its times are the netlist run's. A first monitor, which waited 0.1 ns after each edge before it looked, moved the workload itself in a build with Verilator's default for unknown values: 250 frames at cycle 3,896 and the end at 21,912, a window 100 cycles later (3578.185 to 16382.185 ns). Neither the assignment of unknown values nor the design was the cause, since ``tb/run_bench.sh`` with the default ends at 21,844, and so does the present monitor, which waits on no delay of its own, in both builds. The workload's schedule therefore depends on the order in which the simulator runs the bench's processes of one instant, and a change to the bench, a monitor or the build can move the window. Both schedules pass. The window is the same for the release 1.2 RTL and for the current RTL, whose only change is the STATUS parked flags.
 
 ``make power_window`` compares the derived window with the ``[power]`` lines of ``signoff/txbuf.toml`` and fails where they differ, so such a move is seen. ``make power_window-negative`` runs it on ``tests/cases/power_window/cut_short.args``, a workload run stopped by its time-out at 15 us, and sees it fail.
 
