@@ -24,8 +24,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
-.PHONY: checks checks-negative power_table load_enables power_table-negative load_enables-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller
+.PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
+  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -77,7 +77,8 @@ power_table:
 	@POWER_RUN=$(POWER_RUN) POWER_CLOCK_PINS=$(POWER_TABLES)/clock_pins.tsv $(CHECK_RUN) checks/register_clock_power.tcl \
 	  > $(POWER_TABLES)/clock_pins.log 2>&1 || { tail -3 $(POWER_TABLES)/clock_pins.log; exit 1; }
 	@grep '^register_clock_power: ' $(POWER_TABLES)/clock_pins.log
-	@python3 checks/power_table.py $(POWER_RUN) --clock-pins $(POWER_TABLES)/clock_pins.tsv > $(POWER_TABLES)/power.rst
+	@python3 checks/power_table.py $(POWER_RUN) --clock-pins $(POWER_TABLES)/clock_pins.tsv > $(POWER_TABLES)/power.rst \
+	  || { tail -1 $(POWER_TABLES)/power.rst; exit 1; }
 	@echo "power_table: PASS, tables in $(POWER_TABLES)/power.rst"
 
 load_enables:
