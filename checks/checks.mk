@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -25,7 +25,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller
+  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -63,6 +63,27 @@ m7_reservation:
 scan_shift:
 	@SCAN_DEF=$(SCAN_DEF) $(CHECK_ENV) checks/scan_shift.sh
 
+# Power window of the workload run, against the one that the sign-off configuration states
+power_window:
+	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/power_window.sh
+
+# Power of a sign-off run by kind and by unit, and the activity of the load enables in the
+# power window. Neither is a pass or fail of the design: both fail only when they can't run.
+POWER_RUN ?= build/signoff/txbuf
+POWER_TABLES = $(CHECKS_BUILD)/power_tables/$(notdir $(POWER_RUN))
+
+power_table:
+	@mkdir -p $(POWER_TABLES)
+	@POWER_RUN=$(POWER_RUN) POWER_CLOCK_PINS=$(POWER_TABLES)/clock_pins.tsv $(CHECK_RUN) checks/register_clock_power.tcl \
+	  > $(POWER_TABLES)/clock_pins.log 2>&1 || { tail -3 $(POWER_TABLES)/clock_pins.log; exit 1; }
+	@grep '^register_clock_power: ' $(POWER_TABLES)/clock_pins.log
+	@python3 checks/power_table.py $(POWER_RUN) --clock-pins $(POWER_TABLES)/clock_pins.tsv > $(POWER_TABLES)/power.rst \
+	  || { tail -1 $(POWER_TABLES)/power.rst; exit 1; }
+	@echo "power_table: PASS, tables in $(POWER_TABLES)/power.rst"
+
+load_enables:
+	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/load_enables.sh
+
 # Checks of the hand-off views
 CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
 CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
@@ -85,7 +106,7 @@ NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller
+  lef_abstract-taller power_table-negative load_enables-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -127,6 +148,19 @@ $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 scan_shift-negative: $(NEGATIVE)/cut_clock.def
 	@$(EXPECT_FAILURE) $(NEGATIVE)/scan_shift.log scan_shift env SCAN_DEF=$< $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  checks/scan_shift.sh
+
+power_window-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/power_window.log power_window env $(CHECK_ENV) \
+	  checks/power_window.sh tests/cases/power_window/cut_short.args
+
+# An instance table with a line cut short, and a configuration without a power window
+power_table-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/power_table.log power_table python3 checks/power_table.py tests/cases/power_table/cut_line \
+	  --clock-pins tests/cases/power_table/cut_line/clock_pins.tsv
+
+load_enables-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/load_enables.log load_enables env POWER_CONFIG=tests/cases/load_enables/no_window.toml \
+	  $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml
