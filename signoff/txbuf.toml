@@ -74,3 +74,10 @@ fails = "bench:run/test=pause,seed=4"
 [power]
 from_ns = 3471.485
 to_ns = 16275.485
+
+# Power of the design's own cells in the window, at least 20% below release 1.2's base
+# there (45.724 mW without the macros, run r21)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 36.579
