@@ -23,6 +23,11 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_tie_cells -per_port
 
+# Put clock gates in place of hold multiplexers, on register groups of SYNTH_GATE_BITS
+# and up, at most 16 registers a gate, and none behind the RTL's own gates, so that one
+# gate at most lies between a clock port and a register
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $env(SYNTH_GATE_BITS) -max_bits 16 -not_behind_gates
+
 # Read the design and its constraints
 puts "synth: reading [llength $env(RTL_FILES)] sources, top $design"
 read_rtl -top $design {*}$env(RTL_FILES)
@@ -34,6 +39,9 @@ read_sdc {*}$sdc_options $env(SDC_FILE)
 
 # Build the netlist
 synthesize -effort $env(SYNTH_EFFORT) -stages $results/stages
+
+# Write the hints that an equivalence proof of the gated netlist needs
+write_hints $results/hints
 
 # Write the netlist and the tool's reports
 write_netlist $results/$design.v
