@@ -40,12 +40,12 @@ all: handoff
 synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 
 $(FLOW_BUILD)/synth/inputs.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SLOW_LIBS) $(LEF_FILES) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(SLOW_LIBS) $(LEF_FILES) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.md5
 	@echo "synth: $(SYNTH_TOOL), $(words $(RTL_FILES)) sources"
 	@start=$$(date +%s); \
-	SYNTH_DIR=$(@D) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DIR=$(@D) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
 	  $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log | grep -E '^synth: ' || { tail -20 $(@D)/synth.log; exit 1; }; \
 	echo "synth: done in $$(( $$(date +%s) - start )) s"
 

@@ -50,6 +50,11 @@ LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 # Cells left out. DFFHQx4 has no scan twin, and plain flops, latches and the
-# negative-edge scan flop are not wanted once scan is in.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDF* ICG*
+# negative-edge scan flop are not wanted once scan is in. Synthesis gates clocks
+# with the RVT ICGx1 alone.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDF* ICGx[2-9]* ICGx1_ASAP7_75t_[LS]*
+
+# Fewest register bits that share an enable for a clock gate in place of their
+# hold multiplexers
+SYNTH_GATE_BITS := 8
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DHL* DLL* DFFASR* SDFL* ICG*

@@ -2,7 +2,6 @@
 module txb_bank (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // write queue
   input  logic         wr_valid,
@@ -49,8 +48,6 @@ module txb_bank (
   logic                       enqueue;
   logic                       dequeue;
   logic                       read_return;
-  logic                       gate_enable;
-  logic                       gated_clk;
 
   // decide the transfers
   assign enqueue = wr_valid & queue_not_full;
@@ -100,16 +97,6 @@ module txb_bank (
     .rdata (macro_rdata_hi)
   );
 
-  // gate the queue and read registers
-  assign gate_enable = enqueue | dequeue | read_return | !rst_n;
-
-  txb_icg u_icg (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
   // track reads and free space
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +109,7 @@ module txb_bank (
   end
 
   // advance pointers and counts
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= WQ_DEPTH'(1);
       queue_tail <= WQ_DEPTH'(1);
@@ -143,7 +130,7 @@ module txb_bank (
   end
 
   // store entries
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < WQ_DEPTH; i++) begin
       if (enqueue && queue_tail[i]) begin
         queue_addr[i] <= wr_addr;
@@ -153,7 +140,7 @@ module txb_bank (
   end
 
   // capture read data
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (read_return) begin
       rd_data <= {macro_rdata_hi, macro_rdata_lo};
     end

@@ -2,6 +2,7 @@
 module txb_desc_fetch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // settings
   input  logic [7:0]       class_enable,
@@ -308,12 +309,27 @@ module txb_desc_fetch (
     end
   end
 
+  // gate the beat register
+  // Descriptor beats are rare, so the 512-bit beat register keeps its clock still between
+  // them. The gate opens exactly when the beat is stored.
+  logic beat_clk;
+
+  txb_icg u_beat_icg (
+    .clk         (clk),
+    .enable      (beat_store),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= dcpl_data;
+    write_class <= dcpl_class;
+    write_number <= beat_number;
+    write_visible <= beat_oldest;
+  end
+
   always_ff @(posedge clk) begin
     if (beat_store) begin
-      beat_data <= dcpl_data;
-      write_class <= dcpl_class;
-      write_number <= beat_number;
-      write_visible <= beat_oldest;
       write_slot <= read_start[dcpl_class][beat_number][3:0];
       write_left <= read_count[dcpl_class][beat_number];
     end else if (beat_held) begin
@@ -431,15 +447,34 @@ module txb_desc_fetch (
   assign rewind_index[4:0] = rewind_start;
   assign rewind_index[15:5] = fetch_index[rewind_class][15:5] - 11'(rewind_start > fetch_index[rewind_class][4:0]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_head <= '0;
-      consumer <= '0;
-      fetch_index <= '0;
-      next_number <= '0;
-      oldest_number <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
+  // gate each class's indexes and read records
+  // A class's gate opens for any event that moves them, and in reset.
+  logic [CLASSES-1:0] index_enable;
+  logic [CLASSES-1:0] index_clk;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      index_enable[c] = !rst_n || entry_written[c] || release_read[c] || (desc_rd_en && desc_rd_class == 3'(c))
+        || class_rewind[c] || class_advance[c] || fetch_grant[c] || retire_read[c] || drop_younger[c];
+    end
+  end
+
+  txb_icg u_index_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_index
+    always_ff @(posedge index_clk[c]) begin
+      if (!rst_n) begin
+        slot_head[c] <= '0;
+        consumer[c] <= '0;
+        fetch_index[c] <= '0;
+        next_number[c] <= '0;
+        oldest_number[c] <= '0;
+      end else begin
         if (entry_written[c] || release_read[c]) begin
           consumer[c] <= consumer[c] + consumer_step[c];
         end
@@ -458,6 +493,15 @@ module txb_desc_fetch (
           oldest_number[c] <= next_oldest[c];
         end else if (drop_younger[c]) begin
           oldest_number[c] <= next_number[c];
+        end
+      end
+    end
+
+    always_ff @(posedge index_clk[c]) begin
+      for (int r = 0; r < READS; r++) begin
+        if (fetch_grant[c] && next_number[c] == RB'(r)) begin
+          read_start[c][r] <= fetch_index[c][4:0];
+          read_count[c][r] <= fetch_count[c];
         end
       end
     end
@@ -493,17 +537,6 @@ module txb_desc_fetch (
           end else if (read_hidden[c] && write_number == RB'(r)) begin
             read_written[c][r] <= 1'b1;
           end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CLASSES; c++) begin
-      for (int r = 0; r < READS; r++) begin
-        if (fetch_grant[c] && next_number[c] == RB'(r)) begin
-          read_start[c][r] <= fetch_index[c][4:0];
-          read_count[c][r] <= fetch_count[c];
         end
       end
     end

@@ -306,19 +306,19 @@ module txb_page_mgr (
     end
   end
 
-  // gate the record clocks per class
-  // A gate opens for any write to its class's records and stays open in reset, so the
-  // records see the reset.
-  logic [CLASSES-1:0] record_enable;
-  logic [CLASSES-1:0] record_clk;
+  // gate the record counts per class
+  // A gate opens for any event of its class and stays open in reset, so the counts see
+  // the reset. Length and first page are gated by synthesis, record by record.
+  logic [CLASSES-1:0] count_enable;
+  logic [CLASSES-1:0] count_clk;
 
-  assign record_enable = class_open | class_issue | class_done | {CLASSES{!rst_n}};
+  assign count_enable = class_open | class_issue | class_done | {CLASSES{!rst_n}};
 
-  txb_icg u_class_icg [CLASSES-1:0] (
+  txb_icg u_count_icg [CLASSES-1:0] (
     .clk         (clk),
-    .enable      (record_enable),
+    .enable      (count_enable),
     .test_enable (scan_en),
-    .gated_clk   (record_clk)
+    .gated_clk   (count_clk)
   );
 
   // keep the frame records
@@ -344,7 +344,7 @@ module txb_page_mgr (
     end
 
     // write length and first page at the open
-    always_ff @(posedge record_clk[c]) begin
+    always_ff @(posedge clk) begin
       for (int r = 0; r < FRAME_SLOTS; r++) begin
         if (open_hit[r]) begin
           record_len[r] <= rec_len;
@@ -354,7 +354,7 @@ module txb_page_mgr (
     end
 
     // count pending reads, mark the last issue and errors
-    always_ff @(posedge record_clk[c]) begin
+    always_ff @(posedge count_clk[c]) begin
       for (int r = 0; r < FRAME_SLOTS; r++) begin
         if (!rst_n || open_hit[r]) begin
           record_pending[r] <= '0;

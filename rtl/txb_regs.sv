@@ -2,6 +2,7 @@
 module txb_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // AXI4-Lite slave
   input  logic             axi_awvalid,
@@ -186,64 +187,102 @@ module txb_regs (
   assign write_class_area = in_class(write_address[11:7]);
   assign write_class = class_of(write_address[9:7]);
 
-  always_ff @(posedge clk) begin
+  // gate the settings
+  // Each class's settings and the global ones have a gate that opens for a write to them
+  // and in reset only, so the settings keep their clock still between writes.
+  logic                global_enable;
+  logic                global_clk;
+  logic [CLASSES-1:0]  class_write;
+  logic [CLASSES-1:0]  class_settings_enable;
+  logic [CLASSES-1:0]  class_settings_clk;
+
+  assign global_enable = (write_commit & write_global) | !rst_n;
+
+  txb_icg u_global_icg (
+    .clk         (clk),
+    .enable      (global_enable),
+    .test_enable (scan_en),
+    .gated_clk   (global_clk)
+  );
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      class_write[c] = write_commit && write_class_area && write_class == 3'(c);
+      class_settings_enable[c] = class_write[c] || !rst_n;
+    end
+  end
+
+  txb_icg u_class_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (class_settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (class_settings_clk)
+  );
+
+  // write the global settings
+  always_ff @(posedge global_clk) begin
     if (!rst_n) begin
       pace_enable <= 1'b1;
       pace_gain <= 16'd160;
-      class_enable <= '0;
-      class_strict <= '0;
-      ring_base_low <= '0;
-      ring_base_high <= '0;
-      ring_size_value <= {CLASSES{4'd3}};
-      ring_prod <= '0;
-      quantum <= {CLASSES{16'd2048}};
-      quota_value <= {CLASSES{9'd32}};
-      floor_value <= {CLASSES{5'd2}};
-    end else if (write_commit) begin
-      if (write_global && write_address[7:2] == WORD_CONTROL && write_mask[0]) begin
+    end else begin
+      if (write_address[7:2] == WORD_CONTROL && write_mask[0]) begin
         pace_enable <= write_data[0];
       end
-      if (write_global && write_address[7:2] == WORD_PACE_GAIN) begin
+      if (write_address[7:2] == WORD_PACE_GAIN) begin
         pace_gain <= (pace_gain & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
       end
-      for (int c = 0; c < CLASSES; c++) begin
-        if (write_class_area && write_class == 3'(c)) begin
-          case (write_address[6:2])
-            WORD_RING_BASE_LO: begin
-              ring_base_low[c] <= (ring_base_low[c] & ~write_mask[31:6]) | (write_data[31:6] & write_mask[31:6]);
+    end
+  end
+
+  // write the settings of each class
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    always_ff @(posedge class_settings_clk[c]) begin
+      if (!rst_n) begin
+        class_enable[c] <= 1'b0;
+        class_strict[c] <= 1'b0;
+        ring_base_low[c] <= '0;
+        ring_base_high[c] <= '0;
+        ring_size_value[c] <= 4'd3;
+        ring_prod[c] <= '0;
+        quantum[c] <= 16'd2048;
+        quota_value[c] <= 9'd32;
+        floor_value[c] <= 5'd2;
+      end else begin
+        case (write_address[6:2])
+          WORD_RING_BASE_LO: begin
+            ring_base_low[c] <= (ring_base_low[c] & ~write_mask[31:6]) | (write_data[31:6] & write_mask[31:6]);
+          end
+          WORD_RING_BASE_HI: begin
+            ring_base_high[c] <= (ring_base_high[c] & ~write_mask) | (write_data & write_mask);
+          end
+          WORD_RING_SIZE: begin
+            if (write_mask[0]) begin
+              ring_size_value[c] <= write_data[3:0];
             end
-            WORD_RING_BASE_HI: begin
-              ring_base_high[c] <= (ring_base_high[c] & ~write_mask) | (write_data & write_mask);
+          end
+          WORD_PROD: begin
+            ring_prod[c] <= (ring_prod[c] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
+          end
+          WORD_CLASS_CTRL: begin
+            if (write_mask[0]) begin
+              class_enable[c] <= write_data[0];
+              class_strict[c] <= write_data[1];
             end
-            WORD_RING_SIZE: begin
-              if (write_mask[0]) begin
-                ring_size_value[c] <= write_data[3:0];
-              end
+          end
+          WORD_QUANTUM: begin
+            quantum[c] <= (quantum[c] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
+          end
+          WORD_QUOTA: begin
+            quota_value[c] <= (quota_value[c] & ~write_mask[8:0]) | (write_data[8:0] & write_mask[8:0]);
+          end
+          WORD_FLOOR: begin
+            if (write_mask[0]) begin
+              floor_value[c] <= write_data[4:0];
             end
-            WORD_PROD: begin
-              ring_prod[c] <= (ring_prod[c] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
-            end
-            WORD_CLASS_CTRL: begin
-              if (write_mask[0]) begin
-                class_enable[c] <= write_data[0];
-                class_strict[c] <= write_data[1];
-              end
-            end
-            WORD_QUANTUM: begin
-              quantum[c] <= (quantum[c] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
-            end
-            WORD_QUOTA: begin
-              quota_value[c] <= (quota_value[c] & ~write_mask[8:0]) | (write_data[8:0] & write_mask[8:0]);
-            end
-            WORD_FLOOR: begin
-              if (write_mask[0]) begin
-                floor_value[c] <= write_data[4:0];
-              end
-            end
-            default: begin
-            end
-          endcase
-        end
+          end
+          default: begin
+          end
+        endcase
       end
     end
   end

@@ -2,6 +2,7 @@
 module txb_stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // events
   input  logic        sent_en,
@@ -49,41 +50,124 @@ module txb_stats (
     paused_last <= paused;
   end
 
-  // count events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frames <= '0;
-      bytes <= '0;
-      aborts <= '0;
-      discards <= '0;
-      pauses <= '0;
-      done <= '0;
-      desc_errors <= '0;
-      stale_count <= '0;
-    end else begin
-      for (int c = 0; c < CLASSES; c++) begin
-        if (sent_en && sent_class == 3'(c) && !sent_abort) begin
-          frames[c] <= sent_count_next;
-          bytes[c] <= bytes_next;
-        end
-        if (sent_en && sent_class == 3'(c) && sent_abort) begin
-          aborts[c] <= sent_count_next;
-        end
-        if (discard_en && discard_class == 3'(c)) begin
-          discards[c] <= discards_next;
-        end
-        if (derr_en && derr_class == 3'(c)) begin
-          desc_errors[c] <= desc_errors_next;
-        end
-        if (paused[c] && !paused_last[c]) begin
-          pauses[c] <= pauses[c] + 32'd1;
-        end
-        done[c] <= done[c] + 16'(sent_en && sent_class == 3'(c)) + 16'(discard_en && discard_class == 3'(c));
-      end
-      if (stale_en) begin
-        stale_count <= stale_count + 32'd1;
-      end
+  // decide which counters load this cycle
+  // Each kind of counter of each class has its own clock gate, open for its event and in
+  // reset, so the counters need no hold multiplexer and see the reset.
+  logic [CLASSES-1:0] sent_hit;
+  logic [CLASSES-1:0] discard_hit;
+  logic [CLASSES-1:0] derr_hit;
+  logic [CLASSES-1:0] pause_hit;
+  logic [CLASSES-1:0] frames_load;
+  logic [CLASSES-1:0] aborts_load;
+  logic [CLASSES-1:0] discards_load;
+  logic [CLASSES-1:0] derr_load;
+  logic [CLASSES-1:0] pauses_load;
+  logic [CLASSES-1:0] done_load;
+  logic [CLASSES-1:0] frames_clk;
+  logic [CLASSES-1:0] aborts_clk;
+  logic [CLASSES-1:0] discards_clk;
+  logic [CLASSES-1:0] derr_clk;
+  logic [CLASSES-1:0] pauses_clk;
+  logic [CLASSES-1:0] done_clk;
+  logic               stale_load;
+  logic               stale_clk;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      sent_hit[c] = sent_en && sent_class == 3'(c);
+      discard_hit[c] = discard_en && discard_class == 3'(c);
+      derr_hit[c] = derr_en && derr_class == 3'(c);
+      pause_hit[c] = paused[c] && !paused_last[c];
+      frames_load[c] = !rst_n || (sent_hit[c] && !sent_abort);
+      aborts_load[c] = !rst_n || (sent_hit[c] && sent_abort);
+      discards_load[c] = !rst_n || discard_hit[c];
+      derr_load[c] = !rst_n || derr_hit[c];
+      pauses_load[c] = !rst_n || pause_hit[c];
+      done_load[c] = !rst_n || sent_hit[c] || discard_hit[c];
     end
+  end
+
+  assign stale_load = !rst_n || stale_en;
+
+  txb_icg u_frames_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (frames_load),
+    .test_enable (scan_en),
+    .gated_clk   (frames_clk)
+  );
+
+  txb_icg u_aborts_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (aborts_load),
+    .test_enable (scan_en),
+    .gated_clk   (aborts_clk)
+  );
+
+  txb_icg u_discards_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (discards_load),
+    .test_enable (scan_en),
+    .gated_clk   (discards_clk)
+  );
+
+  txb_icg u_derr_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (derr_load),
+    .test_enable (scan_en),
+    .gated_clk   (derr_clk)
+  );
+
+  txb_icg u_pauses_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (pauses_load),
+    .test_enable (scan_en),
+    .gated_clk   (pauses_clk)
+  );
+
+  txb_icg u_done_icg [CLASSES-1:0] (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  txb_icg u_stale_icg (
+    .clk         (clk),
+    .enable      (stale_load),
+    .test_enable (scan_en),
+    .gated_clk   (stale_clk)
+  );
+
+  // count events
+  for (genvar c = 0; c < CLASSES; c++) begin : g_count
+    always_ff @(posedge frames_clk[c]) begin
+      frames[c] <= rst_n ? sent_count_next : '0;
+      bytes[c] <= rst_n ? bytes_next : '0;
+    end
+
+    always_ff @(posedge aborts_clk[c]) begin
+      aborts[c] <= rst_n ? sent_count_next : '0;
+    end
+
+    always_ff @(posedge discards_clk[c]) begin
+      discards[c] <= rst_n ? discards_next : '0;
+    end
+
+    always_ff @(posedge derr_clk[c]) begin
+      desc_errors[c] <= rst_n ? desc_errors_next : '0;
+    end
+
+    always_ff @(posedge pauses_clk[c]) begin
+      pauses[c] <= rst_n ? pauses[c] + 32'd1 : '0;
+    end
+
+    always_ff @(posedge done_clk[c]) begin
+      done[c] <= rst_n ? done[c] + 16'(sent_hit[c]) + 16'(discard_hit[c]) : '0;
+    end
+  end
+
+  always_ff @(posedge stale_clk) begin
+    stale_count <= rst_n ? stale_count + 32'd1 : '0;
   end
 
   // select the counter to read

@@ -241,6 +241,7 @@ module txbuf (
   txb_regs u_regs (
     .clk          (cfg_clk),
     .rst_n        (cfg_rst_sync_n),
+    .scan_en      (scan_en),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),
@@ -280,6 +281,7 @@ module txbuf (
   txb_stats u_stats (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .sent_en       (sent_en),
     .sent_class    (sent_class),
     .sent_len      (sent_len),
@@ -310,6 +312,7 @@ module txbuf (
   txb_desc_fetch u_desc_fetch (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .class_enable  (class_enable),
     .ring_base     (ring_base),
     .ring_size     (ring_size),
@@ -463,7 +466,6 @@ module txbuf (
   txb_bank u_bank0 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
     .wr_valid  (wr_valid[0]),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
@@ -478,7 +480,6 @@ module txbuf (
   txb_bank u_bank1 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
     .wr_valid  (wr_valid[1]),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
@@ -493,7 +494,6 @@ module txbuf (
   txb_bank u_bank2 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
     .wr_valid  (wr_valid[2]),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
@@ -508,7 +508,6 @@ module txbuf (
   txb_bank u_bank3 (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .scan_en   (scan_en),
     .wr_valid  (wr_valid[3]),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
