@@ -57,4 +57,5 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDF*
 # Fewest register bits that share an enable for a clock gate in place of their
 # hold multiplexers
 SYNTH_GATE_BITS := 8
+
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DHL* DLL* DFFASR* SDFL* ICG*

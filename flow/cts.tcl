@@ -30,8 +30,93 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets"
 
-# Build the trees
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+# Give each clock gate a copy for every cluster of its registers, so that each gate
+# drives at most cts_gate_sinks registers that lie within cts_gate_span of each other,
+# itself, as a leaf buffer would. The tree builder then balances the tree against the
+# gates' own delay. A gate with a tree of its own behind it put 150 ps between the gate
+# and its last register, and trees built on gated nets apart were not balanced at all.
+set units [$block getDbUnitsPerMicron]
+set span [expr {round($cts_gate_span * $units)}]
+set gate_master [[ord::get_db] findMaster $cts_gate_cell]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+
+  # Cluster the registers: each cluster takes the leftmost free register and the free
+  # ones within the span of it, up to the count
+  set clusters {}
+  while {[llength $sinks] > 0} {
+    lassign [lindex $sinks 0] seed seed_x seed_y
+    set members {}
+    set rest {}
+    foreach entry $sinks {
+      lassign $entry iterm x y
+      if {[llength $members] < $cts_gate_sinks && abs($x - $seed_x) <= $span && abs($y - $seed_y) <= $span} {
+        lappend members $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend clusters $members
+    set sinks $rest
+  }
+
+  # Keep the first cluster on the gate, and give each other one a copy at its centre
+  set index 0
+  foreach members $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    if {$index == 0} {
+      set gate $inst
+      $gate swapMaster $gate_master
+    } else {
+      set name "[$inst getName]_copy$index"
+      set gate [odb::dbInst_create $block $gate_master $name]
+      [$gate findITerm CLK] connect [[$inst findITerm CLK] getNet]
+      [$gate findITerm ENA] connect [[$inst findITerm ENA] getNet]
+      [$gate findITerm SE] connect $scan_enable
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      [$gate findITerm GCLK] connect $net
+      foreach entry $members {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $gate setLocation $center_x $center_y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+detailed_placement
+global_connect
+puts "cts: [llength $gates] clock gates and $copies copies, each driving up to $cts_gate_sinks registers within $cts_gate_span um"
+
+# Build the trees from the clock ports, up to the gates
+set root_nets [lmap clock {core_clk cfg_clk rx_clk} {[[$block findBTerm $clock] getNet] getName}]
+clock_tree_synthesis -clk_nets $root_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter
 report_cts -out_file $results/cts.txt

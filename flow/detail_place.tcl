@@ -9,9 +9,19 @@ source [file join $flow_dir port_buffers.tcl]
 buffer_every_port
 place_port_buffers
 
-# Buffer the long and heavy nets, the scan enable among them
+# Buffer the long and heavy nets, the scan enable among them. The lane outputs are
+# left alone: a scan load far away would get a buffer in front of one bit's port, and
+# the clock tree stage moves those loads behind tap buffers.
+source [file join $flow_dir clock_nets.tcl]
+set lane_output_nets [lane_nets]
+foreach net $lane_output_nets {
+  set_dont_touch $net
+}
 estimate_parasitics -placement
 repair_design
+foreach net $lane_output_nets {
+  unset_dont_touch $net
+}
 
 # Legalize
 detailed_placement

@@ -42,6 +42,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # Size up the hold buffers that now drive near a limit, then pad the ends that lost hold
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Give the setup slack beyond a margin back as power: smaller and slower cells where
+# paths have slack to spare, then hold again on the changed paths
+repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 report_worst_slack -max
 report_worst_slack -min
 

@@ -42,6 +42,35 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Place the flops behind one clock gate at their centre, so that each chain passes
+# them in one run. Shift paths inside such a run see no clock skew and need no hold
+# buffers.
+set gate_groups {}
+dict for {inst clock} $flops {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend gate_groups [$net getName] $inst
+    }
+  }
+}
+set group_center {}
+dict for {name members} $gate_groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    dict set group_center $inst {}
+  }
+  set count [llength $members]
+  foreach inst $members {
+    dict set group_center $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+}
+puts "scan: [dict size $gate_groups] groups behind clock gates kept together on their chains"
+
 # Order each domain's flops by location: cut it into vertical slices, one a chain,
 # and run each chain up the left half of its slice and down the right half
 set chains {}
@@ -51,7 +80,11 @@ dict for {clock count} $scan_chains {
     error "scan: no flops on $clock"
   }
   foreach inst [dict get $domains $clock] {
-    lassign [center $inst] x y
+    if {[dict exists $group_center $inst]} {
+      lassign [dict get $group_center $inst] x y
+    } else {
+      lassign [center $inst] x y
+    }
     lappend located [list $inst $x $y]
   }
   set located [lsort -integer -index 1 $located]

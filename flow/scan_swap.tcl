@@ -32,6 +32,45 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops"
 
+# Open every clock gate in shift. Synthesis ties the test enable of the gates it
+# infers low, so each is moved onto scan_en and the tie cells left without a load go.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  if {[$enable getNet] ne $scan_enable} {
+    $enable disconnect
+    $enable connect $scan_enable
+  }
+  incr gates
+}
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+  }
+  if {$loads == 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr ties
+  }
+}
+puts "scan: $gates clock gates on scan_en, $ties unloaded tie cells removed"
+
 # Stop if any flop without a scan twin is left
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

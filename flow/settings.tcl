@@ -106,6 +106,14 @@ set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_skew 40
 set cts_cluster_size 24
 set cts_cluster_diameter 40
+
+# Clock gates: registers that one gate drives itself, the span they may cover (um),
+# and the gate's size for that load
+set cts_gate_sinks 16
+set cts_gate_span 15
+set cts_gate_cell ICGx4_ASAP7_75t_R
+
+# Macro leaves and the config tree
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
@@ -131,6 +139,10 @@ set hold_margin 20
 set routed_hold_margin 10
 set eco_hold_margin 5
 set hold_buffer_percent 20
+
+# Power recovery after routing: share of the paths with slack, and the setup slack kept
+set recover_power_percent 100
+set recover_setup_margin 20
 
 # Slew and load kept in hand by repair on the routes, in percent of each library limit.
 # Hold buffers that drive a row of register-file inputs come next to the slew limit
