@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv ci-equiv-release
 
 .PHONY: ci $(CI_STEPS)
 
@@ -35,3 +35,6 @@ ci-early: place
 
 # Placed netlist against the RTL
 ci-equiv: equiv
+
+# Synthesized netlist against the function of release 1.2
+ci-equiv-release: equiv_release
