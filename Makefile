@@ -326,8 +326,8 @@ model:
 	$(MAKE) -C model
 
 # Sign-off: every layout result and view, the sign-off command, then the
-# project's own checks and the ECO scripts' bad-input tests, which all run even when
-# the command fails. SIGNOFF_FLAGS=--release applies the release bars.
+# project's own checks, the proof against release 1.2 and the bad-input tests, which
+# all run even when the command fails. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: handoff
@@ -335,6 +335,7 @@ signoff: handoff
 	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory equiv_release equiv_release-negative || status=1; \
 	$(MAKE) --no-print-directory eco-negative eco-negative-change || status=1; \
 	exit $$status
 
