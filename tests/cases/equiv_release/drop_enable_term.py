@@ -13,7 +13,7 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
 def main():
-    netlist, faulty = sys.argv[1:3]
+    netlist, faulty, expected = sys.argv[1:4]
     with open(netlist) as file:
         text = file.read()
     print(f"drop_enable_term: read {netlist}, {len(text)} bytes")
@@ -21,9 +21,12 @@ def main():
     # Map every output net of a two-input AND or OR to its cell
     drivers = {}
     gates = []
+    clocked = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         pins = dict(PIN.findall(body))
+        if "DFF" in cell and "CLK" in pins:
+            clocked.setdefault(pins["CLK"], []).append(name.lstrip("\\"))
         if TERM_CELLS.match(cell) and "Y" in pins:
             drivers[pins["Y"]] = (cell, name, pins)
         elif cell == GATE_CELL and INFERRED.match(name):
@@ -56,6 +59,17 @@ def main():
         file.write(text)
     print(f"drop_enable_term: {name} enable {enable} = {cell} {driver} (A {kept}, B {dropped}); now A alone")
     print(f"drop_enable_term: wrote {faulty}")
+
+    # List the registers behind the gate, the only ones whose loads change
+    registers = sorted(clocked.get(pins.get("GCLK"), []))
+    if not registers:
+        print(f"drop_enable_term: FAIL, no register behind {name}")
+        return 1
+    with open(expected, "w") as file:
+        file.write(f"# Registers behind {name}, written by drop_enable_term.py\n")
+        for register in registers:
+            file.write(re.escape(register) + "\n")
+    print(f"drop_enable_term: {len(registers)} registers behind {name}, listed in {expected}")
     return 0
 
 
