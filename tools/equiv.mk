@@ -127,14 +127,26 @@ equiv_release_netlist: $(RELEASE_RUN)/job.yaml
 
 # Bad inputs of the proof against release 1.2
 
-# Drive one inferred gate's enable from a single term of its logic. The proof
-# must end with a difference (exit 1), not with no answer.
+# Each bad input must make the second job find a difference, and every point
+# that it names must lie behind the fault. The checker ends with exit 1, or
+# with exit 2 (unmatched registers) where the broken gate has no partner by
+# name in the release's netlist; no other end counts.
+define release_negative
+	@echo "equiv_release-negative: proof of $(3), which must fail"
+	@$(MAKE) --no-print-directory equiv_release_synth
+	@if $(MAKE) --no-print-directory equiv_release_netlist RELEASE_NETLIST=$(1) RELEASE_RUN=$(2); then \
+	  echo "equiv_release-negative: FAIL, the proof passed $(3)"; exit 1; fi
+	@python3 tools/equiv_difference.py $(2)/out/report.json $(4) equiv_release-negative
+endef
+
 RELEASE_NEGATIVE := $(EQUIV_BUILD)/release_negative
 
+# Drive one inferred gate's enable from a single term of its logic
 equiv_release-negative: $(RELEASE_NETLIST)
 	@mkdir -p $(RELEASE_NEGATIVE)/gate
-	@python3 tests/cases/equiv_release/drop_enable_term.py $(RELEASE_NETLIST) $(RELEASE_NEGATIVE)/gate/$(DESIGN).v
-	$(call release_negative,$(RELEASE_NEGATIVE)/gate/$(DESIGN).v,$(RELEASE_NEGATIVE)/gate/run,a netlist with a gate enable missing a term)
+	@python3 tests/cases/equiv_release/drop_enable_term.py $(RELEASE_NETLIST) $(RELEASE_NEGATIVE)/gate/$(DESIGN).v \
+	  $(RELEASE_NEGATIVE)/gate/expected.txt
+	$(call release_negative,$(RELEASE_NEGATIVE)/gate/$(DESIGN).v,$(RELEASE_NEGATIVE)/gate/run,a netlist with a gate enable missing a term,$(RELEASE_NEGATIVE)/gate/expected.txt)
 
 # Synthesize the new RTL with one enable written wrong, which the proof
 # against the new RTL cannot see
@@ -147,14 +159,4 @@ equiv_release-negative-rtl:
 	@patch -s -p1 -d $(RELEASE_BAD_RTL) --batch --fuzz=0 < tests/cases/equiv_release/bank_enable.patch
 	@$(MAKE) --no-print-directory FLOW_BUILD=$(RELEASE_BAD_RTL)/flow RTL_FILES='$(addprefix $(RELEASE_BAD_RTL)/,$(RTL_FILES))' \
 	  $(RELEASE_BAD_RTL)/flow/synth/$(DESIGN).v
-	$(call release_negative,$(RELEASE_BAD_RTL)/flow/synth/$(DESIGN).v,$(RELEASE_BAD_RTL)/run,the netlist of RTL with a wrong enable)
-
-define release_negative
-	@echo "equiv_release-negative: proof of $(3), which must fail"
-	@$(MAKE) --no-print-directory equiv_release_synth
-	@if $(MAKE) --no-print-directory equiv_release_netlist RELEASE_NETLIST=$(1) RELEASE_RUN=$(2); then \
-	  echo "equiv_release-negative: FAIL, the proof passed $(3)"; exit 1; fi
-	@if [ "$$(cat $(2)/out/exit 2>/dev/null)" != 1 ]; then \
-	  echo "equiv_release-negative: FAIL, the proof of $(3) ended without a difference (exit $$(cat $(2)/out/exit 2>/dev/null))"; exit 1; fi
-	@echo "equiv_release-negative: PASS, the proof found $(3) not equivalent"
-endef
+	$(call release_negative,$(RELEASE_BAD_RTL)/flow/synth/$(DESIGN).v,$(RELEASE_BAD_RTL)/run,the netlist of RTL with a wrong enable,tests/cases/equiv_release/bank_enable.expected)
