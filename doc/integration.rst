@@ -142,6 +142,8 @@ What equivalence and the crossing check cover
 
 Equivalence of the netlists with the RTL is proved in functional mode only, with ``scan_en`` and ``scan_mode`` held at 0 and ``scan_out`` not compared. The scan chains are checked by the project's shift simulation instead. The sign-off command's crossing check covers every crossing inside the block (the pause synchronizer, the qualified class enables and quanta, the paused levels into core and the reset synchronizers) and holds each to its listed scheme. Crossings on the chip side of the pins are yours to check.
 
+The synthesized netlist is also proved against the function of release 1.2 (``make equiv_release``), because the proofs above compare the layout with the current RTL and so cannot see a clock gate enable written wrong into that RTL. The reference is the release RTL with its STATUS patch, kept in ``tests/fixtures/release_1_2``. Every clock gate is read as the load enable of the flops behind it, both the bank and class gates of the release and the gates that synthesis infers, so the proof shows that every register loads the same value in every cycle. It does not cover glitches on the gated clocks, the latch inside each gate (its enable must settle before the clock rises, which the timing checks cover), shift mode, in which ``scan_en`` opens every gate, or what a gate passes before its first rising edge after power-up. The proof runs in two steps through a netlist that synthesis builds from the release copy, and the placed netlist is tied to it only through the current RTL.
+
 Open items
 ----------
 
