@@ -27,6 +27,7 @@ r18    2891b87  views          not timed  not timed  not timed    not run    not
 r19    1fc9545  ECO sign-off   +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   STATUS parked flags in metal alone; 7 masks; recorded
 r20    3335ac0  release        +4.8       0          +6.4 (SS)    0          0        16,335 um2 cells   fresh clone, --release: base and ECO SIGNOFF PASS, exit 0
 r21    3335ac0  power          not timed  not timed  not timed    not run    not run  16,335 um2 cells   power window; 138.6 mW within it
+r22    1e10b93  proof          not timed  not timed  not timed    not run    not run  11,137 um2 cells   release 1.2 proof in two steps; direct proof no answer
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
