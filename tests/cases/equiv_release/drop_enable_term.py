@@ -25,7 +25,7 @@ def main():
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         pins = dict(PIN.findall(body))
-        if "DFF" in cell and "CLK" in pins:
+        if ("DFF" in cell or cell.startswith("SDF")) and "CLK" in pins:
             clocked.setdefault(pins["CLK"], []).append(name.lstrip("\\"))
         if TERM_CELLS.match(cell) and "Y" in pins:
             drivers[pins["Y"]] = (cell, name, pins)
