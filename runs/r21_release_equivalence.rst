@@ -36,7 +36,7 @@ Desc fetch and count gates added (796 gates)   14 s         10 s         equival
 
 The placed netlist of the second design was proved against the new RTL in 16 s with the gates read as cells, and the synthesized netlist in 16 s.
 
-The second step was also tried on the placed netlist. It ended without an answer in 29 s, with 1,521 points resting on registers that have no partner by name (the 104 spare flops among them), so the proof takes the synthesized netlist, whose registers all pair.
+The second step was also tried on the placed netlist. It ended without an answer in 29 s, with 1,521 points resting on registers that have no partner by name (the unpaired registers include the 104 spare flops and the clock gates), so the proof takes the synthesized netlist, whose registers all pair.
 
 Bad inputs
 ----------
