@@ -1,4 +1,4 @@
-r21: the gated netlist against release 1.2
+r22: the gated netlist against release 1.2
 ==========================================
 
 Release 1.3 replaces the bank and class clock gates of the RTL by plain load enables and lets synthesis infer clock gates for register groups of 8 bits and up. The proofs of the layout against the RTL compare it with the new RTL only, so the synthesized netlist was also proved against release 1.2's RTL with its STATUS patch, with every clock gate read as the load enable of its flops and ``scan_en`` and ``scan_mode`` held at 0.
