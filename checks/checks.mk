@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -112,6 +112,13 @@ checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-mi
 extract-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/extract.log extract env CHECK_DEF=tests/cases/extract/unrouted.def \
 	  CHECK_SPEF=$(NEGATIVE)/unrouted.spef $(CHECK_RUN) checks/extract.tcl
+
+# Clock tree cells, leaves and power, and no clock gate behind another
+tree_table: $(CHECK_DEF)
+	@python3 checks/tree_table.py $(CHECK_DEF) $(wildcard $(POWER_RUN)/power/instances.tsv)
+
+tree_table-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/tree_table.log tree_table python3 checks/tree_table.py tests/cases/tree_table/nested_gate.def
 
 slvt_share-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/slvt_share.log slvt_share env CHECK_DEF=tests/cases/slvt_share/mostly_slvt.def \

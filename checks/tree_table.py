@@ -20,8 +20,16 @@ def is_tree_cell(name):
     return master.startswith(("BUF", "INV", "ICG")) and ("clk" in name or "clockgate" in name or master.startswith("ICG"))
 
 fanout = {}
+input_net = {}
+net_driver = {}
 for block in nets_text.split("\n    - ")[1:]:
     pins = re.findall(r"\( (\S+) (\S+) \)", block.split("\n      +")[0].split(" + ")[0])
+    name = block.split()[0]
+    for inst, pin in pins:
+        if pin in ("A", "CLK"):
+            input_net[inst] = name
+        elif pin in ("Y", "GCLK"):
+            net_driver[name] = inst
     drivers = [inst for inst, pin in pins if pin in ("Y", "GCLK") and is_tree_cell(inst)]
     if len(drivers) != 1:
         continue
@@ -52,7 +60,24 @@ if len(sys.argv) > 2:
 
 print(f"tree cells {len(fanout)}, leaves {len(leaves)}, registers and gates on leaves {sum(leaves)}, "
       f"mean leaf fanout {sum(leaves) / max(1, len(leaves)):.1f}, largest {max(leaves, default=0)}")
+# Follow each gate's clock back to a port and count the gates that lie behind another
+nested = 0
+for inst in fanout:
+    if not masters[inst].startswith("ICG"):
+        continue
+    net = input_net.get(inst)
+    while net in net_driver:
+        driver = net_driver[net]
+        if masters.get(driver, "").startswith("ICG"):
+            nested += 1
+            break
+        net = input_net.get(driver)
+gates = sum(1 for inst in fanout if masters[inst].startswith("ICG"))
+print(f"clock gates {gates}, behind another gate {nested}")
+if nested:
+    print("tree_table: FAIL, a clock gate lies behind another gate")
 print(f"{'cell':12s} {'count':>6s} {'mW':>8s}")
 for kind, count in sorted(kinds.items()):
     print(f"{kind:12s} {count:6d} {power[kind]:8.3f}")
 print(f"{'all':12s} {len(fanout):6d} {sum(power.values()):8.3f}")
+sys.exit(1 if nested else 0)
