@@ -46,8 +46,13 @@ if {[llength $registers] == 0} {
 
 # take each register's power with the run's activity
 puts "register_clock_power: power with the run's activity"
-foreach inst $registers {
-  set full($inst) [sta::instance_power $inst [sta::cmd_scene]]
+# Take every instance in the run's order, because the power of a register behind a clock
+# gate read differently when the registers were taken alone.
+foreach inst [sta::network_leaf_instances] {
+  set power [sta::instance_power $inst [sta::cmd_scene]]
+  if {[regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $inst ref_name]]} {
+    set full($inst) $power
+  }
 }
 
 # Hold every data, scan and output pin still, keeping its duty, so that only the clock pin
