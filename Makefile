@@ -336,6 +336,6 @@ signoff: handoff
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	$(MAKE) --no-print-directory equiv_release equiv_release-negative || status=1; \
-	$(MAKE) --no-print-directory eco-negative eco-negative-change || status=1; \
+	$(MAKE) --no-print-directory eco_test eco-negative eco-negative-change || status=1; \
 	exit $$status
 
