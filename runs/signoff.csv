@@ -34,19 +34,20 @@ txbuf,bench_single_class_share_pct_latency52,106.67
 txbuf,bench_single_class_share_pct_latency56,105.47
 txbuf,bench_single_class_share_pct_latency64,96
 txbuf,bench_single_class_share_pct_latency80,79.88
-txbuf,cell_area_um2,16335.4
-txbuf,core_area_um2,57177.5
-txbuf,die_area_um2,59321.1
+txbuf,cell_area_um2,14439.8
+txbuf,core_area_um2,53957.5
+txbuf,die_area_um2,56040.4
 txbuf,excepted_endpoints,598
 txbuf,exceptions,17
-txbuf,hold_slack_ns,0.006392
+txbuf,hold_slack_ns,0.006885
 txbuf,max_delays_ns,4.48
+txbuf,own_power_mw,35.4635
 txbuf,period_ns,1.06667
-txbuf,power_mw,136.254
-txbuf,setup_slack_ns,0.00477
-txbuf,synth_cells,86429
-txbuf,timed_endpoints,91121
-txbuf,wire_length_um,1.17345e+06
+txbuf,power_mw,128.628
+txbuf,setup_slack_ns,0.00624
+txbuf,synth_cells,68952
+txbuf,timed_endpoints,93745
+txbuf,wire_length_um,1.12655e+06
 txbuf_eco,bench_all_busy_rate_pct_latency160,121.4
 txbuf_eco,bench_all_busy_rate_pct_latency240,117.67
 txbuf_eco,bench_all_busy_rate_pct_latency270,105.52
