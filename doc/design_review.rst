@@ -200,7 +200,7 @@ The plan for release 1.2 (spare cells in the base layout, then the ``STATUS`` pa
      - ``make signoff`` left the ECO out, so a fresh clone signed off only the base, while the requirements have it rebuild every level to GDS, ECOs included
      - serious
      - ``make signoff`` builds the base, signs it off and runs the own checks, then applies the ECO, signs it off with its own configuration and runs the own checks on the ECO layout, and fails if either fails
-     - The release run from a fresh clone (run r19)
+     - The release run from a fresh clone (run r20)
    * - R20
      - The interface description kept only in eco/: the released block reports parked flags in ``STATUS`` 15:8 while doc/interface.rst said that unused bits read 0, and eco/ may only hold RTL and test patches
      - serious
@@ -216,3 +216,34 @@ The plan for release 1.2 (spare cells in the base layout, then the ``STATUS`` pa
      - serious
      - The spare-cell base is signed off as the frozen design and named by its commit; the README says that every mask changed against 1.1 and that the ECO keeps the base's own upper layers
      - The README's release 1.2 section; the base sign-off (run r17)
+
+Release 1.3 plan
+----------------
+
+The plan for release 1.3 (clock gates in place of hold multiplexers as a new base, with release 1.2's ``STATUS`` field in the RTL) had the same reading before the work started. Nothing was run for it.
+
+.. list-table:: Findings on the release 1.3 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - Power over the whole workload run hides the saving: about 45% of the run is configuration, ramp, drain and counter reads, in which a gated design stops most of its registers and the base does not, so the whole-run figure flatters the gated design against the sustained traffic that sets the chip's budget
+     - serious
+     - Power is judged over the window of the workload run's 12,000 measured cycles (3471.485 to 16275.485 ns), the same times for both bases, since their function is the same cycle for cycle; the whole-run figure is reported beside it
+     - Run r21 (release 1.2's base in the window and over the whole run) and run r24 (the new base in both); ``make power_window`` fails when the bench's window moves
+   * - R24
+     - The proofs of the layout compare it with the new RTL, so a gate written with a wrong enable into the RTL passes them, and the bench cannot change
+     - serious
+     - A proof of the new synthesized netlist against release 1.2's RTL with its ``STATUS`` patch (a committed copy, regenerated from release 1.2's commit), with ``scan_en`` and ``scan_mode`` at 0 and every gate read as a load enable, in CI and in ``make signoff``
+     - Run r22: ``make equiv_release`` passes, and fails on a netlist copy with one gate's enable missing a term and on an RTL copy with a write queue entry's enable missing a term
+   * - R25
+     - A gate under the bank or class gates puts two gate delays (42 to 66 ps each at SS) on the clock path, against 42.9 ps of insertion headroom
+     - serious
+     - The bank and class gates leave the RTL, their enables become part of each register's own, synthesis puts no gate behind a gate of the RTL, and layout lets each gate drive its registers itself, with the trees balanced against the gates
+     - The clock tree check's insertion (307.8 ps at SS, run r24) and the tree report (``checks/tree_table.py``: every gate's clock pin on a tree net from a clock port)
+

@@ -8,7 +8,7 @@ Figures that depend on the layout come from sign-off run |final_run| (the layout
 Hand-off views
 --------------
 
-Release 1.2 is the base layout with spare cells and, on it, one change made in metal alone (the ``STATUS`` parked flags, interface description, section Global registers). The ECO layout is the one that you integrate. Its LEF, constraints, pins and clock trees are the base's, and its timing models differ from the base's by the new loads on the registers that the change reads (at SS, ``axi_arready`` leaves up to 34.8 ps later at the largest load of its table, ``axi_rdata[9]`` and ``axi_rdata[15]`` up to 10.4 ps), so take the models in views/eco. ``make eco_views`` writes them and ``make publish_eco_views`` copies them there.
+Release 1.3 is a new layout of the block with clock gates in place of most hold multiplexers and release 1.2's ``STATUS`` parked flags in the RTL (interface description, section Global registers). Its die is smaller, so its LEF, pins, timing models, spare map and every mask are new, and its function is release 1.2's.
 
 ``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
 
@@ -16,19 +16,15 @@ Release 1.2 is the base layout with spare cells and, on it, one change made in m
 File                                Committed   Content
 =================================== =========== ===============================================================
 views/txbuf.lef                     yes         Abstract: size, pins, and obstructions over every layer in use
-views/eco/txbuf_slow.lib            yes         Timing model of the ECO layout at SS (0.63 V, 100 C)
-views/eco/txbuf_fast.lib            yes         Timing model of the ECO layout at FF (0.77 V, 0 C)
-views/txbuf_slow.lib                yes         Timing model of the base layout at SS
-views/txbuf_fast.lib                yes         Timing model of the base layout at FF
+views/txbuf_slow.lib                yes         Timing model at SS (0.63 V, 100 C)
+views/txbuf_fast.lib                yes         Timing model at FF (0.77 V, 0 C)
 views/txbuf_spares.csv              yes         Spare cells: instance, cell, place and clock
 views/txbuf_func.sdc                yes         Functional constraints as read on the final layout
 views/txbuf_shift.sdc               yes         Scan shift constraints as read on the final layout
 views/manifest.txt                  yes         Size and SHA-256 of each view above and below, and the commit they come from
-build/eco/patched.gds               no          Layout of the ECO, with the memory macros as empty cells of their LEF size
-build/eco/txbuf.v                   no          Netlist of the ECO layout without fill, decap and tap cells
-build/eco/checks/parasitics/\*.spef no          Parasitics of the ECO layout's DEF, extracted with the kit's one rule set for SS and FF alike
-build/flow/final/txbuf.gds          no          Layout of the base, without the ECO
-build/flow/final/txbuf.v            no          Netlist of the base
+build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
+build/checks/parasitics/\*.spef     no          Parasitics of the routed DEF, extracted with the kit's one rule set for SS and FF alike
+build/flow/final/txbuf.v            no          Netlist without fill, decap and tap cells
 doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes at SS and FF
 =================================== =========== ===============================================================
 
@@ -37,11 +33,11 @@ Each timing model is written in a session of its own, with only its corner's lib
 Placement
 ---------
 
-The die is 192.726 um wide and 307.8 um high. Place the block in orientation R0 or MY. Both keep the reserved M7 tracks vertical and the AXI4-Lite port on the north edge. MY mirrors the block about its vertical axis, so the host port lies on the east edge and the lanes on the west edge. Rotations by 90 degrees are not allowed, because the NoC links must cross the block from north to south on M7. MX and R180 are not covered by the block's checks.
+The die is 187.326 um wide and 299.16 um high. Place the block in orientation R0 or MY. Both keep the reserved M7 tracks vertical and the AXI4-Lite port on the north edge. MY mirrors the block about its vertical axis, so the host port lies on the east edge and the lanes on the west edge. Rotations by 90 degrees are not allowed, because the NoC links must cross the block from north to south on M7. MX and R180 are not covered by the block's checks.
 
 Every third M7 track of the block is reserved for the NoC links, and the abstract leaves those tracks open while it blocks the rest of M7 and all of M1 to M6, M8 and M9 over the whole die. Put the block's origin where its reserved tracks fall on the chip's NoC tracks. With the chip's NoC tracks at ``x = t + 0.192 k`` um, an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um, and an MY instance at ``x = t - 0.134`` um plus a multiple of 0.192 um. The block's M7 tracks then lie on the chip's 0.064 um grid as well. Keep your own cells and wires out of the block except the NoC links on the reserved tracks, and keep a placement halo of 2.16 um around it, the block's own core margin, so that your rows and taps end clear of its edge.
 
-The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The AXI4-Lite pins sit at the east end of the north edge and the scan pins at the east end of the south edge, over the logic strip beside the macro rows, so the NoC links cross the rest of both edges clear of pins. Every input and output other than the lanes and the clocks drives or is driven by one buffer placed within 4.7 um of its pin (run |final_run|, the farthest cell from a pin as the final stage reports it), so each pin shows one cell to your driver or load. The table below gives the pins by edge, and the abstract gives the exact place of each bit.
+The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The AXI4-Lite pins sit at the east end of the north edge and the scan pins at the east end of the south edge, over the logic strip beside the macro rows, so the NoC links cross the rest of both edges clear of pins. Every input and output other than the lanes and the clocks drives or is driven by one buffer placed within 9.4 um of its pin (run |final_run|, the farthest cell from a pin as the final stage reports it), so each pin shows one cell to your driver or load. The table below gives the pins by edge, and the abstract gives the exact place of each bit.
 
 Pins
 ~~~~
@@ -125,7 +121,7 @@ Test
 
 The block has 16 scan chains of scan flops, stitched by placement, and none mixes clock domains. The chain table above gives each chain's clock, length and ports. The scan flops have only an inverted output, so a chain inverts its data where it holds an odd number of flops and inverters, and the project's shift simulation (``make scan_shift``) flushes every chain through the routed netlist.
 
-To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1 and drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz from one timebase, so the three clocks are synchronous then. It holds every reset deasserted. Scan mode routes the raw resets past their synchronizers, and the clock gates per class (8) and per bank (4) take ``scan_en`` on their test enable, so every flop shifts. For capture the tester lowers ``scan_en``, keeps ``scan_mode`` at 1 and pulses the clocks at the shift frequency. Capture is not a timed mode of its own: its paths are the functional ones, timed at 937.5 MHz with ``scan_mode`` at 0, except those through the reset bypass, so keep capture at 100 MHz. The functional ports carry nothing while the tester works, and the neighbours must ignore them.
+To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1 and drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz from one timebase, so the three clocks are synchronous then. It holds every reset deasserted. Scan mode routes the raw resets past their synchronizers, and every clock gate takes ``scan_en`` on its test enable, so every flop shifts. For capture the tester lowers ``scan_en``, keeps ``scan_mode`` at 1 and pulses the clocks at the shift frequency. Capture is not a timed mode of its own: its paths are the functional ones, timed at 937.5 MHz with ``scan_mode`` at 0, except those through the reset bypass, so keep capture at 100 MHz. The functional ports carry nothing while the tester works, and the neighbours must ignore them.
 
 Power
 -----
@@ -151,13 +147,13 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-.. |final_run| replace:: r19
-.. |layout_commit| replace:: 6933146, the base layout of commit 5d3d773 with the ECO
-.. |block_ir_drop| replace:: 1.76%
-.. |chip_ir_share| replace:: 1.24%
-.. |insertion_delay| replace:: 288.5 ps
-.. |own_insertion| replace:: 307.1 ps
+.. |final_run| replace:: r24
+.. |layout_commit| replace:: 2b45a40
+.. |block_ir_drop| replace:: 1.78%
+.. |chip_ir_share| replace:: 1.22%
+.. |insertion_delay| replace:: 287.9 ps
+.. |own_insertion| replace:: 307.8 ps
 .. |model_agreement| replace:: 0.9 ps
-.. |hold_margin| replace:: +6.4 ps at a lane output at SS, and +10.0 ps at FF
-.. |workload_power| replace:: 136.3 mW
-.. |workload_leakage| replace:: 1.53 mW
+.. |hold_margin| replace:: +6.9 ps at a lane output at SS, and +9.8 ps at FF
+.. |workload_power| replace:: 128.6 mW in the sustained window of the run (126.7 mW over the whole run)
+.. |workload_leakage| replace:: 1.51 mW

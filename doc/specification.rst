@@ -103,7 +103,7 @@ The lane window follows from the 483 ps requirement. The lane clock rises half a
 Resets
 ~~~~~~
 
-Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. Every clock gate is forced open while its domain is in reset, so gated registers see the reset. Every ready or acknowledge output is low while the logic behind it is in reset.
+Each reset pin is asynchronous. It is synchronized in its own domain by three flops, for assertion and release alike, so no neighbour sees an edge at an arbitrary time, and it reaches the logic, the clock gates and the ready outputs only through that synchronizer. Functional registers use synchronous reset, because no ASAP7 scan flop has an asynchronous one. A clock gate in front of registers with a reset is open while its domain is in reset, so those registers see the reset. A gate in front of registers without a reset follows their load enable alone. Every ready or acknowledge output is low while the logic behind it is in reset.
 
 ================ ============== ============================================================================
 Reset            Minimum        What it does alone
@@ -127,14 +127,40 @@ Reset            Minimum        What it does alone
                                 with the reset of the host bridge, at power-up.
 ================ ============== ============================================================================
 
-The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates forced open, and margin. A ready output stays low at every edge at which its logic samples reset, and rises no earlier than the third rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost. Statistics counters and ``STALE`` are core registers, so a configuration reset alone keeps them. The epoch is cleared by ``por_n`` and toggled by the end of the core reset that comes with it, so the first epoch after power-up is 1.
+The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates in front of reset registers open, and margin. A ready output stays low at every edge at which its logic samples reset, and rises no earlier than the third rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost. Statistics counters and ``STALE`` are core registers, so a configuration reset alone keeps them. The epoch is cleared by ``por_n`` and toggled by the end of the core reset that comes with it, so the first epoch after power-up is 1.
 
 With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
 
 Modes
 ~~~~~
 
-In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1 and the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz. The scan chains (16, stitched by placement) never mix clock domains: chains 0 to 12 are on ``core_clk``, 13 and 14 on ``cfg_clk`` and 15 on ``rx_clk``. The tester holds every reset deasserted while it shifts, and the functional ports carry nothing then. The clock gates per class (8) and per bank (4) take ``scan_en`` on their test-enable pin.
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1 and the tester drives ``core_clk``, ``cfg_clk`` and ``rx_clk`` at 100 MHz. The scan chains (16, stitched by placement) never mix clock domains: chains 0 to 12 are on ``core_clk``, 13 and 14 on ``cfg_clk`` and 15 on ``rx_clk``. The tester holds every reset deasserted while it shifts, and the functional ports carry nothing then. Every clock gate takes ``scan_en`` on its test-enable pin, so each chain shifts through its gated flops.
+
+Clock gates
+~~~~~~~~~~~
+
+A register that keeps its value in most cycles is clocked through a clock gate instead of feeding its output back through a hold multiplexer, because an ASAP7 scan flop has no enable pin and its clock pin draws power in every cycle that it is clocked. Synthesis puts a gate (``ICGx1``, sized later by layout) on every group of 8 bits or more that shares a load enable, with at most 16 registers behind one gate. Where a register's enable includes its synchronous reset, synthesis leaves it alone, because the reset reaches the logic through the synchronizer's fixed bypass cell. The RTL gates the larger of those groups itself through ``txb_icg``:
+
+======================================= ========================================== =====
+Registers                               Gate opens for                             Gates
+======================================= ========================================== =====
+Statistics counters, by kind and class  The counted event of that class, or reset  49
+Frame records' read counts, by class    An open, issue or completion of the class  8
+Settings, by class, and the global ones A write to them, or reset                  9
+Descriptor indexes and read records     Any event that moves them, or reset        8
+Descriptor beat register (512 bits)     A stored descriptor beat                   1
+======================================= ========================================== =====
+
+The netlist of synthesis holds 871 gates (796 inferred and 75 from the RTL), with 16,173 of its 21,162 registers behind them. The bank and class gates of earlier releases are gone: their enables became part of each register's own enable, which synthesis gates from the ungated clock, and synthesis puts no gate behind a gate of the RTL, so no more than one gate lies between a clock port and a register.
+
+The width of 8 bits follows from the power figures of the window (section Power). A register's clock pin draws 0.75 uW when it is clocked in every cycle, a hold multiplexer about 0.09 uW, and a gate as laid out (``ICGx4``) 0.89 uW. The enables of the gated groups are active in 18% of the window's cycles on the bit-weighted mean, so a group of 2 bits already pays for its gate. The limit of 8 keeps the number of gates, each a sink of the clock tree with an enable wire of its own, near the number of leaf clusters, and a group of 8 returns about five times its gate's power.
+
+These registers keep their multiplexers:
+
+- 1,071 bits whose enables synthesis found late against the gate's earlier clock: the aligner's beat, held and output words. Their enables follow the host completion handshake and the banks' ready in the same cycle, and they are active in 99.6% of the window's cycles, so a gate would save nothing there.
+- About 1,000 bits in small registers, most with a synchronous reset (pause timers, page list tails, head slots and indexes, the high half of a statistics read, tag and read flags), which synthesis leaves alone for the reason above or finds in groups under 8 bits (128 bits), and which are too narrow for a gate of the RTL each.
+
+Each gate takes ``scan_en`` on its test enable, so every chain shifts through its gated flops. Layout moves the test enable of the inferred gates, which synthesis ties low, onto ``scan_en``. A gate in front of registers with a reset is open while its domain's reset is asserted. The lane output registers, the forwarded lane clocks and the reset and crossing synchronizers have no load enable and no gate. Each gate's enable meets its setup at SS against the gate's clock, which arrives ahead of its registers' clock by the gate's own delay; the sign-off command times the gates' enable pins as it times register inputs. Layout copies a gate for every cluster of up to 16 of its registers within 15 um of each other and places each copy at its cluster's centre (section Clock trees), so no gate drives registers spread over the band.
 
 Memories
 --------
@@ -257,28 +283,28 @@ Floorplan
 
 Two rows of four 256x256 macros sit at the north and south core edges with the logic band between them. Each bank's two macros face each other across a 10 um channel, mirrored so that their pins face the channel and their clock and control pins lie next to the band (north row: low half R180, high half MX; south row: low half MY, high half R0), and the two bank pairs of a row stand 7 um apart. Channels and gaps narrower than 14 um carry a hard placement blockage and only routing. Soft blockages at the four channel mouths keep the mouths from crowding. The descriptor and tag memories sit at the band's west edge near the fetch logic, and the page-list memory at its east edge near the scheduler.
 
-The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6:
+The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6. Release 1.3 derived it again from the gated netlist, which is 1,655 um2 smaller, so the core is 5.4 um narrower and 8.6 um lower than release 1.2's (192.726 x 307.8 um), with every interface on its edge in the same order:
 
 =============================================== ==============
 Quantity                                        Value
 =============================================== ==============
-Cell area of the scan netlist                   14,333.9 um2
-Free area needed at 52%                         27,565 um2
+Cell area of the scan netlist                   12,679.4 um2
+Free area needed at 52%                         24,383 um2
 Macro rows with channels, gaps and halos        27,874 um2
 Register files with halos                       1,325 um2
-Core area                                       56,764 um2
-Core width, square root of area over 1.6         188.406 um
-Core height, north row on its pin tracks        303.48 um
+Core area                                       53,582 um2
+Core width, square root of area over 1.6         183.006 um
+Core height, north row on its pin tracks        294.84 um
 Aspect ratio                                    1:1.611
-Die                                             192.726 x 307.8 um
+Die                                             187.326 x 299.16 um (56,040 um2)
 =============================================== ==============
 
 .. image:: images/txbuf_placed.png
    :alt: Placed txbuf, macro rows north and south, logic band and east strip
 
-The picture shows the placed layout of run r08, before the clock tree.
+The picture shows the placed layout of run r24, before the clock tree.
 
-The macro rows are 160 um wide, so the remaining 28.4 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.3%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
+The macro rows are 160 um wide, so the remaining 23.0 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.4%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
 
 Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge, both at the east end over the logic strip beside the macro rows. Every port other than the lanes and the clocks has its own buffer, placed beside its pin and held there while the placer shortens wires, so that the timing models see one cell input at each pin. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
 
@@ -297,7 +323,7 @@ A register file draws its 2 mW through its M4 supply rows, and the block's M5 st
 Clock trees
 -----------
 
-The core and configuration trees are built together and balanced to each other within 8 ps, because their registers exchange data as synchronous paths. The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. The 12 clock gates keep their subtrees. Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
+The core and configuration trees are built together and balanced to each other within 8 ps, because their registers exchange data as synchronous paths. The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. Each clock gate drives its registers itself, as a leaf buffer would. Before the trees are built, every gate is copied for each cluster of up to 16 of its registers that lie within 15 um of each other, each copy goes to the centre of its cluster, and all gates are sized to ``ICGx4``, so the 871 gates of synthesis become 1,353. The trees are then built from the clock ports alone, and the tree builder balances them against the gates' own delay. A gate with a tree of its own behind it had put up to 150 ps between the gate and its last register, and trees built on gated nets apart from the ports were not balanced at all (run r23). The tree of run r24 holds 498 buffers and 1,353 gates, and the clock tree check reads 43.0 ps of skew and 307.8 ps of insertion delay at SS (release 1.2: 1,134 buffers and 12 gates, 30.9 and 307.1 ps). Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
 
 The project's clock tree check measures skew and insertion delay over every register and macro clock pin of ``core_clk`` and ``cfg_clk``, at SS, TT and FF and in both modes, from extracted parasitics. A sink's arrival is the mean of its early and late arrival, so the 5% derate is left out, and insertion counts from the clock port with its driving cell. The lane table takes lane-to-lane clock skew as the latest late arrival less the earliest early one, with the derate and no credit, and the lane clock's high and low times less the duty-cycle error of ``core_clk``. The constraints set no slew limit of their own on clock paths, so the project has no clock slew check; the sign-off command's electrical check holds every pin, clock pins included, to the libraries' slew limits.
 
@@ -332,17 +358,70 @@ The mix follows the changes that this RTL is most likely to need after sign-off:
 
 The combinational spares have their inputs on the group's tie cell and their outputs open, are placed fixed and are marked ``dont_touch``, so that repair leaves them alone. The spare flops have their data input tied low, their clock pin on the clock of the flops around them (``core_clk`` or ``cfg_clk``, whichever has more flops within 12.5 um of the group), so that the tree builder gives them a leaf like any other sink, and their scan pins stitched into the chains of that clock by location. A flop taken by a change keeps its clock and full scan. The flops are not marked ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink. The spares come in after the first global placement, so the starting utilization is measured without them.
 
-The base layout of run r17 holds 56 groups, 1,008 spare cells of 123.3 um2, which is 0.76% of the design's own 16,205 um2 of cells (without spares, taps, fill and decaps). 99.45% of the logic cells lie within 16 um of a group, and the farthest, a hold buffer at the west edge, lies 21.3 um away. One grid point at the south edge of the band found no free place.
+The layout of run r24 holds 46 groups, 828 spare cells of 101.3 um2, which is 0.71% of the design's own 14,331 um2 of cells (without spares, taps, fill and decaps). 95.52% of the logic cells lie within 16 um of a group, and the farthest, a hold buffer, lies 24.4 um away. Four grid points found no free place within 8 um, two beside the tag and descriptor memories (at 27.2, 89.7 and 27.2, 189.7 um) and two at the edge of the north macro row (at 39.7, 214.7 and 114.7, 214.7 um), against one in release 1.2, whose larger core left more room beside the blockages. Release 1.2's layout (run r17) held 56 groups, 1,008 cells, 0.76% of its cell area, with 99.45% of the logic cells within 16 um.
 
 ``make spare_map`` writes the map of every spare cell (instance, cell, place and clock) from the routed layout to ``views/txbuf_spares.csv``, and reports the group count, the spares' share of the cell area and how far the logic cells lie from the nearest group. The picture shows the placed layout with the groups marked.
 
 .. image:: images/txbuf_spares.png
    :alt: Placed txbuf with the spare cell groups marked
 
+Power
+-----
+
+Power is judged over the sustained part of the testbench's ``workload`` run, the 12,000 core cycles over which the run measures line rate, from 3471.485 to 16275.485 ns of the netlist simulation. ``checks/power_window.sh`` derives these times from a run of the unchanged bench on the RTL, built and seeded as the sign-off command's activity run, and ``signoff/txbuf.toml`` gives them to the power check. The rest of the run is configuration, the ramp to 200 frames, the drain and the counter reads, in which a gated design stops most of its registers and an ungated one does not, so a figure over the whole run would flatter the gates. Both figures are given. The function is the same cycle for cycle in releases 1.2 and 1.3, so the same times serve both.
+
+The design's own cells are the power figure less the macros'. Each 256x256 macro is counted at 6 mW and each register file at 2 mW on top of its Liberty power, as the specification's limits give, and the macros' Liberty models draw clock-pin power whether or not the macro is selected, so no saving is taken from gating a macro's clock. The goal is at least 20% below release 1.2's base in the window, at most 36.579 mW.
+
+============================ ==================== ==================== ==========
+Figure, mW                   Release 1.2 (r21)    Release 1.3 (r24)    Change
+============================ ==================== ==================== ==========
+``power_mw``, window         138.581              128.628              -9.953
+Own cells, window            45.724               35.464               -22.4%
+``power_mw``, whole run      136.254              126.677              -9.577
+Own cells, whole run         43.567               33.707               -22.6%
+Leakage, window              1.531                1.507
+============================ ==================== ==================== ==========
+
+``make power_table`` splits a power run by kind and by unit. The clock pin share of the registers is estimated by a second session with the run's activity, in which every data, scan and output pin of every register is held still, so that what each register still draws is its clock pin's internal power. In the window:
+
+==================================  ============  ============  ============  ============
+Kind                                1.2 cells     1.2 mW        1.3 cells     1.3 mW
+==================================  ============  ============  ============  ============
+Register clock pins (estimated)     21,162        15.878        21,162        7.643
+Register data                                     5.441                       6.764
+Clock tree buffers and clock gates  1,154         8.178         1,859         7.397
+Repair buffers and remapped gates   12,975        7.103         10,081        4.485
+Hold buffers                        7,874         2.308         7,139         2.429
+Port buffers                        843           0.332         822           0.416
+Lane scan tap buffers               477           0.165         576           0.190
+Spare cells                         1,008         0.125         828           0.105
+Synthesized logic                   64,705        6.193         46,164        6.037
+Own cells                           110,198       45.724        88,631        35.464
+==================================  ============  ============  ============  ============
+
+The gates halve the registers' clock pin power. The register data row grows by 1.3 mW, because a gated register's clock pin power when its gate is open and the gate's own enable logic now count as data in the split, and the hold multiplexers that fed the outputs back are gone from the synthesized logic. The clock tree draws less although it holds 1,353 gates, because the gates replace most leaf buffers and switch only when open. Repair buffers fall with the smaller core and the 13,988 multiplexers that no longer load the registers' outputs. By unit, in the window:
+
+===================  ==========  ==========  ===========================================================
+Unit                 1.2 mW      1.3 mW      Registers behind a gate in 1.3
+===================  ==========  ==========  ===========================================================
+u_bank0 to u_bank3   13.103      9.429       Queue entries and read registers, each entry on its own gates
+u_aligner            7.612       7.889       The skid word only: the other word enables are late and active in 99.6% of cycles
+u_egress             7.595       7.147       None: the lane registers load every cycle
+clock tree           8.103       7.173
+u_desc_fetch         2.212       0.842       Beat register, indexes and read records
+u_frame_fetch        2.070       0.619       Frame and next descriptor addresses, lengths and pages
+u_page_mgr           1.640       1.488       Frame records, their counts and the drain snapshots
+u_stats              2.094       0.102       Every counter
+u_regs               0.688       0.177       Settings by class and the global ones
+others               0.606       0.597
+===================  ==========  ==========  ===========================================================
+
+Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
+
 Size
 ----
 
-The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, and each flop brings an inverter (the scan flop has only an inverted output) and a hold multiplexer, so ``WQ_DEPTH`` moves the count by about 6,300 cells a step over the four banks. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern. The reference model's bank schedule (``model/txbuf_ref.py``), with back-to-back frames at egress, one completion word per cycle and a queue that takes a word only when it is not full at the start of the cycle, as ``wr_ready`` is defined, gives these shares of stalled completion cycles:
+The write queues set the size: each entry holds 520 flops (512 data and 8 address) per bank, and each flop brings an inverter (the scan flop has only an inverted output), so ``WQ_DEPTH`` moves the count by about 4,200 cells a step over the four banks, and by about 6,300 in releases before 1.3, whose entries also had a hold multiplexer on each flop. Depth 1 stalls completions at 257-byte frames, where bank 0 is read twice in a row at each frame boundary while writes follow the same pattern. The reference model's bank schedule (``model/txbuf_ref.py``), with back-to-back frames at egress, one completion word per cycle and a queue that takes a word only when it is not full at the start of the cycle, as ``wr_ready`` is defined, gives these shares of stalled completion cycles:
 
 ====== ======== ======== ========
 Length Depth 1  Depth 2  Depth 3
@@ -354,6 +433,8 @@ Length Depth 1  Depth 2  Depth 3
 
 Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fails and depths 2 and 3 never stall. The depth is 2 or 3, whichever gives a cell count nearer 50,000 at the first synthesis.
 
-The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2. The design is far above the estimate of about 50,000 with its sizing parameter at the low end of its accepted range. At the current RTL synthesis gives 86,440 cells with 21,162 registers and 12,791 um2 of cell area, and the routed layout of run r08 holds 108,372 cells once scan, the clock trees, repair and hold buffers are in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800), the descriptor beat and lookahead registers of the fetch units, and the state of eight descriptor reads per class (about 800).
+The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2, the smallest depth that keeps line rate in the accepted range of 1 to 3. The design was far above the estimate of about 50,000 at that depth. Up to release 1.2, synthesis gave 86,440 cells with 21,162 registers and 12,791 um2 of cell area, and the routed layout of run r17 held 110,198 cells once scan, spares, the clock trees, repair and hold buffers were in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800), the descriptor beat and lookahead registers of the fetch units, and the state of eight descriptor reads per class (about 800).
 
-The planned size is therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, for the reasons above. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline was fixed at RTL freeze from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.
+Release 1.3 replaces most hold multiplexers with clock gates (section Clock gates), with the same registers and function. Synthesis gives 68,963 cells with 21,162 registers, 871 clock gates and 11,137 um2 of cell area, and the routed layout of run r24 holds 88,460 cells, 828 spare cells among them, with 14,331 um2 of cells without spares, taps, fill and decaps.
+
+The planned size was therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, and is about 69,000 and 88,000 from release 1.3 on. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline follows from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.

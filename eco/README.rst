@@ -139,30 +139,22 @@ runs ``eco_check`` and ``eco_gds`` on the result. Run r16 gives its figures.
 The release 1.2 change
 ----------------------
 
-Release 1.2 adds the frame fetch's parked flags to ``STATUS`` bits 15:8 (the interface description, section Registers). The frozen design is the base layout with spare cells; its RTL, testbench and scripts stay as they are, and the change lives here:
+Release 1.2 added the frame fetch's parked flags to ``STATUS`` bits 15:8 (the interface description, section Registers) as a change in metal alone on its frozen base layout, with the model, RTL and testbench changes as patches on a copy of the sources. Release 1.3 holds that change in the RTL and is a new layout, so the patches, their make rules and the ECO's sign-off configuration are no longer in the tree; release 1.2's commit (3335ac0) keeps them, and ``make signoff`` there rebuilds the base, applies the change and signs off both. The scripts of the change stay here as the pattern for the next one:
 
 =============================== ==========================================================================
 File                            Role
 =============================== ==========================================================================
-``1_model.patch``               The reference model's and the testbench model's parked flags
-``2_rtl.patch``                 ``txb_regs`` reads ``{16'd0, parked, paused}`` for ``STATUS``, and the top
-                                wires ``parked`` to it
-``3_bench.patch``               The ``pause`` run's ``STATUS`` reads while a frame is parked and after
-``eco.mk``                      ``make eco_source`` applies the patches to a copy in build/eco/source,
-                                ``make eco_synth`` synthesizes the copy as the base is synthesized
-``cones.py``                    Compares the registers' input cones of the base's and the copy's netlists
-``map.tcl``                     Maps the change onto spare cells of the routed base and writes the edited
-                                DEF, the change list and the registers that it patches
-``timing.tcl``                  Times the new paths at SS and FF on the checks' extraction
+``cones.py``                    Compares the registers' input cones of two netlists
+``map.tcl``                     Mapped release 1.2's change onto spare cells of the routed base and wrote
+                                the edited DEF, the change list and the registers that it patched
+``timing.tcl``                  Times the new paths of a change at SS and FF on the checks' extraction
 =============================== ==========================================================================
 
-No tool computes the patch. The cone comparison (``make eco_cones``) lists every register whose input cone differs between the two netlists and fails unless each register that ``map.tcl`` patches is among them. For this change the eight registers ``u_regs.axi_rdata[15:8]`` each read one more register, the parked flag of their class. Synthesis also restructures two cones of the scheduler whose RTL did not change; the comparison lists them, and the ``equiv`` check of the ECO layout proves them equal. ``map.tcl`` then builds, from the nearest free spares, the decode of a pending ``STATUS`` read from the inverted outputs of ``read_address`` and ``read_pending`` (four AND2, three NAND2, three NOR2 and a BUFx4 that drives the select), an INVx2 beside each parked flag, and an AO21 beside each read data register that adds ``select & parked`` to the register's old next state. Each register's D pin moves to its AO21, and the old net ends on the AO21's B input. A pending ``STATUS`` read always loads the read data register, so the result is the changed RTL's next state in every cycle.
+No tool computes the patch. The cone comparison lists every register whose input cone differs between the base's netlist and the changed RTL's, and fails unless each register that the mapping patches is among them. For release 1.2's change the eight registers ``u_regs.axi_rdata[15:8]`` each read one more register, the parked flag of their class. ``map.tcl`` built, from the nearest free spares, the decode of a pending ``STATUS`` read from the inverted outputs of ``read_address`` and ``read_pending`` (four AND2, three NAND2, three NOR2 and a BUFx4 that drives the select), an INVx2 beside each parked flag, and an AO21 beside each read data register that adds ``select & parked`` to the register's old next state. Each register's D pin moved to its AO21, and the old net ended on the AO21's B input.
 
-``make eco_layout`` runs the mapping, the scratch route (up to M3), the splice, the cone comparison, the GDS and ``eco_check``. ``make eco_checks`` runs the project's checks on the patched layout, whose tables are the ones in doc/, and compares them with the base's in build/checks, and ``make eco_timing`` reports the new paths. signoff/txbuf_eco.toml signs the result off with the block's limits, the patched copy as its design and the patched netlist as ``files.synth``. ``make signoff`` runs all of it after the base.
+In release 1.2 the route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3, and laid up to M3 the patch routed with no violation. V3 and M4 still change by one via: the old next-state net ``_079249_`` is laid again as a whole, and its old wiring had a VIA34. The change therefore costs seven masks (M1 to M4, V1 to V3); cutting only the wire to the lost pin instead of the whole net would keep V3 and M4.
 
-The route was first laid up to M4, which changed M1 to M4 and V1 to V3 (the frozen check with every layer listed). M2 runs only horizontally and M3 only vertically, so no route turns with fewer layers than M2 and M3, and laid up to M3 the patch routed with no violation. V3 and M4 still change by one via: the old next-state net ``_079249_`` is laid again as a whole, and its old wiring had a VIA34. The change therefore costs seven masks (M1 to M4, V1 to V3); cutting only the wire to the lost pin instead of the whole net would keep V3 and M4.
-
-``make eco-negative-change`` shows the cone comparison failing on a patched register list that names a register whose cone did not change (``tests/cases/eco/cones_unchanged_register.txt``), and the path timing failing on the base layout, which has no new path.
+``make eco-negative-change`` shows the cone comparison failing on a patched register list that names a register whose cone did not change (``tests/cases/eco/cones_unchanged_register.txt``, the netlist compared with itself), and the path timing failing on the base layout, which has no such path. ``make signoff`` runs it and ``make eco-negative``.
 
 A branch start that the held wiring shuts in (the router reports a pin without an access point) is left out, and the scratch session runs again with the next nearest pin of that net, up to four sessions.
 
