@@ -48,6 +48,13 @@ Hold buffers                        7,874                7,139
 
 The same layout passed the lane table (skew -30.1 to +6.8 ps against -37.0 to +13.0 ps), the sign-off command's slack, electrical and clocks checks, and drew 35.46 mW in its own cells in the window (-22.4%).
 
+Buffers and power recovery
+--------------------------
+
+Release 1.2's base carried 13,311 repair buffers and 7,874 hold buffers. In the last layout, the 7,139 hold buffers stand in 3,941 chains: 1,419 end at macro inputs, which the macros' Liberty holds to up to 50 ps of hold at every corner; 1,027 start at the block's inputs, which the budgets give 0 ps of minimum delay; 881 end at scan inputs between registers on different leaves, against 4,346 before the chains passed the registers of one gate in one run; the rest lie on paths between registers. No chain was found without one of these causes, and the flow's hold margins (20 ps after the tree, 10 ps on the global routes, 5 ps after routing, at the slow corner) are what keep +6 ps of hold at FF after extraction, so they stay. Of the 9,386 repair buffers, 4,004 drive one load, in chains along nets that cross the band, 1,403 drive 20 loads or more, in the fanout trees of the word enables and selects and of the bank write data, which reaches eight queue entries over four banks, and 2,300 span 60 um or more. The gates took 13,988 hold multiplexers off the registers' outputs and the core shrank, which took the repair buffers from 12,975 to 10,081 with the remapped gates.
+
+The stage after routing now gives the setup slack beyond 20 ps back as power (``repair_timing -recover_power 100 -setup_margin 20``), then repairs hold again: in the last layout it resized 7,362 cells, 3,868 to a smaller size and 3,201 to a slower threshold, and 293 to a larger one.
+
 What was not tried
 ------------------
 
