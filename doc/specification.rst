@@ -153,7 +153,7 @@ Descriptor beat register (512 bits)     A stored descriptor beat                
 
 The netlist of synthesis holds 871 gates (796 inferred and 75 from the RTL), with 16,173 of its 21,162 registers behind them. The bank and class gates of earlier releases are gone: their enables became part of each register's own enable, which synthesis gates from the ungated clock, and synthesis puts no gate behind a gate of the RTL, so no more than one gate lies between a clock port and a register.
 
-The width of 8 bits follows from the power figures of the window (section Power). A register's clock pin draws 0.75 uW when it is clocked in every cycle, a hold multiplexer about 0.09 uW, and a gate as laid out (``ICGx4``) 0.89 uW. The enables of the gated groups are active in 18% of the window's cycles on the bit-weighted mean, so a group of 2 bits already pays for its gate. The limit of 8 keeps the number of gates, each a sink of the clock tree with an enable wire of its own, near the number of leaf clusters, and a group of 8 returns about five times its gate's power.
+The width of 8 bits follows from the power figures of the window (section Power). A register's clock pin draws 0.75 uW when it is clocked in every cycle, a hold multiplexer about 0.09 uW, and a gate as laid out (``ICGx4``) 0.89 uW. The enables of the gated groups are active in 18% of the window's cycles on the bit-weighted mean, so a group of 2 bits already pays for its gate. The limit of 8 keeps the number of gates, each a sink of the clock tree with an enable wire of its own, near the number of leaf clusters, and a group of 8 returns about six times its gate's power.
 
 These registers keep their multiplexers:
 
