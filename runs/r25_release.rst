@@ -20,4 +20,4 @@ The record check compared 51 figures with run r24's and found each within 2%. Th
 
 Beside it, ``.ci/run`` from another fresh clone of 956e6ff with an empty home folder passed all six steps in 10.6 minutes: lock, design, bench, coverage and mutants; the flow through placement; the floorplan check; the early constraint check; the proof of the placed netlist; and the proof against release 1.2.
 
-Later commits change only documents.
+Later commits change only documents and the wording of the single-class row of signoff/pending.
