@@ -58,6 +58,6 @@ set_max_delay 1280 -ignore_clock_latency -to [get_ports pause_ack]
 # Bound the paused levels into core
 # Each paused level crosses from its rx_clk flop into a two-flop synchronizer on core_clk.
 # The bound of one core_clk period keeps the wire from eating the synchronizer's settling time.
-set_max_delay 1066.667 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins u_pause.*stage1*/D]
+set_max_delay $rx_core_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins u_pause.*stage1*/D]
 # The two clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_pins u_pause.*stage1*/D]

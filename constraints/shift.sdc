@@ -25,6 +25,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds every reset deasserted while it shifts, and scan mode routes the raw resets past their synchronizers.
 set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n rx_rst_n por_n}]
 
+# Keep the functional bound on the paused levels
+# The levels do not move while the tester shifts, and the bound of the 937.5 MHz mode keeps them timed.
+set rx_core_bound 1066.667
+
 source [file join [file dirname [info script]] common.tcl]
 
 # Budget the scan ports

@@ -1,6 +1,9 @@
 # txbuf sign-off
-include = ["signoff/txbuf.limits.toml", "signoff/txbuf_common.toml"]
+include = "signoff/txbuf.limits.toml"
 design = "design.json"
+
+# core and config clocks share a phase in every mode
+related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/synth/txbuf.v"
@@ -19,6 +22,175 @@ built = "build/views/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "build/views/*.sdc"
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "func_1000"
+sdc = ["constraints/func_1000.sdc"]
+
+# Clocks of the 1,000 MHz grade. The specification's limits bind func and shift only.
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func_1000"]
+period_ns = 2.0
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func_1000"]
+period_ns = 1.28
+
+[[timing.clock]]
+name = "*"
+modes = ["func_1000"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.032]
+
+# Ports that the specification's limits leave out. Every input has the same driver and every output
+# the same load. Scan ports have half the period of core_clk outside in each mode. In shift the host
+# and AXI4-Lite ports keep their functional budgets, and the lanes have no outside delay.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5333]
+output_ns = [0.0, 0.5333]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func_1000"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Ports of the 1,000 MHz grade. The host bridge and the control fabric keep their
+# budgets, and the lanes take the faster product's receiver, 450 ps either side.
+[[timing.port]]
+name = "host_*"
+modes = ["func_1000"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func_1000"]
+input_ns = [0.0, 1.173]
+output_ns = [0.0, 1.173]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["func_1000"]
+output_ns = [-0.45, 0.45]
+against = "pin"
+load_ff = 15
+
+[[timing.port]]
+name = "lane*_ctrl*"
+modes = ["func_1000"]
+output_ns = [-0.45, 0.45]
+against = "pin"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["func", "func_1000"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.173]
+output_ns = [0.0, 1.173]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+# memory macros
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# pause handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["pause_req"]
+reason = "The receive MAC drives the request asynchronously, and a two-flop synchronizer on rx_clk takes it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["pause_class_en", "pause_quanta"]
+reason = "The MAC holds the class enables and quanta stable while pause_req is high, and the timers load them only when the synchronized request rises."
+
+# paused levels into core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pause.paused_rx"]
+reason = "Each class's paused level is a register on rx_clk that enters its own two-flop synchronizer on core_clk."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n", "por_n"]
+modes = ["func", "func_1000"]
+reason = "Each raw reset is asynchronous and reaches only the three-flop reset synchronizer of its own clock."
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "cfg_rst_n", "rx_rst_n", "por_n"]
+modes = ["shift"]
+reason = "Scan mode routes the raw resets past their synchronizers, and the tester holds them deasserted while it shifts."
+
+# scan inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan flops are swapped in after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low."
+
+# AXI4-Lite details that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "Every register access answers OKAY, as the interface description states, so both responses are tied to 0."
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "Registers are 32 bits wide and address bits 1:0 are ignored, as the interface description states."
 
 # testbench faults
 [[fault]]
@@ -72,6 +244,7 @@ fails = "bench:run/test=pause,seed=4"
 # as the activity run is, which reaches the same cycle counts (250 frames at cycle 3,807, the end
 # at 21,844), so the times are those of the netlist run.
 [power]
+mode = "func"
 from_ns = 3471.485
 to_ns = 16275.485
 
