@@ -223,6 +223,49 @@ def paced_cycles(lengths, gain):
     return sum(3 * (length + PREAMBLE_AND_GAP) for length in lengths) / gain
 
 
+def paced_starts(lengths, gain, enable=True):
+    """Start cycle of each frame, sent back to back in the given order.
+
+    The balance starts at the gain, as it is held while the port is idle.
+    In each cycle a frame may start once the previous frame's last word is
+    read and, with pacing on, while the balance is 0 or more. The start
+    costs 3 x (length + 20), the balance gains the gain in the same cycle
+    and never rises above it."""
+    starts = []
+    balance = gain
+    free = 0
+    cycle = 0
+    for length in lengths:
+        while cycle < free or (enable and balance < 0):
+            balance = min(balance + gain, gain)
+            cycle += 1
+        starts.append(cycle)
+        free = cycle + math.ceil(length / WORD_BYTES)
+        if enable:
+            balance -= 3 * (length + PREAMBLE_AND_GAP)
+        balance = min(balance + gain, gain)
+        cycle += 1
+    return starts
+
+
+def pacing_rate(lengths, gain, period_ps, enable=True):
+    """Frames, bytes with overhead, cycles and Gb/s from the first start to
+    the start of one more frame after the last."""
+    if not lengths:
+        raise ValueError("no frames to pace")
+    starts = paced_starts(list(lengths) + [lengths[0]], gain, enable)
+    cycles = starts[-1] - starts[0]
+    line_bytes = sum(length + PREAMBLE_AND_GAP for length in lengths)
+    return len(lengths), line_bytes, cycles, 8000.0 * line_bytes / (cycles * period_ps)
+
+
+def print_pacing(lengths, gain, period_ps):
+    for enable, label in ((True, "paced at gain %d" % gain), (False, "egress alone")):
+        frames, line_bytes, cycles, gbps = pacing_rate(lengths, gain, period_ps, enable)
+        print("pacing: %s, period %.3f ps: %d frames, %d bytes with overhead in %d cycles, %.4f Gb/s"
+              % (label, period_ps, frames, line_bytes, cycles, gbps))
+
+
 def pause_timeline(schedule, classes):
     """Paused intervals (in ps) and running-to-paused counts per class.
 
@@ -567,6 +610,11 @@ def self_test():
           abs(line_rate_pct([257], 5) - 103.875) < 1e-9)
     check("pacing at 160 gives exactly 400 Gb/s",
           abs(line_rate_pct([1000] * 3, paced_cycles([1000] * 3, 160)) - 100.0) < 1e-9)
+    check("paced 256-byte frames at 150 start 5 or 6 cycles apart, not 4",
+          paced_starts([256] * 4, 150) == [0, 5, 11, 16])
+    check("egress alone starts 256-byte frames every 4 cycles", paced_starts([256] * 4, 150, False) == [0, 4, 8, 12])
+    check("pacing at 150 with a 1000 ps period gives 400 Gb/s within 0.01%",
+          abs(pacing_rate([1518] * 1000, 150, 1000.0)[3] - 400.0) < 0.04)
 
     # Pause timeline
     intervals, pauses, _ = pause_timeline([
@@ -636,12 +684,22 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare the case's expectation with the model")
     parser.add_argument("--bank-schedule", action="store_true", help="print write-queue stalls by depth")
     parser.add_argument("--self-test", action="store_true", help="run the model's own checks")
+    parser.add_argument("--pacing", type=int, metavar="GAIN", help="print the paced rate at this PACE_GAIN")
+    parser.add_argument("--period", type=float, default=CORE_PERIOD_PS, help="core clock period in ps, for --pacing")
+    parser.add_argument("--lengths", help="frame lengths for --pacing, sent in turn, comma-separated")
+    parser.add_argument("--frames", type=int, help="frames to send for --pacing")
     args = parser.parse_args()
 
     if args.self_test:
         return self_test()
     if args.bank_schedule:
         print_bank_table()
+        return 0
+    if args.pacing is not None:
+        if not args.lengths or not args.frames:
+            parser.error("--pacing needs --lengths and --frames")
+        mix = [int(value) for value in args.lengths.split(",")]
+        print_pacing([mix[index % len(mix)] for index in range(args.frames)], args.pacing, args.period)
         return 0
     if not args.case:
         parser.error("a test case is needed")
