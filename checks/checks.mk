@@ -1,6 +1,6 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -105,6 +105,10 @@ FORMAL_SOURCES := $(addprefix $(FORMAL_RTL)/,txb_pkg.sv txb_desc_fetch.sv txb_rf
 formal:
 	@formal/prove.sh $(FORMAL_RTL) $(CHECKS_BUILD)/formal
 
+# Paced rate of each speed grade in the reference model
+pacing:
+	@python3 checks/pacing.py tests/cases/pacing/grades.json
+
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
@@ -172,6 +176,10 @@ power_table-negative:
 load_enables-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/load_enables.log load_enables env POWER_CONFIG=tests/cases/load_enables/no_window.toml \
 	  $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
+
+# The reset value of PACE_GAIN left in place at 1,000 MHz
+pacing-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/pacing.log pacing python3 checks/pacing.py tests/cases/pacing/reset_gain_at_1000.json
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml
