@@ -147,6 +147,13 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
+Pacing in the 1,000 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pacing holds frame starts to the line with a balance that gains ``PACE_GAIN`` every core cycle, while each frame start costs 3 x (length + 20), with the length in bytes. The reset value of 160 gives 53 1/3 bytes per cycle, which is 400 Gb/s at 937.5 MHz, so the 937.5 MHz product needs no write. At 1,000 MHz the same value sends 426.7 Gb/s, above the line, and the lanes have no back-pressure to stop it.
+
+In the 1,000 MHz product, write 150 to ``PACE_GAIN`` (50 bytes per cycle, 400 Gb/s) after power-up and after every configuration reset, because the reset restores 160. A configuration reset alone leaves the core sending the frames that it already holds, paced at 160 until your write takes effect, so make it the first register write after the reset. The project's pacing check (``make pacing``) runs the reference model with both values at their clocks and holds each to 400 Gb/s within 0.01%.
+
 .. |final_run| replace:: r24
 .. |layout_commit| replace:: 2b45a40
 .. |block_ir_drop| replace:: 1.78%
