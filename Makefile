@@ -45,7 +45,7 @@ $(FLOW_BUILD)/synth/inputs.md5: FORCE
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.md5
 	@echo "synth: $(SYNTH_TOOL), $(words $(RTL_FILES)) sources"
 	@start=$$(date +%s); \
-	SYNTH_DIR=$(@D) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
+	SYNTH_DIR=$(@D) SDC_FILE=$(SYNTH_SDC_FILE) SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
 	  $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log | grep -E '^synth: ' || { tail -20 $(@D)/synth.log; exit 1; }; \
 	echo "synth: done in $$(( $$(date +%s) - start )) s"
 
@@ -159,7 +159,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).odb flow/gds.py
 # parasitics that the project's checks extract from the routed DEF, as the sign-off
 # command does, because the layout tool's own extraction moved port slacks by up to
 # 10 ps against them.
-views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc
+views: $(FINAL)/$(DESIGN)_slow.lib $(FINAL)/$(DESIGN)_fast.lib $(FINAL)/fast_check/timing.txt $(FINAL)/$(DESIGN)_shift.sdc \
+  $(FINAL)/$(DESIGN)_func_1000.sdc
 
 .SECONDEXPANSION:
 $(FINAL)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl flow/clock_report.tcl flow/timing_report.tcl flow/abstract.tcl \
@@ -184,20 +185,25 @@ define view_session
 	  || { tail -20 $(FINAL)/$(1)/views.log; exit 1; }
 endef
 
-$(FINAL)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN).odb flow/shift.tcl constraints/shift.sdc $$(CHECK_SPEF)
-	@echo "shift: $(LAYOUT_TOOL), flow/shift.tcl"
-	@mkdir -p $(FINAL)/shift
-	@RESULTS=$(FINAL)/shift SDC_FILE=constraints/shift.sdc INPUT_SPEF=$(CHECK_SPEF) \
+# Constraints of the shift mode and the 1,000 MHz grade, as the timer holds them on the routed tree
+MODE_SDC_shift := constraints/shift.sdc
+MODE_SDC_func_1000 := constraints/func_1000.sdc
+
+$(FINAL)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN)_%.sdc: $(FINAL)/$(DESIGN).odb flow/mode.tcl \
+  $(SDC_SOURCES) $$(CHECK_SPEF)
+	@echo "$*: $(LAYOUT_TOOL), flow/mode.tcl"
+	@mkdir -p $(FINAL)/$*
+	@RESULTS=$(FINAL)/$* MODE_NAME=$* SDC_FILE=$(MODE_SDC_$*) INPUT_SPEF=$(CHECK_SPEF) \
 	  INPUT_DB=$(FINAL)/$(DESIGN).odb DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-	  $(LAYOUT_RUN) flow/shift.tcl 2>&1 | tee $(FINAL)/shift/shift.log | grep -E '^[a-z]+: |^(worst|tns) ' \
-	  || { tail -20 $(FINAL)/shift/shift.log; exit 1; }
-	@mv $(FINAL)/shift/$(DESIGN)_shift.sdc $@
+	  $(LAYOUT_RUN) flow/mode.tcl 2>&1 | tee $(FINAL)/$*/mode.log | grep -E '^[a-z_0-9]+: |^(worst|tns) ' \
+	  || { tail -20 $(FINAL)/$*/mode.log; exit 1; }
+	@mv $(FINAL)/$*/$(DESIGN)_$*.sdc $@
 
 # Hand-off views as they are committed in views/. The tool's stamp line gives way to a
 # line that names the rule, and nothing in them carries a date, so that views rebuilt
 # from the same layout are equal byte for byte.
 VIEW_BUILD := build/views
-VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_func_1000.sdc $(DESIGN)_shift.sdc
 view_files: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(VIEW_BUILD)/manifest.txt
 
 define view_copy
@@ -223,7 +229,10 @@ $(VIEW_BUILD)/$(DESIGN)_func.sdc: $(FINAL)/$(DESIGN).odb
 	$(call view_copy,$(FINAL)/$(DESIGN)_func.sdc,#,flow/final.tcl from constraints/func.sdc,)
 
 $(VIEW_BUILD)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN)_shift.sdc
-	$(call view_copy,$<,#,flow/shift.tcl from constraints/shift.sdc,)
+	$(call view_copy,$<,#,flow/mode.tcl from constraints/shift.sdc,)
+
+$(VIEW_BUILD)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN)_func_1000.sdc
+	$(call view_copy,$<,#,flow/mode.tcl from constraints/func_1000.sdc,)
 
 # Size and sum of every view, with the commit that they were built from
 $(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v \

@@ -12,6 +12,8 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC_FILE ?= constraints/func.sdc
+# Synthesis targets the 1,000 MHz grade, so that one netlist serves both
+SYNTH_SDC_FILE := constraints/func_1000.sdc
 SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_SDC_FILE := flow/layout.sdc
 SDC_DIRS ?= /opt/signoff

@@ -1,6 +1,7 @@
 # Layout constraints
 
-source [file join [file dirname [info script]] .. constraints func.sdc]
+# Drive placement, the trees and repair by the 1,000 MHz grade, the tighter of the two
+source [file join [file dirname [info script]] .. constraints func_1000.sdc]
 
 # Free the scan enable
 # Functional mode holds scan_en low, which leaves the path from each flop to the next
