@@ -95,11 +95,8 @@ abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(V
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
 
-# Proof of the descriptor read numbers on the RTL
-# The proof runs on release 1.2's descriptor fetch. The clock gates of release 1.3 make the
-# module one of several clocks, where the induction failed (run r24), and make equiv_release
-# proves the gated design equal to release 1.2's function, which carries the invariant over.
-FORMAL_RTL := tests/fixtures/release_1_2/rtl
+# Proof of the descriptor read numbers on the RTL, with its clock gates read as load enables
+FORMAL_RTL := rtl
 FORMAL_SOURCES := $(addprefix $(FORMAL_RTL)/,txb_pkg.sv txb_desc_fetch.sv txb_rf_2p_128x64.sv)
 
 formal:
@@ -208,10 +205,17 @@ abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
 	@grep '^abstract_timing: ff constraints host setup' $(NEGATIVE)/abstract_timing.log \
 	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
 
-# A grant that leaves its read number free, in a copy of the RTL
+# Prove a patched copy of the RTL and expect a counterexample
+define formal_bad_input
+	@rm -rf $(NEGATIVE)/$(1)_rtl
+	@mkdir -p $(NEGATIVE)/$(1)_rtl
+	@cp $(FORMAL_SOURCES) $(NEGATIVE)/$(1)_rtl/
+	@patch -s -p2 -d $(NEGATIVE)/$(1)_rtl < tests/cases/formal/$(2).patch
+	@$(EXPECT_FAILURE) $(NEGATIVE)/$(1).log formal formal/prove.sh $(NEGATIVE)/$(1)_rtl $(NEGATIVE)/$(1)_proof
+	@grep -q '^formal: FAIL, counterexample' $(NEGATIVE)/$(1).log \
+	  || { echo "negative: FAIL, $(1) stopped without a counterexample"; exit 1; }
+endef
+
+# A grant that leaves its read number free
 formal-negative:
-	@rm -rf $(NEGATIVE)/formal_rtl
-	@mkdir -p $(NEGATIVE)/formal_rtl
-	@cp $(FORMAL_SOURCES) $(NEGATIVE)/formal_rtl/
-	@patch -s -p2 -d $(NEGATIVE)/formal_rtl < tests/cases/formal/grant_not_busy.patch
-	@$(EXPECT_FAILURE) $(NEGATIVE)/formal.log formal formal/prove.sh $(NEGATIVE)/formal_rtl $(NEGATIVE)/formal_proof
+	$(call formal_bad_input,formal,grant_not_busy)

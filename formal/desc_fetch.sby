@@ -9,15 +9,10 @@ depth 3
 [engines]
 smtbmc z3
 
+# The module comes elaborated, with its clock gates read as load enables.
 [script]
-read_slang --top txb_desc_fetch txb_pkg.sv txb_desc_fetch.sv txb_rf_2p_128x64.sv fakeregfile_128x64.v desc_fetch_props.sv
-# keep the slot memory out
-blackbox fakeregfile_128x64
+read_rtlil desc_fetch.il
 prep -top txb_desc_fetch
 
 [files]
-@RTL@/txb_pkg.sv
-@RTL@/txb_desc_fetch.sv
-@RTL@/txb_rf_2p_128x64.sv
-@MACROS@/fakeregfile_128x64.v
-@FORMAL@/desc_fetch_props.sv
+@DESIGN@

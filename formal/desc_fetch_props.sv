@@ -4,6 +4,7 @@ module txb_desc_fetch_props
 (
   input logic                                   clk,
   input logic                                   rst_n,
+  input logic                                   scan_en,
   input logic                                   dreq_valid,
   input logic                                   dreq_ready,
   input logic [2:0]                             dreq_class,
@@ -36,6 +37,12 @@ module txb_desc_fetch_props
     if (!started) begin
       assume (!rst_n);
     end
+  end
+
+  // Hold the scan enable low. In shift mode it opens every clock gate and the registers form
+  // chains, which the RTL does not describe.
+  always_comb begin
+    assume (!scan_en);
   end
 
   // number the host reads as the frame fetch does

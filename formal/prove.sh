@@ -12,12 +12,23 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 limit=${FORMAL_TIME_LIMIT:-900}
 
-# write the job for these sources
+# elaborate the module and read its clock gates as load enables
 echo "formal: txb_desc_fetch read numbers, sources in $1"
 rm -rf "$out"
 mkdir -p "$out"
-sed -e "s|@RTL@|$rtl|" -e "s|@MACROS@|$root/macros|" -e "s|@FORMAL@|$here|" \
-  "$here/desc_fetch.sby" > "$out/desc_fetch.sby"
+status=0
+yosys -q -l "$out/elaborate.log" -y "$here/gate_enables.py" -- "$out/desc_fetch.il" \
+  "$rtl/txb_pkg.sv" "$rtl/txb_desc_fetch.sv" "$rtl/txb_rf_2p_128x64.sv" "$root/macros/fakeregfile_128x64.v" \
+  "$here/txb_icg_enable.sv" "$here/desc_fetch_props.sv" > "$out/elaborate.out" 2>&1 || status=$?
+grep '^formal: ' "$out/elaborate.out"
+if [ "$status" -ne 0 ] || [ ! -s "$out/desc_fetch.il" ]; then
+  grep -q '^formal: FAIL' "$out/elaborate.out" ||
+    echo "formal: FAIL, the module did not elaborate, see $out/elaborate.out"
+  exit 1
+fi
+
+# write the job
+sed -e "s|@DESIGN@|$(cd "$out" && pwd)/desc_fetch.il|" "$here/desc_fetch.sby" > "$out/desc_fetch.sby"
 
 # run the base case and the induction step
 echo "formal: proving, at most $limit s"
