@@ -107,7 +107,7 @@ NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller power_table-negative load_enables-negative
+  lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -219,3 +219,7 @@ endef
 # A grant that leaves its read number free
 formal-negative:
 	$(call formal_bad_input,formal,grant_not_busy)
+
+# A class gate that stays closed at a grant, so the next number does not move
+formal-gate_without_grant:
+	$(call formal_bad_input,formal_gate,gate_without_grant)
