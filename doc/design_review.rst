@@ -240,7 +240,7 @@ The plan for release 1.3 (clock gates in place of hold multiplexers as a new bas
      - The proofs of the layout compare it with the new RTL, so a gate written with a wrong enable into the RTL passes them, and the bench cannot change
      - serious
      - A proof of the new synthesized netlist against release 1.2's RTL with its ``STATUS`` patch (a committed copy, regenerated from release 1.2's commit), with ``scan_en`` and ``scan_mode`` at 0 and every gate read as a load enable, in CI and in ``make signoff``
-     - Run r22: ``make equiv_release`` passes, and fails on a netlist copy with one gate's enable missing a term and on an RTL copy with a write queue entry's enable missing a term
+     - Run r22: ``make equiv_release`` passes, and fails on a netlist copy with one gate's enable missing a term and on an RTL copy with a write queue entry's enable missing a term. Run r26: the read-number proof reads the descriptor fetch's gates as load enables and fails on an RTL copy whose class gate lacks the grant term
    * - R25
      - A gate under the bank or class gates puts two gate delays (42 to 66 ps each at SS) on the clock path, against 42.9 ps of insertion headroom
      - serious

@@ -25,7 +25,7 @@ A class can have up to eight descriptor reads outstanding (``DESC_READS``). A sl
 
 The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. The number of a dropped read is not used again until its beat has arrived.
 
-Each busy read number of a class is therefore in exactly one place: granted and waiting for the request arbiter, open at the host, its beat being written, or written and waiting for an earlier read. A read is marked written only while its number is busy, and a grant takes only a free number, so the host never holds two reads of one class under one number. ``make formal`` proves these facts by induction on release 1.2's ``txb_desc_fetch``, whose function the gated module of release 1.3 keeps (``make equiv_release``), for any ring settings and any host that answers each read once. The message model needs both ordering rules above. With the number of a dropped read freed at the failure, the late beat arrives for a number that is no longer in use, and with entries shown as soon as they are written, the entries of a younger read reach the frame fetch ahead of older ones.
+Each busy read number of a class is therefore in exactly one place: granted and waiting for the request arbiter, open at the host, its beat being written, or written and waiting for an earlier read. A read is marked written only while its number is busy, and a grant takes only a free number, so the host never holds two reads of one class under one number. ``make formal`` proves these facts by induction on ``txb_desc_fetch``, with its clock gates read as load enables and ``scan_en`` low, for any ring settings and any host that answers each read once. The message model needs both ordering rules above. With the number of a dropped read freed at the failure, the late beat arrives for a number that is no longer in use, and with entries shown as soon as they are written, the entries of a younger read reach the frame fetch ahead of older ones.
 
 The 16 slots bound the read latency that one class alone can cover, because each slot is held from the issue of its read until the frame fetch takes the descriptor. With whole-line reads only, a class could cover only about 44 cycles, since each read waited for eight free slots. The measured bounds are in the interface description, section Read-latency bounds.
 
