@@ -25,7 +25,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
+  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative \
+  formal-gate_without_grant
 
 # Run every check, and fail after all have run
 checks:
