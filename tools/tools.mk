@@ -10,6 +10,11 @@ EQUIV_TOOL := eqcheck
 SYNTH_EFFORT ?= medium
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# Registers with a load enable: synthesis stops after its word-level optimization and
+# writes that design, and the helper groups its registers by clock and enable
+ENABLE_RUN = $(SYNTH_TOOL) tools/load_enables.tcl
+ENABLE_GROUPS = python3 tools/enable_groups.py
+
 # Layout: one session a stage, each running one script of flow/
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS)
 
