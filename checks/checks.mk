@@ -81,8 +81,10 @@ power_table:
 	  || { tail -1 $(POWER_TABLES)/power.rst; exit 1; }
 	@echo "power_table: PASS, tables in $(POWER_TABLES)/power.rst"
 
+ENABLE_ENV = ENABLE_RUN='$(ENABLE_RUN)' ENABLE_GROUPS='$(ENABLE_GROUPS)'
+
 load_enables:
-	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/load_enables.sh
+	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
 
 # Checks of the hand-off views
 CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
@@ -171,7 +173,7 @@ power_table-negative:
 
 load_enables-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/load_enables.log load_enables env POWER_CONFIG=tests/cases/load_enables/no_window.toml \
-	  $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
+	  $(CHECK_ENV) $(ENABLE_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml

@@ -52,10 +52,10 @@ def main():
           + ", ".join(f"{count} {name} edges" for name, count in cycles.items() if name != "core_clk"))
 
     # Group by unit and register, with array indices folded. A register on a gated clock counts
-    # against core cycles, since the gate is part of its enable.
+    # against the cycles of its root clock, since the gate is part of its enable.
     families = collections.OrderedDict()
     for group in groups:
-        root = "cfg_clk" if group["clock"] == "cfg_clk" else "rx_clk" if group["clock"] == "rx_clk" else "core_clk"
+        root = clocks[group["clock"]]["root"]
         share = active[group["index"]] / cycles[root]
         unit = "+".join(group["units"])
         names = sorted({re.sub(r"\[\d+\]", "[*]", name) for name in group["registers"]})
@@ -75,7 +75,7 @@ def main():
     for (unit, names), family in sorted(families.items(), key=lambda item: (item[0][0], -item[1]["bits"])):
         enables = family["enables"]
         enable = enables[0] if len(enables) == 1 else f"{len(enables)} nets"
-        if enable.lstrip("~").startswith("$"):
+        if not enable.lstrip("~"):
             enable = "logic"
         enable = re.sub(r"^(~?)u_\w+?(\[\d+\])?\.", r"\1", enable)
         clock = ", ".join(sorted(family["clocks"]))

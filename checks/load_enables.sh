@@ -19,19 +19,26 @@ if [ -z "$from_ns" ] || [ -z "$to_ns" ]; then
 fi
 echo "load_enables: window $from_ns ns to $to_ns ns"
 
-# elaborate the RTL and probe every enable
-echo "load_enables: elaborating the RTL"
-if ! ENABLE_ROOT=$root ENABLE_BUILD=$work yosys -q -l "$work/yosys.log" -y checks/load_enables.py > "$work/elaborate.log" 2>&1; then
-  tail -5 "$work/elaborate.log"
-  echo "load_enables: FAIL, elaboration failed, see $work/yosys.log"
+# find every register with a load enable, as synthesis reads the RTL
+if [ -z "${ENABLE_RUN:-}" ] || [ -z "${ENABLE_GROUPS:-}" ]; then
+  echo "load_enables: FAIL, ENABLE_RUN and ENABLE_GROUPS name no extraction command"
   exit 1
 fi
-grep '^load_enables: ' "$work/elaborate.log"
+echo "load_enables: reading the RTL as synthesis does"
+rm -f "$work/design.v" "$work/groups.json"
+if ! ENABLE_BUILD=$work $ENABLE_RUN > "$work/extract.log" 2>&1; then
+  tail -5 "$work/extract.log"
+  echo "load_enables: FAIL, extraction failed, see $work/extract.log"
+  exit 1
+fi
+grep '^load_enables: ' "$work/extract.log"
+$ENABLE_GROUPS "$work" || exit 1
+python3 checks/enable_monitor.py "$work/groups.json" "$work" || exit 1
 
-# build the bench around the probed design
+# build the bench around the extracted design
 list=$work/files.f
 grep '^macros/' tb/txbuf_tb.f > "$list"
-echo "$work/txbuf_probed.v" >> "$list"
+echo "$work/design.v" >> "$list"
 grep '^tb/' tb/txbuf_tb.f >> "$list"
 echo "$work/monitor.sv" >> "$list"
 for model in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
@@ -62,7 +69,7 @@ if [ $status -ne 0 ] || ! grep -q '^BENCH PASS$' "$log"; then
 fi
 
 # tabulate
-python3 checks/enable_table.py "$work/groups.json" "$work/clocks.json" "$log" > "$work/enables.rst" || {
+python3 checks/enable_table.py "$work/enables.json" "$work/clocks.json" "$log" > "$work/enables.rst" || {
   tail -1 "$work/enables.rst"
   exit 1
 }
