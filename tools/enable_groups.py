@@ -115,15 +115,19 @@ def main():
     enabled = [register for register in registers if register["enable"] != "-"]
     if not enabled:
         fail("no register with a load enable found")
-    falling = [register["name"] for register in enabled if register["edge"] != "pos"]
+    falling = [register["name"] for register in registers if register["edge"] != "pos"]
     if falling:
         fail(f"registers on a falling edge: {', '.join(falling[:4])}")
     check_design(os.path.join(folder, "design.v"), enabled)
 
+    # A register behind a clock gate of the RTL and without an enable of its own loads at
+    # every edge of the gated clock, so it is listed too, with the gate as its enable.
+    gated = [register for register in registers if register["enable"] == "-" and register["clock"] not in ports]
+
     # Group by clock and enable. An enable that inverts a named signal is shown as that
     # signal, active low.
     groups = collections.OrderedDict()
-    for register in enabled:
+    for register in enabled + gated:
         enable = register["enable"]
         polarity = 1
         operation = nodes.get(enable, [])
@@ -137,7 +141,8 @@ def main():
             if not clock_name or not root:
                 fail(f"clock {net(register['clock'])} of {register['name']} has no name or reaches no clock port")
             groups[key] = {"clock": clock_name, "clock_net": net(register["clock"]), "root": root,
-                           "enable": best_name(enable, names) or "", "enable_net": net(enable),
+                           "enable": best_name(enable, names) or "",
+                           "enable_net": None if enable == "-" else net(enable),
                            "polarity": polarity, "width": 0, "registers": []}
         group = groups[key]
         group["width"] += register["width"]
@@ -147,7 +152,7 @@ def main():
         json.dump(list(groups.values()), out, indent=1)
     clocks = {group["clock"] for group in groups.values()}
     print(f"load_enables: {len(groups)} enable groups, {sum(g['width'] for g in groups.values())} bits, "
-          f"{len(clocks)} clocks")
+          f"{len(clocks)} clocks, {sum(r['width'] for r in gated)} bits behind a clock gate alone")
 
 
 if __name__ == "__main__":
