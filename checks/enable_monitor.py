@@ -25,9 +25,11 @@ def main():
                 fail(f"an enable group has no {field}")
         if group["root"] not in ("core_clk", "cfg_clk", "rx_clk"):
             fail(f"clock {group['clock']} comes from {group['root']}, not a clock of the design")
+        if group["enable_net"] is None and group["clock"] == group["root"]:
+            fail(f"registers {', '.join(group['registers'][:4])} have neither an enable nor a clock gate")
 
     # number the clocks and enables, widest first
-    table = sorted(groups, key=lambda g: (-g["width"], g["clock"], g["enable"], g["enable_net"]))
+    table = sorted(groups, key=lambda g: (-g["width"], g["clock"], g["enable"], g["enable_net"] or ""))
     clocks = {}
     for index, group in enumerate(table):
         group["index"] = index
@@ -45,7 +47,8 @@ def main():
     # Write the monitor. Each enable is sampled at the falling edge of its root clock, where the
     # bench's inputs have long settled, and counted at the next rising edge of its own clock, gated
     # or not, inside the window. A rising edge at from_ns is outside and one at to_ns inside, as the
-    # power check counts toggles.
+    # power check counts toggles. A register whose only enable is its clock gate counts every
+    # edge of its gated clock.
     # cfg_clk rises with core_clk, so its enables are sampled at the core's falling edges too.
     sampling = {"core_clk": "core_clk", "cfg_clk": "core_clk", "rx_clk": "rx_clk"}
     lines = ["// Load enable monitor", "", "module load_enable_monitor;",
@@ -58,7 +61,7 @@ def main():
         lines.append(f"  // sample the enables of {root}")
         lines.append(f"  always @(negedge txbuf_tb.dut.{root}) begin")
         for group in table:
-            if sampling[group["root"]] == root:
+            if sampling[group["root"]] == root and group["enable_net"] is not None:
                 lines.append(f"    sampled[{group['index']}] <= txbuf_tb.dut.{group['enable_net']} == 1'b{group['polarity']};")
         lines += ["  end", ""]
     for name, clock in clocks.items():
@@ -67,7 +70,9 @@ def main():
         lines.append("    if ($realtime > from_ns && $realtime <= to_ns) begin")
         lines.append(f"      edges[{clock['index']}]++;")
         for group in table:
-            if group["clock"] == name:
+            if group["clock"] == name and group["enable_net"] is None:
+                lines.append(f"      active[{group['index']}]++;")
+            elif group["clock"] == name:
                 lines.append(f"      active[{group['index']}] += sampled[{group['index']}];")
         lines += ["    end", "  end", ""]
     lines += ["  // report the counts", "  final begin",

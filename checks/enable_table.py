@@ -64,7 +64,10 @@ def main():
             names = names[:4] + [f"and {len(names) - 4} more"]
         key = (unit, ", ".join(names))
         family = families.setdefault(key, {"enables": [], "bits": 0, "weighted": 0.0, "shares": [], "clocks": set()})
-        family["enables"].append(group["enable"] if group["polarity"] else "~" + group["enable"])
+        if group["enable_net"] is None:
+            family["enables"].append("clock gate")
+        else:
+            family["enables"].append(group["enable"] if group["polarity"] else "~" + group["enable"])
         family["bits"] += group["width"]
         family["weighted"] += share * group["width"]
         family["shares"].append(share)
@@ -75,6 +78,8 @@ def main():
     for (unit, names), family in sorted(families.items(), key=lambda item: (item[0][0], -item[1]["bits"])):
         enables = family["enables"]
         enable = enables[0] if len(enables) == 1 else f"{len(enables)} nets"
+        if len(enables) > 1 and set(enables) == {"clock gate"}:
+            enable = f"{len(enables)} clock gates"
         if not enable.lstrip("~"):
             enable = "logic"
         enable = re.sub(r"^(~?)u_\w+?(\[\d+\])?\.", r"\1", enable)
