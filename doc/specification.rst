@@ -416,7 +416,7 @@ u_regs               0.688       0.177       Settings by class and the global on
 others               0.606       0.597
 ===================  ==========  ==========  ===========================================================
 
-Run r21 lists release 1.2's registers with a load enable by unit and width, with the share of the window's cycles in which each enable is active (``make load_enables``): 18% on the bit-weighted mean, the banks' queue entries 11 to 14% and their read registers 22 to 28%, the descriptor fetch, frame fetch, settings and counters under 5%, and the aligner 99.6%. Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
+Run r21 lists release 1.2's registers with a load enable by unit and width, with the share of the window's cycles in which each enable is active (``make load_enables``): 18% on the bit-weighted mean, the banks' queue entries 11 to 14% and their read registers 22 to 28%, the descriptor fetch, frame fetch, settings and counters under 5%, and the aligner 99.6%. From run r26 on, the table takes the registers and their enables as synthesis reads them, and also lists the registers whose only enable is a clock gate of the RTL. For release 1.3 it holds 19,280 bits at 17.8% on the bit-weighted mean, with the same shares by unit as in run r21 to within 0.1 point. A register behind a gate of ``cfg_clk`` counts against ``cfg_clk`` edges. Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
 
 Size
 ----
