@@ -52,10 +52,10 @@ def main():
           + ", ".join(f"{count} {name} edges" for name, count in cycles.items() if name != "core_clk"))
 
     # Group by unit and register, with array indices folded. A register on a gated clock counts
-    # against core cycles, since the gate is part of its enable.
+    # against the cycles of its root clock, since the gate is part of its enable.
     families = collections.OrderedDict()
     for group in groups:
-        root = "cfg_clk" if group["clock"] == "cfg_clk" else "rx_clk" if group["clock"] == "rx_clk" else "core_clk"
+        root = clocks[group["clock"]]["root"]
         share = active[group["index"]] / cycles[root]
         unit = "+".join(group["units"])
         names = sorted({re.sub(r"\[\d+\]", "[*]", name) for name in group["registers"]})
@@ -64,7 +64,10 @@ def main():
             names = names[:4] + [f"and {len(names) - 4} more"]
         key = (unit, ", ".join(names))
         family = families.setdefault(key, {"enables": [], "bits": 0, "weighted": 0.0, "shares": [], "clocks": set()})
-        family["enables"].append(group["enable"] if group["polarity"] else "~" + group["enable"])
+        if group["enable_net"] is None:
+            family["enables"].append("clock gate")
+        else:
+            family["enables"].append(group["enable"] if group["polarity"] else "~" + group["enable"])
         family["bits"] += group["width"]
         family["weighted"] += share * group["width"]
         family["shares"].append(share)
@@ -75,7 +78,9 @@ def main():
     for (unit, names), family in sorted(families.items(), key=lambda item: (item[0][0], -item[1]["bits"])):
         enables = family["enables"]
         enable = enables[0] if len(enables) == 1 else f"{len(enables)} nets"
-        if enable.lstrip("~").startswith("$"):
+        if len(enables) > 1 and set(enables) == {"clock gate"}:
+            enable = f"{len(enables)} clock gates"
+        if not enable.lstrip("~"):
             enable = "logic"
         enable = re.sub(r"^(~?)u_\w+?(\[\d+\])?\.", r"\1", enable)
         clock = ", ".join(sorted(family["clocks"]))
