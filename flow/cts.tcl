@@ -10,6 +10,9 @@ source [file join $flow_dir port_buffers.tcl]
 # repair steps moved one of them 9 um inward otherwise
 hold_port_buffers LOCKED
 
+# Keep repair off the nets from the pins
+keep_port_nets
+
 # Estimate clock wires as M5, since the kit's figure for them is far too high
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -38,7 +41,6 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off their nets"
 set units [$block getDbUnitsPerMicron]
 set span [expr {round($cts_gate_span * $units)}]
 set gate_master [[ord::get_db] findMaster $cts_gate_cell]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -95,7 +97,7 @@ foreach inst $gates {
       set gate [odb::dbInst_create $block $gate_master $name]
       [$gate findITerm CLK] connect [[$inst findITerm CLK] getNet]
       [$gate findITerm ENA] connect [[$inst findITerm ENA] getNet]
-      [$gate findITerm SE] connect $scan_enable
+      [$gate findITerm SE] connect [[$inst findITerm SE] getNet]
       set net [odb::dbNet_create $block "${name}_gclk"]
       [$gate findITerm GCLK] connect $net
       foreach entry $members {
@@ -186,8 +188,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 set cells_legalized 1
-lassign [port_buffer_distance] distance where
-puts "ports: farthest cell [format %.1f $distance] um from its pin ($where)"
+report_port_buffers ports
 
 # Report the trees and timing at the slow corner
 estimate_parasitics -placement

@@ -9,6 +9,9 @@ source [file join $flow_dir port_buffers.tcl]
 buffer_every_port
 place_port_buffers
 
+# Keep repair off the nets from the pins
+keep_port_nets
+
 # Buffer the long and heavy nets, the scan enable among them. The lane outputs are
 # left alone: a scan load far away would get a buffer in front of one bit's port, and
 # the clock tree stage moves those loads behind tap buffers.
@@ -29,8 +32,7 @@ hold_port_buffers LOCKED
 improve_placement
 hold_port_buffers PLACED
 check_placement -verbose
-lassign [port_buffer_distance] distance where
-puts "ports: farthest cell [format %.1f $distance] um from its pin ($where)"
+report_port_buffers ports
 set cells_legalized 1
 
 # Report timing at the slow corner

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir route_retry.tcl]
 source [file join $flow_dir clock_nets.tcl]
+source [file join $flow_dir port_buffers.tcl]
 
 # Time on the extracted wires at both corners
 foreach corner {slow fast} {
@@ -17,6 +18,9 @@ foreach net [lane_nets] {
 foreach cell [lane_cells] {
   set_dont_touch $cell
 }
+
+# Keep repair off the nets from the pins
+keep_port_nets
 report_worst_slack -max
 report_worst_slack -min
 

@@ -35,6 +35,9 @@ report_design_area
 # Count the ports that meet logic with no buffer between, which repair may have caused
 set unbuffered [unbuffered_ports 1]
 puts "final: [llength $unbuffered] ports without a buffer [lmap bterm [lrange $unbuffered 0 9] {$bterm getName}]"
-lassign [port_buffer_distance] distance where
-puts "final: farthest cell [format %.1f $distance] um from its pin ($where)"
+
+# Stop where a pin's only cell is not its port buffer within reach
+if {[report_port_buffers final] > 0} {
+  error "final: a pin's first or last cell is not its port buffer within $port_buffer_reach um"
+}
 puts "final: timing in $results/timing.txt"

@@ -9,6 +9,9 @@ source [file join $flow_dir port_buffers.tcl]
 # repair steps moved one of them 9 um inward otherwise
 hold_port_buffers LOCKED
 
+# Keep repair off the nets from the pins
+keep_port_nets
+
 # Read the constraints on estimated wires, since the port budgets follow the tree
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

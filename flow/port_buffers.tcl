@@ -49,9 +49,9 @@ proc buffer_every_port {} {
     if {[$bterm getIoType] ne "INPUT"} {
       continue
     }
-    set name [regsub -all {\W} [$bterm getName] _]
+    set name [port_buffer_name [$bterm getName]]
     insert_buffer -buffer_cell $::port_buffer_cell -net [get_full_name [get_nets -of_objects [get_ports [$bterm getName]]]] \
-      -buffer_name ${name}_port -net_name ${name}_port
+      -buffer_name $name -net_name ${name}_net
     incr inserted
   }
   puts "ports: $inserted inputs buffered one by one"
@@ -65,48 +65,88 @@ proc buffer_every_port {} {
     }
   }
   foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [regexp {^lane\d+_} $name] || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+    if {![buffered_port $bterm]} {
       continue
     }
-    set iterms [$net getITerms]
+    set iterms [[$bterm getNet] getITerms]
     if {[llength $iterms] == 1 && [regexp {^(BUF|CKBUF)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       dict set kept [[lindex $iterms 0] getInst] 1
     }
   }
+
   foreach inst [dict keys $kept] {
     $inst setDoNotTouch 1
   }
-  set kept [dict size $kept]
-  puts "ports: $kept port buffers kept from repair"
+  puts "ports: [dict size $kept] port buffers kept from repair"
 
+  # Name each port buffer after its pin, so that later stages and the checks of the
+  # DEF can tell it from a repair or hold buffer on the same net
+  set named 0
+  foreach bterm [$::block getBTerms] {
+    if {![buffered_port $bterm]} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] == 1 && [dict exists $kept $inst]} {
+      set name [port_buffer_name [$bterm getName]]
+      if {[$inst getName] ne $name && ![$inst rename $name]} {
+        error "ports: can't name [$inst getName] $name"
+      }
+      incr named
+    }
+  }
+  puts "ports: $named port buffers named after their pins"
+
+  # Stop on a port left without a buffer
   set left [unbuffered_ports 0]
   if {[llength $left] > 0} {
     error "ports: [llength $left] ports meet logic without a buffer, such as [lmap bterm [lrange $left 0 4] {$bterm getName}]"
   }
 }
 
-# Return the buffers that stand alone on a port, lanes and clocks aside
+# Name of the buffer of a port
+proc port_buffer_name {port} {
+  return "[regsub -all {\W} $port _]_port"
+}
+
+# Tell whether a port has a buffer of its own: every signal port but the lanes, the
+# clocks and those that are constant or unread
+proc buffered_port {bterm} {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^lane\d+_} $name]
+      || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+    return 0
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0 || [regexp {^TIE} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    return 0
+  }
+  return 1
+}
+
+# Return each port buffer with its port
 proc port_buffer_cells {} {
   set found {}
   foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^lane\d+_} $name]
-        || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+    if {![buffered_port $bterm]} {
       continue
     }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-      continue
-    }
-    set inst [[lindex $iterms 0] getInst]
-    if {[regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+    set inst [$::block findInst [port_buffer_name [$bterm getName]]]
+    if {$inst ne "NULL"} {
       lappend found [list $inst $bterm]
     }
   }
   return $found
+}
+
+# Keep the nets between the pins and their port buffers out of repair, so that a
+# hold buffer can only go behind a port buffer, never between it and its pin
+proc keep_port_nets {} {
+  set nets [lmap pair [port_buffer_cells] {get_nets [[[lindex $pair 1] getNet] getName]}]
+  set_dont_touch $nets
+  puts "ports: [llength $nets] nets from pin to port buffer kept from repair"
 }
 
 # Move each port buffer to its pin. A timing model shows a pin as the load it drives,
@@ -136,28 +176,43 @@ proc hold_port_buffers {status} {
   }
 }
 
-# Report the port buffer farthest from its pin
+# Return the port buffer farthest from its pin, and the ports whose first or last cell
+# is not their own port buffer
 proc port_buffer_distance {} {
   set dbu [$::block getDefUnits]
   set worst 0
   set where ""
+  set faults {}
   foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
+    if {![buffered_port $bterm]} {
+      continue
+    }
     set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^lane\d+_} $name]
-        || [sta::is_clock_src [sta::get_port_pin [get_ports $name]]]} {
+    set iterms [[$bterm getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || [$inst getName] ne [port_buffer_name $name]} {
+      lappend faults "$name ([$inst getName])"
       continue
     }
     set box [$bterm getBBox]
-    foreach iterm [$net getITerms] {
-      set inst_box [[$iterm getInst] getBBox]
-      set distance [expr {(abs(([$box xMin] + [$box xMax] - [$inst_box xMin] - [$inst_box xMax]) / 2.0)
-        + abs(([$box yMin] + [$box yMax] - [$inst_box yMin] - [$inst_box yMax]) / 2.0)) / $dbu}]
-      if {$distance > $worst} {
-        set worst $distance
-        set where "$name to [[$iterm getInst] getName]"
-      }
+    set inst_box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax] - [$inst_box xMin] - [$inst_box xMax]) / 2.0)
+      + abs(([$box yMin] + [$box yMax] - [$inst_box yMin] - [$inst_box yMax]) / 2.0)) / $dbu}]
+    if {$distance > $worst} {
+      set worst $distance
+      set where "$name to [$inst getName]"
     }
   }
-  return [list $worst $where]
+  return [list $worst $where $faults]
+}
+
+# Report the farthest port buffer and the pins without their own, and return the count
+# of faults against the bound
+proc report_port_buffers {stage} {
+  lassign [port_buffer_distance] distance where faults
+  puts "$stage: farthest port buffer [format %.2f $distance] um from its pin ($where), at most $::port_buffer_reach um"
+  if {[llength $faults] > 0} {
+    puts "$stage: [llength $faults] pins have another first or last cell than their port buffer, such as [lrange $faults 0 4]"
+  }
+  return [expr {[llength $faults] + ($distance > $::port_buffer_reach)}]
 }

@@ -94,6 +94,9 @@ set spare_domains {core_clk cfg_clk}
 set place_density 0.60
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
+# Farthest a port buffer may stand from its pin (um), centre to centre along x and y
+set port_buffer_reach 5.0
+
 # Constraints: the warnings expected behind the tree and with two corners
 set sdc_tree_warning {STA-1062\] generated clock cfg_clk has a pin with no way from its master core_clk}
 set sdc_corner_warning {STA-1122\] asap7sc7p5t_SIMPLE_\w+_FF_nldm_\d+/X(N)?OR2x[12]_ASAP7_75t_\w+ A to Y: the linked cell has no such group}
