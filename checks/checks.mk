@@ -25,7 +25,8 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
+  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative \
+  floorplan_check-negative floorplan_check-settings
 
 # Run every check, and fail after all have run
 checks:
@@ -110,12 +111,33 @@ NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller power_table-negative load_enables-negative
+  lef_abstract-taller power_table-negative load_enables-negative floorplan_check-negative floorplan_check-settings
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/extract.log extract env CHECK_DEF=tests/cases/extract/unrouted.def \
 	  CHECK_SPEF=$(NEGATIVE)/unrouted.spef $(CHECK_RUN) checks/extract.tcl
+
+# A hold buffer ahead of one port buffer and another port buffer drawn away from its
+# pin, in a copy of the placed design. The case passes only if the check fails on both.
+PLACED_DEF := $(FLOW_BUILD)/detail_place/$(DESIGN).def
+
+$(NEGATIVE)/hold_before_port.def: $(FLOW_BUILD)/detail_place/$(DESIGN).odb tests/cases/floorplan_check/hold_before_port.tcl
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ openroad -exit -no_splash tests/cases/floorplan_check/hold_before_port.tcl \
+	  > $(NEGATIVE)/hold_before_port.log 2>&1 || { tail -5 $(NEGATIVE)/hold_before_port.log; exit 1; }
+
+floorplan_check-negative: $(NEGATIVE)/hold_before_port.def
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check.log floorplan_check env CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl \
+	  openroad -exit -no_splash checks/floorplan_check.tcl
+	@grep "^FAIL: every pin's first or last cell is its port buffer" $(NEGATIVE)/floorplan_check.log \
+	  && grep "^FAIL: port buffers within" $(NEGATIVE)/floorplan_check.log \
+	  || { echo "negative: FAIL, floorplan_check missed a port buffer fault"; exit 1; }
+
+# Settings off the floorplan and scan targets, on the placed design
+floorplan_check-settings: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check_settings.log floorplan_check env CHECK_DEF=$(PLACED_DEF) \
+	  CHECK_SETTINGS=tests/cases/floorplan_check/bad_settings.tcl openroad -exit -no_splash checks/floorplan_check.tcl
 
 # Clock tree cells, leaves and power, and no clock gate behind another
 tree_table: $(CHECK_DEF)

@@ -14,6 +14,8 @@ set plan_chain_count 16
 set plan_clock_window 5.0
 set plan_bank_orient {north {lo R180 hi MX} south {lo MY hi R0}}
 set plan_regfile_sides {u_desc_fetch west u_frame_fetch west u_page_mgr east}
+set plan_port_buffer_reach 5.0
+set plan_unbuffered_ports {lane* core_clk cfg_clk rx_clk}
 set plan_pin_edges {
   left {host_* core_clk cfg_clk core_rst_n cfg_rst_n por_n}
   right {lane* pause_* rx_clk rx_rst_n}
@@ -67,6 +69,7 @@ dict for {row halves} $plan_bank_orient {
   }
 }
 judge $same_orient "bank orientation setting as planned"
+judge [expr {$port_buffer_reach == $plan_port_buffer_reach}] "port buffer reach setting $port_buffer_reach um"
 judge [expr {$scan_chain_count == $plan_chain_count && [tcl::mathop::+ {*}[dict values $scan_chains]] == $plan_chain_count}] \
   "$scan_chain_count scan chains, by domain $scan_chains"
 
@@ -304,6 +307,52 @@ while {[dict exists $pin_y lane${lane}_clk]} {
 }
 judge [expr {$lane == 8 && $lanes_ordered}] "$lane lanes top to bottom, each clock among its lane's pins"
 
+# Port buffers: the only cell on each pin's net is the buffer named after the pin,
+# within the reach of the pin, centre to centre along x and y
+set buffered 0
+set strangers {}
+set farthest 0.0
+set farthest_pin ""
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set skip 0
+  foreach pattern $plan_unbuffered_ports {
+    if {[string match $pattern $name]} {
+      set skip 1
+    }
+  }
+  set iterms [$net getITerms]
+  if {$skip || [llength $iterms] == 0 || [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  incr buffered
+  set inst [[lindex $iterms 0] getInst]
+  set buffer_name "[regsub -all {\W} $name _]_port"
+  if {[llength $iterms] != 1 || [$inst getName] ne $buffer_name || ![regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]} {
+    lappend strangers "$name ([$inst getName])"
+    continue
+  }
+  set box [$bterm getBBox]
+  set inst_box [$inst getBBox]
+  set distance [expr {(abs([$box xMin] + [$box xMax] - [$inst_box xMin] - [$inst_box xMax])
+    + abs([$box yMin] + [$box yMax] - [$inst_box yMin] - [$inst_box yMax])) / 2.0 / $dbu}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_pin $name
+  }
+}
+if {[llength $strangers] > 0} {
+  puts "check: first or last cell not the port buffer at [lrange $strangers 0 9]"
+}
+judge [expr {$buffered > 0 && [llength $strangers] == 0}] \
+  "every pin's first or last cell is its port buffer ($buffered pins, [llength $strangers] not)"
+judge [expr {$farthest <= $plan_port_buffer_reach}] \
+  "port buffers within $plan_port_buffer_reach um of their pins, farthest [format %.2f $farthest] um ($farthest_pin)"
+
 # NoC tracks: every reserved track covered across the die, and no supply wire on one
 set noc_tech_layer [$tech findLayer $plan_noc_layer]
 foreach grid [$block getTrackGrids] {
@@ -469,8 +518,8 @@ for {set chain 0} {$chain < $plan_chain_count} {incr chain} {
 judge [expr {[dict size $stitched] == [dict size $domain]}] "[dict size $stitched] of [dict size $domain] scan flops on a chain"
 
 if {$failures > 0} {
-  puts "check: $failures failed"
+  puts "floorplan_check: FAIL, $failures items failed"
   exit 1
 }
-puts "check: all passed"
+puts "floorplan_check: PASS"
 exit 0
