@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
 set margin [expr {round($spare_edge_margin * $dbu)}]
 set search [expr {round($spare_search * $dbu)}]
+set widest_search [expr {$pitch / 2}]
 set halo [expr {round($macro_halo * $dbu)}]
 
 # Collect the fixed cells, macros with their halo, and the blockages
@@ -103,17 +104,18 @@ proc count_near {points x y radius} {
   return $count
 }
 
-# Find a free place for a group near a grid point: the group's rows must lie in row
-# segments and clear of every fixed cell, macro halo and blockage
-proc group_place {x y} {
+# Find the nearest free place for a group within a distance of a grid point: the
+# group's rows must lie in row segments and clear of every fixed cell, macro halo,
+# blockage and group placed before
+proc group_place {x y search} {
   set best ""
   set best_distance 0
   set ys [lsort -integer [dict keys $::rows]]
   foreach row_y $ys {
-    if {abs($row_y - $y) > $::search} {
+    if {abs($row_y - $y) > $search} {
       continue
     }
-    for {set dx [expr {-$::search}]} {$dx <= $::search} {incr dx [expr {4 * $::site_width}]} {
+    for {set dx [expr {-$search}]} {$dx <= $search} {incr dx [expr {4 * $::site_width}]} {
       set x0 [expr {$x + $dx - $::group_width / 2}]
       set x0 [expr {$x0 - (($x0 - [$::core xMin]) % $::site_width)}]
       set x1 [expr {$x0 + $::group_width}]
@@ -143,6 +145,7 @@ proc group_place {x y} {
 # points stop more than half a pitch short of the core's edge gets one more point
 # at the edge.
 set places {}
+set points 0
 set grid_row 0
 set left [expr {[$core xMin] + $margin + $group_width / 2}]
 set right [expr {[$core xMax] - $margin - $group_width / 2}]
@@ -167,12 +170,22 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     if {[count_near $cells $x $y [expr {$pitch / 2}]] < $spare_min_neighbours} {
       continue
     }
-    set place [group_place $x $y]
+    # Widen the search to half a pitch where the band is full near the point, and
+    # stop rather than leave a hole in the grid
+    set point "[format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]] um"
+    set place [group_place $x $y $search]
     if {$place eq ""} {
-      puts "spare: no free place near [format %.1f [expr {double($x) / $dbu}]] [format %.1f [expr {double($y) / $dbu}]] um"
-      continue
+      set place [group_place $x $y $widest_search]
+      if {$place eq ""} {
+        error "spare: no free place within [format %.1f [expr {double($widest_search) / $dbu}]] um of the grid point at $point"
+      }
+      lassign $place place_x place_y
+      puts "spare: grid point at $point moved to [format %.2f [expr {double($place_x) / $dbu}]] [format %.2f [expr {double($place_y) / $dbu}]] um"
     }
     lappend places $place
+    lassign $place place_x place_y
+    lappend obstacles [list $place_x $place_y [expr {$place_x + $group_width}] [expr {$place_y + $group_rows * $row_height}]]
+    incr points
   }
   incr grid_row
 }
@@ -248,4 +261,4 @@ foreach place $places {
   incr group
 }
 global_connect
-puts "spare: $group groups, $spare_cells cells, [format %.1f [expr {double($spare_area) / $dbu / $dbu}]] um2"
+puts "spare: $group groups on $points grid points, $spare_cells cells, [format %.1f [expr {double($spare_area) / $dbu / $dbu}]] um2"
