@@ -306,7 +306,7 @@ The picture shows the placed layout of run r24, before the clock tree.
 
 The macro rows are 160 um wide, so the remaining 23.0 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.4%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
 
-Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge, both at the east end over the logic strip beside the macro rows. Every port other than the lanes and the clocks has its own buffer, placed beside its pin and held there while the placer shortens wires, so that the timing models see one cell input at each pin. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
+Pins are placed by edge: the host ports and ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n`` and ``por_n`` on the west edge with the clocks at its middle, the lanes (each lane's 72 pins grouped with its clock pin, in lane order), the pause port, ``rx_clk`` and ``rx_rst_n`` on the east edge, the AXI port on the north edge and the scan port on the south edge, both at the east end over the logic strip beside the macro rows. Every port other than the lanes and the clocks has its own buffer, so that the timing models see one cell input at each pin. The buffer is named after its pin (``axi_wdata_13__port`` for ``axi_wdata[13]``), placed beside it and held there through placement, the clock tree and global routing. The net between a pin and its buffer is kept out of every repair, so a hold buffer can only go behind the port buffer, never between it and its pin. Signals route on M1 to M7. Every third M7 track, counted from the die origin (x = 0.016 + 0.192k um), is kept free across the block for the NoC links by routing obstructions drawn from the track grid. The power grid runs from M1/M2 rails through M5/M6 straps, also over the macros, to an M8/M9 mesh whose M9 straps are the supply pins; the M7 straps use only the tracks left to the block.
 
 =========== ========= ========= ======================================================
 Layer       Width     Pitch     Notes
@@ -329,10 +329,17 @@ The project's clock tree check measures skew and insertion delay over every regi
 
 The layout stages time with ``scan_en`` free instead of held at 0, so that hold repair also covers the shift paths, whose 10 ns clock leaves setup trivial. Sign-off reads the constraints of each mode as written.
 
+Port buffers
+------------
+
+A port buffer must stand within 5.0 um of its pin, centre to centre along x and y. The first row begins 2.16 um inside the die edge, so a buffer in that row is 2.25 um from the centre of its pin (2.16 um, less half the 0.084 um pin depth, plus half the 0.27 um row). The other 2.75 um is what legalization may add, ten rows inward or about seven BUFx4 widths along the edge. The densest stretch needs it: the 106 AXI4-Lite pins lie within 18.8 um of the north edge, and their buffers share the rows of the east strip with logic. Release 1.2's farthest buffer stood 4.7 um from its pin.
+
+The floorplan check (``make floorplan_check``) fails the placed design where a pin's only cell is not the buffer named after it or stands farther than the bound, and the final stage stops on the same rule. In release 1.3 hold repair had put a hold buffer ahead of the port buffer at 367 host inputs, up to 9.4 um from the pin, which is why the nets from the pins are now kept out of repair.
+
 Spare cells
 -----------
 
-The layout carries groups of spare cells, so that a functional change after sign-off can be made in the metal layers alone. The groups stand on a staggered grid at a pitch of 25 um over the logic band and the east strip. Rows of groups are 25 um apart and every other row is shifted by half a pitch, so no point between three neighbouring groups is more than 15.6 um from the nearest one (the centre of the triangle that they form). A row whose grid points stop more than half a pitch short of the core edge gets one more group at the edge. A grid point takes a group where at least 40 cells stand within 12.5 um of it after the first global placement, and the group goes to the nearest free place within 8 um of the point, clear of fixed cells, macro halos and placement blockages and at least 6 um inside the core.
+The layout carries groups of spare cells, so that a functional change after sign-off can be made in the metal layers alone. The groups stand on a staggered grid at a pitch of 25 um over the logic band and the east strip. Rows of groups are 25 um apart and every other row is shifted by half a pitch, so no point between three neighbouring groups is more than 15.6 um from the nearest one (the centre of the triangle that they form). A row whose grid points stop more than half a pitch short of the core edge gets one more group at the edge. A grid point takes a group where at least 40 cells stand within 12.5 um of it after the first global placement, and the point lies at least 6 um inside the core. The group goes to the nearest free place within 8 um of the point, clear of fixed cells, macro halos, placement blockages and the groups placed before it. Where the band is full near the point, the search widens to half a pitch (12.5 um) along x and y, and the placement stage stops if a point finds no place even then, so every such grid point carries a group.
 
 Each group holds the same 18 cells in two abutted rows:
 
@@ -358,7 +365,7 @@ The mix follows the changes that this RTL is most likely to need after sign-off:
 
 The combinational spares have their inputs on the group's tie cell and their outputs open, are placed fixed and are marked ``dont_touch``, so that repair leaves them alone. The spare flops have their data input tied low, their clock pin on the clock of the flops around them (``core_clk`` or ``cfg_clk``, whichever has more flops within 12.5 um of the group), so that the tree builder gives them a leaf like any other sink, and their scan pins stitched into the chains of that clock by location. A flop taken by a change keeps its clock and full scan. The flops are not marked ``dont_touch``, since the tree builder stops on a ``dont_touch`` sink. The spares come in after the first global placement, so the starting utilization is measured without them.
 
-The layout of run r24 holds 46 groups, 828 spare cells of 101.3 um2, which is 0.71% of the design's own 14,331 um2 of cells (without spares, taps, fill and decaps). 95.52% of the logic cells lie within 16 um of a group, and the farthest, a hold buffer, lies 24.4 um away. Four grid points found no free place within 8 um, two beside the tag and descriptor memories (at 27.2, 89.7 and 27.2, 189.7 um) and two at the edge of the north macro row (at 39.7, 214.7 and 114.7, 214.7 um), against one in release 1.2, whose larger core left more room beside the blockages. Release 1.2's layout (run r17) held 56 groups, 1,008 cells, 0.76% of its cell area, with 99.45% of the logic cells within 16 um.
+The layout of run r26 holds 50 groups, one on each of its 50 grid points, with 900 spare cells of 110.1 um2, which is 0.76% of the design's own 14,398.6 um2 of cells (without spares, taps, fill and decaps). 97.92% of the logic cells lie within 16 um of a group, and the farthest, a lane scan tap buffer, lies 21.9 um away. Four grid points found no free place within 8 um and took the wider search. The two beside the tag and descriptor memories (at 27.2, 89.7 and 27.2, 189.7 um) moved 12.6 um west and 9.6 um east, and the two at the edge of the north macro row (at 39.7, 214.7 and 114.7, 214.7 um) moved 10.6 um south. The first of them lands beside the group at the west end of its row, so it adds little cover. Release 1.3's layout (run r24) left those four points without a group and held 46 groups, with 95.52% of the logic cells within 16 um and the farthest 24.4 um away. Release 1.2's layout (run r17) held 56 groups, 1,008 cells, 0.76% of its cell area, with 99.45% of the logic cells within 16 um.
 
 ``make spare_map`` writes the map of every spare cell (instance, cell, place and clock) from the routed layout to ``views/txbuf_spares.csv``, and reports the group count, the spares' share of the cell area and how far the logic cells lie from the nearest group. The picture shows the placed layout with the groups marked.
 

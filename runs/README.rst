@@ -31,6 +31,7 @@ r22    1e10b93  proof          not timed  not timed  not timed    not run    not
 r23    3141682  final          +8.2       0          +7.0 (SS)    0          0        14,331 um2 cells   gates copied per cluster, trees from ports
 r24    2b45a40  sign-off       +6.2       0          +6.9 (SS)    0          0        14,440 um2 cells   SIGNOFF PASS; own cells 35.46 mW in window
 r25    956e6ff  release        +6.2       0          +6.9 (SS)    0          0        14,440 um2 cells   fresh clone, --release: SIGNOFF PASS, exit 0
+r26    d4fec6f  final          +6.5       0          +5.3 (SS)    0          0        14,399 um2 cells   port buffers first at every pin; 50 of 50 spare groups
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
