@@ -77,6 +77,8 @@ Hold, worst at FF                               +9.8 ps                +9.8 ps
 
 The worst lane hold at SS fell from +6.9 to +4.8 ps (lane 6), still positive. The lane trim moves a lane only in steps of a few picoseconds, so a new placement can leave a lane nearer one side of its window.
 
+On the placed design, ``make ci-early`` passed (placement, constrained and sdc, lock not applicable in this work tree), and ``make ci-equiv`` proved the placed netlist, renamed port buffers and new spare groups included, equal to the RTL in 20 s. ``make floorplan_check`` passed with every pin's only cell its port buffer (880 pins) and the farthest 4.40 um away (``axi_bready``), and ``make floorplan_check-negative floorplan_check-settings`` failed both bad inputs as it should.
+
 Not run here
 ------------
 
