@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is the worst at SS in functional mode from the flow's own reports unless the run is a sign-off run; hold is the worst over SS and FF. The records beside this file give the failing paths or report lines, the diagnosis and the fix.
+Each row is a run that decided something. Slack is the worst at SS in functional mode (in ``func_1000`` from run r29 on) from the flow's own reports unless the run is a sign-off run; hold is the worst over SS and FF. The records beside this file give the failing paths or report lines, the diagnosis and the fix.
 
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 Run    Commit   Stage reached  WNS (ps)   TNS (ns)   Hold (ps)    Overflow   DRC      Area               Decided
@@ -34,6 +34,7 @@ r25    956e6ff  release        +6.2       0          +6.9 (SS)    0          0  
 r26    fd2269c  proof          not timed  not timed  not timed    not run    not run  not run            read-number proof on the gated module, 97 s
 r27    f0109a4  enable table   not timed  not timed  not timed    not run    not run  11,137 um2 cells   enables as synthesis reads them
 r28    d4fec6f  final          +6.5       0          +5.3 (SS)    0          0        14,399 um2 cells   port buffers first at every pin; 50 of 50 spare groups
+r29    69919b0  timing         -41.9      -2.25      +6.9 (SS)    0          0        14,440 um2 cells   release 1.3's layout at 1,000 MHz: 137 ends miss at SS
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form.
