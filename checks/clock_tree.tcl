@@ -4,7 +4,7 @@ set skew_limit 80.0
 set insertion_limit 350.0
 set clocks {core_clk cfg_clk}
 set corners {ss tt ff}
-set modes {func shift}
+set modes {func func_1000 shift}
 
 # Measure one corner and mode
 if {[info exists ::env(CHECK_CORNER)]} {
@@ -118,13 +118,14 @@ for {set first 0} {$first < [llength $runs]} {incr first $jobs} {
 }
 
 # Tabulate each corner and mode, alone and together
-set worst_skew 0.0
-set worst_insertion 0.0
-set misses 0
+set worst [dict create]
+set misses {}
 foreach run $runs {
   lassign $run mode corner
+  if {![dict exists $worst $mode]} {
+    dict set worst $mode {skew 0.0 insertion 0.0}
+  }
   if {$run in $failed} {
-    incr misses
     continue
   }
   set file [open $build/${mode}_$corner.tcl]
@@ -145,24 +146,39 @@ foreach run $runs {
     set skew [expr {$late - $early}]
     puts [format "  %-18s %6d %9.1f %9.1f %9.1f  %s" $group [llength $sorted] $early $late $skew $latest]
     if {$skew > $skew_limit || $late > $insertion_limit} {
-      incr misses
+      lappend misses [format "%s at %s, %s: skew %.1f ps, insertion %.1f ps" $mode $corner $group $skew $late]
     }
-    set worst_skew [expr {max($worst_skew, $skew)}]
-    set worst_insertion [expr {max($worst_insertion, $late)}]
+    dict set worst $mode skew [expr {max([dict get $worst $mode skew], $skew)}]
+    dict set worst $mode insertion [expr {max([dict get $worst $mode insertion], $late)}]
   }
 }
 
-# Judge against the limits
+# Judge each mode against the limits
 puts ""
-set figures [format "skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
-  $worst_skew $skew_limit $worst_insertion $insertion_limit]
+set verdicts {}
+dict for {mode figures} $worst {
+  set mode_failed [lsearch -all -index 0 $failed $mode]
+  set mode_misses [lsearch -all -glob $misses "$mode at *"]
+  if {[llength $mode_failed] > 0} {
+    set verdict "could not measure [llength $mode_failed] corners"
+  } else {
+    set verdict [format "skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
+      [dict get $figures skew] $skew_limit [dict get $figures insertion] $insertion_limit]
+  }
+  set state [expr {[llength $mode_failed] + [llength $mode_misses] > 0 ? "FAIL" : "PASS"}]
+  puts "clock_tree: $mode $state, worst $verdict"
+  lappend verdicts "$mode [string tolower $state]"
+}
+foreach miss $misses {
+  puts "clock_tree: miss in $miss"
+}
 if {[llength $failed] > 0} {
-  puts "clock_tree: FAIL, [llength $failed] of [llength $runs] sessions could not measure"
+  puts "clock_tree: FAIL, [llength $failed] of [llength $runs] sessions could not measure, [join $verdicts {, }]"
   exit 1
 }
-if {$misses > 0} {
-  puts "clock_tree: FAIL, $misses misses, worst $figures"
+if {[llength $misses] > 0} {
+  puts "clock_tree: FAIL, [llength $misses] misses, [join $verdicts {, }]"
   exit 1
 }
-puts "clock_tree: PASS, worst $figures"
+puts "clock_tree: PASS, [join $verdicts {, }]"
 exit 0

@@ -72,7 +72,7 @@ foreach line [lrange [split $annotation \n] 1 end] {
 if {[llength $missing] > 0} {
   error "[llength $missing] loaded nets have no parasitics in $::env(CHECK_SPEF), such as [lrange $missing 0 4]"
 }
-puts "load: $::env(CHECK_DEF) with $::env(CHECK_SPEF), $unannotated drivers without a load unannotated"
+puts "load: $::env(CHECK_DEF) with $::env(CHECK_SPEF) under $::env(CHECK_SDC), $unannotated drivers without a load unannotated"
 
 # Accept only a finite time, since the timer gives INF where no edge arrives
 proc is_time {value} {
