@@ -152,9 +152,14 @@ $(NEGATIVE)/slow_lane.spef: $(CHECK_SPEF) tests/cases/parasitics/slow_net.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/parasitics/slow_net.py $< $@ --port lane3_clk
 
+# A slow lane clock must fail both functional modes, each on its own verdict line
 lane_table-negative: $(NEGATIVE)/slow_lane.spef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table.log lane_table env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$< \
 	  CHECK_LANE_TABLE=$(NEGATIVE)/lane_table.rst $(CHECK_RUN) checks/lane_table.tcl
+	@for mode in func func_1000; do \
+	  grep "^lane_table: $$mode FAIL" $(NEGATIVE)/lane_table.log \
+	  || { echo "negative: FAIL, lane_table passed the slow lane clock in $$mode"; exit 1; }; \
+	done
 
 $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 	@mkdir -p $(@D)

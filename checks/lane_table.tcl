@@ -1,13 +1,21 @@
 # Egress lane timing table
 
+# Hold each grade to its own lane receiver
+# The specification's figures bind the 937.5 MHz grade. The 1,000 MHz grade is held to the
+# faster product's receiver, which keeps the same skew budget of +-50 ps per lane. The period
+# of each mode comes from its constraints.
+set modes {
+  func {grade "937.5 MHz" sdc constraints/func.sdc valid 483.0 pulse 480.0}
+  func_1000 {grade "1,000 MHz" sdc constraints/func_1000.sdc valid 450.0 pulse 450.0}
+}
+
 # Window of the data against its lane clock at the pins
-# The receiver needs each bit 483 ps either side of the clock's rising edge, which rises half a period
-# after the data leave. Uncertainty and the 0.5 % duty-cycle error of core_clk narrow what is left.
-set valid 483.0
+# The receiver needs each bit valid for the mode's time either side of the clock's rising edge, which
+# rises half a period after the data leave. Uncertainty and the 0.5 % duty-cycle error of core_clk
+# narrow what is left.
 set setup_uncertainty 32.0
 set hold_uncertainty 8.0
 set duty_share 0.005
-set pulse_limit 480.0
 set lane_skew_limit 150.0
 set corners {ss ff}
 set corner_names {ss "Slow corner (SS, 0.63 V, 100 C)" ff "Fast corner (FF, 0.77 V, 0 C)"}
@@ -52,7 +60,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
     }
   }
   if {![dict exists $edges core_clk]} {
-    error "cannot read the clock waveforms"
+    error "cannot read the clock waveforms of $::env(CHECK_SDC)"
   }
 
   foreach clock_port $lanes {
@@ -108,11 +116,11 @@ if {[info exists ::env(CHECK_CORNER)]} {
   set file [open $::env(CHECK_RESULT) w]
   puts $file $result
   close $file
-  puts "lane_table: measured $::env(CHECK_CORNER)"
+  puts "lane_table: measured $::env(CHECK_MODE) at $::env(CHECK_CORNER)"
   exit 0
 }
 
-# Start one session per corner
+# Start one session per mode and corner
 foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF} {
   if {![info exists ::env($name)]} {
     puts "lane_table: FAIL, $name is not set"
@@ -122,26 +130,30 @@ foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF} {
 set build $::env(CHECK_BUILD)/lane_table
 file mkdir $build
 set sessions {}
-foreach corner $corners {
-  set libs_name CHECK_LIBS_[string toupper $corner]
-  if {![info exists ::env($libs_name)]} {
-    puts "lane_table: FAIL, $libs_name is not set"
-    exit 1
+dict for {mode settings} $modes {
+  foreach corner $corners {
+    set libs_name CHECK_LIBS_[string toupper $corner]
+    if {![info exists ::env($libs_name)]} {
+      puts "lane_table: FAIL, $libs_name is not set"
+      exit 1
+    }
+    set ::env(CHECK_MODE) $mode
+    set ::env(CHECK_CORNER) $corner
+    set ::env(CHECK_SDC) [dict get $settings sdc]
+    set ::env(CHECK_LIBS) $::env($libs_name)
+    set ::env(CHECK_RESULT) $build/${mode}_$corner.tcl
+    file delete $::env(CHECK_RESULT)
+    puts "lane_table: timing the lanes in $mode at $corner"
+    # A session opened for writing can send its output to a log, and closing it waits for the end
+    lappend sessions [list $mode $corner] [open "|openroad -exit -no_splash -threads 1 [info script] >& $build/${mode}_$corner.log" w]
   }
-  set ::env(CHECK_CORNER) $corner
-  set ::env(CHECK_SDC) constraints/func.sdc
-  set ::env(CHECK_LIBS) $::env($libs_name)
-  set ::env(CHECK_RESULT) $build/$corner.tcl
-  file delete $::env(CHECK_RESULT)
-  puts "lane_table: timing the lanes at $corner"
-  # A session opened for writing can send its output to a log, and closing it waits for the end
-  lappend sessions $corner [open "|openroad -exit -no_splash -threads 1 [info script] >& $build/$corner.log" w]
 }
 unset ::env(CHECK_CORNER)
 set failed 0
-foreach {corner session} $sessions {
-  if {[catch {close $session}]} {
-    puts "lane_table: FAIL, the $corner session failed, see $build/$corner.log"
+foreach {run session} $sessions {
+  lassign $run mode corner
+  if {[catch {close $session}] || ![file readable $build/${mode}_$corner.tcl]} {
+    puts "lane_table: FAIL, the session of $mode at $corner failed, see $build/${mode}_$corner.log"
     set failed 1
   }
 }
@@ -149,56 +161,76 @@ if {$failed} {
   exit 1
 }
 
-# Tabulate each corner against the limits
+# Tabulate each mode and corner against the mode's limits
 set misses {}
 set tables {}
-set worst {skew_min 1e9 skew_max -1e9 pulse 1e9 lane_skew 0.0}
-foreach corner $corners {
-  set file [open $build/$corner.tcl]
-  set result [read $file]
-  close $file
-  set period [dict get $result period]
-  set half [expr {$period / 2}]
-  set duty [expr {$duty_share * $period}]
-  set window_low [expr {$valid - $half + $hold_uncertainty + $duty}]
-  set window_high [expr {$half - $valid - $setup_uncertainty - $duty}]
-  set lanes [lsort -integer [lsearch -all -inline -not [dict keys $result] period]]
-  set earliest [tcl::mathfunc::min {*}[lmap lane $lanes {dict get $result $lane latency_min}]]
+set limits {}
+set worst {}
+dict for {mode settings} $modes {
+  set valid [dict get $settings valid]
+  set pulse_limit [dict get $settings pulse]
+  dict set worst $mode {skew_min 1e9 skew_max -1e9 pulse 1e9 lane_skew 0.0}
+  foreach corner $corners {
+    set file [open $build/${mode}_$corner.tcl]
+    set result [read $file]
+    close $file
+    set period [dict get $result period]
+    set half [expr {$period / 2}]
+    set duty [expr {$duty_share * $period}]
+    set window_low [expr {$valid - $half + $hold_uncertainty + $duty}]
+    set window_high [expr {$half - $valid - $setup_uncertainty - $duty}]
+    set lanes [lsort -integer [lsearch -all -inline -not [dict keys $result] period]]
+    if {[llength $lanes] != 8} {
+      puts "lane_table: FAIL, $mode at $corner measured [llength $lanes] lanes, not 8"
+      exit 1
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap lane $lanes {dict get $result $lane latency_min}]]
 
-  set rows {}
-  foreach lane $lanes {
-    set figures [dict get $result $lane]
-    set skew_min [dict get $figures skew_min]
-    set skew_max [dict get $figures skew_max]
-    set offset [expr {[dict get $figures latency_max] - $earliest}]
-    set high [expr {[dict get $figures high] - $duty}]
-    set low [expr {$period - [dict get $figures high] - $duty}]
-    lappend rows [list $lane $skew_min $skew_max [dict get $figures latency_min] [dict get $figures latency_max] $offset $high $low]
-    if {$skew_min < $window_low} {
-      lappend misses "$corner lane $lane: [dict get $figures skew_min_pin] leads its clock by [format %.1f [expr {-$skew_min}]] ps"
+    # Keep the mode's limits, which must not differ between corners
+    set mode_limits [list $period $valid $window_low $window_high $pulse_limit]
+    if {[dict exists $limits $mode] && [dict get $limits $mode] ne $mode_limits} {
+      puts "lane_table: FAIL, $mode has a period of [lindex [dict get $limits $mode] 0] ps at one corner and $period ps at $corner"
+      exit 1
     }
-    if {$skew_max > $window_high} {
-      lappend misses "$corner lane $lane: [dict get $figures skew_max_pin] lags its clock by [format %.1f $skew_max] ps"
-    }
-    if {min($high, $low) < $pulse_limit} {
-      lappend misses "$corner lane $lane: clock high [format %.1f $high] ps, low [format %.1f $low] ps"
-    }
-    if {$offset > $lane_skew_limit} {
-      lappend misses "$corner lane $lane: clock [format %.1f $offset] ps after the earliest lane"
-    }
-    dict set worst skew_min [expr {min([dict get $worst skew_min], $skew_min)}]
-    dict set worst skew_max [expr {max([dict get $worst skew_max], $skew_max)}]
-    dict set worst pulse [expr {min([dict get $worst pulse], $high, $low)}]
-    dict set worst lane_skew [expr {max([dict get $worst lane_skew], $offset)}]
-  }
-  dict set tables $corner $rows
+    dict set limits $mode $mode_limits
 
-  # Print the corner's table
-  puts ""
-  puts "lane_table: [dict get $corner_names $corner], window [format {%.1f to %.1f} $window_low $window_high] ps"
-  puts [format "  %4s %9s %9s %9s %9s %9s %9s %9s" lane "skew min" "skew max" "clk min" "clk max" offset high low]
-  foreach row $rows {
-    puts [format "  %4d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    set rows {}
+    foreach lane $lanes {
+      set figures [dict get $result $lane]
+      set skew_min [dict get $figures skew_min]
+      set skew_max [dict get $figures skew_max]
+      set offset [expr {[dict get $figures latency_max] - $earliest}]
+      set high [expr {[dict get $figures high] - $duty}]
+      set low [expr {$period - [dict get $figures high] - $duty}]
+      lappend rows [list $lane $skew_min $skew_max [dict get $figures latency_min] [dict get $figures latency_max] $offset $high $low]
+      set where "$mode $corner lane $lane"
+      if {$skew_min < $window_low} {
+        lappend misses "$where: [dict get $figures skew_min_pin] leads its clock by [format %.1f [expr {-$skew_min}]] ps"
+      }
+      if {$skew_max > $window_high} {
+        lappend misses "$where: [dict get $figures skew_max_pin] lags its clock by [format %.1f $skew_max] ps"
+      }
+      if {min($high, $low) < $pulse_limit} {
+        lappend misses "$where: clock high [format %.1f $high] ps, low [format %.1f $low] ps"
+      }
+      if {$offset > $lane_skew_limit} {
+        lappend misses "$where: clock [format %.1f $offset] ps after the earliest lane"
+      }
+      dict set worst $mode skew_min [expr {min([dict get $worst $mode skew_min], $skew_min)}]
+      dict set worst $mode skew_max [expr {max([dict get $worst $mode skew_max], $skew_max)}]
+      dict set worst $mode pulse [expr {min([dict get $worst $mode pulse], $high, $low)}]
+      dict set worst $mode lane_skew [expr {max([dict get $worst $mode lane_skew], $offset)}]
+    }
+    dict set tables $mode $corner $rows
+
+    # Print the table of the mode and corner
+    puts ""
+    puts [format "lane_table: %s at %s, period %.3f ps, window %.1f to %.1f ps, high and low at least %.0f ps" \
+      $mode [string toupper $corner] $period $window_low $window_high $pulse_limit]
+    puts [format "  %4s %9s %9s %9s %9s %9s %9s %9s" lane "skew min" "skew max" "clk min" "clk max" offset high low]
+    foreach row $rows {
+      puts [format "  %4d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" {*}$row]
+    }
   }
 }
 
@@ -206,46 +238,76 @@ foreach corner $corners {
 set table_file [expr {[info exists ::env(CHECK_LANE_TABLE)] ? $::env(CHECK_LANE_TABLE) : "doc/lane_table.rst"}]
 set def_sum [lindex [exec md5sum $::env(CHECK_DEF)] 0]
 set rst [open $table_file w]
-puts $rst ".. Generated by checks/lane_table.tcl from $::env(CHECK_DEF) (md5 $def_sum)."
+puts $rst ".. Generated by checks/lane_table.tcl (make lane_table) from $::env(CHECK_DEF) (md5 $def_sum)."
 puts $rst ""
 puts $rst "Egress lane timing"
 puts $rst "=================="
 puts $rst ""
-puts $rst "These figures come from the routed layout with extracted parasitics and 5 % on-chip variation."
+puts $rst "These figures come from the routed layout with extracted parasitics and 5 % on-chip variation, timed in both functional modes at SS and FF."
 puts $rst "Skew is the arrival of a lane's data and control bits at the pins less the arrival of the lane's own clock at its pin, with the credit for their common clock path."
-puts $rst "A negative skew means that the data lead the clock, and every bit must lie within [format {%.0f to %+.0f} $window_low $window_high] ps."
-puts $rst "The clock columns give the lane clock's latency at its pin, early and late, and the offset is its late latency after the earliest lane's early one, which must stay within [format %.0f $lane_skew_limit] ps."
-puts $rst "High and low times include the duty-cycle error of core_clk, and must be at least [format %.0f $pulse_limit] ps."
-dict for {corner rows} $tables {
-  set title [dict get $corner_names $corner]
+puts $rst "A negative skew means that the data lead the clock."
+puts $rst "The clock columns give the lane clock's latency at its pin, early and late, and the offset is its late latency after the earliest lane's early one."
+puts $rst "High and low times include the duty-cycle error of core_clk, 0.5 % of the period."
+puts $rst ""
+puts $rst "Each speed grade is held to its own lane receiver."
+puts $rst "The specification's figures bind the [dict get $modes func grade] grade (mode func)."
+puts $rst "The [dict get $modes func_1000 grade] grade (mode func_1000) is held to the faster product's receiver figures, which keep the same skew budget of +-50 ps per lane."
+puts $rst "Every bit must lie within the skew window, and every lane clock within [format %.0f $lane_skew_limit] ps of the earliest lane in both grades."
+puts $rst ""
+set rule "==========  ===========  ===========  ===========  ============"
+puts $rst $rule
+puts $rst "Mode        Core period  Valid time   Skew window  High and low"
+puts $rst "            (ps)         (ps)         (ps)         (ps)"
+puts $rst $rule
+dict for {mode mode_limits} $limits {
+  lassign $mode_limits period valid window_low window_high pulse_limit
+  puts $rst [format "%-10s  %-11.3f  %-11.0f  %-11s  %.0f" $mode $period $valid \
+    [format "%.0f to %+.0f" $window_low $window_high] $pulse_limit]
+}
+puts $rst $rule
+dict for {mode corner_tables} $tables {
+  set title "[dict get $modes $mode grade] grade (mode $mode)"
   puts $rst ""
   puts $rst $title
   puts $rst [string repeat - [string length $title]]
-  puts $rst ""
-  set rule "====  ========  ========  ========  ========  ========  ========  ========"
-  puts $rst $rule
-  puts $rst "Lane  Skew min  Skew max  Clk min   Clk max   Offset    High      Low"
-  puts $rst "      (ps)      (ps)      (ps)      (ps)      (ps)      (ps)      (ps)"
-  puts $rst $rule
-  foreach row $rows {
-    puts $rst [string trimright [format "%-4d  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f" {*}$row]]
+  dict for {corner rows} $corner_tables {
+    set title [dict get $corner_names $corner]
+    puts $rst ""
+    puts $rst $title
+    puts $rst [string repeat ~ [string length $title]]
+    puts $rst ""
+    set rule "====  ========  ========  ========  ========  ========  ========  ========"
+    puts $rst $rule
+    puts $rst "Lane  Skew min  Skew max  Clk min   Clk max   Offset    High      Low"
+    puts $rst "      (ps)      (ps)      (ps)      (ps)      (ps)      (ps)      (ps)"
+    puts $rst $rule
+    foreach row $rows {
+      puts $rst [string trimright [format "%-4d  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f  %-8.1f" {*}$row]]
+    }
+    puts $rst $rule
   }
-  puts $rst $rule
 }
 close $rst
 puts ""
 puts "lane_table: wrote $table_file"
 
-# Judge against the limits
-set figures [format "skew %.1f to %.1f ps (window %.1f to %.1f), lane clocks %.1f ps apart (limit %.0f), pulse %.1f ps (limit %.0f)" \
-  [dict get $worst skew_min] [dict get $worst skew_max] $window_low $window_high \
-  [dict get $worst lane_skew] $lane_skew_limit [dict get $worst pulse] $pulse_limit]
+# Judge each mode against its limits
 foreach miss $misses {
-  puts "lane_table: $miss"
+  puts "lane_table: miss in $miss"
+}
+set verdicts {}
+dict for {mode figures} $worst {
+  lassign [dict get $limits $mode] period valid window_low window_high pulse_limit
+  set mode_misses [llength [lsearch -all -glob $misses "$mode *"]]
+  set state [expr {$mode_misses > 0 ? "FAIL" : "PASS"}]
+  puts [format "lane_table: %s %s, %d misses, skew %.1f to %.1f ps (window %.1f to %.1f), lane clocks %.1f ps apart (limit %.0f), pulse %.1f ps (limit %.0f)" \
+    $mode $state $mode_misses [dict get $figures skew_min] [dict get $figures skew_max] $window_low $window_high \
+    [dict get $figures lane_skew] $lane_skew_limit [dict get $figures pulse] $pulse_limit]
+  lappend verdicts "$mode [string tolower $state]"
 }
 if {[llength $misses] > 0} {
-  puts "lane_table: FAIL, [llength $misses] misses, $figures"
+  puts "lane_table: FAIL, [join $verdicts {, }], [llength $misses] misses"
   exit 1
 }
-puts "lane_table: PASS, $figures"
+puts "lane_table: PASS, [join $verdicts {, }]"
 exit 0
