@@ -1,6 +1,7 @@
 # Timing abstract against flat timing
 
 set limit 2.0
+set modes {func func_1000}
 set corners {ss ff}
 set strong_driver BUFx24_ASAP7_75t_R
 set groups {
@@ -12,7 +13,8 @@ set groups {
 }
 
 # Write the worst setup and hold slack of each port group
-# A group's figure is the worst path from its inputs or to its outputs, with its end points.
+# A group is timed from its inputs and to its outputs apart, so that a worse output cannot hide
+# an input arc of the model, and its overall figure is the worse of the two.
 proc group_figures {groups} {
   set figures [dict create]
   foreach {group patterns} $groups {
@@ -22,24 +24,26 @@ proc group_figures {groups} {
     set outputs [lsearch -all -inline -exact -not [lmap port $ports {
       expr {[get_property $port direction] eq "output" ? $port : ""}}] ""]
     dict set figures $group ports [llength $ports]
+    dict set figures $group inputs [llength $inputs]
+    dict set figures $group outputs [llength $outputs]
     foreach {check side} {setup max hold min} {
       set worst ""
       set where ""
-      foreach {way members} [list -from $inputs -to $outputs] {
-        if {[llength $members] == 0} {
-          continue
+      foreach {direction way members} [list inputs -from $inputs outputs -to $outputs] {
+        set slack ""
+        set path_name ""
+        if {[llength $members] > 0} {
+          set path [lindex [find_timing_paths $way $members -path_delay $side -group_path_count 1] 0]
+          if {$path ne "" && [is_time [get_property $path slack]]} {
+            set slack [get_property $path slack]
+            set path_name "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+          }
         }
-        set path [lindex [find_timing_paths $way $members -path_delay $side -group_path_count 1] 0]
-        if {$path eq ""} {
-          continue
-        }
-        set slack [get_property $path slack]
-        if {![is_time $slack]} {
-          continue
-        }
-        if {$worst eq "" || $slack < $worst} {
+        dict set figures $group ${check}_$direction $slack
+        dict set figures $group ${check}_${direction}_path $path_name
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
           set worst $slack
-          set where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+          set where $path_name
         }
       }
       dict set figures $group $check $worst
@@ -109,7 +113,7 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "flat"} {
   }
 
   write_result [dict create figures [driver_figures $groups] arrivals $arrivals leakage $leakage]
-  puts "abstract_timing: timed the block flat at $::env(CHECK_CORNER), [dict size $arrivals] reference registers"
+  puts "abstract_timing: timed the block flat in $::env(CHECK_MODE) at $::env(CHECK_CORNER), [dict size $arrivals] reference registers"
   exit 0
 }
 
@@ -210,9 +214,9 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
   close $file
   read_sdc $wrapper_sdc
   set_propagated_clock [all_clocks]
-  puts "abstract_timing: wrapper constraints in $wrapper_sdc, [llength $left_out] lines left out"
+  puts "abstract_timing: $::env(CHECK_MODE) wrapper constraints in $wrapper_sdc, [llength $left_out] lines left out"
   foreach line $left_out {
-    puts "abstract_timing: left out: [string range $line 0 160]"
+    puts "abstract_timing: $::env(CHECK_MODE) left out: [string range $line 0 160]"
   }
 
   # Count the model's arcs into the forwarded lane clocks
@@ -222,11 +226,11 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
   }
 
   write_result [dict create figures [driver_figures $groups] lane_clock_arcs $lane_clock_arcs]
-  puts "abstract_timing: timed the wrapper at $::env(CHECK_CORNER), $lane_clock_arcs arcs into the lane clock pins"
+  puts "abstract_timing: timed the wrapper in $::env(CHECK_MODE) at $::env(CHECK_CORNER), $lane_clock_arcs arcs into the lane clock pins"
   exit 0
 }
 
-# Start the flat sessions, one a corner, then the wrappers
+# Start the flat sessions, one a mode and corner, then the wrappers
 foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF CHECK_LEF CHECK_MODEL_SS CHECK_MODEL_FF CHECK_LIBS_SS CHECK_LIBS_FF LEF_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "abstract_timing: FAIL, $name is not set"
@@ -237,31 +241,37 @@ set build $::env(CHECK_BUILD)/abstract_timing
 file mkdir $build
 set ::env(CHECK_TECH_LEF) [lindex $::env(LEF_FILES) 0]
 
-# Run the sessions of one role at every corner side by side
+# Run the sessions of one role in every mode and at every corner side by side
+# The model is the same in both functional modes, and only the clocks and port budgets of the
+# mode's constraints differ.
 proc run_sessions {role} {
-  global build corners
+  global build modes corners
   set sessions {}
-  foreach corner $corners {
-    set corner_name [string toupper $corner]
-    set ::env(CHECK_ROLE) $role
-    set ::env(CHECK_CORNER) $corner
-    set ::env(CHECK_SDC) constraints/func.sdc
-    set ::env(CHECK_LIBS) $::env(CHECK_LIBS_$corner_name)
-    set ::env(CHECK_MODEL) $::env(CHECK_MODEL_$corner_name)
-    # The wrapper's port drivers come from the buffer library of the corner
-    set ::env(CHECK_DRIVER_LIBS) [lsearch -all -inline $::env(CHECK_LIBS) *INVBUF_RVT*]
-    set ::env(CHECK_HELD_SDC) $build/${corner}_held.sdc
-    set ::env(CHECK_FLAT_RESULT) $build/${corner}_flat.tcl
-    set ::env(CHECK_RESULT) $build/${corner}_$role.tcl
-    file delete $::env(CHECK_RESULT)
-    puts "abstract_timing: timing the [expr {$role eq "flat" ? "routed block flat" : "wrapper"}] at $corner"
-    lappend sessions $corner [open "|openroad -exit -no_splash -threads 1 [info script] >& $build/${corner}_$role.log" w]
+  foreach mode $modes {
+    foreach corner $corners {
+      set corner_name [string toupper $corner]
+      set run ${mode}_$corner
+      set ::env(CHECK_ROLE) $role
+      set ::env(CHECK_MODE) $mode
+      set ::env(CHECK_CORNER) $corner
+      set ::env(CHECK_SDC) constraints/$mode.sdc
+      set ::env(CHECK_LIBS) $::env(CHECK_LIBS_$corner_name)
+      set ::env(CHECK_MODEL) $::env(CHECK_MODEL_$corner_name)
+      # The wrapper's port drivers come from the buffer library of the corner
+      set ::env(CHECK_DRIVER_LIBS) [lsearch -all -inline $::env(CHECK_LIBS) *INVBUF_RVT*]
+      set ::env(CHECK_HELD_SDC) $build/${run}_held.sdc
+      set ::env(CHECK_FLAT_RESULT) $build/${run}_flat.tcl
+      set ::env(CHECK_RESULT) $build/${run}_$role.tcl
+      file delete $::env(CHECK_RESULT)
+      puts "abstract_timing: timing the [expr {$role eq "flat" ? "routed block flat" : "wrapper"}] in $mode at $corner"
+      lappend sessions $run [open "|openroad -exit -no_splash -threads 1 [info script] >& $build/${run}_$role.log" w]
+    }
   }
   unset ::env(CHECK_ROLE)
   set failed 0
-  foreach {corner session} $sessions {
-    if {[catch {close $session}] || ![file readable $build/${corner}_$role.tcl]} {
-      puts "abstract_timing: FAIL, the $role session at $corner failed, see $build/${corner}_$role.log"
+  foreach {run session} $sessions {
+    if {[catch {close $session}] || ![file readable $build/${run}_$role.tcl]} {
+      puts "abstract_timing: FAIL, the $role session of $run failed, see $build/${run}_$role.log"
       set failed 1
     }
   }
@@ -286,56 +296,65 @@ set not_carried_reasons {
   pause "asynchronous bounds, met inside the block"
 }
 
-# Compare each group at each corner
+# Compare each group in each mode and at each corner
 set misses {}
-set compared 0
-foreach corner $corners {
-  set figures [dict create]
-  foreach role {flat model} {
-    set file [open $build/${corner}_$role.tcl]
-    set result [read $file]
-    close $file
-    dict set figures $role [dict get $result figures]
-  }
-  if {[dict get $result lane_clock_arcs] == 0} {
-    lappend misses "$corner: the model has no arc into the lane clock pins"
-  }
-  foreach driver {constraints strong} {
-    set driver_name [expr {$driver eq "strong" ? "$strong_driver on every input" : "the constraints' input driver"}]
-    puts ""
-    puts "abstract_timing: [string toupper $corner], $driver_name, worst slack of each port group (ps)"
-    puts [format "  %-6s %-5s %10s %10s %8s  %s" group check flat model diff "flat path"]
-    foreach {group patterns} $groups {
-      set counts [lmap role {flat model} {dict get $figures $role $driver $group ports}]
-      if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
-        lappend misses "$corner $driver $group: [lindex $counts 0] ports in the block, [lindex $counts 1] in the wrapper"
-      }
-      foreach check {setup hold} {
-        set flat [dict get $figures flat $driver $group $check]
-        set model [dict get $figures model $driver $group $check]
-        set path [dict get $figures flat $driver $group ${check}_path]
-        set carried [expr {!([dict exists $not_carried $group] && $check in [dict get $not_carried $group])}]
-        if {$flat eq "" && $model eq ""} {
-          puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check none none "" "no constrained path"]
-          continue
+set compared [dict create]
+foreach mode $modes {
+  dict set compared $mode 0
+  foreach corner $corners {
+    set figures [dict create]
+    foreach role {flat model} {
+      set file [open $build/${mode}_${corner}_$role.tcl]
+      set result [read $file]
+      close $file
+      dict set figures $role [dict get $result figures]
+    }
+    if {[dict get $result lane_clock_arcs] == 0} {
+      lappend misses "$mode $corner: the model has no arc into the lane clock pins"
+    }
+    foreach driver {constraints strong} {
+      set driver_name [expr {$driver eq "strong" ? "$strong_driver on every input" : "the constraints' input driver"}]
+      puts ""
+      puts "abstract_timing: $mode at [string toupper $corner], $driver_name, worst slack of each port group (ps)"
+      puts [format "  %-6s %-5s %-7s %10s %10s %8s  %s" group check ports flat model diff "flat path"]
+      foreach {group patterns} $groups {
+        set counts [lmap role {flat model} {dict get $figures $role $driver $group ports}]
+        if {[lindex $counts 0] == 0 || [lindex $counts 0] != [lindex $counts 1]} {
+          lappend misses "$mode $corner $driver $group: [lindex $counts 0] ports in the block, [lindex $counts 1] in the wrapper"
         }
-        if {$flat eq "" || $model eq ""} {
-          set diff ""
-        } else {
-          set diff [expr {$model - $flat}]
-        }
-        set shown [lmap value [list $flat $model] {expr {$value eq "" ? "none" : [format %.1f $value]}}]
-        puts [format "  %-6s %-5s %10s %10s %8s  %s" $group $check {*}$shown \
-          [expr {$diff eq "" ? "" : [format %+.1f $diff]}] \
-          [expr {$carried ? $path : "not carried: [dict get $not_carried_reasons $group]"}]]
-        if {!$carried} {
-          continue
-        }
-        incr compared
-        if {$diff eq ""} {
-          lappend misses "$corner $driver $group $check: only the [expr {$flat eq "" ? "model" : "flat block"}] has a constrained path"
-        } elseif {abs($diff) > $limit} {
-          lappend misses "$corner $driver $group $check: model [format %.1f $model] ps against flat [format %.1f $flat] ps ($path)"
+        foreach check {setup hold} {
+          set carried [expr {!([dict exists $not_carried $group] && $check in [dict get $not_carried $group])}]
+          foreach direction {inputs outputs} {
+            if {[dict get $figures flat $driver $group $direction] == 0} {
+              continue
+            }
+            set flat [dict get $figures flat $driver $group ${check}_$direction]
+            set model [dict get $figures model $driver $group ${check}_$direction]
+            set path [dict get $figures flat $driver $group ${check}_${direction}_path]
+            if {$flat eq "" && $model eq ""} {
+              puts [format "  %-6s %-5s %-7s %10s %10s %8s  %s" $group $check $direction none none "" "no constrained path"]
+              continue
+            }
+            if {$flat eq "" || $model eq ""} {
+              set diff ""
+            } else {
+              set diff [expr {$model - $flat}]
+            }
+            set shown [lmap value [list $flat $model] {expr {$value eq "" ? "none" : [format %.1f $value]}}]
+            puts [format "  %-6s %-5s %-7s %10s %10s %8s  %s" $group $check $direction {*}$shown \
+              [expr {$diff eq "" ? "" : [format %+.1f $diff]}] \
+              [expr {$carried ? $path : "not carried: [dict get $not_carried_reasons $group]"}]]
+            if {!$carried} {
+              continue
+            }
+            dict incr compared $mode
+            set where "$mode $corner $driver $group $check $direction"
+            if {$diff eq ""} {
+              lappend misses "$where: only the [expr {$flat eq "" ? "model" : "flat block"}] has a constrained path"
+            } elseif {abs($diff) > $limit} {
+              lappend misses "$where: model [format %.1f $model] ps against flat [format %.1f $flat] ps ($path)"
+            }
+          }
         }
       }
     }
@@ -343,75 +362,92 @@ foreach corner $corners {
 }
 
 # Write the clock arrivals and leakage of each corner for the integration notes
+# A row that both modes give alike, to the table's 0.1 ps, is written once with both modes.
 set table_file [expr {[info exists ::env(CHECK_CLOCK_TABLE)] ? $::env(CHECK_CLOCK_TABLE) : "doc/integration_clocks.rst"}]
 set def_sum [lindex [exec md5sum $::env(CHECK_DEF)] 0]
-set rule "=========  ======  ==========  ==========  =================================================="
-set rows {}
-set leakage_row {}
-foreach corner $corners {
-  set file [open $build/${corner}_flat.tcl]
-  set result [read $file]
-  close $file
-  dict for {pin clocks} [dict get $result arrivals] {
-    dict for {clock times} $clocks {
-      lappend rows [list $clock [string toupper $corner] {*}$times $pin]
+set rule "=========  ================  ======  ==========  ==========  =================================================="
+set rows [dict create]
+set leakage_rows [dict create]
+foreach mode $modes {
+  foreach corner $corners {
+    set file [open $build/${mode}_${corner}_flat.tcl]
+    set result [read $file]
+    close $file
+    dict for {pin clocks} [dict get $result arrivals] {
+      dict for {clock times} $clocks {
+        dict lappend rows [list $clock [string toupper $corner] {*}[lmap time $times {format %.1f $time}] $pin] $mode
+      }
     }
+    dict lappend leakage_rows "[format %.3f [expr {[dict get $result leakage] * 1e3}]] mW at [string toupper $corner]" $mode
   }
-  lappend leakage_row "[format %.3f [expr {[dict get $result leakage] * 1e3}]] mW at [string toupper $corner]"
 }
 set table [open $table_file w]
 puts $table ".. Generated by checks/abstract_timing.tcl (make abstract_timing) from $::env(CHECK_DEF) (md5 $def_sum)."
 puts $table ""
 puts $table $rule
-puts $table "Clock      Corner  Early (ps)  Late (ps)   Register at the mean arrival"
+puts $table "Clock      Mode              Corner  Early (ps)  Late (ps)   Register at the mean arrival"
 puts $table $rule
-foreach row [lsort -index 0 $rows] {
+foreach row [lsort -index 0 [dict keys $rows]] {
   lassign $row clock corner early late pin
-  puts $table [format "%-9s  %-6s  %-10.1f  %-10.1f  ``%s``" $clock $corner $early $late $pin]
+  puts $table [format "%-9s  %-16s  %-6s  %-10s  %-10s  ``%s``" $clock [join [dict get $rows $row] {, }] $corner $early $late $pin]
 }
 puts $table $rule
 puts $table ""
-puts $table "Leakage of the whole block, from the libraries without activity: [join $leakage_row {, }]."
+set leakage_text [lmap {figure leakage_modes} $leakage_rows {string cat $figure " (" [join $leakage_modes {, }] ")"}]
+puts $table "Leakage of the whole block, from the libraries without activity: [join $leakage_text {, }]."
 close $table
 puts "abstract_timing: wrote $table_file"
 
 # Write the flat hold of the carried groups with either driver for the integration notes
 set hold_file [expr {[info exists ::env(CHECK_HOLD_TABLE)] ? $::env(CHECK_HOLD_TABLE) : "doc/integration_hold.rst"}]
-set rule "======  ======  ==================  =============================="
-set table [open $hold_file w]
-puts $table ".. Generated by checks/abstract_timing.tcl (make abstract_timing) from $::env(CHECK_DEF) (md5 $def_sum)."
-puts $table ""
-puts $table $rule
-puts $table "Group   Corner  BUFx2 driver (ps)   $strong_driver driver (ps)"
-puts $table $rule
+set rule "======  ================  ======  ==================  =============================="
+set rows [dict create]
 foreach {group patterns} $groups {
   if {[dict exists $not_carried $group]} {
     continue
   }
   foreach corner $corners {
-    set file [open $build/${corner}_flat.tcl]
-    set result [read $file]
-    close $file
-    set shown [lmap driver {constraints strong} {
-      set value [dict get $result figures $driver $group hold]
-      expr {$value eq "" ? "none" : [format %+.1f $value]}
-    }]
-    puts $table [format "%-6s  %-6s  %-18s  %s" $group [string toupper $corner] {*}$shown]
+    foreach mode $modes {
+      set file [open $build/${mode}_${corner}_flat.tcl]
+      set result [read $file]
+      close $file
+      set shown [lmap driver {constraints strong} {
+        set value [dict get $result figures $driver $group hold]
+        expr {$value eq "" ? "none" : [format %+.1f $value]}
+      }]
+      dict lappend rows [list $group [string toupper $corner] {*}$shown] $mode
+    }
   }
+}
+set table [open $hold_file w]
+puts $table ".. Generated by checks/abstract_timing.tcl (make abstract_timing) from $::env(CHECK_DEF) (md5 $def_sum)."
+puts $table ""
+puts $table $rule
+puts $table "Group   Mode              Corner  BUFx2 driver (ps)   $strong_driver driver (ps)"
+puts $table $rule
+dict for {row row_modes} $rows {
+  lassign $row group corner constraints strong
+  puts $table [format "%-6s  %-16s  %-6s  %-18s  %s" $group [join $row_modes {, }] $corner $constraints $strong]
 }
 puts $table $rule
 close $table
 puts "abstract_timing: wrote $hold_file"
 
-# Judge the model
+# Judge the model in each mode
 puts ""
-set summary "$compared group checks compared at [llength $corners] corners, limit $limit ps"
 foreach miss $misses {
   puts "abstract_timing: $miss"
 }
+set verdicts {}
+foreach mode $modes {
+  set mode_misses [llength [lsearch -all -glob $misses "$mode *"]]
+  set state [expr {$mode_misses > 0 ? "FAIL" : "PASS"}]
+  puts "abstract_timing: $mode $state, $mode_misses misses in [dict get $compared $mode] group checks at [llength $corners] corners, limit $limit ps"
+  lappend verdicts "$mode [string tolower $state]"
+}
 if {[llength $misses] > 0} {
-  puts "abstract_timing: FAIL, [llength $misses] misses, $summary"
+  puts "abstract_timing: FAIL, [join $verdicts {, }], [llength $misses] misses"
   exit 1
 }
-puts "abstract_timing: PASS, $summary"
+puts "abstract_timing: PASS, [join $verdicts {, }]"
 exit 0

@@ -208,7 +208,8 @@ lef_abstract-taller: $(NEGATIVE)/taller.lef
 	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 # Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
-# that group, so that a miss of another group does not count as the fault's.
+# the setup of the host inputs in both functional modes, so that a miss of another group or
+# of one mode alone does not count as the fault's.
 $(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
@@ -218,8 +219,10 @@ abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
 	  CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) CHECK_MODEL_FF=$(NEGATIVE)/late_host_setup.lib \
 	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst CHECK_HOLD_TABLE=$(NEGATIVE)/integration_hold.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  openroad -exit -no_splash checks/abstract_timing.tcl
-	@grep '^abstract_timing: ff constraints host setup' $(NEGATIVE)/abstract_timing.log \
-	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
+	@for mode in func func_1000; do \
+	  grep "^abstract_timing: $$mode ff constraints host setup inputs" $(NEGATIVE)/abstract_timing.log \
+	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs in $$mode"; exit 1; }; \
+	done
 
 # A grant that leaves its read number free, in a copy of the RTL
 formal-negative:
