@@ -160,13 +160,13 @@ dict for {mode figures} $worst {
   set mode_failed [lsearch -all -index 0 $failed $mode]
   set mode_misses [lsearch -all -glob $misses "$mode at *"]
   if {[llength $mode_failed] > 0} {
-    set verdict "could not measure [llength $mode_failed] corners"
+    set verdict "[llength $mode_failed] corners could not be measured"
   } else {
-    set verdict [format "skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
+    set verdict [format "worst skew %.1f ps (limit %.0f), insertion %.1f ps (limit %.0f)" \
       [dict get $figures skew] $skew_limit [dict get $figures insertion] $insertion_limit]
   }
   set state [expr {[llength $mode_failed] + [llength $mode_misses] > 0 ? "FAIL" : "PASS"}]
-  puts "clock_tree: $mode $state, worst $verdict"
+  puts "clock_tree: $mode $state, $verdict"
   lappend verdicts "$mode [string tolower $state]"
 }
 foreach miss $misses {
