@@ -25,7 +25,7 @@ views/manifest.txt                  yes         Size and SHA-256 of each view ab
 build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
 build/checks/parasitics/\*.spef     no          Parasitics of the routed DEF, extracted with the kit's one rule set for SS and FF alike
 build/flow/final/txbuf.v            no          Netlist without fill, decap and tap cells
-doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes at SS and FF
+doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes in both functional modes
 =================================== =========== ===============================================================
 
 Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers and from the parasitics in the table, which are extracted from the routed DEF as the sign-off command extracts them. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate and carries a 10% derate inside the models. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
@@ -73,14 +73,14 @@ The clock insertion delay is measured two ways, and both are within the limit of
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The models carry setup and hold of the host, AXI4-Lite and scan ports. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block, once with the BUFx2 driver of the constraints on every input and once with BUFx24, the kit's strongest buffer. The check fails where a group differs by more than 2 ps. On the layout of run |final_run| every carried group agreed within |model_agreement| at SS and FF with either driver. The hold of the inputs inside the block depends on your driver, as the table gives (worst hold slack of each group in flat timing, from the same check):
+The models carry setup and hold of the host, AXI4-Lite and scan ports. Their setup and hold arcs hold the block's 5% derates already, and their clock-to-output arcs and clock tree delays do not, so set your own derates as the block's constraints do. ``make abstract_timing`` times a wrapper that holds the block by its model and compares each port group with flat timing of the routed block in both functional modes, each with its own constraints, once with the BUFx2 driver of the constraints on every input and once with BUFx24, the kit's strongest buffer. The check fails where a group differs by more than 2 ps. On the layout of run |final_run| every carried group agreed within |model_agreement| at SS and FF with either driver. The hold of the inputs inside the block depends on your driver, as the table gives (worst hold slack of each group in flat timing, from the same check):
 
 .. include:: integration_hold.rst
 
 The models cannot carry three kinds of check, and the chip must time them as follows:
 
-- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and the lane table, Egress lane timing, gives the result. The 483 ps window holds at the block's pins, so route each lane's 72 bits and its clock to the MAC as a matched bundle, and budget the skew that your routing adds against the MAC's own window.
-- Lane clock pulse widths. The 480 ps high and low times are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
+- Lane outputs. Each lane's data and its forwarded clock share the core tree inside the block, and the model gives them as separate arcs, so derates on your side split that common path without the credit that flat timing gives it, and the lanes read tens of picoseconds too pessimistic. The lanes are timed inside the block against their own forwarded clocks at the pins, and the lane table, Egress lane timing, gives the result. Each grade's window holds at the block's pins, so route each lane's 72 bits and its clock to the MAC as a matched bundle, and budget the skew that your routing adds against the MAC's own window.
+- Lane clock pulse widths. The high and low times of each grade are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
 - Asynchronous bounds. The pause inputs, ``pause_ack``, the raw resets and the paused levels into core have ``set_max_delay -ignore_clock_latency`` bounds that the block meets on its own, and the models give them as ordinary arcs that include the clock tree. Hold the bounds in the next section on your side.
 
 Pause port and resets
@@ -131,7 +131,7 @@ On the sustained workload of the testbench, at line rate with classes pausing an
 Lane table
 ----------
 
-The lane table, Egress lane timing, gives each lane at SS and FF, from the routed layout with extracted parasitics. Skew is the arrival of the lane's data and control bits at the pins less the arrival of its own clock at its pin, with the credit for their common path. Every bit must lie within the window given above the table, which is the 483 ps requirement less uncertainty and the duty-cycle error of ``core_clk``. The clock columns give each lane clock's latency at its pin, and the offset of the latest lane from the earliest must stay within 150 ps. High and low times must be at least 480 ps.
+The lane table, Egress lane timing, gives each lane in both functional modes at SS and FF, from the routed layout with extracted parasitics. Skew is the arrival of the lane's data and control bits at the pins less the arrival of its own clock at its pin, with the credit for their common path. Every bit must lie within the window of its mode, which is the receiver's valid time less uncertainty and the duty-cycle error of ``core_clk``. The clock columns give each lane clock's latency at its pin, and the offset of the latest lane from the earliest must stay within 150 ps. High and low times must be at least the receiver's figure. The specification's figures, 483 ps valid either side of the lane clock's rising edge and 480 ps high and low, bind the 937.5 MHz grade (mode ``func``). The 1,000 MHz grade (mode ``func_1000``) is held to the faster product's receiver figures, 450 ps valid either side and 450 ps high and low, which keep the same skew budget of +-50 ps per lane. The MAC of the faster product must accept them.
 
 What equivalence and the crossing check cover
 ---------------------------------------------

@@ -325,7 +325,7 @@ Clock trees
 
 The core and configuration trees are built together and balanced to each other within 8 ps, because their registers exchange data as synchronous paths. The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. Each clock gate drives its registers itself, as a leaf buffer would. Before the trees are built, every gate is copied for each cluster of up to 16 of its registers that lie within 15 um of each other, each copy goes to the centre of its cluster, and all gates are sized to ``ICGx4``, so the 871 gates of synthesis become 1,353. The trees are then built from the clock ports alone, and the tree builder balances them against the gates' own delay. A gate with a tree of its own behind it had put up to 150 ps between the gate and its last register, and trees built on gated nets apart from the ports were not balanced at all (run r23). The tree of run r24 holds 498 buffers and 1,353 gates, and the clock tree check reads 43.0 ps of skew and 307.8 ps of insertion delay at SS (release 1.2: 1,134 buffers and 12 gates, 30.9 and 307.1 ps). Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
 
-The project's clock tree check measures skew and insertion delay over every register and macro clock pin of ``core_clk`` and ``cfg_clk``, at SS, TT and FF and in both modes, from extracted parasitics. A sink's arrival is the mean of its early and late arrival, so the 5% derate is left out, and insertion counts from the clock port with its driving cell. The lane table takes lane-to-lane clock skew as the latest late arrival less the earliest early one, with the derate and no credit, and the lane clock's high and low times less the duty-cycle error of ``core_clk``. The constraints set no slew limit of their own on clock paths, so the project has no clock slew check; the sign-off command's electrical check holds every pin, clock pins included, to the libraries' slew limits.
+The project's clock tree check measures skew and insertion delay over every register and macro clock pin of ``core_clk`` and ``cfg_clk``, at SS, TT and FF and in each timing mode (``func``, ``func_1000`` and ``shift``), from extracted parasitics. A sink's arrival is the mean of its early and late arrival, so the 5% derate is left out, and insertion counts from the clock port with its driving cell. The lane table takes lane-to-lane clock skew as the latest late arrival less the earliest early one, with the derate and no credit, and the lane clock's high and low times less the duty-cycle error of ``core_clk``. The constraints set no slew limit of their own on clock paths, so the project has no clock slew check; the sign-off command's electrical check holds every pin, clock pins included, to the libraries' slew limits.
 
 The layout stages time with ``scan_en`` free instead of held at 0, so that hold repair also covers the shift paths, whose 10 ns clock leaves setup trivial. Sign-off reads the constraints of each mode as written.
 
