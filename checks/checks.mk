@@ -25,7 +25,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
+  lane_table-weak_clock lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -113,7 +113,7 @@ pacing:
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock lef_abstract-closed_track \
   lef_abstract-taller power_table-negative load_enables-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
@@ -159,6 +159,19 @@ lane_table-negative: $(NEGATIVE)/slow_lane.spef
 	@for mode in func func_1000; do \
 	  grep "^lane_table: $$mode FAIL" $(NEGATIVE)/lane_table.log \
 	  || { echo "negative: FAIL, lane_table passed the slow lane clock in $$mode"; exit 1; }; \
+	done
+
+# A weak forwarding inverter on lane 3, whose clock then falls short of the high time in both modes
+$(NEGATIVE)/weak_forwarding.def: $(CHECK_DEF) tests/cases/lane_table/weak_forwarding.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/lane_table/weak_forwarding.py $< $@ 3
+
+lane_table-weak_clock: $(NEGATIVE)/weak_forwarding.def $(CHECK_SPEF)
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table_weak.log lane_table env CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_LANE_TABLE=$(NEGATIVE)/lane_table_weak.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) openroad -exit -no_splash checks/lane_table.tcl
+	@for mode in func func_1000; do \
+	  grep "^lane_table: miss in $$mode ss lane 3: clock high" $(NEGATIVE)/lane_table_weak.log \
+	  || { echo "negative: FAIL, lane_table passed the short high time of lane 3 in $$mode"; exit 1; }; \
 	done
 
 $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
