@@ -247,3 +247,43 @@ The plan for release 1.3 (clock gates in place of hold multiplexers as a new bas
      - The bank and class gates leave the RTL, their enables become part of each register's own, synthesis puts no gate behind a gate of the RTL, and layout lets each gate drive its registers itself, with the trees balanced against the gates
      - The clock tree check's insertion (307.8 ps at SS, run r24) and the tree report (``checks/tree_table.py``: every gate's clock pin on a tree net from a clock port)
 
+
+Release 1.4 plan
+----------------
+
+The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pins and function, signed off in a third timing mode) was read against the requirements, the constraints, the sign-off configuration, the sign-off command's help and release 1.3's timing reports read at 1000 ps, before the work started.
+
+.. list-table:: Findings on the release 1.4 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The reset crossing entry names only ``func``, so in the new mode the four raw resets, which keep their ``set_max_delay`` and hold false paths, match no listed scheme and the crossing check fails
+     - serious
+     - Every mode-bound entry of the sign-off configuration is extended to ``func_1000`` where it applies: the reset crossing, the ``*`` port entry, and a ``scan_*`` entry of the new mode's budget
+     - Run r29: the crossing check passes in all three modes on release 1.3's layout (9 of 9 items), and again in the sign-off run of the new layout
+   * - R27
+     - ``PACE_GAIN`` resets to 160, which paces 53 1/3 bytes per cycle, 426.7 Gb/s at 1,000 MHz, above the line with no back-pressure from the lanes, and every configuration reset restores it
+     - serious
+     - The reset value stays 160, since the function does not change. The interface description and the integration notes give 150 for the faster product, written after power-up and after every configuration reset
+     - ``make pacing`` runs the reference model at 150 with a 1000 ps clock and at 160 with 1066.667 ps and holds both to 400 Gb/s within 0.01%; ``make pacing-negative`` fails it at 160 with 1000 ps (426.68 Gb/s)
+   * - R28
+     - Useful skew, the plan's first lever, gains nothing on the worst paths: they are loops (the pacing balance to itself, the grant ring from the egress read enable through the offer to the deficits) and paths from configuration registers
+     - serious
+     - Failing paths are sorted into loops, configuration paths and open chains (``make path_classes``), and each class gets the levers that can reach it; the closure runs record which lever closed which class
+     - Run r29 (137 endpoints: 40 loops, 52 configuration paths, 45 open chains) and run r30 (the class record of the closure layouts)
+   * - R29
+     - The receive-to-core synchronizer bound sits in the constraints that the shift mode sources too, so a bound taken from the core period would stop shift or give it 10,000 ps
+     - serious
+     - Each mode's SDC sets its period-derived figures before it sources the shared files; shift sets the 937.5 MHz bound, so ``func`` and ``shift`` keep every figure
+     - Run r29: the constraints of ``func`` and ``shift`` as the timer holds them are byte for byte run r24's, and each exception covers the same endpoints
+   * - R30
+     - The specification's lane figures (483 ps either side, 480 ps high and low) leave -20 ps on the setup side at 1000 ps before any skew
+     - serious
+     - The specification's figures bind ``func``; the faster product's receiver takes 450 ps either side and 450 ps high and low, stated in the integration notes and the README as figures that the chip's MAC must accept
+     - The lane table in both functional modes (``make lane_table``), and the sign-off command's lane ports in ``func_1000``
