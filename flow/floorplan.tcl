@@ -79,6 +79,10 @@ set rows_blocked [expr {2.0 * ($row_width + $halo) * ($ram_height + $halo)}]
 set free_needed [expr {$cell_area / $target_utilization}]
 set core_needed [expr {$free_needed + $rows_blocked + $regfile_blocked}]
 set core_width [snap_up [expr {round(sqrt($core_needed / $core_aspect))}] $site_width]
+if {[info exists core_outline]} {
+  set core_width [expr {round([lindex $core_outline 0] * $dbu)}]
+  set core_needed [expr {double($core_width) * round([lindex $core_outline 1] * $dbu)}]
+}
 set strip_width [expr {$core_width - $row_width}]
 if {$strip_width < round($narrow_gap * $dbu)} {
   error "floorplan: east strip of [um $strip_width] um is under the least gap of $narrow_gap um"
@@ -139,6 +143,12 @@ proc macro_row_y {master orient y step} {
 set south_y $core_ly
 set north_y [macro_row_y $ram_master MX [expr {$south_y + $ram_height + $band_height}] 1]
 set core_height [snap_up [expr {$north_y + $ram_height - $core_ly}] $row_height]
+
+# Keep a frozen outline, with the north row as high as its pins allow inside it
+if {[info exists core_outline]} {
+  set core_height [expr {round([lindex $core_outline 1] * $dbu)}]
+  set north_y [macro_row_y $ram_master MX [expr {$core_ly + $core_height - $ram_height}] -1]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site_name \

@@ -5,6 +5,9 @@ set site_name asap7sc7p5t
 set core_margin 2.16
 set target_utilization 0.52
 set core_aspect 1.6
+# Keep release 1.3's core, so that the chip's floorplan does not change with the
+# 1,000 MHz grade. The utilization and aspect above sized it.
+set core_outline {183.006 294.840}
 set bank_channel 10.0
 set bank_gap 7.0
 set macro_halo 2.0
