@@ -25,7 +25,7 @@ A class can have up to eight descriptor reads outstanding (``DESC_READS``). A sl
 
 The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. The number of a dropped read is not used again until its beat has arrived.
 
-Each busy read number of a class is therefore in exactly one place: granted and waiting for the request arbiter, open at the host, its beat being written, or written and waiting for an earlier read. A read is marked written only while its number is busy, and a grant takes only a free number, so the host never holds two reads of one class under one number. ``make formal`` proves these facts by induction on release 1.2's ``txb_desc_fetch``, whose function the gated module of release 1.3 keeps (``make equiv_release``), for any ring settings and any host that answers each read once. The message model needs both ordering rules above. With the number of a dropped read freed at the failure, the late beat arrives for a number that is no longer in use, and with entries shown as soon as they are written, the entries of a younger read reach the frame fetch ahead of older ones.
+Each busy read number of a class is therefore in exactly one place: granted and waiting for the request arbiter, open at the host, its beat being written, or written and waiting for an earlier read. A read is marked written only while its number is busy, and a grant takes only a free number, so the host never holds two reads of one class under one number. ``make formal`` proves these facts by induction on ``txb_desc_fetch``, with its clock gates read as load enables and ``scan_en`` low, for any ring settings and any host that answers each read once. The message model needs both ordering rules above. With the number of a dropped read freed at the failure, the late beat arrives for a number that is no longer in use, and with entries shown as soon as they are written, the entries of a younger read reach the frame fetch ahead of older ones.
 
 The 16 slots bound the read latency that one class alone can cover, because each slot is held from the issue of its read until the frame fetch takes the descriptor. With whole-line reads only, a class could cover only about 44 cycles, since each read waited for eight free slots. The measured bounds are in the interface description, section Read-latency bounds.
 
@@ -416,7 +416,7 @@ u_regs               0.688       0.177       Settings by class and the global on
 others               0.606       0.597
 ===================  ==========  ==========  ===========================================================
 
-Run r21 lists release 1.2's registers with a load enable by unit and width, with the share of the window's cycles in which each enable is active (``make load_enables``): 18% on the bit-weighted mean, the banks' queue entries 11 to 14% and their read registers 22 to 28%, the descriptor fetch, frame fetch, settings and counters under 5%, and the aligner 99.6%. Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
+Run r21 lists release 1.2's registers with a load enable by unit and width, with the share of the window's cycles in which each enable is active (``make load_enables``): 18% on the bit-weighted mean, the banks' queue entries 11 to 14% and their read registers 22 to 28%, the descriptor fetch, frame fetch, settings and counters under 5%, and the aligner 99.6%. From run r27 on, the table takes the registers and their enables as synthesis reads them, and also lists the registers whose only enable is a clock gate of the RTL. For release 1.3 it holds 19,280 bits at 17.8% on the bit-weighted mean, with the same shares by unit as in run r21 to within 0.1 point. A register behind a gate of ``cfg_clk`` counts against ``cfg_clk`` edges. Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
 
 Size
 ----
