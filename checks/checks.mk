@@ -26,6 +26,7 @@ CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
   lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative \
+  path_classes path_classes-negative \
   formal-gate_without_grant
 
 # Run every check, and fail after all have run
@@ -109,12 +110,25 @@ formal:
 pacing:
 	@python3 checks/pacing.py tests/cases/pacing/grades.json
 
+# Failing setup endpoints of a sign-off run by unit and class, in one mode at one corner
+TIMING_RUN ?= build/signoff/txbuf
+TIMING_MODE ?= func_1000
+TIMING_CORNER ?= SS
+TIMING_BELOW ?= 0.0
+
+path_classes: $(FLOW_BUILD)/final/$(DESIGN).v
+	@python3 checks/path_classes.py $(TIMING_RUN)/timing/$(TIMING_MODE)/$(TIMING_CORNER)/sta.tsv $< --below $(TIMING_BELOW) --list
+
+path_classes-negative: $(FLOW_BUILD)/final/$(DESIGN).v
+	@$(EXPECT_FAILURE) $(NEGATIVE)/path_classes.log path_classes python3 checks/path_classes.py \
+	  tests/cases/path_classes/unparsed_slack.tsv $<
+
 # Negative tests: each check must fail on a bad input
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant
+  lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant path_classes-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
