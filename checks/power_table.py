@@ -175,6 +175,7 @@ def main():
     parser = argparse.ArgumentParser(description="Power of a sign-off run by kind and by unit")
     parser.add_argument("run", help="the sign-off run folder that holds power/ and layout/")
     parser.add_argument("--clock-pins", required=True, help="table of checks/register_clock_power.tcl")
+    parser.add_argument("--grade-ns", type=float, default=1.0, help="core period of the faster grade, for its estimate")
     arguments = parser.parse_args()
 
     # read the run's figures and instances
@@ -266,6 +267,49 @@ def main():
     print(rst_table(["Kind", "Cells", "Internal mW", "Switching mW", "Leakage mW", "Total mW", "% of own"], rows))
     print()
     print(f"The macro row adds {macro_added * 1e3:.3f} mW of configured macro power to the macros' Liberty power.")
+    print()
+
+    # leakage by threshold voltage
+    flavours = collections.defaultdict(lambda: [0, 0.0])
+    for name, cell, (_, _, leakage, _) in instances:
+        if kinds[name] in ("macro", "physical"):
+            continue
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
+        if not match:
+            fail(f"{name} has cell {cell}, of no known threshold")
+        flavours[match.group(1)][0] += 1
+        flavours[match.group(1)][1] += leakage
+    cells = sum(count for count, _ in flavours.values())
+    leakage_all = sum(leakage for _, leakage in flavours.values())
+    rows = [[title, flavours[key][0], f"{100.0 * flavours[key][0] / cells:.1f}", f"{flavours[key][1] * 1e3:.4f}",
+             f"{100.0 * flavours[key][1] / leakage_all:.1f}"] for key, title in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))]
+    rows.append(["All", cells, "100.0", f"{leakage_all * 1e3:.4f}", "100.0"])
+    print(rst_table(["Threshold", "Cells", "% of cells", "Leakage mW", "% of leakage"], rows))
+    print()
+
+    # the same activity at the faster grade's clock, against the core period of the activity run
+    period = None
+    activity_log = os.path.join(arguments.run, "activity", "run.log")
+    if os.path.isfile(activity_log):
+        for line in open(activity_log):
+            match = re.match(r"SIGNOFF clock core_clk ([\d.]+) \d+$", line.strip())
+            if match:
+                period = float(match.group(1))
+    if period is None:
+        fail(f"no core_clk period in {activity_log}")
+    ratio = period / arguments.grade_ns
+    own_dynamic = own - sum(row[3] for kind, row in sums.items() if kind != "macro")
+    own_leakage = own - own_dynamic
+    macro_total = figures["macro_power_mw"] * 1e-3
+    macro_leakage = sums["macro"][3]
+    rows = [["Own cells", milliwatts(own), milliwatts(own_dynamic * ratio + own_leakage)],
+            ["Macros", milliwatts(macro_total), milliwatts((macro_total - macro_leakage) * ratio + macro_leakage)],
+            ["All", milliwatts(own + macro_total),
+             milliwatts((own_dynamic + macro_total - macro_leakage) * ratio + own_leakage + macro_leakage)]]
+    print(rst_table(["Figure", f"At {period:.4f} ns, mW", f"At {arguments.grade_ns:.4f} ns, mW (estimate)"],
+                    rows))
+    print()
+    print(f"The estimate scales all but leakage by {ratio:.4f}, the configured macro power included.")
     print()
 
     # attribute cells to units over the netlist
