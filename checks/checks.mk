@@ -25,9 +25,9 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative load_enables-negative \
-  path_classes path_classes-negative \
-  formal-gate_without_grant floorplan_check-negative floorplan_check-settings
+  lane_table-weak_clock lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative \
+  load_enables-negative formal-gate_without_grant floorplan_check-negative floorplan_check-settings \
+  path_classes path_classes-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -127,8 +127,8 @@ path_classes-negative: $(FLOW_BUILD)/final/$(DESIGN).v
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lef_abstract-closed_track \
-  lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
+  lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
   floorplan_check-negative floorplan_check-settings path_classes-negative
 	@echo "negative: PASS, every check failed on its bad input"
 
@@ -188,9 +188,27 @@ $(NEGATIVE)/slow_lane.spef: $(CHECK_SPEF) tests/cases/parasitics/slow_net.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/parasitics/slow_net.py $< $@ --port lane3_clk
 
+# A slow lane clock must fail both functional modes, each on its own verdict line
 lane_table-negative: $(NEGATIVE)/slow_lane.spef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table.log lane_table env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$< \
 	  CHECK_LANE_TABLE=$(NEGATIVE)/lane_table.rst $(CHECK_RUN) checks/lane_table.tcl
+	@for mode in func func_1000; do \
+	  grep "^lane_table: $$mode FAIL" $(NEGATIVE)/lane_table.log \
+	  || { echo "negative: FAIL, lane_table passed the slow lane clock in $$mode"; exit 1; }; \
+	done
+
+# A weak forwarding inverter on lane 3, whose clock then falls short of the high time in both modes
+$(NEGATIVE)/weak_forwarding.def: $(CHECK_DEF) tests/cases/lane_table/weak_forwarding.py
+	@mkdir -p $(@D)
+	@python3 tests/cases/lane_table/weak_forwarding.py $< $@ 3
+
+lane_table-weak_clock: $(NEGATIVE)/weak_forwarding.def $(CHECK_SPEF)
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table_weak.log lane_table env CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_LANE_TABLE=$(NEGATIVE)/lane_table_weak.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) openroad -exit -no_splash checks/lane_table.tcl
+	@for mode in func func_1000; do \
+	  grep "^lane_table: miss in $$mode ss lane 3: clock high" $(NEGATIVE)/lane_table_weak.log \
+	  || { echo "negative: FAIL, lane_table passed the short high time of lane 3 in $$mode"; exit 1; }; \
+	done
 
 $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 	@mkdir -p $(@D)
@@ -239,7 +257,8 @@ lef_abstract-taller: $(NEGATIVE)/taller.lef
 	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 # Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
-# that group, so that a miss of another group does not count as the fault's.
+# the setup of the host inputs in both functional modes, so that a miss of another group or
+# of one mode alone does not count as the fault's.
 $(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
@@ -249,8 +268,10 @@ abstract_timing-negative: $(CHECK_SPEF) $(NEGATIVE)/late_host_setup.lib
 	  CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) CHECK_MODEL_FF=$(NEGATIVE)/late_host_setup.lib \
 	  CHECK_CLOCK_TABLE=$(NEGATIVE)/integration_clocks.rst CHECK_HOLD_TABLE=$(NEGATIVE)/integration_hold.rst $(CHECK_ENV) CHECK_BUILD=$(NEGATIVE) \
 	  openroad -exit -no_splash checks/abstract_timing.tcl
-	@grep '^abstract_timing: ff constraints host setup' $(NEGATIVE)/abstract_timing.log \
-	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs"; exit 1; }
+	@for mode in func func_1000; do \
+	  grep "^abstract_timing: $$mode ff constraints host setup inputs" $(NEGATIVE)/abstract_timing.log \
+	  || { echo "negative: FAIL, abstract_timing missed the late host setup arcs in $$mode"; exit 1; }; \
+	done
 
 # Prove a patched copy of the RTL and expect a counterexample
 define formal_bad_input
