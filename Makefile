@@ -6,7 +6,7 @@ include flow/config.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: all flow synth floorplan place spare_map spare_image detail_place cts global_route detail_route eco lane_trim final gds views view_files \
+.PHONY: frozen_pins all flow synth floorplan place spare_map spare_image detail_place cts global_route detail_route eco lane_trim final gds views view_files \
   publish_views pin_table route_image handoff image doc_images floorplan_check clean_flow
 .DELETE_ON_ERROR:
 
@@ -53,7 +53,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.md5
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
 
 $(FLOW_BUILD)/floorplan/inputs.md5: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$(FLOW_BUILD)/synth/$(DESIGN).v $(LAYOUT_READS) flow/floorplan.tcl flow/noc_tracks.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOW_BUILD)/synth/$(DESIGN).v $(LAYOUT_READS) flow/floorplan.tcl flow/noc_tracks.tcl flow/pins.tcl flow/pins_release_1_3.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.md5
 	$(call layout_stage,floorplan,NETLIST=$(FLOW_BUILD)/synth/$(DESIGN).v)
@@ -256,6 +256,10 @@ publish_views: view_files pin_table spare_map
 	@mkdir -p views
 	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) $(SPARE_MAP) views/
 	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into views/"
+
+# Release 1.3's pins, which the floorplan keeps, written from that release's floorplan stage
+frozen_pins:
+	flow/freeze_pins.sh 956e6ff flow/pins_release_1_3.tcl
 
 pin_table: $(FINAL)/$(DESIGN).odb flow/pin_table.py flow/settings.tcl
 	@python3 flow/pin_table.py $(FINAL)/$(DESIGN).def flow/settings.tcl $(FLOW_BUILD)/place/scan_chains.txt \

@@ -64,5 +64,20 @@ set strip_high [expr {[um $core_ux] - $edge_pin_inset}]
 set_io_pin_constraint -pin_names [ports_like {axi_*}] -region top:$strip_low-$strip_high
 set_io_pin_constraint -pin_names [ports_like {scan_*}] -region bottom:$strip_low-$strip_high
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -write_pin_placement $results/pins.tcl
+# Place the pins, or keep those of a frozen pin placement
+if {[info exists frozen_pins]} {
+  source [file join $flow_dir $frozen_pins]
+  set unplaced {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      lappend unplaced [$bterm getName]
+    }
+  }
+  if {[llength $unplaced] > 0} {
+    error "pins: [llength $unplaced] ports have no place in $frozen_pins, such as [lindex $unplaced 0]"
+  }
+  puts "pins: [llength [$block getBTerms]] ports placed as $frozen_pins gives them"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -write_pin_placement $results/pins.tcl
+}

@@ -54,6 +54,8 @@ set lane_count 8
 set lane_region 8.5
 set lane_top_offset 38.0
 set edge_pin_inset 2.0
+# Keep release 1.3's pins, which flow/freeze_pins.sh wrote from its floorplan stage
+set frozen_pins pins_release_1_3.tcl
 
 # Routing
 set min_routing_layer M2
