@@ -5,6 +5,9 @@ set site_name asap7sc7p5t
 set core_margin 2.16
 set target_utilization 0.52
 set core_aspect 1.6
+# Keep release 1.3's core, so that the chip's floorplan does not change with the
+# 1,000 MHz grade. The utilization and aspect above sized it.
+set core_outline {183.006 294.840}
 set bank_channel 10.0
 set bank_gap 7.0
 set macro_halo 2.0
@@ -51,6 +54,8 @@ set lane_count 8
 set lane_region 8.5
 set lane_top_offset 38.0
 set edge_pin_inset 2.0
+# Keep release 1.3's pins, which flow/freeze_pins.sh wrote from its floorplan stage
+set frozen_pins pins_release_1_3.tcl
 
 # Routing
 set min_routing_layer M2
