@@ -8,7 +8,7 @@ Figures that depend on the layout come from sign-off run |final_run| (the layout
 Hand-off views
 --------------
 
-Release 1.3 is a new layout of the block with clock gates in place of most hold multiplexers and release 1.2's ``STATUS`` parked flags in the RTL (interface description, section Global registers). Its die is smaller, so its LEF, pins, timing models, spare map and every mask are new, and its function is release 1.2's.
+Release 1.4 adds a 1,000 MHz speed grade to release 1.3's block (section Speed grades). Its function, outline, pins and LEF are release 1.3's, so the chip's floorplan does not change, and every mask, the timing models, the constraints and the spare map are new. The function is release 1.2's, with its ``STATUS`` parked flags (interface description, section Global registers).
 
 ``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
 
@@ -19,7 +19,8 @@ views/txbuf.lef                     yes         Abstract: size, pins, and obstru
 views/txbuf_slow.lib                yes         Timing model at SS (0.63 V, 100 C)
 views/txbuf_fast.lib                yes         Timing model at FF (0.77 V, 0 C)
 views/txbuf_spares.csv              yes         Spare cells: instance, cell, place and clock
-views/txbuf_func.sdc                yes         Functional constraints as read on the final layout
+views/txbuf_func.sdc                yes         Functional constraints at 937.5 MHz as read on the final layout
+views/txbuf_func_1000.sdc           yes         Functional constraints at 1,000 MHz as read on the final layout
 views/txbuf_shift.sdc               yes         Scan shift constraints as read on the final layout
 views/manifest.txt                  yes         Size and SHA-256 of each view above and below, and the commit they come from
 build/flow/final/txbuf.gds          no          Layout, with the memory macros as empty cells of their LEF size
@@ -37,7 +38,7 @@ The die is 187.326 um wide and 299.16 um high. Place the block in orientation R0
 
 Every third M7 track of the block is reserved for the NoC links, and the abstract leaves those tracks open while it blocks the rest of M7 and all of M1 to M6, M8 and M9 over the whole die. Put the block's origin where its reserved tracks fall on the chip's NoC tracks. With the chip's NoC tracks at ``x = t + 0.192 k`` um, an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um, and an MY instance at ``x = t - 0.134`` um plus a multiple of 0.192 um. The block's M7 tracks then lie on the chip's 0.064 um grid as well. Keep your own cells and wires out of the block except the NoC links on the reserved tracks, and keep a placement halo of 2.16 um around it, the block's own core margin, so that your rows and taps end clear of its edge.
 
-The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The AXI4-Lite pins sit at the east end of the north edge and the scan pins at the east end of the south edge, over the logic strip beside the macro rows, so the NoC links cross the rest of both edges clear of pins. Every input and output other than the lanes and the clocks drives or is driven by one buffer placed within 9.4 um of its pin (run |final_run|, the farthest cell from a pin as the final stage reports it), so each pin shows one cell to your driver or load. The table below gives the pins by edge, and the abstract gives the exact place of each bit.
+The signal pins lie at the die edge, on M4 on the west and east edges and on M5 on the north and south edges, on the block's routing tracks. The AXI4-Lite pins sit at the east end of the north edge and the scan pins at the east end of the south edge, over the logic strip beside the macro rows, so the NoC links cross the rest of both edges clear of pins. Every input and output other than the lanes and the clocks drives or is driven by its own port buffer, the only cell on the pin's net, placed within |port_buffer_reach| of its pin (run |final_run|, the farthest port buffer as the final stage reports it), so each pin shows one cell to your driver or load. Hold delay inside the block lies behind the port buffers. The table below gives the pins by edge, and the abstract gives the exact place of each bit.
 
 Pins
 ~~~~
@@ -83,6 +84,37 @@ The models cannot carry three kinds of check, and the chip must time them as fol
 - Lane clock pulse widths. The high and low times of each grade are checked at the block's pins, in the lane table. Your buffering of the lane clocks must not narrow them further than the table's margin.
 - Asynchronous bounds. The pause inputs, ``pause_ack``, the raw resets and the paused levels into core have ``set_max_delay -ignore_clock_latency`` bounds that the block meets on its own, and the models give them as ordinary arcs that include the clock tree. Hold the bounds in the next section on your side.
 
+Speed grades
+------------
+
+The block is one layout for two products, and you choose the grade with the clock. The 937.5 MHz product is the one that the specification's limits describe. The faster product runs ``core_clk`` at 1,000 MHz and ``cfg_clk`` at 500 MHz, again ``core_clk`` divided by two and in phase at the pins, with ``rx_clk`` unchanged at 781.25 MHz. The LEF, the pins, the timing models and the function are the same in both, and the constraints of each grade come as a view of their own: views/txbuf_func.sdc for 937.5 MHz and views/txbuf_func_1000.sdc for 1,000 MHz.
+
+=============================== ========================= =========================================
+Item                            937.5 MHz                 1,000 MHz
+=============================== ========================= =========================================
+``core_clk``, lane clocks       1066.667 ps               1000 ps
+``cfg_clk``                     2133.333 ps               2000 ps
+``core_clk`` duty cycle         50% +- 0.5% (5.3 ps)      50% +- 0.5% (5 ps)
+Host ports outside              480 ps                    480 ps
+AXI4-Lite ports outside         1,173 ps                  1,173 ps
+Lane bits valid, either side    483 ps                    450 ps
+Lane clock high and low         at least 480 ps           at least 450 ps
+Lane-to-lane clock skew, load   150 ps, 15 fF             150 ps, 15 fF
+``PACE_GAIN`` for 400 Gb/s      160, the reset value      150, written by software
+Constraints                     views/txbuf_func.sdc      views/txbuf_func_1000.sdc
+=============================== ========================= =========================================
+
+The 1,000 MHz lane figures are the faster product's receiver figures, and the chip's MAC must accept them: each lane bit valid at least 450 ps either side of its lane clock's rising edge at the block's pins, and the lane clock high and low for at least 450 ps there. They keep the skew budget of plus or minus 50 ps per lane that 483 ps leaves at 937.5 MHz, and 450 ps is 90% of the half period, as 480 ps is at 937.5 MHz. The 937.5 MHz figures cannot hold at 1,000 MHz, because 483 ps either side would leave -20 ps on the setup side before any skew. The lane table gives every lane's skew and pulse widths in both grades.
+
+The host bridge and the control fabric keep their absolute budgets in the faster grade, so the AXI4-Lite paths have 827 ps inside the block against 960 ps at 937.5 MHz. The port registers sit within 5% of the period of the mean clock arrival in both grades, as the sign-off command holds them.
+
+Pacing
+~~~~~~
+
+Pacing holds frame starts to the line with a balance that gains ``PACE_GAIN`` every core cycle, while each frame start costs 3 x (length + 20), with the length in bytes. The reset value of 160 gives 53 1/3 bytes per cycle, which is 400 Gb/s at 937.5 MHz, so the 937.5 MHz product needs no write. At 1,000 MHz the same value sends 426.7 Gb/s, above the line, and the lanes have no back-pressure to stop it.
+
+In the 1,000 MHz product, write 150 to ``PACE_GAIN`` (50 bytes per cycle, 400 Gb/s) after power-up and after every configuration reset, because the reset restores 160. A configuration reset alone leaves the core sending the frames that it already holds, paced at 160 until your write takes effect, so make it the first register write after the reset. The project's pacing check (``make pacing``) runs the reference model with both values at their clocks and holds each to 400 Gb/s within 0.01%.
+
 Pause port and resets
 ---------------------
 
@@ -114,7 +146,7 @@ After a configuration reset alone, read ``CONS`` of each class and write ``PROD`
 Neighbours
 ~~~~~~~~~~
 
-The host bridge sits on the west edge and must follow the contract in the interface description: aligned 64-byte beats, beats of one tag contiguous and in address order, the epoch bit returned as issued, and an err beat that also carries last. Host ports have 480 ps outside the block, and AXI4-Lite ports 1,173 ps. Each lane's data and control bits are valid at least 483 ps either side of the rising edge of its own lane clock at the pins, into 15 fF.
+The host bridge sits on the west edge and must follow the contract in the interface description: aligned 64-byte beats, beats of one tag contiguous and in address order, the epoch bit returned as issued, and an err beat that also carries last. Host ports have 480 ps outside the block, and AXI4-Lite ports 1,173 ps. Each lane's data and control bits are valid at least 483 ps (450 ps in the 1,000 MHz grade) either side of the rising edge of its own lane clock at the pins, into 15 fF.
 
 Test
 ----
@@ -147,13 +179,7 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-Pacing in the 1,000 MHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Pacing holds frame starts to the line with a balance that gains ``PACE_GAIN`` every core cycle, while each frame start costs 3 x (length + 20), with the length in bytes. The reset value of 160 gives 53 1/3 bytes per cycle, which is 400 Gb/s at 937.5 MHz, so the 937.5 MHz product needs no write. At 1,000 MHz the same value sends 426.7 Gb/s, above the line, and the lanes have no back-pressure to stop it.
-
-In the 1,000 MHz product, write 150 to ``PACE_GAIN`` (50 bytes per cycle, 400 Gb/s) after power-up and after every configuration reset, because the reset restores 160. A configuration reset alone leaves the core sending the frames that it already holds, paced at 160 until your write takes effect, so make it the first register write after the reset. The project's pacing check (``make pacing``) runs the reference model with both values at their clocks and holds each to 400 Gb/s within 0.01%.
-
+.. |port_buffer_reach| replace:: 4.39 um
 .. |final_run| replace:: r24
 .. |layout_commit| replace:: 2b45a40
 .. |block_ir_drop| replace:: 1.78%

@@ -131,6 +131,30 @@ The minimum lengths cover three cycles of synchronization, one cycle of synchron
 
 With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two products. The 937.5 MHz product is the one that this specification's limits describe. The chip's faster product runs the core clock at 1,000 MHz, and the block is timed and signed off for it in a mode of its own, ``func_1000``, beside ``func`` and ``shift``. The function, the cycle timing, the outline, the pins and the LEF are the same in both. Only the figures that follow the core period, and the lane receiver's figures, differ:
+
+=============================== ========================= =========================================
+Item                            ``func`` (937.5 MHz)      ``func_1000`` (1,000 MHz)
+=============================== ========================= =========================================
+Core and lane period            1066.667 ps               1000 ps
+``cfg_clk`` period              2133.333 ps               2000 ps
+``rx_clk`` period               1280 ps                   1280 ps
+Lane bits valid, either side    483 ps                    450 ps
+Lane clock high and low         480 ps                    450 ps
+Duty-cycle error                5.3 ps                    5 ps
+Scan ports outside              533.3 ps                  500 ps
+Paused levels into core         1066.667 ps               1000 ps
+Raw resets                      one period of their clock one period of their clock
+``PACE_GAIN`` for 400 Gb/s      160 (reset value)         150, written by software
+=============================== ========================= =========================================
+
+The host and AXI4-Lite ports keep 480 ps and 1,173 ps outside in both grades, uncertainty stays 32 ps for setup and 8 ps for hold, and the lane-to-lane clock skew and the load stay 150 ps and 15 fF. The 1,000 MHz lane figures are the faster product's receiver figures: its MAC takes the same skew budget of plus or minus 50 ps per lane, which leaves 450 ps either side of the edge, and needs 90% of the half period high and low, as 480 ps is at 937.5 MHz. The lane window left by uncertainty and the duty-cycle error is -37 to +13 ps in both grades (500 - 5 - 450 - 32 = 13 ps on the setup side), so one lane trim serves both.
+
+constraints/func.sdc and constraints/func_1000.sdc set these figures and then read the same functional constraints. Synthesis works to the 1,000 MHz constraints, and so do placement, the trees and timing repair, while hold is repaired with the scan paths freed and holds in all three modes. The reset value of ``PACE_GAIN`` stays 160 in both products, because the function does not change with the grade.
+
 Modes
 ~~~~~
 
