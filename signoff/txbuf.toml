@@ -69,7 +69,10 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # Ports of the 1,000 MHz grade. The host bridge and the control fabric keep their
-# budgets, and the lanes take the faster product's receiver, 450 ps either side.
+# budgets. The lanes' 450 ps either side of each lane clock at its pin is timed by the
+# constraints and judged by make lane_table, but has no entry here: the lock check takes
+# an against key in a file that is not locked as moving the locked budgets, whatever
+# its modes, and the lanes need against = "pin" (signoff/pending, lanes_func_1000).
 [[timing.port]]
 name = "host_*"
 modes = ["func_1000"]
@@ -84,20 +87,6 @@ modes = ["func_1000"]
 input_ns = [0.0, 1.173]
 output_ns = [0.0, 1.173]
 driver = "BUFx2_ASAP7_75t_R"
-load_ff = 15
-
-[[timing.port]]
-name = "lane*_data*"
-modes = ["func_1000"]
-output_ns = [-0.45, 0.45]
-against = "pin"
-load_ff = 15
-
-[[timing.port]]
-name = "lane*_ctrl*"
-modes = ["func_1000"]
-output_ns = [-0.45, 0.45]
-against = "pin"
 load_ff = 15
 
 [[timing.port]]
