@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv ci-equiv-release
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv ci-equiv-release ci-grade
 
 .PHONY: ci $(CI_STEPS)
 
@@ -38,3 +38,7 @@ ci-equiv: equiv
 
 # Synthesized netlist against the function of release 1.2
 ci-equiv-release: equiv_release
+
+# Pacing of both speed grades and the lane budgets of their constraints, with their bad inputs
+ci-grade:
+	$(MAKE) --no-print-directory pacing pacing-negative lane_budget lane_budget-negative

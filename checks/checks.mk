@@ -1,6 +1,7 @@
 # Project checks beside the sign-off command
 
-CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing
+CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
+  lane_budget
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -105,6 +106,16 @@ FORMAL_SOURCES := $(addprefix $(FORMAL_RTL)/,txb_pkg.sv txb_desc_fetch.sv txb_rf
 
 formal:
 	@formal/prove.sh $(FORMAL_RTL) $(CHECKS_BUILD)/formal
+
+# Lane output budgets of the hand-off constraints, each grade against its receiver
+lane_budget:
+	@python3 checks/lane_budget.py views/$(DESIGN)_func.sdc 483
+	@python3 checks/lane_budget.py views/$(DESIGN)_func_1000.sdc 450
+
+lane_budget-negative:
+	@mkdir -p $(NEGATIVE)
+	@sed -f tests/cases/lane_budget/narrow_lane3.sed views/$(DESIGN)_func_1000.sdc > $(NEGATIVE)/narrow_lane3.sdc
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_budget.log lane_budget python3 checks/lane_budget.py $(NEGATIVE)/narrow_lane3.sdc 450
 
 # Paced rate of each speed grade in the reference model
 pacing:
