@@ -69,10 +69,11 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 # Ports of the 1,000 MHz grade. The host bridge and the control fabric keep their
-# budgets. The lanes' 450 ps either side of each lane clock at its pin is timed by the
-# constraints and judged by make lane_table, but has no entry here: the lock check takes
-# an against key in a file that is not locked as moving the locked budgets, whatever
-# its modes, and the lanes need against = "pin" (signoff/pending, lanes_func_1000).
+# budgets. The lanes' 450 ps either side of each lane clock at its pin has no entry: the
+# lock check takes the against = "pin" that they need, in a file that is not locked, as
+# moving the locked budgets, whatever its modes. The constraints time the lanes with it,
+# and make lane_budget and make lane_table stand in for the sdc check's item
+# (signoff/pending).
 [[timing.port]]
 name = "host_*"
 modes = ["func_1000"]
