@@ -69,7 +69,7 @@ The port budgets of the host and AXI4-Lite ports count from the clock at the blo
 
 .. include:: integration_clocks.rst
 
-The clock insertion delay is measured two ways, and both are within the limit of 350 ps. The sign-off command gives |insertion_delay| (run |final_run|, figure ``clock_latency_ns``, the latest of its clock arrival figures, here ``cfg_clk`` at SS). The project's clock tree check (``make clock_tree``) gives |own_insertion|, the latest arrival at any register or macro clock pin of ``core_clk`` and ``cfg_clk`` (a register file's read clock at SS), counted from the clock port with its BUFx2 driver as the mean of early and late arrival. The worst hold slack left inside the block is |hold_margin| (figures ``hold_slack_ns`` and ``hold_slack_func_FF_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
+The clock insertion delay is measured two ways, and both are within the limit of 350 ps. The sign-off command gives |insertion_delay| (run |final_run|, figure ``clock_latency_ns``, the latest of its clock arrival figures, here ``core_clk`` at SS). The project's clock tree check (``make clock_tree``) gives |own_insertion|, the latest arrival at any register or macro clock pin of ``core_clk`` and ``cfg_clk`` (a register file's read clock at SS), counted from the clock port with its BUFx2 driver as the mean of early and late arrival. The worst hold slack left inside the block is |hold_margin| (figures ``hold_slack_ns`` and ``hold_slack_func_FF_ns``). Flat timing across a hierarchy can read hold a few picoseconds worse than the block alone, so time hold flat across the boundary where that margin is small.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -180,13 +180,13 @@ Open items
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
 .. |port_buffer_reach| replace:: 4.39 um
-.. |final_run| replace:: r24
-.. |layout_commit| replace:: 2b45a40
+.. |final_run| replace:: r31
+.. |layout_commit| replace:: b997203
 .. |block_ir_drop| replace:: 1.78%
 .. |chip_ir_share| replace:: 1.22%
-.. |insertion_delay| replace:: 287.9 ps
-.. |own_insertion| replace:: 307.8 ps
+.. |insertion_delay| replace:: 269.9 ps
+.. |own_insertion| replace:: 284.5 ps
 .. |model_agreement| replace:: 0.9 ps
-.. |hold_margin| replace:: +6.9 ps at a lane output at SS, and +9.8 ps at FF
-.. |workload_power| replace:: 128.6 mW in the sustained window of the run (126.7 mW over the whole run)
-.. |workload_leakage| replace:: 1.51 mW
+.. |hold_margin| replace:: +7.1 ps at a lane output at SS, and +9.8 ps at FF, in both grades
+.. |workload_power| replace:: 129.1 mW in the sustained window of the run at 937.5 MHz (about 137.6 mW at 1,000 MHz, an estimate from the same activity)
+.. |workload_leakage| replace:: 1.52 mW

@@ -307,7 +307,7 @@ Floorplan
 
 Two rows of four 256x256 macros sit at the north and south core edges with the logic band between them. Each bank's two macros face each other across a 10 um channel, mirrored so that their pins face the channel and their clock and control pins lie next to the band (north row: low half R180, high half MX; south row: low half MY, high half R0), and the two bank pairs of a row stand 7 um apart. Channels and gaps narrower than 14 um carry a hard placement blockage and only routing. Soft blockages at the four channel mouths keep the mouths from crowding. The descriptor and tag memories sit at the band's west edge near the fetch logic, and the page-list memory at its east edge near the scheduler.
 
-The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6. Release 1.3 derived it again from the gated netlist, which is 1,655 um2 smaller, so the core is 5.4 um narrower and 8.6 um lower than release 1.2's (192.726 x 307.8 um), with every interface on its edge in the same order:
+The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6. Release 1.3 derived it again from the gated netlist, which is 1,655 um2 smaller, so the core is 5.4 um narrower and 8.6 um lower than release 1.2's (192.726 x 307.8 um), with every interface on its edge in the same order: Release 1.4 keeps release 1.3's core (183.006 x 294.840 um, the floorplan setting ``core_outline``) and its pins, which ``make frozen_pins`` writes from release 1.3's floorplan stage into flow/pins_release_1_3.tcl, so its LEF is byte for byte release 1.3's. Its netlist for 1,000 MHz starts at 52.4% utilization of that core.
 
 =============================================== ==============
 Quantity                                        Value
@@ -449,6 +449,38 @@ others               0.606       0.597
 
 Run r21 lists release 1.2's registers with a load enable by unit and width, with the share of the window's cycles in which each enable is active (``make load_enables``): 18% on the bit-weighted mean, the banks' queue entries 11 to 14% and their read registers 22 to 28%, the descriptor fetch, frame fetch, settings and counters under 5%, and the aligner 99.6%. From run r27 on, the table takes the registers and their enables as synthesis reads them, and also lists the registers whose only enable is a clock gate of the RTL. For release 1.3 it holds 19,280 bits at 17.8% on the bit-weighted mean, with the same shares by unit as in run r21 to within 0.1 point. A register behind a gate of ``cfg_clk`` counts against ``cfg_clk`` edges. Leakage is 1.5 mW, about 1% of the total, and asks for no threshold work.
 
+Release 1.4 keeps the function and the activity, and closes the 1,000 MHz grade on one layout (section Speed grades). Repair driven by the faster grade keeps 66.7 ps more setup slack at 937.5 MHz than the 937.5 MHz constraints need, so its cost in power is measured in the 937.5 MHz window, where the goal of 36.579 mW still holds. In run r31 the own cells draw 35.940 mW there, 0.476 mW above release 1.3. The power recovery after routing made no change on this layout (run r30), so every resized and threshold-swapped cell is one that repair needed. By kind, in the window:
+
+==================================  ============  ============  ============  ============
+Kind                                1.3 cells     1.3 mW        1.4 cells     1.4 mW
+==================================  ============  ============  ============  ============
+Register clock pins (estimated)     21,162        7.643         21,162        7.671
+Register data                                     6.764                       6.812
+Clock tree buffers and clock gates  1,859         7.397         2,080         7.771
+Repair buffers and remapped gates   10,081        4.485         9,712         4.812
+Hold buffers                        7,139         2.429         6,421         2.149
+Port buffers                        822           0.416         880           0.363
+Lane scan tap buffers               576           0.190         576           0.204
+Spare cells                         828           0.105         900           0.114
+Synthesized logic                   46,164        6.037         46,897        6.045
+Own cells                           88,631        35.464        88,628        35.940
+==================================  ============  ============  ============  ============
+
+Leakage of the own cells at the power corner, by threshold voltage (``make power_table``):
+
+=========  ==================  ==================  ==================  ==================
+Threshold  1.3 cells           1.3 leakage mW      1.4 cells           1.4 leakage mW
+=========  ==================  ==================  ==================  ==================
+RVT        80,220 (90.5%)      0.0117              78,171 (88.2%)      0.0118
+LVT        4,945 (5.6%)        0.0066              6,206 (7.0%)        0.0078
+SLVT       3,466 (3.9%)        0.0706              4,251 (4.8%)        0.0807
+All        88,631              0.0889              88,628              0.1004
+=========  ==================  ==================  ==================  ==================
+
+The macros add 1.418 mW of leakage in both releases.
+
+At 1,000 MHz the power is an estimate from the same activity: everything but leakage scales with the clock, by 1.067 ns / 1.000 ns (the core period of the activity run), the macros' configured power included. The own cells then draw about 38.34 mW and the block about 137.6 mW, against 35.940 and 129.082 mW at 937.5 MHz (run r31). The static IR drop scales with the current, so the 1.780% of run r31 becomes about 1.90% at 1,000 MHz, within the 3% limit. Both are estimates: no power or IR check runs at 1,000 MHz, because the bench's activity is that of the 937.5 MHz clock.
+
 Size
 ----
 
@@ -466,6 +498,8 @@ Completions have 1.32% of slack at line rate with 257-byte frames, so depth 1 fa
 
 The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3 adds about 6,300, so the depth stays at 2, the smallest depth that keeps line rate in the accepted range of 1 to 3. The design was far above the estimate of about 50,000 at that depth. Up to release 1.2, synthesis gave 86,440 cells with 21,162 registers and 12,791 um2 of cell area, and the routed layout of run r17 held 110,198 cells once scan, spares, the clock trees, repair and hold buffers were in. The registers that the estimate did not foresee are the frame records (128 of 29 bits, 3,712 flops), the bank read registers (2,048), the statistics counters (about 1,800), the descriptor beat and lookahead registers of the fetch units, and the state of eight descriptor reads per class (about 800).
 
-Release 1.3 replaces most hold multiplexers with clock gates (section Clock gates), with the same registers and function. Synthesis gives 68,963 cells with 21,162 registers, 871 clock gates and 11,137 um2 of cell area, and the routed layout of run r24 holds 88,460 cells, 828 spare cells among them, with 14,331 um2 of cells without spares, taps, fill and decaps.
+Release 1.3 replaces most hold multiplexers with clock gates (section Clock gates), with the same registers and function. In run r24 the synthesized netlist holds 68,771 cells without buffers and ties (the sign-off command's ``logic_cells``, the count that its size check holds to the plan) and 68,952 cells in all (``synth_cells``), with 21,162 registers and 871 clock gates; the routed layout holds 88,631 cells (``placed_cells``), 828 spare cells among them, with 14,439.8 um2 of cells (``cell_area_um2``, fill, taps and decaps aside).
 
-The planned size was therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, and is about 69,000 and 88,000 from release 1.3 on. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline follows from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.
+Release 1.4 synthesizes for 1,000 MHz (section Speed grades). In run r31 the netlist holds 69,093 cells without buffers and ties (``logic_cells``) and 69,252 in all (``synth_cells``), 322 more than release 1.3, with the same 21,162 registers, and the routed layout holds 88,628 cells (``placed_cells``), 900 spare cells among them, with 14,529.4 um2 of cells (``cell_area_um2``).
+
+The planned size was therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, and is about 69,000 and 89,000 from release 1.3 on. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline follows from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.

@@ -34,20 +34,20 @@ txbuf,bench_single_class_share_pct_latency52,106.67
 txbuf,bench_single_class_share_pct_latency56,105.47
 txbuf,bench_single_class_share_pct_latency64,96
 txbuf,bench_single_class_share_pct_latency80,79.88
-txbuf,cell_area_um2,14439.8
+txbuf,cell_area_um2,14529.4
 txbuf,core_area_um2,53957.5
 txbuf,die_area_um2,56040.4
-txbuf,excepted_endpoints,598
+txbuf,excepted_endpoints,905
 txbuf,exceptions,17
-txbuf,hold_slack_ns,0.006885
-txbuf,max_delays_ns,4.48
-txbuf,own_power_mw,35.4635
+txbuf,hold_slack_ns,0.007073
+txbuf,max_delays_ns,7.48
+txbuf,own_power_mw,35.9398
 txbuf,period_ns,1.06667
-txbuf,power_mw,128.628
-txbuf,setup_slack_ns,0.00624
-txbuf,synth_cells,68952
-txbuf,timed_endpoints,93745
-txbuf,wire_length_um,1.12655e+06
+txbuf,power_mw,129.082
+txbuf,setup_slack_ns,0.006602
+txbuf,synth_cells,69252
+txbuf,timed_endpoints,140817
+txbuf,wire_length_um,1.14e+06
 txbuf_eco,bench_all_busy_rate_pct_latency160,121.4
 txbuf_eco,bench_all_busy_rate_pct_latency240,117.67
 txbuf_eco,bench_all_busy_rate_pct_latency270,105.52
