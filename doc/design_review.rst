@@ -266,7 +266,7 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - The reset crossing entry names only ``func``, so in the new mode the four raw resets, which keep their ``set_max_delay`` and hold false paths, match no listed scheme and the crossing check fails
      - serious
      - Every mode-bound entry of the sign-off configuration is extended to ``func_1000`` where it applies: the reset crossing, the ``*`` port entry, and a ``scan_*`` entry of the new mode's budget
-     - Run r29: the crossing check passes in all three modes on release 1.3's layout (9 of 9 items), and again in the sign-off run of the new layout
+     - Run r29: the crossing check passes in all three modes on release 1.3's layout (9 of 9 items), and again on the new layout (run r31)
    * - R27
      - ``PACE_GAIN`` resets to 160, which paces 53 1/3 bytes per cycle, 426.7 Gb/s at 1,000 MHz, above the line with no back-pressure from the lanes, and every configuration reset restores it
      - serious
@@ -276,7 +276,7 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - Useful skew, the plan's first lever, gains nothing on the worst paths: they are loops (the pacing balance to itself, the grant ring from the egress read enable through the offer to the deficits) and paths from configuration registers
      - serious
      - Failing paths are sorted into loops, configuration paths and open chains (``make path_classes``), and each class gets the levers that can reach it; the closure runs record which lever closed which class
-     - Run r29 (137 endpoints: 40 loops, 52 configuration paths, 45 open chains) and run r30 (the class record of the closure layouts)
+     - Run r29 (137 endpoints: 40 loops, 52 configuration paths, 45 open chains) and run r30 (the class record of the closure layouts: placement, sizing and threshold closed all three classes)
    * - R29
      - The receive-to-core synchronizer bound sits in the constraints that the shift mode sources too, so a bound taken from the core period would stop shift or give it 10,000 ps
      - serious
@@ -286,4 +286,4 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - The specification's lane figures (483 ps either side, 480 ps high and low) leave -20 ps on the setup side at 1000 ps before any skew
      - serious
      - The specification's figures bind ``func``; the faster product's receiver takes 450 ps either side and 450 ps high and low, stated in the integration notes and the README as figures that the chip's MAC must accept
-     - The lane table in both functional modes (``make lane_table``), and the sign-off command's lane ports in ``func_1000``
+     - The lane table in both functional modes (``make lane_table``) and ``make lane_budget`` on both grades' constraints (run r31). The sign-off command cannot hold the grade's lane budget: its lock check fails on the lanes' ``against = "pin"`` in a file that is not locked, so that item is a 'tool:' row of the pending list
