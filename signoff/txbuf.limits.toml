@@ -38,6 +38,23 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
 
+# Clocks, 1,000 MHz grade
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func_1000"]
+period_ns = 2.0
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func_1000"]
+period_ns = 1.28
+
+[[timing.clock]]
+name = "*"
+modes = ["func_1000"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.032]
+
 # Host interface, west edge
 [[timing.port]]
 name = "host_*"
@@ -68,6 +85,38 @@ load_ff = 15
 name = "lane*_ctrl*"
 modes = ["func"]
 output_ns = [-0.483, 0.483]
+against = "pin"
+load_ff = 15
+
+# Ports, 1,000 MHz grade: host and AXI4-Lite keep their budgets; the faster
+# product's lane receiver takes each bit valid 450 ps either side of its lane clock
+[[timing.port]]
+name = "host_*"
+modes = ["func_1000"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func_1000"]
+input_ns = [0.0, 1.173]
+output_ns = [0.0, 1.173]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 15
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["func_1000"]
+output_ns = [-0.45, 0.45]
+against = "pin"
+load_ff = 15
+
+[[timing.port]]
+name = "lane*_ctrl*"
+modes = ["func_1000"]
+output_ns = [-0.45, 0.45]
 against = "pin"
 load_ff = 15
 

@@ -36,26 +36,10 @@ sdc = ["constraints/shift.sdc"]
 name = "func_1000"
 sdc = ["constraints/func_1000.sdc"]
 
-# Clocks of the 1,000 MHz grade. The specification's limits bind func and shift only.
-[[timing.clock]]
-name = "cfg_clk"
-modes = ["func_1000"]
-period_ns = 2.0
-
-[[timing.clock]]
-name = "rx_clk"
-modes = ["func_1000"]
-period_ns = 1.28
-
-[[timing.clock]]
-name = "*"
-modes = ["func_1000"]
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.032]
-
-# Ports that the specification's limits leave out. Every input has the same driver and every output
-# the same load. Scan ports have half the period of core_clk outside in each mode. In shift the host
-# and AXI4-Lite ports keep their functional budgets, and the lanes have no outside delay.
+# Ports that the specification's limits leave out: they give both grades' clocks and the host,
+# AXI4-Lite and lane budgets. Every input has the same driver and every output the same load.
+# Scan ports have half the period of core_clk outside in each mode. In shift the host and
+# AXI4-Lite ports keep their functional budgets, and the lanes have no outside delay.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -67,28 +51,6 @@ name = "scan_*"
 modes = ["func_1000"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-
-# Ports of the 1,000 MHz grade. The host bridge and the control fabric keep their
-# budgets. The lanes' 450 ps either side of each lane clock at its pin has no entry: the
-# lock check takes the against = "pin" that they need, in a file that is not locked, as
-# moving the locked budgets, whatever its modes. The constraints time the lanes with it,
-# and make lane_budget and make lane_table stand in for the sdc check's item
-# (signoff/pending).
-[[timing.port]]
-name = "host_*"
-modes = ["func_1000"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 15
-
-[[timing.port]]
-name = "axi_*"
-modes = ["func_1000"]
-input_ns = [0.0, 1.173]
-output_ns = [0.0, 1.173]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 15
 
 [[timing.port]]
 name = "*"
