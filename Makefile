@@ -23,14 +23,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $(@D) changed"; fi
 endef
 
-export DESIGN THREADS PLATFORM_DIR SDC_FILE SDC_DIRS LEF_FILES SLOW_LIBS FAST_LIBS RTL_FILES
+export LEVEL DESIGN THREADS PLATFORM_DIR SDC_FILE SDC_DIRS LEF_FILES SLOW_LIBS FAST_LIBS RTL_FILES
 LIB_FILES = $(SLOW_LIBS)
 export LIB_FILES
 
 LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl flow/constraints.tcl flow/place_checks.tcl flow/port_buffers.tcl
 CLOCK_SCRIPTS := flow/clock_nets.tcl flow/lane_leaves.tcl flow/clock_balance.tcl flow/lane_scan.tcl flow/lane_clocks.tcl \
   flow/clock_report.tcl
-LAYOUT_READS := $(LEF_FILES) $(SLOW_LIBS) $(SDC_SOURCES) $(LAYOUT_SDC_FILE) $(LAYOUT_SCRIPTS) flow/config.mk tools/tools.mk
+LAYOUT_READS := $(LEF_FILES) $(SLOW_LIBS) $(SDC_SOURCES) $(LAYOUT_SDC_FILE) $(LAYOUT_SCRIPTS) $(LEVEL_SETTINGS) flow/config.mk tools/tools.mk
 
 flow: detail_place image
 
@@ -40,7 +40,7 @@ all: handoff
 synth: $(FLOW_BUILD)/synth/$(DESIGN).v
 
 $(FLOW_BUILD)/synth/inputs.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SLOW_LIBS) $(LEF_FILES) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(SLOW_LIBS) $(LEF_FILES) $(SDC_SOURCES) tools/synth.tcl tools/tools.mk flow/config.mk $(LEVEL_SETTINGS),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.md5
 	@echo "synth: $(SYNTH_TOOL), $(words $(RTL_FILES)) sources"
@@ -53,7 +53,7 @@ $(FLOW_BUILD)/synth/$(DESIGN).v: $(FLOW_BUILD)/synth/inputs.md5
 floorplan: $(FLOW_BUILD)/floorplan/$(DESIGN).odb
 
 $(FLOW_BUILD)/floorplan/inputs.md5: $(FLOW_BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$(FLOW_BUILD)/synth/$(DESIGN).v $(LAYOUT_READS) flow/floorplan.tcl flow/noc_tracks.tcl flow/pins.tcl flow/pins_release_1_3.tcl flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOW_BUILD)/synth/$(DESIGN).v $(LAYOUT_READS) flow/floorplan.tcl $(wildcard flow/floorplan_*.tcl) flow/noc_tracks.tcl flow/pins.tcl $(wildcard flow/pins_*.tcl) flow/pdn.tcl flow/scan_swap.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FLOW_BUILD)/floorplan/$(DESIGN).odb: $(FLOW_BUILD)/floorplan/inputs.md5
 	$(call layout_stage,floorplan,NETLIST=$(FLOW_BUILD)/synth/$(DESIGN).v)
@@ -202,7 +202,7 @@ $(FINAL)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN
 # Hand-off views as they are committed in views/. The tool's stamp line gives way to a
 # line that names the rule, and nothing in them carries a date, so that views rebuilt
 # from the same layout are equal byte for byte.
-VIEW_BUILD := build/views
+VIEW_BUILD := $(LEVEL_BUILD)/views
 VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_func_1000.sdc $(DESIGN)_shift.sdc
 view_files: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(VIEW_BUILD)/manifest.txt
 

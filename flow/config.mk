@@ -2,7 +2,22 @@
 
 DESIGN := txbuf
 THREADS ?= 8
-FLOW_BUILD := build/flow
+
+# Level: txbuf for the east-edge slot, txbuf_north for the north-edge slot. Both
+# build the same top from the same sources; each has its own settings, build folder
+# and views.
+LEVEL ?= txbuf
+LEVELS := txbuf txbuf_north
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+ifeq ($(LEVEL),txbuf)
+LEVEL_BUILD := build
+else
+LEVEL_BUILD := build/$(LEVEL)
+endif
+LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl flow/levels/$(LEVEL).mk)
+FLOW_BUILD := $(LEVEL_BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
@@ -12,7 +27,8 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 SDC_FILE ?= constraints/func.sdc
-# Synthesis targets the 1,000 MHz grade, so that one netlist serves both
+# Synthesis targets the 1,000 MHz grade, so that one netlist serves both; a level
+# may choose otherwise in its own make settings
 SYNTH_SDC_FILE := constraints/func_1000.sdc
 SDC_SOURCES ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 LAYOUT_SDC_FILE := flow/layout.sdc
@@ -61,3 +77,6 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* DFFASR* SDF*
 SYNTH_GATE_BITS := 8
 
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* DHL* DLL* DFFASR* SDFL* ICG*
+
+# The level's own make settings
+-include flow/levels/$(LEVEL).mk

@@ -61,16 +61,23 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Move each lane register and output inverter beside its pin, the inverter nearer
 # the edge, so that every bit has the same short way out. Legalizing packs them.
 set core_box [$block getCoreArea]
+set die_box [$block getDieArea]
 foreach bterm [$block getBTerms] {
   if {![regexp {^lane\d+_(data|ctrl)\[} [$bterm getName]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set inverter [[[$bterm getNet] getFirstOutput] getInst]
   set register [[[$inverter findITerm A] getNet] getFirstOutput]
-  $inverter setLocation [expr {[$core_box xMax] - round($lane_inverter_inset * $dbu)}] $y
-  [$register getInst] setLocation [expr {[$core_box xMax] - round($lane_register_inset * $dbu)}] $y
+  if {[$pin_box yMax] >= [$die_box yMax]} {
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    $inverter setLocation $x [expr {[$core_box yMax] - round($lane_inverter_inset * $dbu)}]
+    [$register getInst] setLocation $x [expr {[$core_box yMax] - round($lane_register_inset * $dbu)}]
+  } else {
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $inverter setLocation [expr {[$core_box xMax] - round($lane_inverter_inset * $dbu)}] $y
+    [$register getInst] setLocation [expr {[$core_box xMax] - round($lane_register_inset * $dbu)}] $y
+  }
 }
 
 # Drive each lane's registers and forwarding inverter from one new leaf, a sibling

@@ -1,6 +1,7 @@
 # Layout settings
 
-# Floorplan
+# Floorplan: two macro rows with the logic band between them
+set floorplan_plan two_rows
 set site_name asap7sc7p5t
 set core_margin 2.16
 set target_utilization 0.52
@@ -171,3 +172,8 @@ foreach vt {R L SL} {
   }
 }
 set physical_cells [concat $filler_cells [list $tap_cell]]
+
+# The level's own settings, which take the place of those above
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "txbuf"} {
+  source [file join [file dirname [info script]] levels $::env(LEVEL).tcl]
+}

@@ -141,6 +141,20 @@ proc group_place {x y search} {
   return $best
 }
 
+# Tell whether a point lies on a macro, where a narrow strip of logic beside it can
+# leave no room for a group within reach
+proc on_macro {x y} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Walk the staggered grid and keep the points that lie over logic. A row whose
 # points stop more than half a pitch short of the core's edge gets one more point
 # at the edge.
@@ -176,6 +190,11 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
     set place [group_place $x $y $search]
     if {$place eq ""} {
       set place [group_place $x $y $widest_search]
+      if {$place eq "" && [on_macro $x $y]} {
+        puts "spare: grid point at $point lies on a macro with no free place within\
+          [format %.1f [expr {double($widest_search) / $dbu}]] um, left out"
+        continue
+      }
       if {$place eq ""} {
         error "spare: no free place within [format %.1f [expr {double($widest_search) / $dbu}]] um of the grid point at $point"
       }
