@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .PHONY: frozen_pins all flow synth floorplan place spare_map spare_image detail_place cts global_route detail_route eco lane_trim final gds views view_files \
-  publish_views pin_table route_image handoff image doc_images floorplan_check clean_flow
+  publish_views pin_table route_image handoff image doc_images floorplan_check clean_flow placed_classes release_def release_def-negative
 .DELETE_ON_ERROR:
 
 all: flow
@@ -311,6 +311,31 @@ $(FLOW_BUILD)/$(DESIGN).png: $(FLOW_BUILD)/detail_place/$(DESIGN).odb flow/image
 floorplan_check: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 	CHECK_DEF=$(FLOW_BUILD)/detail_place/$(DESIGN).def CHECK_SETTINGS=flow/settings.tcl \
 	  openroad -exit -no_splash checks/floorplan_check.tcl 2>&1 | grep -v "^\[INFO"
+
+# txbuf's routed DEF against release 1.4's, which building txbuf_north beside it must not change
+RELEASE_DEF_SUM := tests/cases/release_def/txbuf_release_1_4.sha256
+
+release_def:
+	@checks/release_def.sh build/flow/final/$(DESIGN).def $(RELEASE_DEF_SUM)
+
+release_def-negative: build/flow/final/$(DESIGN).def
+	@mkdir -p build/checks/negative
+	@sed -f tests/cases/release_def/moved_cell.sed $< > build/checks/negative/moved_cell.def
+	@tests/expect_failure.sh build/checks/negative/release_def.log release_def \
+	  checks/release_def.sh build/checks/negative/moved_cell.def $(RELEASE_DEF_SUM)
+
+# Setup ends of a placed stage by unit and class, in one mode at SS, before the trees
+PLACED_STAGE ?= detail_place
+PLACED_MODE ?= func_1000
+PLACED_TIMING = $(FLOW_BUILD)/$(PLACED_STAGE)/timing_$(PLACED_MODE)
+
+placed_classes: $(FLOW_BUILD)/$(PLACED_STAGE)/$(DESIGN).odb flow/placed_timing.tcl
+	@mkdir -p $(PLACED_TIMING)
+	@RESULTS=$(PLACED_TIMING) INPUT_DB=$< SDC_FILE=constraints/$(PLACED_MODE).sdc TIMING_BOUND=0 \
+	  TIMING_TSV=$(PLACED_TIMING)/sta.tsv TIMING_NETLIST=$(PLACED_TIMING)/$(DESIGN).v DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+	  $(LAYOUT_RUN) flow/placed_timing.tcl > $(PLACED_TIMING)/timing.log 2>&1 || { tail -5 $(PLACED_TIMING)/timing.log; exit 1; }
+	@grep -E '^timing: |^worst' $(PLACED_TIMING)/timing.log
+	@python3 checks/path_classes.py $(PLACED_TIMING)/sta.tsv $(PLACED_TIMING)/$(DESIGN).v --list
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place $(FLOW_BUILD)/detail_place \
