@@ -39,6 +39,7 @@ ci-equiv: equiv
 # Synthesized netlist against the function of release 1.2
 ci-equiv-release: equiv_release
 
-# Pacing of both speed grades and the lane budgets of their constraints, with their bad inputs
+# Pacing of both speed grades in the model and of the 1,000 MHz grade in the RTL, and the lane
+# budgets of both grades' constraints, with their bad inputs
 ci-grade:
-	$(MAKE) --no-print-directory pacing pacing-negative lane_budget lane_budget-negative
+	$(MAKE) --no-print-directory pacing pacing-negative pacing_rtl pacing_rtl-negative lane_budget lane_budget-negative

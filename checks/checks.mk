@@ -1,7 +1,7 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
-  lane_budget
+  pacing_rtl lane_budget
 CHECKS_BUILD ?= build/checks
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
@@ -120,6 +120,10 @@ lane_budget-negative:
 # Paced rate of each speed grade in the reference model
 pacing:
 	@python3 checks/pacing.py tests/cases/pacing/grades.json
+
+# Paced rate of the RTL at 1,000 MHz, with the gain written over AXI4-Lite
+pacing_rtl:
+	@CHECK_BUILD=$(CHECKS_BUILD) checks/pacing_rtl.sh
 
 # Failing setup endpoints of a sign-off run by unit and class, in one mode at one corner
 TIMING_RUN ?= build/signoff/txbuf
@@ -245,6 +249,15 @@ load_enables-negative:
 # The reset value of PACE_GAIN left in place at 1,000 MHz
 pacing-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/pacing.log pacing python3 checks/pacing.py tests/cases/pacing/reset_gain_at_1000.json
+
+# The same on the RTL. It must fail on the rate that 160 paces (426.667 Gb/s within 0.01%), not on a stall or a crash.
+pacing_rtl-negative:
+	@$(EXPECT_FAILURE) $(NEGATIVE)/pacing_rtl.log pacing_rtl env CHECK_BUILD=$(NEGATIVE) checks/pacing_rtl.sh \
+	  tests/cases/pacing/reset_gain_at_1000.args
+	@sed -n 's/^pacing_rtl: FAIL, PACE_GAIN 160 at 1000 ps gives \([0-9.]*\) Gb\/s.*/\1/p' $(NEGATIVE)/pacing_rtl.log \
+	  | awk '{ found = 1; if ($$1 < 426.624 || $$1 > 426.709) exit 1 } END { exit !found }' \
+	  || { echo "negative: FAIL, pacing_rtl did not fail on 426.7 Gb/s at PACE_GAIN 160"; exit 1; }
+	@echo "negative: pacing_rtl failed on 426.7 Gb/s"
 
 # Testbench faults
 # The sign-off command plants every patch of tests/cases/bench as a [[fault]] of signoff/txbuf.toml

@@ -271,7 +271,7 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - ``PACE_GAIN`` resets to 160, which paces 53 1/3 bytes per cycle, 426.7 Gb/s at 1,000 MHz, above the line with no back-pressure from the lanes, and every configuration reset restores it
      - serious
      - The reset value stays 160, since the function does not change. The interface description and the integration notes give 150 for the faster product, written after power-up and after every configuration reset
-     - ``make pacing`` runs the reference model at 150 with a 1000 ps clock and at 160 with 1066.667 ps and holds both to 400 Gb/s within 0.01%; ``make pacing-negative`` fails it at 160 with 1000 ps (426.68 Gb/s)
+     - ``make pacing`` runs the reference model at 150 with a 1000 ps clock and at 160 with 1066.667 ps and holds both to 400 Gb/s within 0.01%; ``make pacing-negative`` fails it at 160 with 1000 ps (426.68 Gb/s). ``make pacing_rtl`` writes 150 into the RTL at 1000 ps and measures 400.006 Gb/s at the lanes; ``make pacing_rtl-negative`` leaves 160 and fails at 426.661 Gb/s
    * - R28
      - Useful skew, the plan's first lever, gains nothing on the worst paths: they are loops (the pacing balance to itself, the grant ring from the egress read enable through the offer to the deficits) and paths from configuration registers
      - serious
