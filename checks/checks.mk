@@ -26,7 +26,7 @@ CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=
 CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
-  lane_table-weak_clock lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative \
+  lane_table-weak_clock lane_table-short_high lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative \
   load_enables-negative formal-gate_without_grant floorplan_check-negative floorplan_check-settings \
   path_classes path_classes-negative
 
@@ -142,7 +142,7 @@ path_classes-negative: $(FLOW_BUILD)/final/$(DESIGN).v
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
+checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock lane_table-short_high \
   lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
   floorplan_check-negative floorplan_check-settings path_classes-negative
 	@echo "negative: PASS, every check failed on its bad input"
@@ -224,6 +224,25 @@ lane_table-weak_clock: $(NEGATIVE)/weak_forwarding.def $(CHECK_SPEF)
 	  grep "^lane_table: miss in $$mode ss lane 3: clock high" $(NEGATIVE)/lane_table_weak.log \
 	  || { echo "negative: FAIL, lane_table passed the short high time of lane 3 in $$mode"; exit 1; }; \
 	done
+
+# Lane 3's clock falls early and is high for about 470 ps at its pin in both modes, which misses the
+# 480 ps of func and meets the 450 ps of func_1000. Only func may fail, on lane 3's high time alone.
+$(NEGATIVE)/short_high/functional.tcl: tests/cases/lane_table/short_high.py $(wildcard constraints/*)
+	@python3 tests/cases/lane_table/short_high.py constraints $(@D) 3
+
+lane_table-short_high: $(NEGATIVE)/short_high/functional.tcl $(CHECK_SPEF)
+	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_table_short_high.log lane_table env CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_CONSTRAINTS=$(NEGATIVE)/short_high CHECK_LANE_TABLE=$(NEGATIVE)/lane_table_short_high.rst $(CHECK_ENV) \
+	  CHECK_BUILD=$(NEGATIVE)/short_high openroad -exit -no_splash checks/lane_table.tcl
+	@log=$(NEGATIVE)/lane_table_short_high.log; \
+	grep "^lane_table: func FAIL" $$log && grep "^lane_table: miss in func ss lane 3: clock high" $$log \
+	  || { echo "negative: FAIL, lane_table passed lane 3's short high time in func"; exit 1; }; \
+	grep "^lane_table: func_1000 PASS" $$log \
+	  || { echo "negative: FAIL, lane_table failed func_1000, whose 450 ps lane 3's high time meets"; exit 1; }; \
+	if grep "^lane_table: miss in func " $$log | grep -v "^lane_table: miss in func [sf][sf] lane 3: clock high"; then \
+	  echo "negative: FAIL, lane_table failed func on more than lane 3's high time"; exit 1; \
+	fi
+	@echo "negative: lane_table failed func and passed func_1000 on lane 3's short high time"
 
 $(NEGATIVE)/cut_clock.def: $(SCAN_DEF) tests/cases/scan_shift/cut_clock.py
 	@mkdir -p $(@D)

@@ -4,10 +4,11 @@
 # The specification's figures bind the 937.5 MHz grade. The 1,000 MHz grade is held to the
 # faster product's receiver, which keeps the same skew budget of +-50 ps per lane. The period
 # of each mode comes from its constraints.
-set modes {
-  func {grade "937.5 MHz" sdc constraints/func.sdc valid 483.0 pulse 480.0}
-  func_1000 {grade "1,000 MHz" sdc constraints/func_1000.sdc valid 450.0 pulse 450.0}
-}
+set constraints [expr {[info exists ::env(CHECK_CONSTRAINTS)] ? $::env(CHECK_CONSTRAINTS) : "constraints"}]
+set modes [list \
+  func [list grade "937.5 MHz" sdc $constraints/func.sdc valid 483.0 pulse 480.0] \
+  func_1000 [list grade "1,000 MHz" sdc $constraints/func_1000.sdc valid 450.0 pulse 450.0] \
+]
 
 # Window of the data against its lane clock at the pins
 # The receiver needs each bit valid for the mode's time either side of the clock's rising edge, which

@@ -286,4 +286,4 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - The specification's lane figures (483 ps either side, 480 ps high and low) leave -20 ps on the setup side at 1000 ps before any skew
      - serious
      - The specification's figures bind ``func``; the faster product's receiver takes 450 ps either side and 450 ps high and low, stated in the integration notes and the README as figures that the chip's MAC must accept
-     - The lane table in both functional modes (``make lane_table``) and ``make lane_budget`` on both grades' constraints (run r31). The sign-off command cannot hold the grade's lane budget: its lock check fails on the lanes' ``against = "pin"`` in a file that is not locked, so that item is a 'tool:' row of the pending list
+     - The lane table in both functional modes (``make lane_table``) and ``make lane_budget`` on both grades' constraints (run r31). ``make lane_table-short_high`` gives lane 3 a clock high for 468.5 ps at its pin in both modes and must see ``func`` fail and ``func_1000`` pass, so a mode judged against the other's figure fails it. The sign-off command cannot hold the grade's lane budget: its lock check fails on the lanes' ``against = "pin"`` in a file that is not locked, so that item is a 'tool:' row of the pending list
