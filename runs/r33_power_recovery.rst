@@ -1,7 +1,7 @@
 r33: power recovery after routing
 =================================
 
-Run r30 found that the power recovery of the ECO stage (``repair_timing -recover_power 100 -setup_margin 20``) resized 7,362 cells of release 1.3's layout and 8,337 of layout B, but none of layouts A, C and D, and put this down to the netlist synthesized for 1,000 MHz. This run looked for the reason. The recovery was run in sessions of the ECO stage (``flow/eco.tcl`` of commit d81b096, with the repairs ahead of the recovery) on copies of the routed databases, at 2 to 4 threads. Release 1.4's database is layout D from the build of run r32.
+Run r30 found that the power recovery of the ECO stage (``repair_timing -recover_power 100 -setup_margin 20``) resized 7,362 cells of release 1.3's layout and 8,337 of layout B, but none of layouts A, C and D, and put this down to the netlist synthesized for 1,000 MHz. This run looked for the reason. The recovery was run in sessions of the ECO stage (``flow/eco.tcl`` of commit d81b096, with the repairs ahead of the recovery) on copies of the routed databases, at 2 to 4 threads. D is release 1.4's routed database (commit 1a10f03), copied from a complete build of that release.
 
 Both netlists stop it
 ---------------------
@@ -36,19 +36,22 @@ No cell breaks a slew, load or fanout limit in any of them (``report_check_types
 All or nothing
 --------------
 
-The repair runs three steps: sizing, buffering and a finishing step. In every session that recovered anything, the finishing step changed 1,600 to 8,300 cells at once and kept them. In every session that recovered nothing, the finishing step changed no cell, or its whole batch was taken back (the repair's own lines are in ``tools/README.rst``). Which way it goes flips with small changes to the input, on both netlists. The setup margin of the recovery gave these counts of resized cells:
+The repair runs three steps: sizing, buffering and a finishing step. In every session of the two tables below that recovered anything, the finishing step changed 1,600 to 8,300 cells at once and kept them. In every session that recovered nothing, the finishing step changed no cell, or its whole batch was taken back (the repair's own lines are in ``tools/README.rst``). Which way it goes flips with small changes to the input, on both netlists. The setup margin of the recovery gave these counts of resized cells:
 
-============ ========================= =========================
-Margin (ps)  D (1,000 MHz netlist)     B (937.5 MHz netlist)
-============ ========================= =========================
-10           5,369                     0
-15           0                         0
-19           0                         0
-20           0                         8,337
-21           0                         0
-25           0                         7,599
-30           0                         0
-============ ========================= =========================
+============ ============ ============ ============ ============
+Margin (ps)  D            A            B            B'
+============ ============ ============ ============ ============
+Synthesis    1,000 MHz    1,000 MHz    937.5 MHz    937.5 MHz
+10           5,369        0            0            0
+15           0            0            0            0
+19           0            not run      0            not run
+20           0            0            8,337        0
+21           0            not run      0            not run
+25           0            0            7,599        0
+30           0            0            0            0
+============ ============ ============ ============ ============
+
+One layout of each netlist recovers at some margins and the other at none, and the margins at which D and B recover have nothing in common.
 
 On D at 20 ps, holding some sets of cells from the recovery let it go ahead, and holding others did not:
 
@@ -63,7 +66,7 @@ Fan-in cones of the egress registers (6,076)                   4,245
 Fan-in cones of the page manager's registers (17,257)          4,461
 Three cells in the cone of the rotation registers              5,390
 Cones of the aligner, banks, descriptor and frame fetch,
-configuration registers or pause tracker, one at a time        0
+configuration registers, pause tracker or statistics, each     0
 Three random cells of the statistics counters, three draws     0
 ============================================================== ===============
 
@@ -74,7 +77,7 @@ The cause is this all-or-nothing acceptance of one large batch, and not the netl
 Recovery unit by unit
 ---------------------
 
-A scratch copy of ``flow/eco.tcl`` kept the single recovery and added one recovery call for each unit, in the order statistics, pause tracker, configuration registers, scheduler, egress, aligner, descriptor fetch, frame fetch, page manager and banks. Each call runs on the fan-in cones of that unit's registers with every other cell held, so each batch is smaller and is kept or taken back by itself. The stage then ran to its end as committed. On D's routed database the calls changed 728, 51, 685, 0, 0, 0, 2,114, 603, 1,072 and 1,785 cells, 6,806 distinct cells in all (the scheduler, egress and aligner calls kept nothing). Slack and power below are the layout tool's, on its own extraction of each ECO output at both corners in ``func_1000``, before the lane trim. The power is the tool's vectorless estimate at SS, not the power window.
+A scratch copy of ``flow/eco.tcl`` kept the single recovery and added one recovery call for each unit, in the order statistics, pause tracker, configuration registers, scheduler, egress, aligner, descriptor fetch, frame fetch, page manager and banks. Each call runs on the fan-in cones of that unit's registers with every other cell held, so each batch is smaller and is kept or taken back by itself. The stage then ran to its end as committed. On D's routed database the calls changed 728, 51, 685, 0, 0, 0, 2,114, 603, 1,072 and 1,785 cells, 6,806 distinct cells in all (the scheduler, egress and aligner calls kept nothing). The same calls, in a session that stopped after them, changed 7,466 cells of B', where only the statistics and configuration register calls kept nothing. Slack and power below are the layout tool's, on its own extraction of each ECO output at both corners in ``func_1000``, before the lane trim. The power is the tool's vectorless estimate at SS, not the power window.
 
 =============================================== ====================== ======================
 Figure                                          ECO stage of D         D, unit by unit
@@ -90,14 +93,14 @@ Total power estimate                            117.10 mW              116.60 mW
 Leakage                                         2.089 mW               2.033 mW
 =============================================== ====================== ======================
 
-The worst core setup end of D's own ECO output, ``u_desc_fetch.pick_size[1]`` at -5.72 ps, comes to +4.19 ps after the wider reroute, and the new worst end is ``u_desc_fetch.pick_count[2]`` at +1.48 ps. Ends between 20 and 30 ps grew from 31 to 84, since the recovery spends slack down to its margin. Hold lost 1.8 ps at ``u_desc_fetch.derr_class[0]`` (a scan input), against the ECO stage's hold margin of 5 ps.
+The worst core setup end of D's own ECO output, ``u_desc_fetch.pick_size[1]`` at -5.72 ps, is at +4.19 ps in the new output, and the new worst end is ``u_desc_fetch.pick_count[2]`` at +1.48 ps. Ends between 20 and 30 ps grew from 31 to 84, since the recovery spends slack down to its margin. The worst core hold fell by 1.8 ps, to a scan input (``u_desc_fetch.derr_class[0]``), and stays above the ECO stage's hold margin of 5 ps.
 
 Choice of netlist
 -----------------
 
-The netlist synthesized for 937.5 MHz does not bring recovery back: in the current flow it recovers nothing at 20 ps, and where recovery works, both netlists work only at some margins. The netlist of a new layout can therefore be chosen on timing and on the plan of one netlist for both grades (constraints/func_1000.sdc), as in release 1.4. Power recovery needs a change to the ECO stage instead, with its batches made small enough to be kept, as above. That change was not made to the flow in this run.
+The netlist synthesized for 937.5 MHz does not bring recovery back: in the current flow it recovers nothing at any margin from 10 to 30 ps, and recovery works or fails on layouts of either netlist. The netlist of a new layout can therefore be chosen on timing and on the plan of one netlist for both grades (constraints/func_1000.sdc), as in release 1.4. Power recovery needs a change to the ECO stage instead, with its batches made small enough to be kept, as above. That change was not made to the flow in this run.
 
 Not checked
 -----------
 
-The unit-by-unit ECO output was not taken through the lane trim, the final stage or the sign-off command, so its power in the 937.5 MHz window, its sign-off slack and its lane table are not known. Margins other than 20 ps were not tried on A and B' at the time of writing, and one placement seed was used. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
+The unit-by-unit ECO output was not taken through the lane trim, the final stage or the sign-off command, so its power in the 937.5 MHz window, its sign-off slack and its lane table are not known. Each layout was built once, with one placement seed. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
