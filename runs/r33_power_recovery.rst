@@ -95,6 +95,12 @@ Leakage                                         2.089 mW               2.033 mW
 
 The worst core setup end of D's own ECO output, ``u_desc_fetch.pick_size[1]`` at -5.72 ps, is at +4.19 ps in the new output, and the new worst end is ``u_desc_fetch.pick_count[2]`` at +1.48 ps. Ends between 20 and 30 ps grew from 31 to 84, since the recovery spends slack down to its margin. The worst core hold fell by 1.8 ps, to a scan input (``u_desc_fetch.derr_class[0]``), and stays above the ECO stage's hold margin of 5 ps.
 
+The lane trim and the final stage then ran on this output (``make final THREADS=4``) in a copy of release 1.4's build folder. Since the stage stamps hold the folder's paths, the copy first rebuilt every stage with the ECO stage as committed, and it gave release 1.4's final lines exactly, so the two layouts below differ only in their recovery. The final stage's lines, in ``func``::
+
+    D                final: core paths, worst setup +60.9 ps at u_desc_fetch.pick_size[1]$_DFFE_PP_/D, hold +27.7 ps at u_desc_fetch.slot_head[12]$_SDFFE_PP0P_/SI
+    D, unit by unit  final: core paths, worst setup +68.1 ps at u_desc_fetch.pick_count[2]$_DFFE_PP_/D, hold +25.2 ps at u_desc_fetch.derr_class[0]$_SDFF_PP0_/SI
+    both             final: lanes with the whole clock path credit, worst setup +7.3 ps, hold +7.8 ps
+
 Choice of netlist
 -----------------
 
@@ -103,4 +109,4 @@ The netlist synthesized for 937.5 MHz does not bring recovery back: in the curre
 Not checked
 -----------
 
-The unit-by-unit ECO output was not taken through the lane trim, the final stage or the sign-off command, so its power in the 937.5 MHz window, its sign-off slack and its lane table are not known. Each layout was built once, with one placement seed. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
+The unit-by-unit layout was not taken through the whole sign-off command. Each layout was built once, with one placement seed. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
