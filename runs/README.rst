@@ -38,7 +38,7 @@ r29    69919b0  timing         -41.9      -2.25      +6.9 (SS)    0          0  
 r30    6791770  sign-off       +6.6       0          +7.1 (SS)    0          0        14,529 um2 cells   four closure layouts; repair at 1,000 MHz closes all classes
 r31    b997203  sign-off       +6.6       0          +7.1 (SS)    0          0        14,529 um2 cells   three modes; sdc lanes item a tool row; recorded
 r32    1a10f03  release        +6.6       0          +7.1 (SS)    0          0        14,529 um2 cells   fresh clone: SIGNOFF OPEN (sdc lanes item), exit 0
-r33    d81b096  ECO trial      +1.5       0          +8.5         not run    0        not noted          recovery all or nothing, any netlist
+r33    d81b096  final, slack   +10.9      0          +7.1 (SS)    not run    0        not noted          recovery all or nothing, any netlist
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
-In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form. The slack and hold of r33 are those of the core paths at the output of its ECO stage, before the lane trim.
+In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form. The figures of r33 are the sign-off command's slack check on its trial layout, which recovers power unit by unit.

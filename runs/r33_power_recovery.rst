@@ -101,12 +101,28 @@ The lane trim and the final stage then ran on this output (``make final THREADS=
     D, unit by unit  final: core paths, worst setup +68.1 ps at u_desc_fetch.pick_count[2]$_DFFE_PP_/D, hold +25.2 ps at u_desc_fetch.derr_class[0]$_SDFF_PP0_/SI
     both             final: lanes with the whole clock path credit, worst setup +7.3 ps, hold +7.8 ps
 
+The sign-off command's slack, electrical and power checks then passed on it (``signoff run signoff/txbuf.toml --only slack,electrical,power --out build/signoff/r33_units -j 4``, 12 minutes), with ``build/flow`` pointing at the copy. Against release 1.4's sign-off in run r31:
+
+=============================================== ====================== ======================
+Figure                                          r31 (release 1.4)      D, unit by unit
+=============================================== ====================== ======================
+Setup between registers, ``func_1000``, SS      +6.6 ps                +10.9 ps
+Setup, lane output, SS                          +8.0 ps                +7.9 ps
+Hold, worst, SS / FF                            +7.1 / +9.8 ps         +7.1 / +8.4 ps
+Own cells, power window                         35.940 mW              35.750 mW
+``power_mw``, power window                      129.082 mW             128.889 mW
+Leakage (``leakage_power_mw``)                  1.52 mW                1.51 mW
+Electrical checks                               19 of 19               19 of 19
+=============================================== ====================== ======================
+
+The worst register setup end is now ``u_sched.start_cost_q[0]`` to ``u_sched.balance_q[0]``. The FF hold figure is the scan input of ``u_desc_fetch.derr_class[0]``. Recovery unit by unit saves 0.190 mW of the 0.476 mW that release 1.4 added over release 1.3 in the power window.
+
 Choice of netlist
 -----------------
 
-The netlist synthesized for 937.5 MHz does not bring recovery back: in the current flow it recovers nothing at any margin from 10 to 30 ps, and recovery works or fails on layouts of either netlist. The netlist of a new layout can therefore be chosen on timing and on the plan of one netlist for both grades (constraints/func_1000.sdc), as in release 1.4. Power recovery needs a change to the ECO stage instead, with its batches made small enough to be kept, as above. That change was not made to the flow in this run.
+The netlist synthesized for 937.5 MHz does not bring recovery back: in the current flow it recovers nothing at any margin from 10 to 30 ps, and recovery works or fails on layouts of either netlist. The netlist of a new layout can therefore be chosen on timing and on the plan of one netlist for both grades (constraints/func_1000.sdc), as in release 1.4. Power recovery needs a change to the ECO stage instead, with its batches made small enough to be kept. Recovery unit by unit did that on D, saved 0.190 mW in the power window and passed the slack checks, but it was not made part of the flow in this run.
 
 Not checked
 -----------
 
-The unit-by-unit layout was not taken through the whole sign-off command. Each layout was built once, with one placement seed. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
+The unit-by-unit layout was taken through the slack, electrical and power checks of the sign-off command only, not its routing, DRC, LVS, IR drop, equivalence or netlist simulation checks. Each layout was built once, with one placement seed. The rule inside the finishing step was inferred from its tables and counts only. Release 1.3's own layout (7,362 cells in run r23) was not rebuilt.
