@@ -349,7 +349,7 @@ include checks/checks.mk
 include eco/layout.mk
 include ci.mk
 
-.PHONY: bench xprop model signoff signoff_report
+.PHONY: bench xprop model signoff signoff_report handoff_levels
 
 # Testbench runs on the RTL
 bench:
@@ -363,17 +363,25 @@ xprop:
 model:
 	$(MAKE) -C model
 
-# Sign-off: every layout result and view, the sign-off command, then the
-# project's own checks, the proof against release 1.2 and the bad-input tests, which
-# all run even when the command fails. SIGNOFF_FLAGS=--release applies the release bars.
+# Sign-off: both levels' layouts and views, the check that txbuf's layout is release
+# 1.4's, the sign-off command and the project's own checks on each level, then the
+# four-state check, the proofs against release 1.2, the renaming check and the
+# bad-input tests, which all run even when one fails. SIGNOFF_FLAGS=--release applies
+# the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+handoff_levels:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory handoff LEVEL=$$level || exit 1; done
+
+signoff: handoff_levels
 	@status=0; \
-	signoff run signoff/txbuf.toml $(SIGNOFF_FLAGS) --out build/signoff/txbuf -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory release_def release_def-negative || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level -j $(THREADS) || status=1; \
+	  $(MAKE) --no-print-directory checks LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory equiv_release LEVEL=$$level RELEASE_RUN=$(EQUIV_BUILD)/release/run_$$level || status=1; \
+	done; \
 	$(MAKE) --no-print-directory xprop || status=1; \
-	$(MAKE) --no-print-directory equiv_release equiv_release-negative || status=1; \
+	$(MAKE) --no-print-directory equiv_release-negative || status=1; \
 	$(MAKE) --no-print-directory eco_test eco-negative eco-negative-change || status=1; \
 	exit $$status
-

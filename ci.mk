@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-equiv ci-equiv-release ci-grade
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-north ci-equiv ci-equiv-release ci-grade
 
 .PHONY: ci $(CI_STEPS)
 
@@ -32,6 +32,15 @@ ci-floorplan: floorplan_check
 # Constraints and taps of the placed design in every mode and corner
 ci-early: place
 	signoff run signoff/txbuf.toml --early $(FLOW_BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early -j $(THREADS)
+
+# txbuf_north, whose RTL and bench are txbuf's: its flow through global placement, its
+# floorplan and scan targets, and its constraints and taps in every mode and corner
+ci-north:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=txbuf_north place floorplan_check || status=1; \
+	signoff run signoff/txbuf_north.toml --early build/txbuf_north/flow/place/$(DESIGN).def --out $(CI_OUT)/north_early \
+	  -j $(THREADS) || status=1; \
+	exit $$status
 
 # Placed netlist against the RTL
 ci-equiv: equiv

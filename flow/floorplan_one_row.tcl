@@ -90,21 +90,35 @@ set m5_grid [$block findTrackGrid [$tech findLayer M5]]
 set m5_origin [lindex [$m5_grid getGridX] 0]
 set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
 set m5_pin_gap [expr {round($regfile_pin_track_gap * $dbu)}]
-set spine_offset [snap_up [expr {round($regfile_spine_offset * $dbu)}] $site_width]
 set keepout [expr {round($regfile_pin_keepout * $dbu)}]
 foreach master_name {fakeregfile_128x64 fakeregfile_64x64} {
   set master [$db findMaster $master_name]
   foreach inst [instances_of $master_name] {
     set name [$inst getName]
     set owner [lindex [regexp -inline {^u_[a-z_]+} $name] 0]
-    lassign [dict get $regfile_places $owner] band side orient
+    lassign [dict get $regfile_places $owner] band anchor orient offset
     set width [$master getWidth]
-    if {$side eq "west"} {
-      set x [expr {$core_lx + [snap_down [expr {$spine_x0 - $spine_offset - $width}] $site_width]}]
-      set step [expr {-$site_width}]
-    } else {
-      set x [expr {$core_lx + $spine_x1 + $spine_offset}]
-      set step $site_width
+    set offset [snap_up [expr {round($offset * $dbu)}] $site_width]
+    switch $anchor {
+      spine_west {
+        set x [expr {$core_lx + [snap_down [expr {$spine_x0 - $offset - $width}] $site_width]}]
+        set step [expr {-$site_width}]
+      }
+      spine_east {
+        set x [expr {$core_lx + $spine_x1 + $offset}]
+        set step $site_width
+      }
+      west_edge {
+        set x [expr {$core_lx + $offset}]
+        set step $site_width
+      }
+      east_edge {
+        set x [expr {$core_lx + [snap_down [expr {$core_width - $offset - $width}] $site_width]}]
+        set step [expr {-$site_width}]
+      }
+      default {
+        error "floorplan: no anchor $anchor for $name"
+      }
     }
 
     # Step away from the spine until the nearest M5 track outside the pin column

@@ -9,7 +9,7 @@ set_io_pin_constraint -pin_names {core_clk cfg_clk} \
   -region bottom:[expr {$spine_middle - $clock_pin_window}]-[expr {$spine_middle + $clock_pin_window}]
 
 # Put the host bridge and the resets on the south edge either side of the two register
-# files, so that every port buffer can stand at its pin
+# files beside the spine, so that every port buffer can stand at its pin
 set south_west [um [expr {[lindex $regfile_box(u_desc_fetch) 0] - $halo - $clearance}]]
 set south_east [um [expr {[lindex $regfile_box(u_frame_fetch) 2] + $halo + $clearance}]]
 set west_ports [concat [ports_like {host_rd_* core_rst_n cfg_rst_n por_n}] [bus_bits host_cpl_data 0 255]]

@@ -149,6 +149,9 @@ set routed_hold_margin 10
 set eco_hold_margin 5
 set hold_buffer_percent 20
 
+# Rounds of routed repair: later rounds repair slew and load on the routes of the one before
+set eco_rounds 1
+
 # Power recovery after routing: share of the paths with slack, and the setup slack kept
 set recover_power_percent 100
 set recover_setup_margin 20
