@@ -14,6 +14,12 @@ EQUIV_UNCOMPARED ?= scan_out
 
 export EQUIV_THREADS EQUIV_WALL EQUIV_UNCOMPARED
 
+# Two netlists of one layout, such as a renamed hand-off netlist and the flow's, proved
+# register by register with nothing held: GOLDEN TOP CANDIDATE TOP RUN_FOLDER
+EQUIV_CLOCKS := core_clk, cfg_clk, rx_clk
+EQUIV_NETLISTS := tools/equiv_netlists.sh
+export EQUIV_CLOCKS
+
 .PHONY: equiv equiv_release equiv_release-negative equiv_release-negative-rtl
 
 # Run one job in its real folder, since the checker refuses a path through a
