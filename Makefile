@@ -203,8 +203,20 @@ $(FINAL)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN
 # line that names the rule, and nothing in them carries a date, so that views rebuilt
 # from the same layout are equal byte for byte.
 VIEW_BUILD := $(LEVEL_BUILD)/views
-VIEW_FILES := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_func.sdc $(DESIGN)_func_1000.sdc $(DESIGN)_shift.sdc
+VIEW_FILES := $(CELL_NAME).lef $(CELL_NAME)_slow.lib $(CELL_NAME)_fast.lib $(CELL_NAME)_func.sdc $(CELL_NAME)_func_1000.sdc \
+  $(CELL_NAME)_shift.sdc
 view_files: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(VIEW_BUILD)/manifest.txt
+
+# A level whose cell is not named after the design gets its views under the design's
+# name in its flow folder first, and the renaming step writes the hand-off views from
+# them, with the GDS and the netlist
+ifeq ($(CELL_NAME),$(DESIGN))
+DESIGN_VIEWS := $(VIEW_BUILD)
+HANDOFF_LAYOUT := $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
+else
+DESIGN_VIEWS := $(FLOW_BUILD)/views
+HANDOFF_LAYOUT := $(VIEW_BUILD)/$(CELL_NAME).gds $(VIEW_BUILD)/$(CELL_NAME).v
+endif
 
 define view_copy
 	@mkdir -p $(@D)
@@ -216,31 +228,45 @@ define view_copy
 	@echo "views: wrote $@"
 endef
 
-$(VIEW_BUILD)/$(DESIGN).lef: $(FINAL)/$(DESIGN)_slow.lib
+$(DESIGN_VIEWS)/$(DESIGN).lef: $(FINAL)/$(DESIGN)_slow.lib
 	$(call view_copy,$(FINAL)/$(DESIGN).lef,#,flow/abstract.tcl,)
 
-$(VIEW_BUILD)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN)_slow.lib
+$(DESIGN_VIEWS)/$(DESIGN)_slow.lib: $(FINAL)/$(DESIGN)_slow.lib
 	$(call view_copy,$<,/*,flow/views.tcl at SS,. */)
 
-$(VIEW_BUILD)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN)_fast.lib
+$(DESIGN_VIEWS)/$(DESIGN)_fast.lib: $(FINAL)/$(DESIGN)_fast.lib
 	$(call view_copy,$<,/*,flow/views.tcl at FF,. */)
 
-$(VIEW_BUILD)/$(DESIGN)_func.sdc: $(FINAL)/$(DESIGN).odb
+$(DESIGN_VIEWS)/$(DESIGN)_func.sdc: $(FINAL)/$(DESIGN).odb
 	$(call view_copy,$(FINAL)/$(DESIGN)_func.sdc,#,flow/final.tcl from constraints/func.sdc,)
 
-$(VIEW_BUILD)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN)_shift.sdc
+$(DESIGN_VIEWS)/$(DESIGN)_shift.sdc: $(FINAL)/$(DESIGN)_shift.sdc
 	$(call view_copy,$<,#,flow/mode.tcl from constraints/shift.sdc,)
 
-$(VIEW_BUILD)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN)_func_1000.sdc
+$(DESIGN_VIEWS)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN)_func_1000.sdc
 	$(call view_copy,$<,#,flow/mode.tcl from constraints/func_1000.sdc,)
 
+# Rename the cell in each view, the GDS and the netlist, from the design's name to the level's
+ifneq ($(CELL_NAME),$(DESIGN))
+$(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)): $(VIEW_BUILD)/$(CELL_NAME)%: $(DESIGN_VIEWS)/$(DESIGN)% flow/rename_views.py
+	@mkdir -p $(@D)
+	@python3 flow/rename_views.py $< $@ $(DESIGN) $(CELL_NAME)
+
+$(VIEW_BUILD)/$(CELL_NAME).v: $(FINAL)/$(DESIGN).v flow/rename_views.py
+	@mkdir -p $(@D)
+	@python3 flow/rename_views.py $< $@ $(DESIGN) $(CELL_NAME)
+
+$(VIEW_BUILD)/$(CELL_NAME).gds: $(FINAL)/$(DESIGN).gds flow/rename_views.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) flow/rename_views.py $< $@ $(DESIGN) $(CELL_NAME)
+endif
+
 # Size and sum of every view, with the commit that they were built from
-$(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v \
-  $$(CHECK_SPEF) flow/manifest.py
+$(VIEW_BUILD)/manifest.txt: $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES)) $(HANDOFF_LAYOUT) $$(CHECK_SPEF) flow/manifest.py
 	@python3 flow/manifest.py $@ $(filter-out flow/manifest.py,$^)
 
 # Map of the spare cells: instance, cell, place and clock
-SPARE_MAP := $(VIEW_BUILD)/$(DESIGN)_spares.csv
+SPARE_MAP := $(VIEW_BUILD)/$(CELL_NAME)_spares.csv
 spare_map: $(SPARE_MAP)
 
 $(SPARE_MAP): $(FINAL)/$(DESIGN).odb flow/spare_map.tcl flow/netlist_trace.tcl
@@ -250,12 +276,12 @@ $(SPARE_MAP): $(FINAL)/$(DESIGN).odb flow/spare_map.tcl flow/netlist_trace.tcl
 	  | grep -E '^spare: ' || { tail -20 $(FINAL)/spare_map.log; exit 1; }
 	@mv $@.new $@
 
-# Copy the rebuilt views into views/, and write the pin table of the integration notes,
-# both to be committed
+# Copy the rebuilt views into the level's folder of views/, and write the pin table of
+# the integration notes, both to be committed
 publish_views: view_files pin_table spare_map
-	@mkdir -p views
-	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) $(SPARE_MAP) views/
-	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into views/"
+	@mkdir -p $(LEVEL_VIEWS)
+	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) $(SPARE_MAP) $(LEVEL_VIEWS)/
+	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into $(LEVEL_VIEWS)/"
 
 # Release 1.3's pins, which the floorplan keeps, written from that release's floorplan stage
 frozen_pins:
@@ -263,7 +289,7 @@ frozen_pins:
 
 pin_table: $(FINAL)/$(DESIGN).odb flow/pin_table.py flow/settings.tcl
 	@python3 flow/pin_table.py $(FINAL)/$(DESIGN).def flow/settings.tcl $(FLOW_BUILD)/place/scan_chains.txt \
-	  doc/integration_pins.rst
+	  $(PIN_TABLE) $(LEVEL_VIEWS)/$(CELL_NAME).lef
 
 # Picture of the routed layout
 route_image: $(FINAL)/$(DESIGN).png

@@ -90,13 +90,13 @@ load_enables:
 	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
 
 # Checks of the hand-off views
-CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
-CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
+CHECK_LEF ?= $(VIEW_BUILD)/$(CELL_NAME).lef
+CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(CELL_NAME)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(CELL_NAME)_fast.lib
 
 lef_abstract: $(CHECK_LEF)
 	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
 
-abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(VIEW_BUILD)/$(DESIGN)_fast.lib
+abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(CELL_NAME)_slow.lib $(VIEW_BUILD)/$(CELL_NAME)_fast.lib
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
 
@@ -109,12 +109,12 @@ formal:
 
 # Lane output budgets of the hand-off constraints, each grade against its receiver
 lane_budget:
-	@python3 checks/lane_budget.py views/$(DESIGN)_func.sdc 483
-	@python3 checks/lane_budget.py views/$(DESIGN)_func_1000.sdc 450
+	@python3 checks/lane_budget.py $(LEVEL_VIEWS)/$(CELL_NAME)_func.sdc 483
+	@python3 checks/lane_budget.py $(LEVEL_VIEWS)/$(CELL_NAME)_func_1000.sdc 450
 
 lane_budget-negative:
 	@mkdir -p $(NEGATIVE)
-	@sed -f tests/cases/lane_budget/narrow_lane3.sed views/$(DESIGN)_func_1000.sdc > $(NEGATIVE)/narrow_lane3.sdc
+	@sed -f tests/cases/lane_budget/narrow_lane3.sed $(LEVEL_VIEWS)/$(CELL_NAME)_func_1000.sdc > $(NEGATIVE)/narrow_lane3.sdc
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lane_budget.log lane_budget python3 checks/lane_budget.py $(NEGATIVE)/narrow_lane3.sdc 450
 
 # Paced rate of each speed grade in the reference model
@@ -270,7 +270,7 @@ lef_abstract-taller: $(NEGATIVE)/taller.lef
 # Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
 # the setup of the host inputs in both functional modes, so that a miss of another group or
 # of one mode alone does not count as the fault's.
-$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
+$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(CELL_NAME)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
 

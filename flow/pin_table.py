@@ -4,7 +4,7 @@ import hashlib
 import re
 import sys
 
-def_path, settings_path, chains_path, table_path = sys.argv[1:5]
+def_path, settings_path, chains_path, table_path, abstract_path = sys.argv[1:6]
 
 # Read the NoC reservation from the flow's settings
 settings = {}
@@ -122,7 +122,7 @@ lines = [
     "",
     f"The die is {width:g} um wide and {height:g} um high, with its origin at the lower left corner.",
     f"Positions are the pin centres in um from that origin, along the edge (y on the west and east edges, x on the north and south edges).",
-    "A row gives the span of one bus along the edge, and the abstract (views/txbuf.lef) gives each bit's place.",
+    f"A row gives the span of one bus along the edge, and the abstract ({abstract_path}) gives each bit's place.",
     "",
 ]
 for edge in ("west", "north", "east", "south"):
