@@ -100,6 +100,20 @@ abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(CELL_NAME)_slow.lib 
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
 
+# Renamed hand-off views of a level against the views, GDS and netlist under the design's name
+RENAME_BUILD = $(LEVEL_BUILD)/rename_check
+RENAME_PAIRS = $(foreach view,$(VIEW_FILES),$(DESIGN_VIEWS)/$(subst $(CELL_NAME),$(DESIGN),$(view)) $(VIEW_BUILD)/$(view)) \
+  $(FINAL)/$(DESIGN).gds $(VIEW_BUILD)/$(CELL_NAME).gds $(FINAL)/$(DESIGN).v $(VIEW_BUILD)/$(CELL_NAME).v
+RENAME_CHECK = $(PYTHON_EXE) checks/rename_check.py --from $(DESIGN) --to $(CELL_NAME) --equivalence '$(EQUIV_NETLISTS)'
+
+rename_check:
+ifeq ($(CELL_NAME),$(DESIGN))
+	@echo "rename_check: FAIL, level $(LEVEL) keeps the design's name, so nothing is renamed; run it on a level such as txbuf_north"
+	@exit 1
+else
+	@$(RENAME_CHECK) --run $(RENAME_BUILD)/equiv $(RENAME_PAIRS)
+endif
+
 # Proof of the descriptor read numbers on the RTL, with its clock gates read as load enables
 FORMAL_RTL := rtl
 FORMAL_SOURCES := $(addprefix $(FORMAL_RTL)/,txb_pkg.sv txb_desc_fetch.sv txb_rf_2p_128x64.sv)
@@ -140,7 +154,7 @@ EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
   lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
-  floorplan_check-negative floorplan_check-settings path_classes-negative
+  floorplan_check-negative floorplan_check-settings path_classes-negative $(if $(filter-out $(DESIGN),$(CELL_NAME)),rename_check-negative)
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -302,3 +316,75 @@ formal-negative:
 # A class gate that stays closed at a grant, so the next number does not move
 formal-gate_without_grant:
 	$(call formal_bad_input,formal_gate,gate_without_grant)
+
+# Bad renamed views, each run through its own comparison, which must fail: a shape moved
+# and a standard cell renamed in the GDS, one value changed in the LEF, a timing model and
+# a constraint file, one gate changed in the netlist, a view left under the design's name,
+# a missing view, and constraints without the design's name
+RENAME_NEGATIVE = $(NEGATIVE)/rename
+RENAME_SPOIL = $(PYTHON_EXE) tests/cases/rename/spoil.py
+RENAME_CASES := moved_shape cell_name lef_value lib_value sdc_value gate unrenamed missing no_design
+.PHONY: rename_check rename_check-negative $(addprefix rename_check-,$(RENAME_CASES))
+
+# Spoil the output of one view and compare it with its input: case, view, comparison
+define rename_bad_output
+	@rm -rf $(RENAME_NEGATIVE)/$(1)
+	@mkdir -p $(RENAME_NEGATIVE)/$(1)
+	@$(RENAME_SPOIL) $(VIEW_BUILD)/$(2) $(RENAME_NEGATIVE)/$(1)/$(2) $(1)
+	@$(EXPECT_FAILURE) $(RENAME_NEGATIVE)/$(1).log rename_check $(RENAME_CHECK) --run $(RENAME_NEGATIVE)/$(1)/equiv \
+	  $(4) $(RENAME_NEGATIVE)/$(1)/$(2)
+	@grep "^rename_check: $(2) $(3) FAIL" $(RENAME_NEGATIVE)/$(1).log \
+	  || { echo "negative: FAIL, the $(3) comparison of $(2) passed case $(1)"; exit 1; }
+endef
+
+rename_check-moved_shape rename_check-cell_name: rename_check-%:
+	$(call rename_bad_output,$*,$(CELL_NAME).gds,layout,$(FINAL)/$(DESIGN).gds)
+
+rename_check-lef_value:
+	$(call rename_bad_output,lef_value,$(CELL_NAME).lef,text,$(DESIGN_VIEWS)/$(DESIGN).lef)
+
+rename_check-lib_value:
+	$(call rename_bad_output,lib_value,$(CELL_NAME)_fast.lib,text,$(DESIGN_VIEWS)/$(DESIGN)_fast.lib)
+
+rename_check-sdc_value:
+	$(call rename_bad_output,sdc_value,$(CELL_NAME)_shift.sdc,text,$(DESIGN_VIEWS)/$(DESIGN)_shift.sdc)
+
+rename_check-unrenamed:
+	@rm -rf $(RENAME_NEGATIVE)/unrenamed
+	@mkdir -p $(RENAME_NEGATIVE)/unrenamed
+	@$(RENAME_SPOIL) $(DESIGN_VIEWS)/$(DESIGN)_slow.lib $(RENAME_NEGATIVE)/unrenamed/$(CELL_NAME)_slow.lib unrenamed
+	@$(EXPECT_FAILURE) $(RENAME_NEGATIVE)/unrenamed.log rename_check $(RENAME_CHECK) \
+	  $(DESIGN_VIEWS)/$(DESIGN)_slow.lib $(RENAME_NEGATIVE)/unrenamed/$(CELL_NAME)_slow.lib
+	@grep "^rename_check: $(CELL_NAME)_slow.lib text FAIL" $(RENAME_NEGATIVE)/unrenamed.log \
+	  || { echo "negative: FAIL, the check passed a view left under the design's name"; exit 1; }
+
+# The equivalence proof itself must refuse the gate, with exit 1, beside the text comparison
+rename_check-gate:
+	$(call rename_bad_output,gate,$(CELL_NAME).v,equivalence,$(FINAL)/$(DESIGN).v)
+	@grep -q "^rename_check: $(CELL_NAME).v equivalence FAIL, .*, exit 1 " $(RENAME_NEGATIVE)/gate.log \
+	  || { echo "negative: FAIL, the equivalence proof did not refuse the changed gate"; exit 1; }
+
+rename_check-missing:
+	@$(EXPECT_FAILURE) $(RENAME_NEGATIVE)/missing.log rename_check $(RENAME_CHECK) \
+	  $(DESIGN_VIEWS)/$(DESIGN).lef $(RENAME_NEGATIVE)/missing/$(CELL_NAME).lef
+	@grep "^rename_check: $(CELL_NAME).lef files FAIL" $(RENAME_NEGATIVE)/missing.log \
+	  || { echo "negative: FAIL, the check passed a missing view"; exit 1; }
+
+rename_check-no_design:
+	@rm -rf $(RENAME_NEGATIVE)/no_design
+	@mkdir -p $(RENAME_NEGATIVE)/no_design
+	@$(RENAME_SPOIL) $(DESIGN_VIEWS)/$(DESIGN)_func.sdc $(RENAME_NEGATIVE)/no_design/$(DESIGN)_func.sdc no_design
+	@cp $(RENAME_NEGATIVE)/no_design/$(DESIGN)_func.sdc $(RENAME_NEGATIVE)/no_design/$(CELL_NAME)_func.sdc
+	@$(EXPECT_FAILURE) $(RENAME_NEGATIVE)/no_design.log rename_check $(RENAME_CHECK) \
+	  $(RENAME_NEGATIVE)/no_design/$(DESIGN)_func.sdc $(RENAME_NEGATIVE)/no_design/$(CELL_NAME)_func.sdc
+	@grep "^rename_check: $(CELL_NAME)_func.sdc text FAIL, unparsed input" $(RENAME_NEGATIVE)/no_design.log \
+	  || { echo "negative: FAIL, the check passed constraints without the design's name"; exit 1; }
+
+# Run every case, and fail after all have run
+rename_check-negative:
+	@failed=""; \
+	for case in $(RENAME_CASES); do \
+	  $(MAKE) --no-print-directory rename_check-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "negative: FAIL, rename_check passed$$failed"; exit 1; fi; \
+	echo "negative: PASS, rename_check failed on all $(words $(RENAME_CASES)) bad inputs"
