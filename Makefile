@@ -199,6 +199,19 @@ $(FINAL)/$(DESIGN)_shift.sdc $(FINAL)/$(DESIGN)_func_1000.sdc: $(FINAL)/$(DESIGN
 	  || { tail -20 $(FINAL)/$*/mode.log; exit 1; }
 	@mv $(FINAL)/$*/$(DESIGN)_$*.sdc $@
 
+# Cell name of the level's hand-off views, where they are published and its pin table.
+# The chip holds both layouts, so they must not share a name, and each level's views
+# name the cell after the level. These stay out of flow/config.mk, whose sum is in every
+# stage stamp.
+CELL_NAME := $(LEVEL)
+ifeq ($(LEVEL),$(DESIGN))
+LEVEL_VIEWS := views
+PIN_TABLE := doc/integration_pins.rst
+else
+LEVEL_VIEWS := views/$(LEVEL)
+PIN_TABLE := doc/integration_pins_$(LEVEL).rst
+endif
+
 # Hand-off views as they are committed in views/. The tool's stamp line gives way to a
 # line that names the rule, and nothing in them carries a date, so that views rebuilt
 # from the same layout are equal byte for byte.

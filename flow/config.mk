@@ -13,17 +13,9 @@ $(error LEVEL must be one of $(LEVELS))
 endif
 ifeq ($(LEVEL),txbuf)
 LEVEL_BUILD := build
-LEVEL_VIEWS := views
-PIN_TABLE := doc/integration_pins.rst
 else
 LEVEL_BUILD := build/$(LEVEL)
-LEVEL_VIEWS := views/$(LEVEL)
-PIN_TABLE := doc/integration_pins_$(LEVEL).rst
 endif
-
-# Cell name of the level's hand-off views. The chip holds both layouts, so they must not
-# share a name, and each level's views name the cell after the level.
-CELL_NAME := $(LEVEL)
 LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl flow/levels/$(LEVEL).mk)
 FLOW_BUILD := $(LEVEL_BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
