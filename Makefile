@@ -290,8 +290,12 @@ $(SPARE_MAP): $(FINAL)/$(DESIGN).odb flow/spare_map.tcl flow/netlist_trace.tcl
 	@mv $@.new $@
 
 # Copy the rebuilt views into the level's folder of views/, and write the pin table of
-# the integration notes, both to be committed
+# the integration notes, both to be committed. Renamed views are compared with their
+# inputs first.
 publish_views: view_files pin_table spare_map
+ifneq ($(CELL_NAME),$(DESIGN))
+	@$(MAKE) --no-print-directory rename_check
+endif
 	@mkdir -p $(LEVEL_VIEWS)
 	@cp $(addprefix $(VIEW_BUILD)/,$(VIEW_FILES) manifest.txt) $(SPARE_MAP) $(LEVEL_VIEWS)/
 	@echo "views: copied $(words $(VIEW_FILES)) views and the manifest into $(LEVEL_VIEWS)/"
