@@ -154,7 +154,8 @@ EXPECT_FAILURE := tests/expect_failure.sh
 
 checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
   lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
-  floorplan_check-negative floorplan_check-settings path_classes-negative $(if $(filter-out $(DESIGN),$(CELL_NAME)),rename_check-negative)
+  floorplan_check-negative floorplan_check-settings path_classes-negative \
+  $(if $(filter-out $(DESIGN),$(CELL_NAME)),rename_check-negative)
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -326,7 +327,7 @@ RENAME_SPOIL = $(PYTHON_EXE) tests/cases/rename/spoil.py
 RENAME_CASES := moved_shape cell_name lef_value lib_value sdc_value gate unrenamed missing no_design
 .PHONY: rename_check rename_check-negative $(addprefix rename_check-,$(RENAME_CASES))
 
-# Spoil the output of one view and compare it with its input: case, view, comparison
+# Spoil the output of one view and compare it with its input: case, view, comparison, input
 define rename_bad_output
 	@rm -rf $(RENAME_NEGATIVE)/$(1)
 	@mkdir -p $(RENAME_NEGATIVE)/$(1)
