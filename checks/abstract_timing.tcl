@@ -134,9 +134,10 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
   foreach lib $::env(CHECK_DRIVER_LIBS) {
     read_liberty $lib
   }
-  set cells [get_lib_cells */txbuf]
+  set cell_name $::env(CHECK_CELL)
+  set cells [get_lib_cells */$cell_name]
   if {[llength $cells] != 1} {
-    error "expected one txbuf cell in $::env(CHECK_MODEL), found [llength $cells]"
+    error "expected one $cell_name cell in $::env(CHECK_MODEL), found [llength $cells]"
   }
 
   # Write the wrapper, one port for each of the cell's pins
@@ -162,7 +163,7 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
     set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
     puts $file "  [dict get $directions $name] $range$name;"
   }
-  puts $file "  txbuf u_txbuf ([join [lmap name [dict keys $widths] {string cat . $name ( $name )}] {, }]);"
+  puts $file "  $cell_name u_txbuf ([join [lmap name [dict keys $widths] {string cat . $name ( $name )}] {, }]);"
   puts $file "endmodule"
   close $file
   read_verilog $wrapper
@@ -231,7 +232,7 @@ if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) eq "model"} {
 }
 
 # Start the flat sessions, one a mode and corner, then the wrappers
-foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF CHECK_LEF CHECK_MODEL_SS CHECK_MODEL_FF CHECK_LIBS_SS CHECK_LIBS_FF LEF_FILES} {
+foreach name {CHECK_BUILD CHECK_DEF CHECK_SPEF CHECK_LEF CHECK_MODEL_SS CHECK_MODEL_FF CHECK_CELL CHECK_LIBS_SS CHECK_LIBS_FF LEF_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "abstract_timing: FAIL, $name is not set"
     exit 1

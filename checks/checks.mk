@@ -1,8 +1,33 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
-  lane_budget
-CHECKS_BUILD ?= build/checks
+  lane_budget floorplan_check
+
+# The proof, the pacing model and the lane budgets of the committed views read no layout,
+# so they run with txbuf alone
+LEVEL_FREE_CHECKS := formal pacing lane_budget
+ifneq ($(LEVEL),txbuf)
+CHECKS := $(filter-out $(LEVEL_FREE_CHECKS),$(CHECKS))
+endif
+
+# Each level's checks read its own layout, views, settings and sign-off runs, and build
+# in its own folder
+CHECKS_BUILD ?= $(LEVEL_BUILD)/checks
+CHECK_SETTINGS := flow/settings.tcl
+SIGNOFF_RUN := build/signoff/$(LEVEL)
+POWER_CONFIG := signoff/$(LEVEL).toml
+
+# Hand-off views of the level, by the name of their cell
+CHECK_CELL := $(DESIGN)
+CHECK_VIEW := $(VIEW_BUILD)/$(CHECK_CELL)
+
+# Tables for the documents. Another level's stay in its build folder until it has documents
+# of its own.
+ifeq ($(LEVEL),txbuf)
+CHECK_TABLES := doc
+else
+CHECK_TABLES := $(CHECKS_BUILD)/tables
+endif
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
@@ -19,7 +44,7 @@ check_libs = $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=flow/settings.tcl \
+CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=$(CHECK_SETTINGS) \
   CHECK_LIBS_SS='$(strip $(call check_libs,SS))' \
   CHECK_LIBS_TT='$(strip $(call check_libs,TT))' \
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
@@ -55,7 +80,8 @@ clock_tree: $(CHECK_SPEF)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/clock_tree.tcl
 
 lane_table: $(CHECK_SPEF)
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/lane_table.tcl
+	@mkdir -p $(CHECK_TABLES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LANE_TABLE=$(CHECK_TABLES)/lane_table.rst $(CHECK_RUN) checks/lane_table.tcl
 
 slvt_share:
 	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/slvt_share.tcl 2>&1 | grep -v '^\[INFO ODB'
@@ -68,11 +94,11 @@ scan_shift:
 
 # Power window of the workload run, against the one that the sign-off configuration states
 power_window:
-	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/power_window.sh
+	@POWER_CONFIG=$(POWER_CONFIG) $(CHECK_ENV) checks/power_window.sh
 
 # Power of a sign-off run by kind and by unit, and the activity of the load enables in the
 # power window. Neither is a pass or fail of the design: both fail only when they can't run.
-POWER_RUN ?= build/signoff/txbuf
+POWER_RUN ?= $(SIGNOFF_RUN)
 POWER_TABLES = $(CHECKS_BUILD)/power_tables/$(notdir $(POWER_RUN))
 
 power_table:
@@ -87,17 +113,19 @@ power_table:
 ENABLE_ENV = ENABLE_RUN='$(ENABLE_RUN)' ENABLE_GROUPS='$(ENABLE_GROUPS)'
 
 load_enables:
-	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
+	@POWER_CONFIG=$(POWER_CONFIG) $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
 
 # Checks of the hand-off views
-CHECK_LEF ?= $(VIEW_BUILD)/$(DESIGN).lef
-CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(DESIGN)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(DESIGN)_fast.lib
+CHECK_LEF ?= $(CHECK_VIEW).lef
+CHECK_MODELS = CHECK_MODEL_SS=$(CHECK_VIEW)_slow.lib CHECK_MODEL_FF=$(CHECK_VIEW)_fast.lib CHECK_CELL=$(CHECK_CELL)
 
 lef_abstract: $(CHECK_LEF)
-	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
+	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) python3 checks/lef_abstract.py
 
-abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(DESIGN)_slow.lib $(VIEW_BUILD)/$(DESIGN)_fast.lib
+abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(CHECK_VIEW)_slow.lib $(CHECK_VIEW)_fast.lib
+	@mkdir -p $(CHECK_TABLES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
+	  CHECK_CLOCK_TABLE=$(CHECK_TABLES)/integration_clocks.rst CHECK_HOLD_TABLE=$(CHECK_TABLES)/integration_hold.rst \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
 
 # Proof of the descriptor read numbers on the RTL, with its clock gates read as load enables
@@ -122,7 +150,7 @@ pacing:
 	@python3 checks/pacing.py tests/cases/pacing/grades.json
 
 # Failing setup endpoints of a sign-off run by unit and class, in one mode at one corner
-TIMING_RUN ?= build/signoff/txbuf
+TIMING_RUN ?= $(SIGNOFF_RUN)
 TIMING_MODE ?= func_1000
 TIMING_CORNER ?= SS
 TIMING_BELOW ?= 0.0
@@ -138,9 +166,13 @@ path_classes-negative: $(FLOW_BUILD)/final/$(DESIGN).v
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
-  lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
-  floorplan_check-negative floorplan_check-settings path_classes-negative
+NEGATIVE_CASES := extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
+  lef_abstract-closed_track lef_abstract-taller floorplan_check-settings path_classes-negative
+ifeq ($(LEVEL),txbuf)
+NEGATIVE_CASES += power_table-negative load_enables-negative formal-gate_without_grant
+endif
+
+checks-negative: $(NEGATIVE_CASES)
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -157,7 +189,7 @@ $(NEGATIVE)/hold_before_port.def: $(FLOW_BUILD)/detail_place/$(DESIGN).odb tests
 	  > $(NEGATIVE)/hold_before_port.log 2>&1 || { tail -5 $(NEGATIVE)/hold_before_port.log; exit 1; }
 
 floorplan_check-negative: $(NEGATIVE)/hold_before_port.def
-	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check.log floorplan_check env CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl \
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check.log floorplan_check env CHECK_DEF=$< CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  openroad -exit -no_splash checks/floorplan_check.tcl
 	@grep "^FAIL: every pin's first or last cell is its port buffer" $(NEGATIVE)/floorplan_check.log \
 	  && grep "^FAIL: port buffers within" $(NEGATIVE)/floorplan_check.log \
@@ -257,20 +289,20 @@ $(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
 
 lef_abstract-negative: $(NEGATIVE)/moved_pin.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 lef_abstract-closed_track: $(NEGATIVE)/closed_track.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_track.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 lef_abstract-taller: $(NEGATIVE)/taller.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 # Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
 # the setup of the host inputs in both functional modes, so that a miss of another group or
 # of one mode alone does not count as the fault's.
-$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(DESIGN)_fast.lib tests/cases/abstract_timing/late_host_setup.py
+$(NEGATIVE)/late_host_setup.lib: $(CHECK_VIEW)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
 

@@ -2,6 +2,7 @@
 
 import os
 import re
+import subprocess
 import sys
 
 import klayout.db as db
@@ -24,16 +25,22 @@ for path in (lef_path, def_path, settings_path, tech_path):
     if not os.access(path, os.R_OK):
         fail(f"cannot read {path}")
 
-# Read the routing layers and the NoC reservation from the flow's settings
-settings = {}
-with open(settings_path) as file:
-    for line in file:
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-for name in ("min_routing_layer", "max_routing_layer", "noc_layer", "noc_track_period"):
+# Read the routing layers and the NoC reservation from the level's settings
+# Tcl sources them, so that the level's own file, which the settings source by LEVEL, takes effect.
+names = ("min_routing_layer", "max_routing_layer", "noc_layer", "noc_track_period")
+script = f"source {{{settings_path}}}\n" + "".join(f"puts \"{name} [set {name}]\"\n" for name in names)
+try:
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+except (OSError, subprocess.TimeoutExpired) as error:
+    fail(f"cannot read {settings_path} with tclsh: {error}")
+if result.returncode != 0:
+    fail(f"cannot read {settings_path}: {result.stderr.strip().splitlines()[0] if result.stderr.strip() else 'tclsh failed'}")
+settings = dict(line.split(" ", 1) for line in result.stdout.splitlines() if " " in line)
+for name in names:
     if name not in settings:
         fail(f"{settings_path} does not set {name}")
+print(f"lef_abstract: level {os.environ.get('LEVEL', 'txbuf')}, signal layers {settings['min_routing_layer']} "
+      f"to {settings['max_routing_layer']}, every {settings['noc_track_period']}. {settings['noc_layer']} track reserved")
 noc_layer = settings["noc_layer"]
 noc_period = int(settings["noc_track_period"])
 
