@@ -1,9 +1,7 @@
 # Floorplan and scan check
 
-# Targets
+# Targets of every level
 set plan_utilization 0.52
-set plan_aspect 1.6
-set plan_aspect_tolerance 0.05
 set plan_placed_utilization {0.50 0.60}
 set plan_layers {M1 M7}
 set plan_noc_layer M7
@@ -12,15 +10,35 @@ set plan_least_gap 14.0
 set plan_halo 2.0
 set plan_chain_count 16
 set plan_clock_window 5.0
-set plan_bank_orient {north {lo R180 hi MX} south {lo MY hi R0}}
-set plan_regfile_sides {u_desc_fetch west u_frame_fetch west u_page_mgr east}
 set plan_port_buffer_reach 5.0
 set plan_unbuffered_ports {lane* core_clk cfg_clk rx_clk}
-set plan_pin_edges {
+set plan_macro_orients {R0 MX MY R180}
+set plan_of_level {txbuf two_rows txbuf_north one_row}
+
+# Two rows of txbuf: host west, lanes east
+set plan_aspect 1.6
+set plan_aspect_tolerance 0.05
+set plan_bank_orient {north {lo R180 hi MX} south {lo MY hi R0}}
+set plan_regfile_sides {u_desc_fetch west u_frame_fetch west u_page_mgr east}
+set plan_pin_edges(two_rows) {
   left {host_* core_clk cfg_clk core_rst_n cfg_rst_n por_n}
   right {lane* pause_* rx_clk rx_rst_n}
   top {axi_*}
   bottom {scan_*}
+}
+
+# One row of txbuf_north: host south, lanes north
+set plan_row_orient {lo R180 hi MX}
+set plan_bank_channel 10.0
+set plan_bank_gap 7.0
+set plan_spine_after_bank 1
+set plan_spine_width {14.0 20.0}
+set plan_regfile_bands {u_desc_fetch south u_frame_fetch south u_page_mgr north}
+set plan_pin_edges(one_row) {
+  top {lane* pause_* rx_clk rx_rst_n}
+  bottom {host_* core_clk cfg_clk core_rst_n cfg_rst_n por_n}
+  left {axi_*}
+  right {scan_*}
 }
 
 set failures 0
@@ -33,8 +51,14 @@ proc judge {ok text} {
   }
 }
 
-# Read the settings and the placed design
-puts "check: reading $::env(CHECK_SETTINGS) and $::env(CHECK_DEF)"
+# Read the level's settings and the placed design
+set level_name [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "txbuf"}]
+if {![dict exists $plan_of_level $level_name]} {
+  puts "floorplan_check: FAIL, no plan for the level $level_name"
+  exit 1
+}
+set plan [dict get $plan_of_level $level_name]
+puts "check: reading $::env(CHECK_SETTINGS) and $::env(CHECK_DEF), level $level_name, plan $plan"
 source $::env(CHECK_SETTINGS)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -49,6 +73,7 @@ proc um {value} {
 }
 
 # Hold the settings to the targets
+judge [expr {$floorplan_plan eq $plan}] "floorplan plan setting $floorplan_plan"
 judge [expr {$target_utilization == $plan_utilization}] "starting utilization setting $target_utilization"
 set level(low) [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set level(high) [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -60,15 +85,37 @@ judge [expr {$noc_layer eq $plan_noc_layer && $noc_track_period == $plan_noc_per
   "NoC reservation setting: every $noc_track_period. track of $noc_layer"
 judge [expr {$narrow_gap >= $plan_least_gap && $macro_halo >= $plan_halo}] \
   "gaps under $narrow_gap um blocked, halo $macro_halo um"
-set same_orient 1
-dict for {row halves} $plan_bank_orient {
-  dict for {half orient} $halves {
-    if {![dict exists $bank_orient $row $half] || [dict get $bank_orient $row $half] ne $orient} {
+if {$plan eq "two_rows"} {
+  set same_orient 1
+  dict for {row halves} $plan_bank_orient {
+    dict for {half orient} $halves {
+      if {![dict exists $bank_orient $row $half] || [dict get $bank_orient $row $half] ne $orient} {
+        set same_orient 0
+      }
+    }
+  }
+  judge $same_orient "bank orientation setting as planned"
+} else {
+  set same_orient 1
+  dict for {half orient} $plan_row_orient {
+    if {![dict exists $row_orient $half] || [dict get $row_orient $half] ne $orient} {
       set same_orient 0
     }
   }
+  judge $same_orient "bank orientation setting $row_orient, planned $plan_row_orient"
+  judge [expr {$bank_channel == $plan_bank_channel && $bank_gap == $plan_bank_gap}] \
+    "bank channel setting $bank_channel um, gap between banks $bank_gap um"
+  judge [expr {$spine_after_bank == $plan_spine_after_bank && $spine_width >= [lindex $plan_spine_width 0]
+    && $spine_width <= [lindex $plan_spine_width 1]}] \
+    "spine setting $spine_width um after bank $spine_after_bank, planned [join $plan_spine_width { to }] um after bank $plan_spine_after_bank"
+  set same_bands 1
+  dict for {owner band} $plan_regfile_bands {
+    if {![dict exists $regfile_places $owner] || [lindex [dict get $regfile_places $owner] 0] ne $band} {
+      set same_bands 0
+    }
+  }
+  judge $same_bands "register file band setting as planned"
 }
-judge $same_orient "bank orientation setting as planned"
 judge [expr {$port_buffer_reach == $plan_port_buffer_reach}] "port buffer reach setting $port_buffer_reach um"
 judge [expr {$scan_chain_count == $plan_chain_count && [tcl::mathop::+ {*}[dict values $scan_chains]] == $plan_chain_count}] \
   "$scan_chain_count scan chains, by domain $scan_chains"
@@ -120,39 +167,157 @@ judge [expr {$utilization >= [lindex $plan_placed_utilization 0] && $utilization
 judge [expr {$narrow_rows == 0}] "no row narrower than $plan_least_gap um ($narrow_rows found)"
 set core_width [expr {[core xMax] - [core xMin]}]
 set core_height [expr {[core yMax] - [core yMin]}]
-set aspect [expr {double($core_height) / $core_width}]
-judge [expr {abs($aspect / $plan_aspect - 1) <= $plan_aspect_tolerance}] \
-  "core [um $core_width] x [um $core_height] um, taller than wide at 1:[format %.2f $aspect], planned 1:$plan_aspect"
+set site [[lindex [$block getRows] 0] getSite]
 
-# Bank macros in their orientations, register files at their band edges
-set band_low [core yMin]
-set band_high [core yMax]
+# Macros upright or mirrored, none turned a quarter
+set turned 0
 foreach inst $macros {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[regexp {u_bank(\d+)\W+u_(lo|hi)\W} $name -> bank half]} {
-    set row [expr {[$box yMin] - [core yMin] < [core yMax] - [$box yMax] ? "south" : "north"}]
-    judge [expr {[$inst getOrient] eq [dict get $plan_bank_orient $row $half]}] "$name [$inst getOrient] in the $row row"
-    if {$row eq "south"} {
-      set band_low [expr {max($band_low, [$box yMax])}]
-    } else {
-      set band_high [expr {min($band_high, [$box yMin])}]
-    }
+  if {[$inst getOrient] ni $plan_macro_orients} {
+    puts "check: [$inst getName] placed [$inst getOrient]"
+    incr turned
   }
 }
-foreach inst $macros {
-  set name [$inst getName]
-  if {[regexp {^(u_[a-z_]+)\W} $name -> owner] && [dict exists $plan_regfile_sides $owner]} {
+judge [expr {$turned == 0}] "every macro in [join [lrange $plan_macro_orients 0 end-1] {, }] or [lindex $plan_macro_orients end] ($turned turned)"
+
+if {$plan eq "two_rows"} {
+  set aspect [expr {double($core_height) / $core_width}]
+  judge [expr {abs($aspect / $plan_aspect - 1) <= $plan_aspect_tolerance}] \
+    "core [um $core_width] x [um $core_height] um, taller than wide at 1:[format %.2f $aspect], planned 1:$plan_aspect"
+
+  # Bank macros in their orientations, register files at their band edges
+  set band_low [core yMin]
+  set band_high [core yMax]
+  foreach inst $macros {
+    set name [$inst getName]
     set box [$inst getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-    set side [expr {$middle < ([core xMin] + [core xMax]) / 2 ? "west" : "east"}]
-    judge [expr {$side eq [dict get $plan_regfile_sides $owner] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}] \
-      "$name in the band, $side"
+    if {[regexp {u_bank(\d+)\W+u_(lo|hi)\W} $name -> bank half]} {
+      set row [expr {[$box yMin] - [core yMin] < [core yMax] - [$box yMax] ? "south" : "north"}]
+      judge [expr {[$inst getOrient] eq [dict get $plan_bank_orient $row $half]}] "$name [$inst getOrient] in the $row row"
+      if {$row eq "south"} {
+        set band_low [expr {max($band_low, [$box yMax])}]
+      } else {
+        set band_high [expr {min($band_high, [$box yMin])}]
+      }
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp {^(u_[a-z_]+)\W} $name -> owner] && [dict exists $plan_regfile_sides $owner]} {
+      set box [$inst getBBox]
+      set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+      set side [expr {$middle < ([core xMin] + [core xMax]) / 2 ? "west" : "east"}]
+      judge [expr {$side eq [dict get $plan_regfile_sides $owner] && [$box yMin] >= $band_low && [$box yMax] <= $band_high}] \
+        "$name in the band, $side"
+    }
+  }
+} else {
+  # Find the eight bank macros, bank 0 first and the lo half ahead of the hi half
+  set row_insts {}
+  for {set bank 0} {$bank < 4} {incr bank} {
+    foreach half {lo hi} {
+      foreach inst $macros {
+        if {[regexp "u_bank${bank}\\W+u_${half}\\W" [$inst getName]]} {
+          lappend row_insts [list $bank $half $inst]
+        }
+      }
+    }
+  }
+  set row_complete [expr {[llength $row_insts] == 8}]
+  judge $row_complete "[llength $row_insts] bank macros, planned 8"
+}
+
+if {$plan eq "one_row" && $row_complete} {
+  # Bank macros in one row across the core, west to east, in their orientations
+  set bank_box {}
+  foreach entry $row_insts {
+    lassign $entry bank half inst
+    dict set bank_box $bank $half [$inst getBBox]
+    judge [expr {[$inst getOrient] eq [dict get $plan_row_orient $half]}] \
+      "[$inst getName] [$inst getOrient], planned [dict get $plan_row_orient $half]"
+  }
+  set row_bottoms [lsort -integer -unique [lmap entry $row_insts {[[lindex $entry 2] getBBox] yMin}]]
+  set row_low [lindex $row_bottoms 0]
+  set row_high [tcl::mathfunc::max {*}[lmap entry $row_insts {[[lindex $entry 2] getBBox] yMax}]]
+  judge [expr {[llength $row_bottoms] == 1}] "bank macros in one row at y [join [lmap y $row_bottoms {um $y}] {, }] um"
+  set in_order 1
+  set previous ""
+  foreach entry $row_insts {
+    set box [[lindex $entry 2] getBBox]
+    if {$previous ne "" && [$box xMin] < $previous} {
+      set in_order 0
+    }
+    set previous [$box xMax]
+  }
+
+  # The row sets the core's width, which the flow rounds up to the site
+  set row_west [[dict get $bank_box 0 lo] xMin]
+  set row_east [[dict get $bank_box 3 hi] xMax]
+  judge [expr {$in_order && $row_west == [core xMin] && [core xMax] - $row_east < [$site getWidth]}] \
+    "banks 0 to 3 west to east, lo west of hi, [um $row_west] to [um $row_east] um in a core of [um [core xMin]] to [um [core xMax]] um"
+  set south_band [expr {$row_low - [core yMin]}]
+  set north_band [expr {[core yMax] - $row_high}]
+  judge [expr {$south_band > 0 && $north_band > 0}] \
+    "row between a south band of [um $south_band] um and a north band of [um $north_band] um"
+
+  # Channels inside the banks, gaps between them, and the spine
+  set site_width [$site getWidth]
+  set channels {}
+  set channels_ok 1
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set channel [expr {[[dict get $bank_box $bank hi] xMin] - [[dict get $bank_box $bank lo] xMax]}]
+    lappend channels [um $channel]
+    if {$channel < round($plan_bank_channel * $dbu) || $channel >= round($plan_bank_channel * $dbu) + $site_width} {
+      set channels_ok 0
+    }
+  }
+  judge $channels_ok "channels of [join $channels {, }] um inside the banks, planned $plan_bank_channel um"
+  set gaps {}
+  set gaps_ok 1
+  for {set bank 0} {$bank < 3} {incr bank} {
+    set from [[dict get $bank_box $bank hi] xMax]
+    set to [[dict get $bank_box [expr {$bank + 1}] lo] xMin]
+    if {$bank == $plan_spine_after_bank} {
+      set spine_low $from
+      set spine_high $to
+      continue
+    }
+    lappend gaps [um [expr {$to - $from}]]
+    if {$to - $from < round($plan_bank_gap * $dbu) || $to - $from >= round($plan_bank_gap * $dbu) + $site_width} {
+      set gaps_ok 0
+    }
+  }
+  judge $gaps_ok "gaps of [join $gaps {, }] um between banks, planned $plan_bank_gap um"
+  set spine_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $spine_low && [$box xMax] <= $spine_high && [$box yMin] >= $row_low && [$box yMax] <= $row_high} {
+      incr spine_rows
+    }
+  }
+  set spine [expr {$spine_high - $spine_low}]
+  judge [expr {$spine >= round([lindex $plan_spine_width 0] * $dbu) && $spine <= round([lindex $plan_spine_width 1] * $dbu)
+    && $spine_rows > 0}] \
+    "spine [um $spine] um wide after bank $plan_spine_after_bank, planned [join $plan_spine_width { to }] um, $spine_rows rows in it"
+
+  # Register files in their bands
+  set found {}
+  foreach inst $macros {
+    if {[regexp {^(u_[a-z_]+)\W} [$inst getName] -> owner] && [dict exists $plan_regfile_bands $owner]} {
+      set box [$inst getBBox]
+      set band [expr {[$box yMax] <= $row_low ? "south" : ([$box yMin] >= $row_high ? "north" : "middle")}]
+      judge [expr {$band eq [dict get $plan_regfile_bands $owner]}] \
+        "[$inst getName] in the $band band, planned [dict get $plan_regfile_bands $owner]"
+      lappend found $owner
+    }
+  }
+  foreach owner [dict keys $plan_regfile_bands] {
+    if {$owner ni $found} {
+      judge 0 "register file of $owner placed"
+    }
   }
 }
 
 # Macros on the placement grid, with their pins on the routing tracks
-set site [[lindex [$block getRows] 0] getSite]
 set row_origin [[lindex [$block getRows] 0] getOrigin]
 set off_grid 0
 foreach inst $macros {
@@ -240,9 +405,10 @@ foreach inst $macros {
 }
 judge [expr {$intruders == 0}] "no cell within $plan_halo um of a macro ($intruders found)"
 
-# Pins on their edges, clocks at the middle of the west band, lanes in order
+# Pins on their edges
 set wrong_edges 0
 set high_pins 0
+set pin_x {}
 set pin_y {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -265,7 +431,7 @@ foreach bterm [$block getBTerms] {
     set edge bottom
   }
   set expected ""
-  foreach {side patterns} $plan_pin_edges {
+  foreach {side patterns} $plan_pin_edges($plan) {
     foreach pattern $patterns {
       if {$expected eq "" && [string match $pattern $name]} {
         set expected $side
@@ -276,36 +442,92 @@ foreach bterm [$block getBTerms] {
     puts "check: $name on the $edge edge, not $expected"
     incr wrong_edges
   }
+  dict set pin_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
   dict set pin_y $name [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 judge [expr {$wrong_edges == 0}] "pins on their edges ($wrong_edges misplaced)"
 judge [expr {$high_pins == 0}] "no signal pin above [lindex $plan_layers 1]"
-set band_middle [expr {($band_low + $band_high) / 2}]
-foreach clock {core_clk cfg_clk} {
-  set offset [expr {abs([dict get $pin_y $clock] - $band_middle)}]
-  judge [expr {$offset <= $plan_clock_window * $dbu}] "$clock [um $offset] um from the middle of the west band"
-}
-set lane 0
-set previous_low ""
-set lanes_ordered 1
-while {[dict exists $pin_y lane${lane}_clk]} {
-  set ys {}
-  dict for {name y} $pin_y {
-    if {[string match "lane${lane}_data*" $name] || [string match "lane${lane}_ctrl*" $name]} {
-      lappend ys $y
+
+if {$plan eq "two_rows"} {
+  # Clocks at the middle of the west band, lanes top to bottom
+  set band_middle [expr {($band_low + $band_high) / 2}]
+  foreach clock {core_clk cfg_clk} {
+    set offset [expr {abs([dict get $pin_y $clock] - $band_middle)}]
+    judge [expr {$offset <= $plan_clock_window * $dbu}] "$clock [um $offset] um from the middle of the west band"
+  }
+  set lane 0
+  set previous_low ""
+  set lanes_ordered 1
+  while {[dict exists $pin_y lane${lane}_clk]} {
+    set ys {}
+    dict for {name y} $pin_y {
+      if {[string match "lane${lane}_data*" $name] || [string match "lane${lane}_ctrl*" $name]} {
+        lappend ys $y
+      }
+    }
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set clock_y [dict get $pin_y lane${lane}_clk]
+    if {$clock_y < $low || $clock_y > $high || ($previous_low ne "" && $high >= $previous_low)} {
+      puts "check: lane $lane pins [um $low] to [um $high], clock at [um $clock_y]"
+      set lanes_ordered 0
+    }
+    set previous_low $low
+    incr lane
+  }
+  judge [expr {$lane == 8 && $lanes_ordered}] "$lane lanes top to bottom, each clock among its lane's pins"
+} else {
+  # Clocks below the middle of the spine
+  foreach clock {core_clk cfg_clk} {
+    if {[info exists spine_low]} {
+      set offset [expr {abs([dict get $pin_x $clock] - ($spine_low + $spine_high) / 2)}]
+      judge [expr {$offset <= $plan_clock_window * $dbu}] "$clock [um $offset] um from the middle of the spine"
+    } else {
+      judge 0 "$clock at the middle of the spine, which the row does not give"
     }
   }
-  set low [tcl::mathfunc::min {*}$ys]
-  set high [tcl::mathfunc::max {*}$ys]
-  set clock_y [dict get $pin_y lane${lane}_clk]
-  if {$clock_y < $low || $clock_y > $high || ($previous_low ne "" && $high >= $previous_low)} {
-    puts "check: lane $lane pins [um $low] to [um $high], clock at [um $clock_y]"
-    set lanes_ordered 0
+
+  # Lanes west to east, each lane's pins round its clock
+  set lane 0
+  set previous_high ""
+  set lanes_ordered 1
+  set lanes_east ""
+  while {[dict exists $pin_x lane${lane}_clk]} {
+    set xs {}
+    dict for {name x} $pin_x {
+      if {[string match "lane${lane}_data*" $name] || [string match "lane${lane}_ctrl*" $name]} {
+        lappend xs $x
+      }
+    }
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set clock_x [dict get $pin_x lane${lane}_clk]
+    if {$clock_x < $low || $clock_x > $high || ($previous_high ne "" && $low <= $previous_high)} {
+      puts "check: lane $lane pins [um $low] to [um $high], clock at [um $clock_x]"
+      set lanes_ordered 0
+    }
+    set previous_high $high
+    set lanes_east [expr {$lanes_east eq "" ? $high : max($lanes_east, $high)}]
+    incr lane
   }
-  set previous_low $low
-  incr lane
+  judge [expr {$lane == 8 && $lanes_ordered}] "$lane lanes west to east, each clock among its lane's pins"
+
+  # Pause handshake and receive clock east of the lanes
+  set pause_x [dict values [dict filter $pin_x script {name x} {
+    expr {[string match pause_* $name] || $name in {rx_clk rx_rst_n}}
+  }]]
+  set pause_west [expr {[llength $pause_x] > 0 ? [tcl::mathfunc::min {*}$pause_x] : ""}]
+  judge [expr {$pause_west ne "" && $lanes_east ne "" && $pause_west > $lanes_east}] \
+    "[llength $pause_x] pause and receive pins east of the lanes, from [expr {$pause_west eq "" ? "none" : [um $pause_west]}] um"
+
+  # Register bus and scan beside the north band
+  foreach {group pattern} {AXI4-Lite axi_* scan scan_*} {
+    set ys [dict values [dict filter $pin_y key $pattern]]
+    set lowest [expr {[llength $ys] > 0 ? [tcl::mathfunc::min {*}$ys] : ""}]
+    judge [expr {$lowest ne "" && [info exists row_high] && $lowest >= $row_high}] \
+      "[llength $ys] $group pins beside the north band, lowest at [expr {$lowest eq "" ? "none" : [um $lowest]}] um"
+  }
 }
-judge [expr {$lane == 8 && $lanes_ordered}] "$lane lanes top to bottom, each clock among its lane's pins"
 
 # Port buffers: the only cell on each pin's net is the buffer named after the pin,
 # within the reach of the pin, centre to centre along x and y
