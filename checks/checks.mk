@@ -53,7 +53,7 @@ CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
   lane_table-weak_clock lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative \
   load_enables-negative formal-gate_without_grant floorplan_check-negative floorplan_check-settings \
-  path_classes path_classes-negative
+  floorplan_check-turned_macro floorplan_check-lane_pin floorplan_check-narrow_spine path_classes path_classes-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -167,9 +167,12 @@ NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
 NEGATIVE_CASES := extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
-  lef_abstract-closed_track lef_abstract-taller floorplan_check-settings path_classes-negative
+  lef_abstract-closed_track lef_abstract-taller floorplan_check-settings floorplan_check-turned_macro floorplan_check-lane_pin \
+  path_classes-negative
 ifeq ($(LEVEL),txbuf)
 NEGATIVE_CASES += power_table-negative load_enables-negative formal-gate_without_grant
+else
+NEGATIVE_CASES += floorplan_check-narrow_spine
 endif
 
 checks-negative: $(NEGATIVE_CASES)
@@ -199,6 +202,31 @@ floorplan_check-negative: $(NEGATIVE)/hold_before_port.def
 floorplan_check-settings: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check_settings.log floorplan_check env CHECK_DEF=$(PLACED_DEF) \
 	  CHECK_SETTINGS=tests/cases/floorplan_check/bad_settings.tcl openroad -exit -no_splash checks/floorplan_check.tcl
+
+# A bank macro turned a quarter, a lane pin on the south edge, and the spine of the one-row
+# plan narrowed to 12.9 um, each in a copy of the placed design. A case passes only if the
+# check fails on the rule that the case breaks.
+$(NEGATIVE)/floorplan/%.def: $(FLOW_BUILD)/detail_place/$(DESIGN).odb tests/cases/floorplan_check/%.tcl
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ openroad -exit -no_splash tests/cases/floorplan_check/$*.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep '^case: ' $(@D)/$*.log
+
+define floorplan_bad_input
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_$(1).log floorplan_check env CHECK_DEF=$(NEGATIVE)/floorplan/$(1).def \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) openroad -exit -no_splash checks/floorplan_check.tcl
+	@grep "^FAIL: $(2)" $(NEGATIVE)/floorplan_$(1).log \
+	  || { echo "negative: FAIL, floorplan_check missed $(3)"; exit 1; }
+endef
+
+floorplan_check-turned_macro: $(NEGATIVE)/floorplan/turned_macro.def
+	$(call floorplan_bad_input,turned_macro,every macro in R0,the macro turned to R90)
+
+floorplan_check-lane_pin: $(NEGATIVE)/floorplan/lane_pin_south.def
+	$(call floorplan_bad_input,lane_pin_south,pins on their edges,the lane pin on the south edge)
+
+floorplan_check-narrow_spine: $(NEGATIVE)/floorplan/narrow_spine.def
+	$(call floorplan_bad_input,narrow_spine,spine,the narrow spine)
 
 # Clock tree cells, leaves and power, and no clock gate behind another
 tree_table: $(CHECK_DEF)
