@@ -305,7 +305,7 @@ No frame is granted earlier, so a frame whose first word is on the lanes in cycl
 Floorplan
 ---------
 
-Two rows of four 256x256 macros sit at the north and south core edges with the logic band between them. Each bank's two macros face each other across a 10 um channel, mirrored so that their pins face the channel and their clock and control pins lie next to the band (north row: low half R180, high half MX; south row: low half MY, high half R0), and the two bank pairs of a row stand 7 um apart. Channels and gaps narrower than 14 um carry a hard placement blockage and only routing. Soft blockages at the four channel mouths keep the mouths from crowding. The descriptor and tag memories sit at the band's west edge near the fetch logic, and the page-list memory at its east edge near the scheduler.
+Two rows of four 256x256 macros sit at the north and south core edges with the logic band between them. Each bank's two macros face each other across a 10 um channel, mirrored so that their pins face the channel and their clock and control pins lie next to the band (north row: low half R180, high half MX; south row: low half MY, high half R0), and the two bank pairs of a row stand 7 um apart. Channels and gaps narrower than 14 um carry a hard placement blockage and only routing. Every macro is placed in R0, MX, MY or R180, and the floorplan check fails a macro turned by a quarter (R90, R270 or their mirrors). Soft blockages at the four channel mouths keep the mouths from crowding. The descriptor and tag memories sit at the band's west edge near the fetch logic, and the page-list memory at its east edge near the scheduler.
 
 The outline follows from the cell area of the scan netlist at 52% starting utilization and a rectangle of 1:1.6. Release 1.3 derived it again from the gated netlist, which is 1,655 um2 smaller, so the core is 5.4 um narrower and 8.6 um lower than release 1.2's (192.726 x 307.8 um), with every interface on its edge in the same order: Release 1.4 keeps release 1.3's core (183.006 x 294.840 um, the floorplan setting ``core_outline``) and its pins, which ``make frozen_pins`` writes from release 1.3's floorplan stage into flow/pins_release_1_3.tcl, so its LEF is byte for byte release 1.3's. Its netlist for 1,000 MHz starts at 52.4% utilization of that core.
 
