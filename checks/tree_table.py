@@ -76,8 +76,12 @@ gates = sum(1 for inst in fanout if masters[inst].startswith("ICG"))
 print(f"clock gates {gates}, behind another gate {nested}")
 if nested:
     print("tree_table: FAIL, a clock gate lies behind another gate")
+# Leave the power column empty, not zero, without a power report
+has_power = len(sys.argv) > 2
+if not has_power:
+    print("power: no power report given, so the tree cells' power is not shown")
 print(f"{'cell':12s} {'count':>6s} {'mW':>8s}")
 for kind, count in sorted(kinds.items()):
-    print(f"{kind:12s} {count:6d} {power[kind]:8.3f}")
-print(f"{'all':12s} {len(fanout):6d} {sum(power.values()):8.3f}")
+    print(f"{kind:12s} {count:6d} {power[kind]:8.3f}" if has_power else f"{kind:12s} {count:6d} {'-':>8s}")
+print(f"{'all':12s} {len(fanout):6d} {sum(power.values()):8.3f}" if has_power else f"{'all':12s} {len(fanout):6d} {'-':>8s}")
 sys.exit(1 if nested else 0)
