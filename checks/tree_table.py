@@ -84,4 +84,6 @@ print(f"{'cell':12s} {'count':>6s} {'mW':>8s}")
 for kind, count in sorted(kinds.items()):
     print(f"{kind:12s} {count:6d} {power[kind]:8.3f}" if has_power else f"{kind:12s} {count:6d} {'-':>8s}")
 print(f"{'all':12s} {len(fanout):6d} {sum(power.values()):8.3f}" if has_power else f"{'all':12s} {len(fanout):6d} {'-':>8s}")
-sys.exit(1 if nested else 0)
+if nested:
+    sys.exit(1)
+print(f"tree_table: PASS, {gates} clock gates, none behind another")
