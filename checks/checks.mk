@@ -1,8 +1,33 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
-  pacing_rtl lane_budget
-CHECKS_BUILD ?= build/checks
+  pacing_rtl lane_budget floorplan_check
+
+# The proof, the pacing model and the lane budgets of the committed views read no layout,
+# so they run with txbuf alone
+LEVEL_FREE_CHECKS := formal pacing pacing_rtl lane_budget
+ifneq ($(LEVEL),txbuf)
+CHECKS := $(filter-out $(LEVEL_FREE_CHECKS),$(CHECKS))
+endif
+
+# Each level's checks read its own layout, views, settings and sign-off runs, and build
+# in its own folder
+CHECKS_BUILD ?= $(LEVEL_BUILD)/checks
+CHECK_SETTINGS := flow/settings.tcl
+SIGNOFF_RUN := build/signoff/$(LEVEL)
+POWER_CONFIG := signoff/$(LEVEL).toml
+
+# Hand-off views of the level, by the name of their cell
+CHECK_CELL := $(CELL_NAME)
+CHECK_VIEW := $(VIEW_BUILD)/$(CHECK_CELL)
+
+# Tables for the documents. Another level's stay in its build folder until it has documents
+# of its own.
+ifeq ($(LEVEL),txbuf)
+CHECK_TABLES := doc
+else
+CHECK_TABLES := $(CHECKS_BUILD)/tables
+endif
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
@@ -19,7 +44,7 @@ check_libs = $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=flow/settings.tcl \
+CHECK_ENV = CHECK_BUILD=$(CHECKS_BUILD) CHECK_JOBS=$(CHECK_JOBS) CHECK_SETTINGS=$(CHECK_SETTINGS) \
   CHECK_LIBS_SS='$(strip $(call check_libs,SS))' \
   CHECK_LIBS_TT='$(strip $(call check_libs,TT))' \
   CHECK_LIBS_FF='$(strip $(call check_libs,FF))'
@@ -28,7 +53,7 @@ CHECK_RUN = $(CHECK_ENV) openroad -exit -no_splash
 .PHONY: checks checks-negative $(CHECKS) $(addsuffix -negative,$(CHECKS)) extract-negative clock_tree-missing \
   lane_table-weak_clock lane_table-short_high lef_abstract-closed_track lef_abstract-taller power_table load_enables power_table-negative \
   load_enables-negative formal-gate_without_grant floorplan_check-negative floorplan_check-settings \
-  path_classes path_classes-negative
+  floorplan_check-turned_macro floorplan_check-lane_pin floorplan_check-narrow_spine path_classes path_classes-negative
 
 # Run every check, and fail after all have run
 checks:
@@ -55,7 +80,8 @@ clock_tree: $(CHECK_SPEF)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/clock_tree.tcl
 
 lane_table: $(CHECK_SPEF)
-	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_RUN) checks/lane_table.tcl
+	@mkdir -p $(CHECK_TABLES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LANE_TABLE=$(CHECK_TABLES)/lane_table.rst $(CHECK_RUN) checks/lane_table.tcl
 
 slvt_share:
 	@CHECK_DEF=$(CHECK_DEF) $(CHECK_RUN) checks/slvt_share.tcl 2>&1 | grep -v '^\[INFO ODB'
@@ -68,11 +94,11 @@ scan_shift:
 
 # Power window of the workload run, against the one that the sign-off configuration states
 power_window:
-	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) checks/power_window.sh
+	@POWER_CONFIG=$(POWER_CONFIG) $(CHECK_ENV) checks/power_window.sh
 
 # Power of a sign-off run by kind and by unit, and the activity of the load enables in the
 # power window. Neither is a pass or fail of the design: both fail only when they can't run.
-POWER_RUN ?= build/signoff/txbuf
+POWER_RUN ?= $(SIGNOFF_RUN)
 POWER_TABLES = $(CHECKS_BUILD)/power_tables/$(notdir $(POWER_RUN))
 
 power_table:
@@ -87,17 +113,19 @@ power_table:
 ENABLE_ENV = ENABLE_RUN='$(ENABLE_RUN)' ENABLE_GROUPS='$(ENABLE_GROUPS)'
 
 load_enables:
-	@POWER_CONFIG=signoff/txbuf.toml $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
+	@POWER_CONFIG=$(POWER_CONFIG) $(CHECK_ENV) $(ENABLE_ENV) checks/load_enables.sh
 
 # Checks of the hand-off views
-CHECK_LEF ?= $(VIEW_BUILD)/$(CELL_NAME).lef
-CHECK_MODELS = CHECK_MODEL_SS=$(VIEW_BUILD)/$(CELL_NAME)_slow.lib CHECK_MODEL_FF=$(VIEW_BUILD)/$(CELL_NAME)_fast.lib
+CHECK_LEF ?= $(CHECK_VIEW).lef
+CHECK_MODELS = CHECK_MODEL_SS=$(CHECK_VIEW)_slow.lib CHECK_MODEL_FF=$(CHECK_VIEW)_fast.lib CHECK_CELL=$(CHECK_CELL)
 
 lef_abstract: $(CHECK_LEF)
-	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=flow/settings.tcl python3 checks/lef_abstract.py
+	@CHECK_LEF=$(CHECK_LEF) CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) python3 checks/lef_abstract.py
 
-abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(VIEW_BUILD)/$(CELL_NAME)_slow.lib $(VIEW_BUILD)/$(CELL_NAME)_fast.lib
+abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(CHECK_VIEW)_slow.lib $(CHECK_VIEW)_fast.lib
+	@mkdir -p $(CHECK_TABLES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
+	  CHECK_CLOCK_TABLE=$(CHECK_TABLES)/integration_clocks.rst CHECK_HOLD_TABLE=$(CHECK_TABLES)/integration_hold.rst \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
 
 # Renamed hand-off views of a level against the views, GDS and netlist under the design's name
@@ -140,7 +168,7 @@ pacing_rtl:
 	@CHECK_BUILD=$(CHECKS_BUILD) checks/pacing_rtl.sh
 
 # Failing setup endpoints of a sign-off run by unit and class, in one mode at one corner
-TIMING_RUN ?= build/signoff/txbuf
+TIMING_RUN ?= $(SIGNOFF_RUN)
 TIMING_MODE ?= func_1000
 TIMING_CORNER ?= SS
 TIMING_BELOW ?= 0.0
@@ -156,10 +184,19 @@ path_classes-negative: $(FLOW_BUILD)/final/$(DESIGN).v
 NEGATIVE := $(CHECKS_BUILD)/negative
 EXPECT_FAILURE := tests/expect_failure.sh
 
-checks-negative: extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock lane_table-short_high \
-  lef_abstract-closed_track lef_abstract-taller power_table-negative load_enables-negative formal-gate_without_grant \
-  floorplan_check-negative floorplan_check-settings path_classes-negative \
-  $(if $(filter-out $(DESIGN),$(CELL_NAME)),rename_check-negative)
+NEGATIVE_CASES := extract-negative $(addsuffix -negative,$(CHECKS)) clock_tree-missing lane_table-weak_clock \
+  lane_table-short_high lef_abstract-closed_track lef_abstract-taller floorplan_check-settings floorplan_check-turned_macro floorplan_check-lane_pin \
+  path_classes-negative
+ifeq ($(LEVEL),txbuf)
+NEGATIVE_CASES += power_table-negative load_enables-negative formal-gate_without_grant
+else
+NEGATIVE_CASES += floorplan_check-narrow_spine
+endif
+ifneq ($(DESIGN),$(CELL_NAME))
+NEGATIVE_CASES += rename_check-negative
+endif
+
+checks-negative: $(NEGATIVE_CASES)
 	@echo "negative: PASS, every check failed on its bad input"
 
 extract-negative:
@@ -176,7 +213,7 @@ $(NEGATIVE)/hold_before_port.def: $(FLOW_BUILD)/detail_place/$(DESIGN).odb tests
 	  > $(NEGATIVE)/hold_before_port.log 2>&1 || { tail -5 $(NEGATIVE)/hold_before_port.log; exit 1; }
 
 floorplan_check-negative: $(NEGATIVE)/hold_before_port.def
-	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check.log floorplan_check env CHECK_DEF=$< CHECK_SETTINGS=flow/settings.tcl \
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check.log floorplan_check env CHECK_DEF=$< CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  openroad -exit -no_splash checks/floorplan_check.tcl
 	@grep "^FAIL: every pin's first or last cell is its port buffer" $(NEGATIVE)/floorplan_check.log \
 	  && grep "^FAIL: port buffers within" $(NEGATIVE)/floorplan_check.log \
@@ -186,6 +223,31 @@ floorplan_check-negative: $(NEGATIVE)/hold_before_port.def
 floorplan_check-settings: $(FLOW_BUILD)/detail_place/$(DESIGN).odb
 	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_check_settings.log floorplan_check env CHECK_DEF=$(PLACED_DEF) \
 	  CHECK_SETTINGS=tests/cases/floorplan_check/bad_settings.tcl openroad -exit -no_splash checks/floorplan_check.tcl
+
+# A bank macro turned a quarter, a lane pin on the south edge, and the spine of the one-row
+# plan narrowed to 12.9 um, each in a copy of the placed design. A case passes only if the
+# check fails on the rule that the case breaks.
+$(NEGATIVE)/floorplan/%.def: $(FLOW_BUILD)/detail_place/$(DESIGN).odb tests/cases/floorplan_check/%.tcl
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ openroad -exit -no_splash tests/cases/floorplan_check/$*.tcl \
+	  > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	@grep '^case: ' $(@D)/$*.log
+
+define floorplan_bad_input
+	@$(EXPECT_FAILURE) $(NEGATIVE)/floorplan_$(1).log floorplan_check env CHECK_DEF=$(NEGATIVE)/floorplan/$(1).def \
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) openroad -exit -no_splash checks/floorplan_check.tcl
+	@grep "^FAIL: $(2)" $(NEGATIVE)/floorplan_$(1).log \
+	  || { echo "negative: FAIL, floorplan_check missed $(3)"; exit 1; }
+endef
+
+floorplan_check-turned_macro: $(NEGATIVE)/floorplan/turned_macro.def
+	$(call floorplan_bad_input,turned_macro,every macro in R0,the macro turned to R90)
+
+floorplan_check-lane_pin: $(NEGATIVE)/floorplan/lane_pin_south.def
+	$(call floorplan_bad_input,lane_pin_south,pins on their edges,the lane pin on the south edge)
+
+floorplan_check-narrow_spine: $(NEGATIVE)/floorplan/narrow_spine.def
+	$(call floorplan_bad_input,narrow_spine,spine,the narrow spine)
 
 # Clock tree cells, leaves and power, and no clock gate behind another
 tree_table: $(CHECK_DEF)
@@ -304,20 +366,20 @@ $(NEGATIVE)/%.lef: $(CHECK_LEF) tests/cases/lef_abstract/spoil.py
 
 lef_abstract-negative: $(NEGATIVE)/moved_pin.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 lef_abstract-closed_track: $(NEGATIVE)/closed_track.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_track.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 lef_abstract-taller: $(NEGATIVE)/taller.lef
 	@$(EXPECT_FAILURE) $(NEGATIVE)/lef_abstract_size.log lef_abstract env CHECK_LEF=$< CHECK_DEF=$(CHECK_DEF) \
-	  CHECK_SETTINGS=flow/settings.tcl LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
+	  CHECK_SETTINGS=$(CHECK_SETTINGS) LEF_FILES='$(LEF_FILES)' python3 checks/lef_abstract.py
 
 # Host setup arcs 20 ps longer in the fast model. The case passes only if the check names
 # the setup of the host inputs in both functional modes, so that a miss of another group or
 # of one mode alone does not count as the fault's.
-$(NEGATIVE)/late_host_setup.lib: $(VIEW_BUILD)/$(CELL_NAME)_fast.lib tests/cases/abstract_timing/late_host_setup.py
+$(NEGATIVE)/late_host_setup.lib: $(CHECK_VIEW)_fast.lib tests/cases/abstract_timing/late_host_setup.py
 	@mkdir -p $(@D)
 	@python3 tests/cases/abstract_timing/late_host_setup.py $< $@
 
