@@ -168,6 +168,7 @@ judge [expr {$narrow_rows == 0}] "no row narrower than $plan_least_gap um ($narr
 set core_width [expr {[core xMax] - [core xMin]}]
 set core_height [expr {[core yMax] - [core yMin]}]
 set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
 
 # Macros upright or mirrored, none turned a quarter
 set turned 0
@@ -378,7 +379,9 @@ dict for {y members} $rows_of_macros {
   for {set index 1} {$index < [llength $edges]} {incr index} {
     set from [lindex $edges $index-1 1]
     set to [lindex $edges $index 0]
-    if {$to > $from && $to - $from < $plan_least_gap * $dbu} {
+    # A sliver narrower than one site, left where the row's width is rounded to the
+    # site grid, holds no cell and needs no blockage
+    if {$to - $from >= $site_width && $to - $from < $plan_least_gap * $dbu} {
       incr gaps
       if {![covered $from $y $to $y1]} {
         puts "check: gap [um $from] to [um $to] at y [um $y] is not blocked"
