@@ -319,10 +319,13 @@ $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).odb flow/image.tcl
 	@test -s $@
 
 # Small copies of the pictures for the documents, committed with this rule
+DOC_IMAGE_WIDTH_txbuf := 300
+DOC_IMAGE_WIDTH_txbuf_north := 600
+
 doc_images: $(FINAL)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN).png $(FLOW_BUILD)/$(DESIGN)_spares.png
-	convert $(FINAL)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_layout.png
-	convert $(FLOW_BUILD)/$(DESIGN).png -resize 300x -colors 64 doc/images/txbuf_placed.png
-	convert $(FLOW_BUILD)/$(DESIGN)_spares.png -resize 600x -colors 64 doc/images/txbuf_spares.png
+	convert $(FINAL)/$(DESIGN).png -resize $(DOC_IMAGE_WIDTH_$(LEVEL))x -colors 64 doc/images/$(CELL_NAME)_layout.png
+	convert $(FLOW_BUILD)/$(DESIGN).png -resize $(DOC_IMAGE_WIDTH_$(LEVEL))x -colors 64 doc/images/$(CELL_NAME)_placed.png
+	convert $(FLOW_BUILD)/$(DESIGN)_spares.png -resize $$(( 2 * $(DOC_IMAGE_WIDTH_$(LEVEL)) ))x -colors 64 doc/images/$(CELL_NAME)_spares.png
 
 # Everything that goes to the top-level owner
 handoff: final gds views view_files route_image spare_map

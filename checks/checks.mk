@@ -21,13 +21,13 @@ POWER_CONFIG := signoff/$(LEVEL).toml
 CHECK_CELL := $(CELL_NAME)
 CHECK_VIEW := $(VIEW_BUILD)/$(CHECK_CELL)
 
-# Tables for the documents. Another level's stay in its build folder until it has documents
-# of its own.
+# Tables for the documents: txbuf's in doc/, another level's in a folder of its own there
 ifeq ($(LEVEL),txbuf)
 CHECK_TABLES := doc
 else
-CHECK_TABLES := $(CHECKS_BUILD)/tables
+CHECK_TABLES := doc/$(LEVEL)
 endif
+
 CHECK_DEF ?= $(FLOW_BUILD)/final/$(DESIGN).def
 CHECK_SPEF = $(CHECKS_BUILD)/parasitics/$(subst /,_,$(basename $(CHECK_DEF))).spef
 CHECK_JOBS ?= 4
