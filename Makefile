@@ -27,7 +27,7 @@ export LEVEL DESIGN THREADS PLATFORM_DIR SDC_FILE SDC_DIRS LEF_FILES SLOW_LIBS F
 LIB_FILES = $(SLOW_LIBS)
 export LIB_FILES
 
-LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl flow/constraints.tcl flow/place_checks.tcl flow/port_buffers.tcl
+LAYOUT_SCRIPTS := flow/load.tcl flow/settings.tcl flow/constraints.tcl flow/place_checks.tcl flow/port_buffers.tcl flow/recover.tcl
 CLOCK_SCRIPTS := flow/clock_nets.tcl flow/lane_leaves.tcl flow/clock_balance.tcl flow/lane_scan.tcl flow/lane_clocks.tcl \
   flow/clock_report.tcl
 LAYOUT_READS := $(LEF_FILES) $(SLOW_LIBS) $(SDC_SOURCES) $(LAYOUT_SDC_FILE) $(LAYOUT_SCRIPTS) $(LEVEL_SETTINGS) flow/config.mk tools/tools.mk

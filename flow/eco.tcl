@@ -5,6 +5,7 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir route_retry.tcl]
 source [file join $flow_dir clock_nets.tcl]
 source [file join $flow_dir port_buffers.tcl]
+source [file join $flow_dir recover.tcl]
 
 # Time on the extracted wires at both corners
 foreach corner {slow fast} {
@@ -45,7 +46,7 @@ while 1 {
   # Repair slew, capacitance, setup and hold
   global_route -start_incremental
   if {$round > 1} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $eco_late_margin -cap_margin $eco_late_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   } else {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -58,7 +59,9 @@ while 1 {
 
     # Give the setup slack beyond a margin back as power: smaller and slower cells where
     # paths have slack to spare, then hold again on the changed paths
-    repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+    if {$eco_recover_power} {
+      repair_timing -recover_power $recover_power_percent -setup_margin $recover_setup_margin
+    }
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
   }
   report_worst_slack -max

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir clock_nets.tcl]
 source [file join $flow_dir port_buffers.tcl]
+source [file join $flow_dir recover.tcl]
 
 # Hold the port buffers beside their pins through the whole stage; the tree and
 # repair steps moved one of them 9 um inward otherwise
@@ -50,6 +51,13 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Give setup slack beyond a margin back as power, unit by unit, ahead of detailed routing,
+# so that the resized cells are routed once
+if {[llength $route_recover_units] > 0} {
+  recover_by_unit $route_recover_units
+  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $results/congestion_repair.rpt

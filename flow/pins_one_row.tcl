@@ -15,8 +15,14 @@ set south_east [um [expr {[lindex $regfile_box(u_frame_fetch) 2] + $halo + $clea
 set west_ports [concat [ports_like {host_rd_* core_rst_n cfg_rst_n por_n}] [bus_bits host_cpl_data 0 255]]
 set east_ports [concat [ports_like {host_cpl_valid host_cpl_ready host_cpl_tag* host_cpl_last host_cpl_err}] \
   [bus_bits host_cpl_data 256 511]]
-set_io_pin_constraint -pin_names $west_ports -region bottom:[um [expr {$core_lx + $inset}]]-$south_west
-set_io_pin_constraint -pin_names $east_ports -region bottom:$south_east-[um [expr {$core_ux - $inset}]]
+set south_low [um [expr {$core_lx + $inset}]]
+set south_high [um [expr {$core_ux - $inset}]]
+if {[info exists host_pin_stretch]} {
+  set south_low [expr {max($south_low, $south_west - $host_pin_stretch)}]
+  set south_high [expr {min($south_high, $south_east + $host_pin_stretch)}]
+}
+set_io_pin_constraint -pin_names $west_ports -region bottom:$south_low-$south_west
+set_io_pin_constraint -pin_names $east_ports -region bottom:$south_east-$south_high
 
 # Put the register bus at the north end of the west edge and scan at the north end of
 # the east edge
@@ -31,7 +37,9 @@ set pause_low [expr {$pause_high - $pause_pin_stretch}]
 set_io_pin_constraint -pin_names [ports_like {pause_* rx_clk rx_rst_n}] -region top:$pause_low-$pause_high
 
 # Share the rest of the north edge among the lanes, lane 0 at the west end, each lane's
-# bits in order round its clock. The page-list file splits the edge in two, and each
+# bits in order round its clock and packed at the middle of its share as on txbuf's east
+# edge: spread over the whole share, a lane's bits lay up to 36 um apart and their skew
+# to the lane clock left 5.0 ps of hold at SS. The page-list file splits the edge in two, and each
 # part takes a share of the lanes in proportion to its length.
 set lanes_west [um [expr {$core_lx + $inset}]]
 set split_low [um [expr {[lindex $regfile_box(u_page_mgr) 0] - $halo - $clearance}]]
@@ -51,7 +59,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   set lane_ports [concat \
     [bus_bits lane${lane}_data 0 31] lane${lane}_clk [bus_bits lane${lane}_data 32 63] \
     [bus_bits lane${lane}_ctrl 0 7]]
-  set_io_pin_constraint -pin_names $lane_ports -region top:[format %.3f $low]-[format %.3f [expr {$low + $width}]]
+  set middle [expr {$low + $width / 2}]
+  set_io_pin_constraint -pin_names $lane_ports \
+    -region top:[format %.3f [expr {$middle - $lane_region / 2}]]-[format %.3f [expr {$middle + $lane_region / 2}]]
   set_io_pin_constraint -pin_names $lane_ports -group -order
   puts "pins: lane $lane on the north edge from [format %.1f $low] to [format %.1f [expr {$low + $width}]] um"
 }

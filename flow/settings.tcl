@@ -149,12 +149,17 @@ set routed_hold_margin 10
 set eco_hold_margin 5
 set hold_buffer_percent 20
 
-# Rounds of routed repair: later rounds repair slew and load on the routes of the one before
+# Rounds of routed repair: later rounds repair slew and load on the routes of the one before,
+# with the margin kept in hand for them
 set eco_rounds 1
+set eco_late_margin 30
 
 # Power recovery after routing: share of the paths with slack, and the setup slack kept
 set recover_power_percent 100
 set recover_setup_margin 20
+set eco_recover_power 1
+# Units to recover power in one at a time on the global routes, ahead of detailed routing
+set route_recover_units {}
 
 # Slew and load kept in hand by repair on the routes, in percent of each library limit.
 # Hold buffers that drive a row of register-file inputs come next to the slew limit

@@ -32,19 +32,23 @@ set side_pin_stretch 20.0
 set regfile_pin_clearance 3.0
 
 # Clock trees: the farthest registers lie about 330 um from the clock pins, against
-# about 230 um in txbuf, and with low-threshold buffers and gates the first tree's
-# insertion reached 406 ps at SS. Super-low-threshold ones are faster for the same
-# load; they are about 2% of the cells.
+# about 230 um in txbuf, and with low-threshold buffers the first tree's insertion
+# reached 406 ps at SS. Super-low-threshold buffers are faster for the same load. The
+# gates stay RVT: in SLVT they drew 0.5 mW more in the power window.
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx24_ASAP7_75t_SL
-set cts_gate_cell ICGx4_ASAP7_75t_SL
 set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
 set clock_balance_buffer BUFx4_ASAP7_75t_SL
 set lane_leaf_buffer BUFx16f_ASAP7_75t_SL
 
 # Routed repair: a buffer that the first round added in the south band was routed 120 um
 # round the descriptor file, 30% over the slew limit, where a margin of 12% had been kept.
-# Keep more in hand for such routes, and repair what is left on the extracted routes.
-set slew_margin 30
-set cap_margin 30
+# Later rounds repair what is left on the extracted routes, with 30% in hand.
 set eco_rounds 6
+
+# Power recovery unit by unit on the global routes, where the resized cells are routed
+# once; done after detailed routing it rerouted 15,000 nets and the router did not settle.
+# The routed repair then recovers none.
+set route_recover_units {u_stats.* u_pause.* u_regs.* u_sched.* u_egress.* u_aligner.* u_desc_fetch.* u_frame_fetch.*
+  u_page_mgr.* u_bank*}
+set eco_recover_power 0
