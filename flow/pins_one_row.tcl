@@ -15,14 +15,8 @@ set south_east [um [expr {[lindex $regfile_box(u_frame_fetch) 2] + $halo + $clea
 set west_ports [concat [ports_like {host_rd_* core_rst_n cfg_rst_n por_n}] [bus_bits host_cpl_data 0 255]]
 set east_ports [concat [ports_like {host_cpl_valid host_cpl_ready host_cpl_tag* host_cpl_last host_cpl_err}] \
   [bus_bits host_cpl_data 256 511]]
-set south_low [um [expr {$core_lx + $inset}]]
-set south_high [um [expr {$core_ux - $inset}]]
-if {[info exists host_pin_stretch]} {
-  set south_low [expr {max($south_low, $south_west - $host_pin_stretch)}]
-  set south_high [expr {min($south_high, $south_east + $host_pin_stretch)}]
-}
-set_io_pin_constraint -pin_names $west_ports -region bottom:$south_low-$south_west
-set_io_pin_constraint -pin_names $east_ports -region bottom:$south_east-$south_high
+set_io_pin_constraint -pin_names $west_ports -region bottom:[um [expr {$core_lx + $inset}]]-$south_west
+set_io_pin_constraint -pin_names $east_ports -region bottom:$south_east-[um [expr {$core_ux - $inset}]]
 
 # Put the register bus at the north end of the west edge and scan at the north end of
 # the east edge
