@@ -43,12 +43,8 @@ set lane_leaf_buffer BUFx16f_ASAP7_75t_SL
 
 # Routed repair: a buffer that the first round added in the south band was routed 120 um
 # round the descriptor file, 30% over the slew limit, where a margin of 12% had been kept.
-# Later rounds repair what is left on the extracted routes, with 30% in hand.
+# Keep more in hand for such routes, on the global routes and after detailed routing, and
+# repair what is left on the extracted routes in later rounds.
+set slew_margin 30
+set cap_margin 30
 set eco_rounds 6
-
-# Power recovery unit by unit on the global routes, where the resized cells are routed
-# once; done after detailed routing it rerouted 15,000 nets and the router did not settle.
-# The routed repair then recovers none.
-set route_recover_units {u_stats.* u_pause.* u_regs.* u_sched.* u_egress.* u_aligner.* u_desc_fetch.* u_frame_fetch.*
-  u_page_mgr.* u_bank*}
-set eco_recover_power 0
