@@ -286,4 +286,41 @@ The plan for release 1.4 (a 1,000 MHz grade on release 1.3's layout, outline, pi
      - The specification's lane figures (483 ps either side, 480 ps high and low) leave -20 ps on the setup side at 1000 ps before any skew
      - serious
      - The specification's figures bind ``func``; the faster product's receiver takes 450 ps either side and 450 ps high and low, stated in the integration notes and the README as figures that the chip's MAC must accept
-     - The lane table in both functional modes (``make lane_table``) and ``make lane_budget`` on both grades' constraints (run r31). ``make lane_table-short_high`` gives lane 3 a clock high for 468.5 ps at its pin in both modes and must see ``func`` fail and ``func_1000`` pass, so a mode judged against the other's figure fails it. The sign-off command cannot hold the grade's lane budget: its lock check fails on the lanes' ``against = "pin"`` in a file that is not locked, so that item is a 'tool:' row of the pending list
+     - The lane table in both functional modes (``make lane_table``) and ``make lane_budget`` on both grades' constraints (run r31). ``make lane_table-short_high`` gives lane 3 a clock high for 468.5 ps at its pin in both modes and must see ``func`` fail and ``func_1000`` pass, so a mode judged against the other's figure fails it. The sign-off command's sdc check holds the grade's lane budget since release 1.5, whose locked limits give it (R34)
+
+
+Release 1.5 plan
+----------------
+
+The plan for release 1.5 (a derivative of txbuf for a slot against the chip's north edge, signed off in both grades beside txbuf) was read against the requirements, the kit's memory abstract, release 1.4's run records and the sign-off configuration before the work started.
+
+.. list-table:: Findings on the release 1.5 plan
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The kit's abstract lets a memory turn a quarter, but a real memory's transistors and M1 to M4 wiring run one way on the die; turned, the bank buses would have to escape each column on horizontal layers alone, about 92% of the tracks, against 49% in txbuf
+     - serious
+     - Memories only in R0, MX, MY or R180: one row of four banks across the block between a south and a north band, channels vertical with the write pins at their south ends and the read data at their north ends, a spine of cells through the row's middle
+     - The floorplan check holds every macro to R0, MX, MY or R180 and fails on a copy with one bank macro turned to R90 (``make floorplan_check-turned_macro``); run r34 gives the first layouts' global routing by layer and region (no overflow, and why the page-list file moved)
+   * - R32
+     - Both ports of a chip take ``core_clk`` from one PLL, so the faster product runs txbuf_north at 1,000 MHz too; signed off in ``func`` and ``shift`` alone it would be untimed there
+     - serious
+     - txbuf_north carries ``func``, ``func_1000`` and ``shift`` with both grades' limits locked, one netlist for both grades (byte for byte txbuf's, synthesized for 1,000 MHz), ``PACE_GAIN`` 150 for both ports in the faster product
+     - Run r35: txbuf_north's sign-off in all three modes; ``make equiv_release LEVEL=txbuf_north``
+   * - R33
+     - Two layouts would share one cell name and one build folder: the chip holds both, so its LEF, Liberty, GDS and netlist would hold two masters named ``txbuf``, and a build of the derivative would leave its layout where txbuf's sign-off and ECO read
+     - serious
+     - Each level has its own build folder (build/txbuf_north/ beside txbuf's build/), ``[files]`` entries and views; the derivative's hand-off views name the cell ``txbuf_north``, written from the signed-off layout by a renaming step; the ECO base stays txbuf's
+     - ``make release_def``: txbuf's routed DEF is byte for byte release 1.4's after both levels are built (fails on a copy with one cell moved one unit); ``make rename_check LEVEL=txbuf_north`` compares every renamed view with its input and fails on nine bad inputs
+   * - R34
+     - The faster grade's lane budget had no locked limit, and the sign-off command lets only the locked limits set ``against``, so release 1.4's sdc item for the grade's lanes stood open as a 'tool:' row
+     - serious
+     - The locked limits of both levels hold the grade's clocks and port budgets with ``modes = ["func_1000"]``, the lanes' 450 ps against the pin among them; the project's configuration keeps only what the lock leaves out (scan ports, the reset crossing, the driver and load of the other ports)
+     - The sdc check passes in ``func_1000`` on both levels with no pending row for it (runs r35 and r36)
+

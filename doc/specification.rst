@@ -344,6 +344,39 @@ M8, M9      1.6 um    10.8 um   Top mesh; the M9 straps are the supply pins
 
 A register file draws its 2 mW through its M4 supply rows, and the block's M5 straps crossed each file only once or twice, so the current entered through one via column a rail and the drop there reached 4.6% (run r05). The files' own M5 straps, the denser M7 straps and the halved M8/M9 pitch spread that current.
 
+Floorplan of txbuf_north
+------------------------
+
+txbuf_north is the same design laid out for a slot against the chip's north edge, with the lanes on the north edge and the host on the south edge. The memories keep their orientation on the die (R0, MX, MY or R180 only), because the routing directions, the NoC tracks on M7 and the memories' own transistors run one way for the whole chip. One row of four banks therefore crosses the block between a south band and a north band. Each bank's two macros face each other across a 10 um channel, low half R180 and high half MX, so that their write data, address and control pins lie at the south end of the channel and their read data at the north end. Banks 0 and 1 and banks 2 and 3 stand 7 um apart, and a spine of cells 18.914 um wide runs through the row between banks 1 and 2. Channels and gaps carry hard blockages, and soft blockages keep the placer out of the eight channel mouths.
+
+The row sets the width, and the cell area of the scan netlist at 52% starting utilization sets the height:
+
+=============================================== ==============
+Quantity                                        Value
+=============================================== ==============
+Cell area of the scan netlist                   12,692.3 um2
+Free area needed at 52%                         24,408 um2
+Row: 4 x (2 x 33.25 + 10) + 2 x 7 + spine       339.012 um, the core's width
+Spine rows between the macros' halos            1,253 um2
+Register files with halos                       1,325 um2
+Bands, free area plus files less spine rows     72.212 um
+Core height, bands plus row and halos           160.38 um
+Die                                             343.332 x 164.7 um (56,547 um2)
+South band, north band                          37.80 um, 38.58 um
+Measured starting utilization                   51.8% of 24,480 um2
+=============================================== ==============
+
+The row stands on the M4 pin tracks nearest the middle of the bands. The spine must hold rows: the least row that gets taps is 14 um, and the macros either side keep 2 um halos, so the spine is at least 18 um; 18.914 um (350 sites) leaves rows of 14.9 um. The paths that cross the row mostly do not need it: in run r35's layout 568 nets join the two bands directly, and all but 20 of them route over the macros on M5 and M7 rather than through the spine on M2 to M4. The spine's rows are 65% full, mostly with queue registers of banks 1 and 2, and the clock trunk from the south pins rises through them.
+
+A register file is 33.6 um (or 28 um) deep in a band of about 37 um, so it cuts the band's M2 and M4 tracks, and the band's traffic along the row must cross it on M6. The descriptor and tag memories stand in the south band either side of the spine's foot, 8 um from it, against the core's south edge, with their pins toward the spine, and the page-list memory at the west end of the north band, 16.2 um from the core's edge, leaving a strip for the AXI4-Lite port buffers. Lifted 2.16 um off the core's edge, so that routes could pass under them, the south files drew the router's repair routes into the corridor and it could not finish (run r35). Beside the spine in the north band the page-list memory crowded M6 to 137% and the router could not finish over it (run r34).
+
+Pins by edge: the lanes on the north edge, lane 0 at the west end, each lane's 72 pins in order round its clock pin, packed within 8.5 um at the middle of its share of about 36 um, as on txbuf's east edge (spread over the whole share, a lane's bits reached the edges of the skew window); ``pause_*``, ``rx_clk`` and ``rx_rst_n`` at the east end of the north edge; ``core_clk`` and ``cfg_clk`` at the middle of the south edge below the spine, ``host_rd_*``, the resets and the low half of ``host_cpl_data`` west of them and the rest of ``host_cpl_*`` east of them, clear of the register files; ``axi_*`` at the north end of the west edge and ``scan_*`` at the north end of the east edge. Port buffers, spare cells, the power grid, the NoC tracks on M7 and the routing layers are as for txbuf. The clock trees use SLVT buffers and RVT gates, because the farthest registers lie about 330 um from the clock pins against about 230 um in txbuf, and the first tree built of LVT buffers reached 405.6 ps at SS (run r34). The global route stage and the routed repair keep 30% of the slew and load limits in hand, and the routed repair runs in rounds: each round after the first repairs slew and load on the extracted routes of the one before, up to six rounds, because new buffers in the south band near the spine were routed round the register files and over the slew limit (five rounds in run r36).
+
+.. image:: images/txbuf_north_placed.png
+   :alt: Placed txbuf_north, one macro row between the south and north bands, spine between banks 1 and 2
+
+The picture shows the placed layout of txbuf_north in run r36.
+
 Clock trees
 -----------
 

@@ -47,4 +47,4 @@ No failing end crosses the row: every one starts and ends in the same band. The 
 
 The lever of each class: repair at the tree stage and on the global routes, both driven by the 1,000 MHz constraints, closed both classes, and N2 left no end below zero between registers at any later stage (run r35).
 
-Not measured here: the window power after placement was run on the global route stage's DEF (see run r35 for the figure and its limits).
+Not measured: the window power after placement. The sign-off command's power check, run on the global route stage's DEF of N2 (``--only power`` with a copy of the configuration whose DEF is that stage's), stopped with "extraction found no routed net", so the first power figure is that of the routed layout (run r35).
