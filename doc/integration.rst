@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-txbuf is one flat hard block with 11 SRAM macros, placed twice on the chip, once for each 400GbE port. This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
+txbuf is one flat hard block with 11 SRAM macros, one for each 400GbE port of the chip. The port in the slot against the chip's east edge takes txbuf as laid out in release 1.4; the port in the slot against the chip's north edge takes txbuf_north, the same design laid out again with its lanes on the north edge (section North-edge slot). This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
 
 Figures that depend on the layout come from sign-off run |final_run| (the layout of commit |layout_commit|), and each names the report figure or check that it comes from.
 
@@ -172,6 +172,45 @@ Equivalence of the netlists with the RTL is proved in functional mode only, with
 
 The synthesized netlist is also proved against the function of release 1.2 (``make equiv_release``), because the proofs above compare the layout with the current RTL and so cannot see a clock gate enable written wrong into that RTL. The reference is the release RTL with its STATUS patch, kept in ``tests/fixtures/release_1_2``. Every clock gate is read as the load enable of the flops behind it, both the bank and class gates of the release and the gates that synthesis infers, so the proof shows that every register loads the same value in every cycle. It does not cover glitches on the gated clocks, the latch inside each gate (its enable must settle before the clock rises, which the timing checks cover), shift mode, in which ``scan_en`` opens every gate, or what a gate passes before its first rising edge after power-up. The proof runs in two steps through a netlist that synthesis builds from the release copy, and the placed netlist is tied to it only through the current RTL.
 
+North-edge slot
+---------------
+
+The second port's slot lies against the chip's north edge, beside its own SerDes, so its lanes must leave the block on the north edge. Turning txbuf a quarter is not allowed, because the routing directions, the NoC tracks on M7 and the memories' orientation are fixed for the whole die, so that port takes txbuf_north: the same RTL, function, clocks, modes, speed grades and port budgets as txbuf, laid out for a slot wider than tall. Its views name the cell ``txbuf_north``, so both layouts can stand in one chip database. ``make handoff LEVEL=txbuf_north`` builds them, and a renaming step writes them from the layout under that name; ``make rename_check LEVEL=txbuf_north`` compares each with its input (the GDS equal with its top cell named back, the netlist proved equal by the equivalence checker, the LEF, the timing models and the constraints equal but for the name).
+
+=========================================== =========== =========================================================
+File                                        Committed   Content
+=========================================== =========== =========================================================
+views/txbuf_north/txbuf_north.lef           yes         Abstract of the north-edge layout
+views/txbuf_north/txbuf_north_slow.lib      yes         Timing model at SS
+views/txbuf_north/txbuf_north_fast.lib      yes         Timing model at FF
+views/txbuf_north/txbuf_north_func.sdc      yes         Functional constraints at 937.5 MHz
+views/txbuf_north/txbuf_north_func_1000.sdc yes         Functional constraints at 1,000 MHz
+views/txbuf_north/txbuf_north_shift.sdc     yes         Scan shift constraints
+views/txbuf_north/txbuf_north_spares.csv    yes         Spare cells
+views/txbuf_north/manifest.txt              yes         Size and SHA-256 of each view, and the commit they come from
+build/txbuf_north/views/txbuf_north.gds     no          Layout, top cell ``txbuf_north``
+build/txbuf_north/views/txbuf_north.v       no          Netlist, module ``txbuf_north``
+doc/txbuf_north/lane_table.rst              yes         Lane timing of txbuf_north in both functional modes
+=========================================== =========== =========================================================
+
+The die is 343.332 um wide and 164.7 um high. Place it in R0, with the lanes on the north edge; MY keeps the lanes north and mirrors lane 0 to the east end, which the block's checks do not cover. The NoC rule is txbuf's: every third M7 track from the die origin (x = 0.016 + 0.192k um) is left free across the block, so an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um for the chip's NoC tracks at ``x = t + 0.192 k`` um. The supply pins are the M9 straps as in txbuf, at the same pitch, and the block's static drop is |north_ir_drop| (run |north_run|).
+
+=================================== ==================================================================
+Edge                                Ports
+=================================== ==================================================================
+North                               ``lane0_`` to ``lane7_``, lane 0 at the west end, each lane's 72 pins in order round its clock pin; ``pause_*``, ``rx_clk`` and ``rx_rst_n`` at the east end
+South                               ``core_clk`` and ``cfg_clk`` at the middle; ``host_rd_*``, ``core_rst_n``, ``cfg_rst_n``, ``por_n`` and ``host_cpl_data[255:0]`` west of them; the rest of ``host_cpl_*`` east of them
+West                                ``axi_*`` at the north end
+East                                ``scan_*`` at the north end
+=================================== ==================================================================
+
+The table of every pin is in |north_pins|. The clocks, resets, pause handshake, port budgets, lane figures and the scan interface are txbuf's in both grades, and so is the software: in the faster product write ``PACE_GAIN`` to 150 for both ports, txbuf and txbuf_north alike, after power-up and after every configuration reset.
+
+What differs from txbuf is the layout behind the pins. The farthest registers lie about 330 um from the clock pins, so the clock trees use faster cells and reach |north_insertion| of insertion delay against txbuf's 284.5 ps, with |north_skew| of skew (the sign-off command's figures, run |north_run|). The timing models of txbuf_north therefore give longer clock-to-output and shorter setup arcs than txbuf's at the same pins, so time each instance with its own models. Its lane table:
+
+.. include:: txbuf_north/lane_table.rst
+
+
 Open items
 ----------
 
@@ -190,3 +229,8 @@ Open items
 .. |hold_margin| replace:: +7.1 ps at a lane output at SS, and +9.8 ps at FF, in both grades
 .. |workload_power| replace:: 129.1 mW in the sustained window of the run at 937.5 MHz (about 137.6 mW at 1,000 MHz, an estimate from the same activity)
 .. |workload_leakage| replace:: 1.52 mW
+.. |north_run| replace:: r36
+.. |north_ir_drop| replace:: 1.78%
+.. |north_insertion| replace:: 295.7 ps
+.. |north_skew| replace:: 51.2 ps
+.. |north_pins| replace:: doc/integration_pins_txbuf_north.rst

@@ -39,6 +39,9 @@ r30    6791770  sign-off       +6.6       0          +7.1 (SS)    0          0  
 r31    b997203  sign-off       +6.6       0          +7.1 (SS)    0          0        14,529 um2 cells   three modes; sdc lanes item a tool row; recorded
 r32    1a10f03  release        +6.6       0          +7.1 (SS)    0          0        14,529 um2 cells   fresh clone: SIGNOFF OPEN (sdc lanes item), exit 0
 r33    d81b096  final, slack   +10.9      0          +7.1 (SS)    not run    0        not noted          recovery all or nothing, any netlist
+r34    7c774ba  global route   -27.1      -0.17      not timed    0          not run  not noted          txbuf_north: page-list file to the band's end, SLVT tree
+r35    c634af8  sign-off       +2.5       0          +5.0 (SS)    0          0        14,722 um2 cells   txbuf_north N9: power 39.028 mW over the goal; rounds
+r36    96bbc1d  release        +1.6       0          +5.2 (FF)    0          0        14,887 um2 cells   fresh clone: txbuf PASS, txbuf_north OPEN (power)
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form. The figures of r33 are the sign-off command's slack check on its trial layout, which recovers power unit by unit.

@@ -96,3 +96,52 @@ txbuf_eco,setup_slack_ns,0.00477
 txbuf_eco,synth_cells,86399
 txbuf_eco,timed_endpoints,91121
 txbuf_eco,wire_length_um,1.17499e+06
+txbuf_north,bench_all_busy_rate_pct_latency160,121.4
+txbuf_north,bench_all_busy_rate_pct_latency240,117.67
+txbuf_north,bench_all_busy_rate_pct_latency270,105.52
+txbuf_north,bench_all_busy_rate_pct_latency290,98.4
+txbuf_north,bench_all_busy_rate_pct_latency320,89.71
+txbuf_north,bench_all_busy_rate_pct_latency64,121.93
+txbuf_north,bench_all_busy_share_pct_latency160,112.6
+txbuf_north,bench_all_busy_share_pct_latency240,109.15
+txbuf_north,bench_all_busy_share_pct_latency270,97.87
+txbuf_north,bench_all_busy_share_pct_latency290,91.27
+txbuf_north,bench_all_busy_share_pct_latency320,83.21
+txbuf_north,bench_all_busy_share_pct_latency64,113.1
+txbuf_north,bench_cycles,21844
+txbuf_north,bench_grant_to_first_word_cycles,5
+txbuf_north,bench_line_rate_pct,115.24
+txbuf_north,bench_pace_default_rate_pct,99.9798
+txbuf_north,bench_pace_gain100_rate_pct,100.002
+txbuf_north,bench_short_frame_start_gap,3
+txbuf_north,bench_short_read_most_tags,47
+txbuf_north,bench_single_class_rate_pct_latency24,115
+txbuf_north,bench_single_class_rate_pct_latency32,115.03
+txbuf_north,bench_single_class_rate_pct_latency40,115.03
+txbuf_north,bench_single_class_rate_pct_latency48,115
+txbuf_north,bench_single_class_rate_pct_latency52,115
+txbuf_north,bench_single_class_rate_pct_latency56,113.7
+txbuf_north,bench_single_class_rate_pct_latency64,103.5
+txbuf_north,bench_single_class_rate_pct_latency80,86.12
+txbuf_north,bench_single_class_share_pct_latency24,106.67
+txbuf_north,bench_single_class_share_pct_latency32,106.69
+txbuf_north,bench_single_class_share_pct_latency40,106.69
+txbuf_north,bench_single_class_share_pct_latency48,106.67
+txbuf_north,bench_single_class_share_pct_latency52,106.67
+txbuf_north,bench_single_class_share_pct_latency56,105.47
+txbuf_north,bench_single_class_share_pct_latency64,96
+txbuf_north,bench_single_class_share_pct_latency80,79.88
+txbuf_north,cell_area_um2,14887.3
+txbuf_north,core_area_um2,54370.7
+txbuf_north,die_area_um2,56546.8
+txbuf_north,excepted_endpoints,905
+txbuf_north,exceptions,17
+txbuf_north,hold_slack_ns,0.005206
+txbuf_north,max_delays_ns,7.48
+txbuf_north,own_power_mw,38.8871
+txbuf_north,period_ns,1.06667
+txbuf_north,power_mw,131.393
+txbuf_north,setup_slack_ns,0.001626
+txbuf_north,synth_cells,69252
+txbuf_north,timed_endpoints,140673
+txbuf_north,wire_length_um,1.19938e+06
