@@ -206,7 +206,7 @@ East                                ``scan_*`` at the north end
 
 The table of every pin is in |north_pins|. The clocks, resets, pause handshake, port budgets, lane figures and the scan interface are txbuf's in both grades, and so is the software: in the faster product write ``PACE_GAIN`` to 150 for both ports, txbuf and txbuf_north alike, after power-up and after every configuration reset.
 
-What differs from txbuf is the layout behind the pins. The farthest registers lie about 330 um from the clock pins, so the clock trees use faster cells and reach |north_insertion| of insertion delay against txbuf's 284.5 ps, with |north_skew| of skew (the sign-off command's figures, run |north_run|). The timing models of txbuf_north therefore give longer clock-to-output and shorter setup arcs than txbuf's at the same pins, so time each instance with its own models. Its lane table:
+What differs from txbuf is the layout behind the pins. The farthest registers lie about 330 um from the clock pins, so the clock trees use faster cells and reach |north_insertion| of insertion delay against txbuf's 284.5 ps, with |north_skew| of skew (clock tree check, run |north_run|). The timing models of txbuf_north therefore give longer clock-to-output and shorter setup arcs than txbuf's at the same pins, so time each instance with its own models. Its lane table:
 
 .. include:: txbuf_north/lane_table.rst
 
@@ -231,6 +231,6 @@ Open items
 .. |workload_leakage| replace:: 1.52 mW
 .. |north_run| replace:: r36
 .. |north_ir_drop| replace:: 1.78%
-.. |north_insertion| replace:: 295.7 ps
-.. |north_skew| replace:: 51.2 ps
+.. |north_insertion| replace:: 330.8 ps
+.. |north_skew| replace:: 55.8 ps
 .. |north_pins| replace:: doc/integration_pins_txbuf_north.rst
