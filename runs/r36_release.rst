@@ -55,3 +55,9 @@ Die                              56,040 um2                     56,547 um2
 ================================ ============================== ==============================
 
 The sdc check passed in ``func_1000`` on both levels with no pending row (R34). txbuf_north's hold at FF into bank 2's write data pin, +5.2 ps, is over the sign-off bar of 0 but under the +6 ps that the project holds for flat timing at the chip, and it stays open in the README.
+
+The rest of the run
+-------------------
+
+txbuf_north's own checks: 10 of 11 passed (clock tree: skew 55.8 ps, insertion 330.8 ps in all three modes; SLVT 8.4%; lane table in both modes; M7 reservation, 1,789 tracks; scan shift, 16 of 16 chains; LEF abstract; power window; tree table, 1,366 gates; floorplan check). The timing models failed: the setup arc of ``host_cpl_ready`` reads 208.6 ps in the SS model against 206.6 ps flat in ``func`` and 142.0 against 140.0 ps in ``func_1000``, against a limit of 2 ps. The tables that the checks wrote equal the committed doc/txbuf_north/ files. ``make equiv_release LEVEL=txbuf_north`` passed, as did the four-state reset check, the proof's bad input (the checker found the 11 points behind the fault) and the ECO scripts' bad-input tests. ``make`` exited 2 after 173 minutes, on txbuf_north's own checks alone. The work tree afterwards held the rewritten runs/signoff.csv, which ``--record`` writes, and the north tables, which commit 96bbc1d did not yet hold.
+
