@@ -84,7 +84,7 @@ Scan
 Host read port
 --------------
 
-The block issues three kinds of read: descriptor reads of 8 to 64 bytes within one aligned 64-byte line, and frame reads of up to 512 bytes, each covering two buffer pages. A request never has more than 64 outstanding tags. The host bridge must return every beat of a tag contiguously and in address order, as whole aligned 64-byte host lines, so a request at address ``A`` of ``L`` bytes gets ``ceil(((A mod 64) + L) / 64)`` beats. Tags complete in any order. The bridge splits requests as its own protocol needs and never returns beats of two tags interleaved.
+The block issues three kinds of read: descriptor reads of 8 to 64 bytes within one aligned 64-byte line, and frame reads of up to 512 bytes, each covering two buffer pages. A request never has more than 64 outstanding tags. The host bridge must return every beat of a tag contiguously and in address order, as whole aligned 64-byte host lines, so a request at address ``A`` of ``L`` bytes gets ``ceil(((A mod 64) + L) / 64)`` beats. Tags complete in any order. The bridge splits requests as its own protocol needs and never returns beats of two tags interleaved. ``host_cpl_valid`` may be low between the beats of one tag; no beat of another tag comes between them.
 
 ``host_rd_valid`` is low for at least one cycle after each accepted request. The first beat of a tag may arrive from two cycles after the request was accepted. ``host_cpl_ready`` can fall for any number of cycles (a bank write queue is full, or a partly filled word is flushed after the last beat of an unaligned read).
 
@@ -92,7 +92,7 @@ Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only 
 
 A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``.
 
-A class has at most eight descriptor reads outstanding, and each read of a class starts at the entry after the read before. A read covers whole entries within one 64-byte line, never more than the class's free slots (those neither filled nor reserved), and never an entry at or beyond ``PROD``. A read that stops short of both the end of its line and ``PROD`` is picked only while tags are spare, and covers at least two entries unless its class is paused and the read ends at the fetch floor. A paused class may also end a read at its fetch floor while tags are scarce, if its free slots would have held the whole stretch to the end of the line or to ``PROD``. The txbuf specification, section Descriptor fetch, defines spare tags and the cycles in which a read can be picked in terms of what is seen at the host ports. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. Every later read of the class is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. Reads of the class that were already on their way inside the block when the failed beat arrived can still reach the host after it. Each starts at the entry after the read that the class issued before it, and each is dropped when it completes.
+A class has at most eight descriptor reads outstanding, and each read of a class starts at the entry after the read before. A read covers whole entries within one 64-byte line, never more than the class's free slots (those neither filled nor reserved), and never an entry at or beyond ``PROD``. A read that stops short of both the end of its line and ``PROD`` is picked only while tags are spare, and covers at least two entries unless its class is paused and the read ends at the fetch floor. A paused class may also end a read at its fetch floor while tags are scarce, if its free slots would have held the whole stretch to the end of the line or to ``PROD``. The txbuf specification, section Descriptor fetch, defines spare tags and the cycles in which a read can be picked in terms of what is seen at the host ports. A failed descriptor read is counted in ``DESC_ERRORS``, and the class reads again from the failed read's first entry. Every later read of the class is dropped when it completes, and is counted in ``DESC_ERRORS`` if it fails too. Reads of the class that it picked before the prefetch takes the failed beat, which follows the writing of every earlier descriptor beat, can still reach the host after it. Each starts at the entry after the read that the class issued before it, and each is dropped when it completes.
 
 Read-latency bounds
 ~~~~~~~~~~~~~~~~~~~
@@ -158,9 +158,11 @@ Offset  Name              Type  Reset   Description
 0x30    ``BYTES_HI``      RO    0       Bits 47:32 of that count, as latched by the last ``BYTES_LO`` read
 0x34    ``ABORTS``        RO    0       Frames sent with abort
 0x38    ``DISCARDS``      RO    0       Descriptors discarded
-0x3C    ``PAUSES``        RO    0       Changes from running to paused
+0x3C    ``PAUSES``        RO    0       Changes from running to paused; a class that stays paused across a core reset is not counted again
 0x40    ``DESC_ERRORS``   RO    0       Descriptor reads that ended in an error
 ======= ================= ===== ======= =====================================================
+
+``FRAMES``, ``BYTES_LO``, ``ABORTS`` and ``DONE`` count a frame in the cycle of its grant, five cycles before its first word is on the lanes.
 
 A ``QUANTUM`` of 0 stops its class for good, and so does a ``PACE_GAIN`` of 0 with pacing on for the whole port. A quantum below the class's frame length costs refill cycles, so a single deficit round robin class then loses line rate. Indices are free-running 16-bit counts. Ring entry ``i`` lies at ``RING_BASE + 8 * (i mod 2^RING_SIZE)``. The ring base must be aligned to 64 bytes. Descriptors ``CONS`` to ``PROD - 1`` are fetched, so software writes a descriptor before it moves ``PROD`` past it and never moves ``PROD`` more than ``2^RING_SIZE`` ahead of ``DONE``. An entry below ``CONS`` may be rewritten, and a frame buffer below ``DONE`` may be reused.
 

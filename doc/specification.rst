@@ -16,7 +16,7 @@ The buffer holds 256 pages of 256 bytes. Page ``p`` word ``w`` (``w`` = 0 to 3) 
 Frame reads
 ~~~~~~~~~~~
 
-A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and ``ceil(L / 512)`` reads. Read ``i`` covers frame bytes ``512i`` to ``min(512i + 512, L) - 1`` at host address ``A + 512i`` and fills frame pages ``2i`` and ``2i + 1``. Because every read starts on a frame word boundary, the merge never crosses a tag: word ``j`` of a read is bytes ``r + 64j`` to ``r + 64j + 63`` of its beat stream, where ``r = A mod 64``. With ``r`` not 0 a read of ``ceil(len / 64)`` words may arrive in as many beats, and its last word is then flushed from the held beat in an extra cycle, which costs one completion cycle. A beat beyond the words of its read is dropped.
+A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and ``ceil(L / 512)`` reads. Read ``i`` covers frame bytes ``512i`` to ``min(512i + 512, L) - 1`` at host address ``A + 512i``, a 64-bit sum, and fills frame pages ``2i`` and ``2i + 1``. Because every read starts on a frame word boundary, the merge never crosses a tag: word ``j`` of a read is bytes ``r + 64j`` to ``r + 64j + 63`` of its beat stream, where ``r = A mod 64``. With ``r`` not 0 a read of ``ceil(len / 64)`` words may arrive in as many beats, and its last word is then flushed from the held beat in an extra cycle, which costs one completion cycle. A beat beyond the words of its read is dropped.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
@@ -48,9 +48,9 @@ Scheduling
 
 Every cycle the scheduler registers one eligibility flag per class: the class is not paused, not parked, has a ready frame, and is strict or has a deficit of zero or more. From the registered flags it picks a winner by rotating priority among the strict classes, and only when none is eligible, among the deficit round robin classes. The winner is registered together with its head frame's length, bad flag, first page and first page-list slot, and is offered to the egress sequencer. The pick never reads a macro, so a pause never costs an egress cycle.
 
-The winner is registered again every cycle, so a pause or a strict class that becomes eligible changes the offer within two cycles and never leaves the egress without one. A class can therefore still be granted in the two cycles after the core sees its pause. A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked after its grant, no deficit round robin class is picked, so a strict class with short frames ready keeps its priority. The mask costs an idle cycle only after strict frames shorter than three words. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
+The winner is registered again every cycle, so a pause or a strict class that becomes eligible changes the offer within two cycles and never leaves the egress without one. A class can therefore still be granted in the two cycles after the core sees its pause. A class that has just been granted is masked from the pick until its flags and head frame reflect the grant, which takes at most four cycles (``frame_ready`` reflects the grant one cycle after it, the head frame two cycles after it). While a strict class is masked after its grant, no deficit round robin class is picked, so a strict class with short frames ready keeps its priority. A class is granted again at the earliest three cycles after its grant, so a class with no other eligible class beside it, or a strict class with only deficit round robin classes beside it, leaves two idle cycles after a frame of one word and one after a frame of two words. A short frame is therefore never granted twice, and frames of 256 bytes and up from one class follow each other with no idle cycle.
 
-Deficit round robin uses a signed deficit per class. A quantum of at least the class's longest frame avoids refill cycles, in which no deficit round robin frame starts. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
+Deficit round robin uses a signed deficit per class. A quantum of at least the class's longest frame needs one refill per round. A refill leaves up to two idle cycles, which frames of three words or more hide. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
 
 Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once, and the balance is held at ``PACE_GAIN``.
 
@@ -114,8 +114,9 @@ Reset            Minimum        What it does alone
                                 are dropped by the epoch, which toggles when the reset ends. Lanes carry idle
                                 words from the cycle after the first edge that samples the synchronized
                                 reset, so a frame cut there has no end of frame and the MAC must discard it. Configuration registers
-                                keep their values, so software disables the classes first and rewrites each
-                                ``PROD`` to 0 before enabling them again.
+                                keep their values. Disable every class before a core reset alone; after it,
+                                write each ``PROD`` to 0 before enabling the classes again. A class left
+                                enabled reads its ring again from entry 0 up to the ``PROD`` it kept.
 ``cfg_rst_n``    8 cfg cycles   Returns every register to its reset value, so every class is disabled and
                                 pacing is on at 160. An open AXI transaction is dropped. The core goes on:
                                 frames already fetched or with descriptors in slots are sent, outstanding
@@ -284,7 +285,7 @@ Word 0 on the lanes               g + 5
 
 Grant to first egress word is thus five cycles, one under the limit of six.
 
-The grant is not seen at the ports, so the testbench takes it from the completions. With nothing in the way, a frame is granted eight cycles after the block accepts the last completion beat of its reads, and nine when that beat leaves a partial word to flush (section Frame reads):
+The grant is not seen at the ports, so the testbench takes it from the completions. With nothing in the way, a frame is granted eight cycles after the block accepts the last completion beat of its reads, nine when that beat leaves a partial word to flush (section Frame reads), and seven when that beat carries err, which writes no word:
 
 ================================= ====================
 Step                              Cycle
@@ -300,7 +301,7 @@ Eligibility flag                  c + 7
 Registered winner, grant          c + 8
 ================================= ====================
 
-No frame is granted earlier, so a frame whose first word is on the lanes in cycle c + 13 (c + 14 with a flush) reached them at most five cycles after its grant. The testbench finds the reads of each frame by its first word and counts every frame that starts then as a measured grant. A later start fails the run unless something could have held the grant: another frame on the lanes from c - 4 on, a reset or a register write nearby, a pause or park, the pacing balance, a deficit that one refill leaves negative, or a beat of another read that can stall the aligner. A run that sends frames but measures no grant fails as well. The check holds the five cycles of the table above, not only the limit of six, so one register stage added ahead of the lanes fails it. Each of the twelve runs measures between 7 and 2,937 grants, every one at five cycles.
+A frame whose first word is on the lanes in cycle c + 13 (c + 14 with a flush, c + 12 after an err beat) therefore reached them at most five cycles after its grant. The testbench finds the reads of each frame by its first word and counts every frame that starts then as a measured grant. A later start fails the run unless something could have held the grant: another frame on the lanes from c - 4 on, a reset or a register write nearby, a pause or park, the pacing balance, a deficit that one refill leaves negative, or a beat of another read that can stall the aligner. A run that sends frames but measures no grant fails as well. The check holds the five cycles of the table above, not only the limit of six, so one register stage added ahead of the lanes fails it. Each of the twelve runs measures between 7 and 2,937 grants, every one at five cycles.
 
 Floorplan
 ---------
