@@ -395,15 +395,20 @@ include checks/checks.mk
 include eco/layout.mk
 include ci.mk
 
-.PHONY: bench xprop model signoff signoff_report handoff_levels
+.PHONY: bench xprop xprop-negative model signoff signoff_report handoff_levels
 
 # Testbench runs on the RTL
 bench:
 	tb/run_bench.sh
 
-# Four-state reset check on the RTL
-xprop:
-	checks/xprop_check.sh
+# Four-state reset check on the synthesized netlist, and on a copy whose axi_bvalid flop reset misses
+xprop: $(FLOW_BUILD)/synth/$(DESIGN).v
+	XPROP_NETLIST=$< checks/xprop_check.sh
+
+xprop-negative: $(FLOW_BUILD)/synth/$(DESIGN).v
+	@mkdir -p build/checks/negative
+	@XPROP_NETLIST=$< XPROP_BUILD=build/checks/negative/xprop tests/expect_failure.sh build/checks/negative/xprop.log xprop_check \
+	  checks/xprop_check.sh tests/cases/xprop/bvalid_own_output.py
 
 # Protocol models, outside CI
 model:
@@ -427,7 +432,7 @@ signoff: handoff_levels
 	  $(MAKE) --no-print-directory checks LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory equiv_release LEVEL=$$level RELEASE_RUN=$(EQUIV_BUILD)/release/run_$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory xprop xprop-negative || status=1; \
 	$(MAKE) --no-print-directory equiv_release-negative || status=1; \
 	$(MAKE) --no-print-directory eco_test eco-negative eco-negative-change || status=1; \
 	exit $$status

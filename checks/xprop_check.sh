@@ -4,46 +4,39 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/tb/xprop
+netlist=${XPROP_NETLIST:-build/flow/synth/txbuf.v}
+work=${XPROP_BUILD:-build/tb/xprop}
 simulator=${FOUR_STATE_SIMULATOR:-tools/four_state_sim.sh}
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 
-if [ ! -x "$simulator" ]; then
-  echo "xprop_check: FAIL: no four-state simulator at $simulator"
+fail() {
+  echo "xprop_check: FAIL: $*"
   exit 1
-fi
+}
+
+[ -x "$simulator" ] || fail "no four-state simulator at $simulator"
+[ -f "$netlist" ] || fail "no netlist at $netlist"
 rm -rf "$work"
 mkdir -p "$work"
 
-# file list: project sources, then the kit's cell models as libraries
-list=$work/files.f
+# Map every threshold voltage to the RVT model, which has the same function
+echo "xprop_check: netlist $netlist"
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$work/netlist.v"
+grep -q '^module txbuf' "$work/netlist.v" || fail "$netlist holds no module txbuf"
 
-# A sed script from tests/cases/ as argument puts its fault into a copy of the RTL; the check
-# must then fail.
+# A script from tests/cases/xprop/ as argument puts its fault into the netlist; the check must then fail.
 if [ $# -gt 0 ]; then
-  fault=$1
-  target=$(sed -n 's/^# file: //p' "$fault")
-  if [ -z "$target" ] || [ ! -f "$target" ]; then
-    echo "xprop_check: FAIL: $fault names no file to change"
-    exit 1
-  fi
-  mkdir -p "$work/rtl"
-  cp rtl/*.sv "$work/rtl/"
-  sed -f "$fault" "$target" > "$work/$target"
-  if cmp -s "$target" "$work/$target"; then
-    echo "xprop_check: FAIL: $fault changes nothing in $target"
-    exit 1
-  fi
-  echo "xprop_check: RTL with the fault of $fault"
-  sed "s|^rtl/|$work/rtl/|" tb/txbuf_tb.f > "$list"
-else
-  cp tb/txbuf_tb.f "$list"
+  "$1" "$work/netlist.v" "$work/netlist_fault.v" || fail "$1 could not change the netlist"
+  mv "$work/netlist_fault.v" "$work/netlist.v"
 fi
+
+# File list: macro models, the netlist, the package and the testbench, then the kit's cells
+list=$work/files.f
+grep '^macros/' tb/txbuf_tb.f > "$list"
+echo "$work/netlist.v" >> "$list"
+grep -E '^rtl/txb_pkg.sv$|^tb/' tb/txbuf_tb.f >> "$list"
 for model in SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do
-  if [ ! -f "$cells/asap7sc7p5t_$model.v" ]; then
-    echo "xprop_check: FAIL: cell model $cells/asap7sc7p5t_$model.v not found"
-    exit 1
-  fi
+  [ -f "$cells/asap7sc7p5t_$model.v" ] || fail "cell model $cells/asap7sc7p5t_$model.v not found"
   echo "-v $cells/asap7sc7p5t_$model.v" >> "$list"
 done
 
@@ -55,7 +48,6 @@ status=$?
 grep '^\[' "$work/xprop.log" | sed 's/^/  /'
 failure=$(grep -m1 'BENCH FAIL' "$work/xprop.log")
 if [ $status -ne 0 ] || [ -n "$failure" ] || ! grep -q '^BENCH PASS$' "$work/xprop.log"; then
-  echo "xprop_check: FAIL: ${failure:-no BENCH PASS, exit status $status, see $work/xprop.log}"
-  exit 1
+  fail "${failure:-no BENCH PASS, exit status $status, see $work/xprop.log}"
 fi
 echo "xprop_check: PASS: no control output unknown after reset"
