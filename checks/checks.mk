@@ -1,11 +1,11 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
-  pacing_rtl lane_budget floorplan_check
+  pacing_rtl lane_budget floorplan_check macro_derate
 
 # The proof, the pacing model and the lane budgets of the committed views read no layout,
 # so they run with txbuf alone
-LEVEL_FREE_CHECKS := formal pacing pacing_rtl lane_budget
+LEVEL_FREE_CHECKS := formal pacing pacing_rtl lane_budget macro_derate
 ifneq ($(LEVEL),txbuf)
 CHECKS := $(filter-out $(LEVEL_FREE_CHECKS),$(CHECKS))
 endif
@@ -341,6 +341,16 @@ power_table-negative:
 load_enables-negative:
 	@$(EXPECT_FAILURE) $(NEGATIVE)/load_enables.log load_enables env POWER_CONFIG=tests/cases/load_enables/no_window.toml \
 	  $(CHECK_ENV) $(ENABLE_ENV) CHECK_BUILD=$(NEGATIVE) checks/load_enables.sh
+
+# The macros' check derates against the kit's SS/TT ratios, and a copy of the constraints with the
+# setup factor at the delay derate's 1.10
+macro_derate:
+	@python3 checks/macro_derate.py $(LIB_DIR) constraints/common.tcl
+
+macro_derate-negative:
+	@mkdir -p $(NEGATIVE)
+	@sed 's/^set macro_check_late .*/set macro_check_late 1.10/' constraints/common.tcl > $(NEGATIVE)/common.tcl
+	@$(EXPECT_FAILURE) $(NEGATIVE)/macro_derate.log macro_derate python3 checks/macro_derate.py $(LIB_DIR) $(NEGATIVE)/common.tcl
 
 # The reset value of PACE_GAIN left in place at 1,000 MHz
 pacing-negative:

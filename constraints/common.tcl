@@ -13,6 +13,21 @@ set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64 */fakere
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late 1.10 -cell_delay $macro_cells
 
+# Derate the macros' setup and hold requirements at SS
+# The factors are the kit's SS/TT ratios of setup and hold of its SRAM-threshold flops (make macro_derate).
+# Its FF/TT ratios are below 1, so at TT and FF the typical requirements stand. Where both corners are
+# loaded, the hold factor is left out, because it would pad every fast-corner hold into the macros.
+set macro_check_late 1.44
+set macro_check_early 1.31
+set slow_corner [llength [get_libs -quiet *_SS_*]]
+set fast_corner [llength [get_libs -quiet *_FF_*]]
+if {$slow_corner} {
+  set_timing_derate -late $macro_check_late -cell_check $macro_cells
+  if {!$fast_corner} {
+    set_timing_derate -early $macro_check_early -cell_check $macro_cells
+  }
+}
+
 # Find the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [dict create]

@@ -29,7 +29,7 @@ build/flow/final/txbuf.v            no          Netlist without fill, decap and 
 doc/lane_table.rst                  yes         Data-to-clock and lane-to-lane skew of the egress lanes in both functional modes
 =================================== =========== ===============================================================
 
-Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers and from the parasitics in the table, which are extracted from the routed DEF as the sign-off command extracts them. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate and carries a 10% derate inside the models. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
+Each timing model is written in a session of its own, with only its corner's libraries loaded, from the functional constraints without their port drivers and from the parasitics in the table, which are extracted from the routed DEF as the sign-off command extracts them. The kit gives the memory macros a typical view only, so every figure through a macro is an estimate. Inside the models the macros' delays carry a 10% derate, and in the SS model their setup and hold requirements carry the factors of the specification, section Memories. The SDC files set a BUFx2 driver and a 15 fF load on every port, and name registers inside the block as the reference of the port budgets (below), so read them with the flat netlist, or take them as the block's budgets when you write the chip's own constraints.
 
 Placement
 ---------

@@ -199,7 +199,7 @@ Page lists                     ``txb_rf_2p_128x64``         fakeregfile_128x64  
 Tag context                    ``txb_rf_2p_64x64``          fakeregfile_64x64     1
 ============================== ============================ ===================== =====
 
-The descriptor memory holds slot ``s`` of class ``c`` in row ``16c + s``. The page-list memory holds page-list slot ``s`` (0 to 127) of class ``c`` in row ``16c + floor(s / 8)``, byte ``s mod 8``, and writes one byte per page with the mask. The tag memory holds the context of each tag in flight. The register files read on ``rclk`` and write on ``wclk``, both on the core tree, and a read at the same edge as a write to its row returns the old row. The kit gives these macros a typical view only, so every slack through them is an estimate and carries a 10% derate.
+The descriptor memory holds slot ``s`` of class ``c`` in row ``16c + s``. The page-list memory holds page-list slot ``s`` (0 to 127) of class ``c`` in row ``16c + floor(s / 8)``, byte ``s mod 8``, and writes one byte per page with the mask. The tag memory holds the context of each tag in flight. The register files read on ``rclk`` and write on ``wclk``, both on the core tree, and a read at the same edge as a write to its row returns the old row. The kit gives these macros a typical view only, so every slack through them is an estimate. Their delays carry a 10% derate. At SS their setup and hold requirements are multiplied by 1.44 and 1.31, the kit's SS/TT ratios (medians) of setup and hold of its SRAM-threshold flops, which ``make macro_derate`` derives and compares with the constraints. The kit's FF/TT ratios are 0.71 and 0.73, so at TT and FF the typical requirements stand. The layout stages, which load both corners at once, apply the setup factor alone.
 
 Units
 -----
