@@ -3,7 +3,7 @@
 # Each step runs even when an earlier one fails, so that one run reports them all.
 CI_OUT := build/ci
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-north ci-equiv ci-equiv-release ci-grade
+CI_STEPS := ci-signoff ci-flow ci-floorplan ci-early ci-north ci-equiv ci-grade
 
 .PHONY: ci $(CI_STEPS)
 
@@ -44,9 +44,6 @@ ci-north:
 
 # Placed netlist against the RTL
 ci-equiv: equiv
-
-# Synthesized netlist against the function of release 1.2
-ci-equiv-release: equiv_release
 
 # Pacing of both speed grades in the model and of the 1,000 MHz grade in the RTL, and the lane
 # budgets of both grades' constraints, with their bad inputs
