@@ -77,7 +77,8 @@ $(EQUIV_STAGES)/hints.lec: $(FLOW_BUILD)/synth/$(DESIGN).v
 equiv: $(EQUIV_RUN)/in/ref.v $(EQUIV_RUN)/job.yaml
 	$(call equiv_check,$(EQUIV_RUN),equiv,$(EQUIV_NETLIST) against the RTL)
 
-# Synthesized netlist against release 1.2
+# Synthesized netlist against release 1.2, which holds for the RTL of commit a89037f and is not
+# run by make signoff or CI since the RTL repairs of release 1.6 change the function
 
 # The reference is the committed copy of release 1.2's RTL with its STATUS
 # patch, whose bank and class gates are RTL instances. A direct proof found no
