@@ -131,7 +131,7 @@ Offset  Name          Type  Reset        Description
 
 The reset value of ``PACE_GAIN``, 160, gives 53 1/3 bytes per cycle, which is 400 Gb/s with 20 bytes of preamble and gap per frame at 937.5 MHz. In the 1,000 MHz product, software writes 150 (50 bytes per cycle, again 400 Gb/s) after every configuration reset, because the reset restores 160. Left at 160, that product would send 426.7 Gb/s, above the line, and the lanes have no back-pressure to hold it.
 
-Both fields of ``STATUS`` are core registers under the core reset, read in one sample over the synchronous path from core to ``txb_regs``. Bit ``c`` is set for class ``c`` while the core sees the class paused. Bit ``8 + c`` is the parked flag of the frame fetch for class ``c``. It tells you that a frame of the class was paused in mid-fetch, holds its record and the pages it has so far, and waits to issue its next host read. The flag is set in the core cycle after one in which the core sees the class paused while its current frame is in mid-fetch, that is, from the cycle in which the frame's first read is offered on ``host_rd_valid`` up to the cycle before its last read is offered. Once set, the flag is cleared in the cycle in which the next read of the class is offered. When the class is no longer paused, the flag is also cleared in the cycle after one in which the class holds at least its ``QUOTA`` pages (128 for a larger ``QUOTA``), because its ready frames must then be sent before the frame can take another page. A core reset clears it.
+Both fields of ``STATUS`` are core registers under the core reset, read in one sample over the synchronous path from core to ``txb_regs``. Bit ``c`` is set for class ``c`` while the core sees the class paused. Bit ``8 + c`` is the parked flag of the frame fetch for class ``c``. It tells you that a frame of the class was paused in mid-fetch, holds its record and the pages it has so far, and waits to issue its next host read. The flag is set in the core cycle after one in which the core sees the class paused while its current frame is in mid-fetch, that is, from the cycle in which the frame's first read is offered on ``host_rd_valid`` up to the cycle before its last read is offered. Once set, the flag is cleared in the cycle in which the next read of the class is offered. When the class is no longer paused, the flag is also cleared in the cycle after one in which the class holds at least as many pages as the ``QUOTA`` that its current frame was taken up under (128 for a larger ``QUOTA``), because its ready frames must then be sent before the frame can take another page. A core reset clears it.
 
 The flag can therefore stay set after the pause ends, until the frame's next read is offered. Bit ``8 + c`` reads 0 for a paused class that holds only ready frames, whose current frame has offered its last read, or whose current frame has offered no read yet, and for a descriptor that is discarded. Bits 15:8 were added in release 1.2; releases before it read 0 there.
 
@@ -175,7 +175,7 @@ Bits   Field
 63:62  Reserved, written as 0 and ignored
 ====== ===========================================================================
 
-A descriptor whose length is 0 or over 9600, or whose ``ceil(length / 256)`` pages exceed its class's ``QUOTA``, is discarded once every earlier frame of its class has been sent, and counted in ``DISCARDS`` and ``DONE``.
+A descriptor whose length is 0 or over 9600, or whose ``ceil(length / 256)`` pages exceed its class's ``QUOTA``, is discarded once every earlier frame of its class has been sent, and counted in ``DISCARDS`` and ``DONE``. A descriptor is judged against the ``QUOTA`` in effect when the frame fetch takes it up, after the frame before it has issued its last read or been discarded, and that ``QUOTA`` also governs the pages of its frame.
 
 Ordering where requests meet
 ----------------------------

@@ -34,12 +34,14 @@ Page quotas
 
 A class holds at most ``QUOTA`` pages, counted from allocation until egress frees them. Software keeps the eight quotas' sum at or under 256, so every class can always reach its quota and a paused class never blocks another. A class's page list has 128 slots, so a quota above 128 acts as 128. With eight equal quotas of 32 the longest frame is 8,192 bytes; a class that sends 9,600-byte frames needs a quota of at least 38, taken from the others. A descriptor that needs more pages than the quota can never be fetched, so it is discarded. To keep ``DONE`` in ring order, a discard waits until every earlier frame of the class has been sent.
 
+The frame fetch judges a frame against ``QUOTA`` once, when it takes the descriptor up, and that ``QUOTA`` governs every page of the frame. A ``QUOTA`` written later, or restored by a configuration reset, governs the class from its next frame on. A lower ``QUOTA`` therefore never stops a frame in fetch, which completes and is sent, and the next frames of the class wait until it holds fewer pages than the new value. Until then the class can hold more pages than its ``QUOTA``, and the pages that it gives up are not yet free for other classes. After you lower a ``QUOTA``, you raise the ``QUOTA`` of another class into those pages only once ``DONE`` of the first class has reached the ``CONS`` that you read after the write.
+
 Pause, park and resume
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
 
-A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than its quota. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
+A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than the quota of the frame. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
 ``STATUS`` bits 15:8 read the frame fetch's parked flags, one per class, beside the paused flags in bits 7:0. Both are core registers under the core reset, and ``txb_regs`` reads them over the same synchronous path. Software that reads only the paused flag cannot tell a class that has stopped between frames from one that holds a frame in mid-fetch with its pages, which waits for its next read. The exact set and clear cycles are given in the interface description, section Global registers. Release 1.2 added them as a metal change on its frozen layout, and release 1.3 holds them in the RTL.
 

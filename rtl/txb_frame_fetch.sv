@@ -124,6 +124,7 @@ module txb_frame_fetch (
   logic [1:0]               frame_pages [CLASSES];
   logic [63:0]              frame_address [CLASSES];
   logic [13:0]              frame_remaining [CLASSES];
+  logic [8:0]               frame_quota [CLASSES];
   logic [3:0]               frame_record [CLASSES];
   logic [7:0]               first_page [CLASSES];
   logic [7:0]               second_page [CLASSES];
@@ -137,6 +138,7 @@ module txb_frame_fetch (
   logic [CLASSES-1:0]       pages_ready;
   logic [CLASSES-1:0]       running;
   logic [CLASSES-1:0]       quota_room;
+  logic [CLASSES-1:0]       load_room;
   logic [CLASSES-1:0]       start_request;
   logic [CLASSES-1:0]       alloc_request;
   logic [CLASSES-1:0]       issue_request;
@@ -152,7 +154,8 @@ module txb_frame_fetch (
       pages_ready[c] = two_pages[c] ? (frame_pages[c] == 2'd2) : (frame_pages[c] == 2'd1);
       running[c] = frame_active[c] & ~frame_discard[c] & ~paused[c];
       start_request[c] = ~next_valid[c] & ~next_pending[c] & desc_avail[c] & ~paused[c];
-      quota_room[c] = (pages_held[c] < quota[c]);
+      quota_room[c] = (pages_held[c] < frame_quota[c]);
+      load_room[c] = (pages_held[c] < quota[c]);
       alloc_request[c] = running[c] & ~pages_ready[c] & quota_room[c] & (frame_open[c] | ~rec_full[c]);
       issue_request[c] = running[c] & pages_ready[c];
       discard_request[c] = frame_active[c] & frame_discard[c] & rec_empty[c];
@@ -458,7 +461,7 @@ module txb_frame_fetch (
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       if (frame_load[c]) begin
-        alloc_next[c] = ~bad_length[c] & quota_room[c] & ~rec_full[c] & ~paused[c];
+        alloc_next[c] = ~bad_length[c] & load_room[c] & ~rec_full[c] & ~paused[c];
       end else if (frame_end[c]) begin
         alloc_next[c] = 1'b0;
       end else if (issue_grant[c]) begin
@@ -503,9 +506,9 @@ module txb_frame_fetch (
   // update class control state
   //
   // A parked frame keeps its class parked after the pause until its next
-  // read issues, but only while the class is under its quota. A class that
-  // holds its whole quota needs its ready frames sent before the parked frame
-  // can take another page, so it is released at once to avoid a deadlock.
+  // read issues, but only while the class is under its frame's quota. A class
+  // that holds that many pages needs its ready frames sent before the parked
+  // frame can take another page, so it is released at once to avoid a deadlock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= '0;
@@ -565,9 +568,12 @@ module txb_frame_fetch (
         next_length[c] <= desc_rd_data[61:48];
       end
 
+      // The QUOTA that admits a frame governs every page of it, so that a
+      // lower QUOTA written later cannot strand a frame behind its own pages.
       if (frame_load[c]) begin
         frame_address[c] <= {ring_base[c][63:48], next_address[c]};
         frame_remaining[c] <= next_length[c];
+        frame_quota[c] <= quota[c];
       end else begin
         if (address_step[c]) begin
           frame_address[c] <= {address_next, host_rd_addr[8:0]};
