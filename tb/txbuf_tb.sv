@@ -3464,6 +3464,7 @@ module txbuf_tb;
     rotation_order();
     posted_while_disabled();
     fetch_order();
+    quota_drop_fetching();
     check_counters("directed");
   endtask
 
@@ -4941,6 +4942,7 @@ module txbuf_tb;
     for (int c = 0; c < CLASSES; c++) begin
       enable_class(c, 0);
     end
+    quota_drop_reset();
 
     bench::note("resets: receive reset with classes paused");
     pause_classes(8'b0000_1111, 65535);
@@ -5309,6 +5311,7 @@ module txbuf_tb;
 
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
+  `include "tb/txbuf_tb_quota_drop.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
