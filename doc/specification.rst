@@ -256,7 +256,7 @@ The page manager offers a free page on ``free_page`` while ``free_valid`` is hig
 Completion path
 ~~~~~~~~~~~~~~~
 
-The aligner registers each accepted beat, reads the tag context, checks ``tag_in_use`` and the epoch, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` exactly once per tag, in the cycle in which the tag's last word is accepted by its bank or its descriptor beat is accepted, or one cycle after its err beat is taken. ``stale_en`` comes one cycle after the drop. The frame fetch frees the tag in the cycle after ``done_en``. A bank's ``wr_ready`` rises one cycle after a core reset ends, and its read register is not reset, so the egress uses it only after its own read.
+The aligner judges each beat by the tags in use in the cycle in which the port accepts it (``host_cpl_valid`` and ``host_cpl_ready`` high). It keeps the ``tag_in_use`` bits of the beat's group of eight tags with the beat through its skid and beat registers, so a tag issued while the beat waits there cannot take it. The epoch changes only as a core reset ends, when no tag is in use, so it is compared as the beat is taken. The aligner registers each beat, reads the tag context, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` exactly once per tag, in the cycle in which the tag's last word is accepted by its bank or its descriptor beat is accepted, or one cycle after its err beat is taken. ``stale_en`` comes one cycle after the drop. The frame fetch frees the tag in the cycle after ``done_en``. A bank's ``wr_ready`` rises one cycle after a core reset ends, and its read register is not reset, so the egress uses it only after its own read.
 
 Write drain
 ~~~~~~~~~~~

@@ -53,11 +53,14 @@ module txb_aligner (
   logic [6:0]              beat_tag;
   logic                    beat_last;
   logic                    beat_err;
+  logic [7:0]              beat_group_in_use;
   logic                    skid_valid;
   logic [511:0]            skid_data;
   logic [6:0]              skid_tag;
   logic                    skid_last;
   logic                    skid_err;
+  logic [7:0]              skid_group_in_use;
+  logic [7:0]              port_group_in_use;
   logic                    accept;
   logic                    beat_open;
   logic                    beat_load;
@@ -139,6 +142,12 @@ module txb_aligner (
   assign beat_open = !beat_valid | take;
   assign beat_load = beat_open & (skid_valid | accept);
 
+  // take the in-use flags of the beat's group of eight tags at the port
+  // The flags move with the beat through the skid and beat slots, so that a tag issued while the
+  // beat waits there cannot claim it. The select within the group is left to the beat slot to keep
+  // the path from host_cpl_tag short.
+  assign port_group_in_use = tag_in_use[8 * host_cpl_tag[5:3] +: 8];
+
   // look up the context as a beat enters the beat slot
   assign tag_rd_en = beat_load;
   assign tag_rd_addr = skid_valid ? skid_tag[5:0] : host_cpl_tag[5:0];
@@ -161,12 +170,14 @@ module txb_aligner (
       beat_tag <= skid_valid ? skid_tag : host_cpl_tag;
       beat_last <= skid_valid ? skid_last : host_cpl_last;
       beat_err <= skid_valid ? skid_err : host_cpl_err;
+      beat_group_in_use <= skid_valid ? skid_group_in_use : port_group_in_use;
     end
     if (!skid_valid) begin
       skid_data <= host_cpl_data;
       skid_tag <= host_cpl_tag;
       skid_last <= host_cpl_last;
       skid_err <= host_cpl_err;
+      skid_group_in_use <= port_group_in_use;
     end
   end
 
@@ -203,7 +214,9 @@ module txb_aligner (
   assign live_below_after = beat_fresh ? fresh_below_after : saved_below_after;
 
   // check the tag and the epoch
-  assign tag_known = tag_in_use[beat_tag[5:0]] & (beat_tag[6] == epoch);
+  // The epoch may be compared as late as this, because it changes only at the end of the first
+  // cycle after a core reset, and a beat accepted in that cycle finds no tag in use.
+  assign tag_known = beat_group_in_use[beat_tag[2:0]] & (beat_tag[6] == epoch);
   assign beat_known = take & tag_known;
 
   // place the beat within its tag
