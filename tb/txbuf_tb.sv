@@ -3704,6 +3704,8 @@ module txbuf_tb;
 
     failed_read_after_rewind();
     check_counters("errors, second failure after a rewind");
+
+    stale_tag();
   endtask
 
   // post one entry and wait for the read that covers it
@@ -5309,6 +5311,7 @@ module txbuf_tb;
 
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
+  `include "tb/txbuf_tb_stale_tag.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
