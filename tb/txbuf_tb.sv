@@ -3705,6 +3705,8 @@ module txbuf_tb;
 
     failed_read_after_rewind();
     check_counters("errors, second failure after a rewind");
+
+    stale_tag();
   endtask
 
   // post one entry and wait for the read that covers it
@@ -5312,6 +5314,7 @@ module txbuf_tb;
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
   `include "tb/txbuf_tb_quota_drop.svh"
+  `include "tb/txbuf_tb_stale_tag.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
