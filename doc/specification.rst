@@ -52,7 +52,7 @@ The winner is registered again every cycle, so a pause or a strict class that be
 
 Deficit round robin uses a signed deficit per class. A quantum of at least the class's longest frame avoids refill cycles, in which no deficit round robin frame starts. A grant subtracts the frame length. When no deficit round robin class is eligible but some unpaused, unparked one has a ready frame, every such class gains its ``QUANTUM``. A class with no ready frame has a positive deficit cleared to 0, and a negative one kept.
 
-Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once, and the balance is held at ``PACE_GAIN``.
+Pacing holds frame starts to a programmed rate. The balance gains ``PACE_GAIN`` every cycle and a frame start costs ``3 x (L + 20)``, where the 20 bytes stand for preamble and inter-frame gap. A frame may start while the balance is 0 or more, and the balance never rises above ``PACE_GAIN``. In the cycle of a start the balance becomes min(``PACE_GAIN``, balance + ``PACE_GAIN`` - cost). The default of 160 gives 53 1/3 bytes per cycle, exactly 400 Gb/s at 937.5 MHz. With ``PACE_EN`` cleared every frame may start at once, and the balance is held at ``PACE_GAIN``.
 
 Egress
 ~~~~~~

@@ -47,6 +47,7 @@ module txb_sched (
   logic signed [BALANCE_BITS-1:0] balance_q;
   logic                           charge_q;
   logic [15:0]                    start_cost_q;
+  logic                           pace_closed_q;
 
   // eligibility flags
   logic [CLASSES-1:0]      candidate;
@@ -149,7 +150,7 @@ module txb_sched (
   // offer the winner to the egress
   logic                    pace_open;
 
-  assign pace_open = ~pace_enable | ~balance_q[BALANCE_BITS-1];
+  assign pace_open = ~pace_enable | ~pace_closed_q;
 
   // Register a new winner every cycle, so that a pause or a strict class that
   // becomes eligible changes the offer within two cycles without ever
@@ -227,10 +228,12 @@ module txb_sched (
   // pace frame starts
   logic signed [BALANCE_BITS-1:0] balance_spent;
   logic signed [BALANCE_BITS-1:0] balance_gained;
+  logic signed [BALANCE_BITS-1:0] offer_cost;
+  logic signed [BALANCE_BITS-1:0] offer_cost_less_gain;
 
   // Charge the start cost one cycle after the grant to keep the length
-  // arithmetic off the grant path. The balance is left uncapped for that one
-  // cycle, in which the offer is empty, so no credit is lost to the cap.
+  // arithmetic off the grant path. balance_q holds the balance plus
+  // PACE_GAIN in that cycle, and balance_spent is the balance itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       charge_q <= 1'b0;
@@ -239,14 +242,22 @@ module txb_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_en) begin
-      start_cost_q <= 16'(3 * (32'(offer_len_q) + 20));
-    end
-  end
-
   assign balance_spent = charge_q ? balance_q - BALANCE_BITS'(start_cost_q) : balance_q;
   assign balance_gained = balance_spent + BALANCE_BITS'(pace_gain);
+  assign offer_cost = BALANCE_BITS'(3 * (32'(offer_len_q) + 20));
+  assign offer_cost_less_gain = offer_cost - BALANCE_BITS'(pace_gain);
+
+  // Charge the balance instead of the cost where the balance is the larger,
+  // so that the charged balance is capped at PACE_GAIN.
+  always_ff @(posedge clk) begin
+    if (grant_en) begin
+      if (balance_spent > offer_cost) begin
+        start_cost_q <= 16'(balance_spent);
+      end else begin
+        start_cost_q <= 16'(offer_cost);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,6 +270,21 @@ module txb_sched (
       balance_q <= BALANCE_BITS'(pace_gain);
     end else begin
       balance_q <= balance_gained;
+    end
+  end
+
+  // Register the sign of the next balance, charged where a frame starts,
+  // so that a start in the charge cycle sees it without any arithmetic on
+  // the grant path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_closed_q <= 1'b0;
+    end else if (!pace_enable) begin
+      pace_closed_q <= 1'b0;
+    end else if (grant_en) begin
+      pace_closed_q <= balance_spent < offer_cost_less_gain;
+    end else begin
+      pace_closed_q <= balance_gained[BALANCE_BITS-1];
     end
   end
 
