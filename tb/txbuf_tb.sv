@@ -5167,6 +5167,7 @@ module txbuf_tb;
     measure_pacing(160, "pace_default_rate_pct");
     bench::note("pacing: gain 100");
     measure_pacing(100, "pace_gain100_rate_pct");
+    pacing_starts();
     check_counters("pacing");
   endtask
 
@@ -5309,6 +5310,7 @@ module txbuf_tb;
 
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
+  `include "tb/txbuf_tb_pacing_starts.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
