@@ -69,7 +69,7 @@ Pause handshake (asynchronous)
 Port                      Dir   Description
 ========================= ===== ===================================================================
 ``pause_req``             in    Request, four-phase with ``pause_ack``
-``pause_ack``             out   Acknowledge, driven from ``rx_clk``
+``pause_ack``             out   Acknowledge, from a register on ``rx_clk``
 ``pause_class_en[7:0]``   in    Classes that the request pauses or resumes
 ``pause_quanta[127:0]``   in    Quanta of class ``c`` on bits ``16c+15:16c``
 ========================= ===== ===================================================================

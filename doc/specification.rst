@@ -129,7 +129,7 @@ Reset            Minimum        What it does alone
 
 The minimum lengths cover three cycles of synchronization, one cycle of synchronous reset with the gates in front of reset registers open, and margin. A ready output stays low at every edge at which its logic samples reset, and rises no earlier than the third rising edge of its clock after its reset pin rises, so a transfer offered in the first cycle after a reset ends is held, not lost. Statistics counters and ``STALE`` are core registers, so a configuration reset alone keeps them. The epoch is cleared by ``por_n`` and toggled by the end of the core reset that comes with it, so the first epoch after power-up is 1.
 
-With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, a registered valid output clears at the first edge, and ``pause_ack`` falls with ``rx_rst_n``. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
+With ``scan_mode`` high, the output of each synchronizer is its pin, taken past the three flops by a fixed AND-OR cell. ``core_rst_n`` then resets the core logic, ``por_n`` the epoch, ``cfg_rst_n`` the configuration logic and ``rx_rst_n`` the receive logic from the cycle in which the pin falls, and each domain leaves reset as its pin rises. A ready output is low at the first edge with its pin low and may be high at the first edge after the pin rises, and a registered valid output or ``pause_ack`` clears at the first edge. ``scan_mode`` has no other function; the clock gates take ``scan_en``. The testbench run ``+test=scan_resets +seed=13`` holds ``scan_mode`` high and ``scan_en`` low, as in the tester's capture cycles, and checks this for each reset alone and for all together, with traffic before and after.
 
 Speed grades
 ~~~~~~~~~~~~

@@ -41,8 +41,19 @@ module txb_pause (
     end
   end
 
-  // acknowledge, low in reset
-  assign pause_ack = request_seen && rx_rst_n;
+  // Drive the acknowledge straight from a flop of its own, with no reset gate after it,
+  // because the MAC samples it on another clock. It follows request_seen edge for edge.
+  logic ack_q;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      ack_q <= 1'b0;
+    end else begin
+      ack_q <= request;
+    end
+  end
+
+  assign pause_ack = ack_q;
 
   // load and count down the quanta timers
   // The class enables and quanta are held stable while the request is high, so they are

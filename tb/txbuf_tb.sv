@@ -5545,6 +5545,7 @@ module txbuf_tb;
     end
   end
 
+  // pause_ack is registered, so like a registered valid output it is low from the fifth edge
   always @(posedge rx_clk) begin : rx_reset_window
     bit check;
     check = 0;
@@ -5552,7 +5553,7 @@ module txbuf_tb;
       rx_edges_low++;
       rx_edges_high = 0;
       rx_pulse = 1;
-      check = (rx_edges_low >= 4);
+      check = (rx_edges_low >= 5);
     end else if (rx_pulse) begin
       rx_edges_high++;
       check = (rx_edges_high <= 3);

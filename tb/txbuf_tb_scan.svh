@@ -68,12 +68,12 @@
     scan_cfg_pin = cfg_rst_n;
   end
 
-  // pause_ack is the captured request gated by the receive reset
+  // pause_ack is a register that the receive reset clears, so it is low from the second edge
   always @(posedge rx_clk) begin : scan_rx_window
     if (scan_mode === 1'b1) begin
       if (rx_rst_n === 1'b0) begin
-        if (pause_ack !== 1'b0) begin
-          bench::fail("scan mode: pause_ack high at an edge with rx_rst_n low");
+        if (scan_rx_pin === 1'b0 && pause_ack !== 1'b0) begin
+          bench::fail("scan mode: pause_ack high at the second edge with rx_rst_n low");
         end
       end else if (scan_rx_pin === 1'b0) begin
         scan_rx_edges++;
@@ -97,8 +97,13 @@
     rx_running = 0;
     rx_rst_n = 1'b0;
     #0.05;
+    if (pause_ack !== 1'b1) begin
+      bench::fail("scan mode: pause_ack fell before a receive edge sampled rx_rst_n low");
+    end
+    @(posedge rx_clk);
+    #0.05;
     if (pause_ack !== 1'b0) begin
-      bench::fail("scan mode: pause_ack still high after rx_rst_n fell");
+      bench::fail("scan mode: pause_ack still high after the first receive edge with rx_rst_n low");
     end
     hold_rx_reset();
     @(posedge rx_clk);
