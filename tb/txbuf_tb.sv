@@ -4209,6 +4209,9 @@ module txbuf_tb;
 
     parked_status();
     check_counters("pause, parked flags");
+
+    parked_records();
+    check_counters("pause, parked in every frame record");
   endtask
 
   // descriptor reads of a class that a failure dropped and whose beat is still to come
@@ -5311,6 +5314,7 @@ module txbuf_tb;
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
   `include "tb/txbuf_tb_pacing_starts.svh"
+  `include "tb/txbuf_tb_parked_records.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
