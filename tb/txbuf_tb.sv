@@ -4212,6 +4212,9 @@ module txbuf_tb;
 
     parked_status();
     check_counters("pause, parked flags");
+
+    parked_records();
+    check_counters("pause, parked in every frame record");
   endtask
 
   // descriptor reads of a class that a failure dropped and whose beat is still to come
@@ -5171,6 +5174,7 @@ module txbuf_tb;
     measure_pacing(160, "pace_default_rate_pct");
     bench::note("pacing: gain 100");
     measure_pacing(100, "pace_gain100_rate_pct");
+    pacing_starts();
     check_counters("pacing");
   endtask
 
@@ -5315,6 +5319,8 @@ module txbuf_tb;
   `include "tb/txbuf_tb_fetch.svh"
   `include "tb/txbuf_tb_quota_drop.svh"
   `include "tb/txbuf_tb_stale_tag.svh"
+  `include "tb/txbuf_tb_pacing_starts.svh"
+  `include "tb/txbuf_tb_parked_records.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
@@ -5549,6 +5555,7 @@ module txbuf_tb;
     end
   end
 
+  // pause_ack is registered, so like a registered valid output it is low from the fifth edge
   always @(posedge rx_clk) begin : rx_reset_window
     bit check;
     check = 0;
@@ -5556,7 +5563,7 @@ module txbuf_tb;
       rx_edges_low++;
       rx_edges_high = 0;
       rx_pulse = 1;
-      check = (rx_edges_low >= 4);
+      check = (rx_edges_low >= 5);
     end else if (rx_pulse) begin
       rx_edges_high++;
       check = (rx_edges_high <= 3);
