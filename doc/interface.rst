@@ -106,7 +106,7 @@ One class           115%   115%   115%   115%   115%   114%   104%   86%
 
 =================== ====== ====== ====== ====== ====== ======
 Read latency        64     160    240    270    290    320
-All eight classes   122%   121%   118%   106%   98%    90%
+All eight classes   119%   119%   117%   106%   98%    89%
 =================== ====== ====== ====== ====== ====== ======
 
 One class alone therefore holds line rate up to about 66 cycles of read latency, and all eight classes up to about 285. At 80 cycles one class would need about 15 descriptors in flight and a few more written, against the 16 slots, since a slot is held from the issue of its read until the frame fetch takes the descriptor. The 16 frame records of a class are held from the first page to the grant, which takes the read latency plus about 13 cycles, so they are not the first limit.

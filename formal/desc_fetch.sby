@@ -2,7 +2,7 @@
 
 [options]
 mode prove
-depth 3
+depth 4
 
 # The address path holds a 58-bit sum, on which yices can pass a false property, so the
 # solver is z3.

@@ -2,6 +2,7 @@
 module txb_desc_fetch (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             cfg_rst_n,
   input  logic             scan_en,
 
   // settings
@@ -99,6 +100,40 @@ module txb_desc_fetch (
   logic [CLASSES-1:0][RB-1:0]         next_number;
   logic [CLASSES-1:0][RB-1:0]         oldest_number;
 
+  // sample the configuration reset
+  // While it lasts, each class drops every read whose entries have not reached the slots in
+  // ring order, and its fetch index follows CONS. The reset is longer than the write of a held
+  // beat, so a read written behind an older one during the reset is still dropped.
+  logic                     config_reset;
+
+  always_ff @(posedge clk) begin
+    config_reset <= ~cfg_rst_n;
+  end
+
+  // copy PROD
+  // The pick reads the copy, so that it sees the PROD value that its registered verdict was
+  // taken from.
+  logic [CLASSES-1:0][15:0] prod_copy;
+  logic                     prod_enable;
+  logic                     prod_clk;
+
+  assign prod_enable = !rst_n || (ring_prod != prod_copy);
+
+  txb_icg u_prod_icg (
+    .clk         (clk),
+    .enable      (prod_enable),
+    .test_enable (scan_en),
+    .gated_clk   (prod_clk)
+  );
+
+  always_ff @(posedge prod_clk) begin
+    if (!rst_n) begin
+      prod_copy <= '0;
+    end else begin
+      prod_copy <= ring_prod;
+    end
+  end
+
   // size each class's next read
   logic [CLASSES-1:0][4:0]  slots_reserved;
   logic [CLASSES-1:0][15:0] posted;
@@ -119,12 +154,13 @@ module txb_desc_fetch (
   logic [CLASSES-1:0]       class_failed;
   logic [CLASSES-1:0]       class_advance;
   logic [CLASSES-1:0]       class_rewind;
+  logic [CLASSES-1:0]       prod_ahead;
   logic [CLASSES-1:0]       fetch_request;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       slots_reserved[c] = fetch_index[c][4:0] - slot_head[c];
-      posted[c] = ring_prod[c] - fetch_index[c];
+      posted[c] = prod_copy[c] - fetch_index[c];
       floor_limit[c] = (fetch_floor[c] > 5'd16) ? 5'd16 : fetch_floor[c];
       floor_room[c] = floor_limit[c] - slots_reserved[c];
 
@@ -149,7 +185,30 @@ module txb_desc_fetch (
       floor_open[c] = ~paused[c] | (slots_reserved[c] < floor_limit[c]);
       number_free[c] = ~read_busy[c][next_number[c]];
       index_settled[c] = ~class_failed[c] & ~class_advance[c] & ~class_rewind[c];
-      fetch_request[c] = class_enable[c] & number_free[c] & index_settled[c] & (posted[c] != 16'd0) & slots_open[c] & floor_open[c];
+      fetch_request[c] = class_enable[c] & number_free[c] & index_settled[c] & prod_ahead[c] & (posted[c] != 16'd0)
+        & slots_open[c] & floor_open[c];
+    end
+  end
+
+  // judge PROD a cycle ahead
+  // A distance beyond the ring means that PROD lies behind the fetch index. The verdict is
+  // registered to keep the compare off the pick, and it is cleared after an advance because it
+  // was taken from the old index.
+  logic [CLASSES-1:0][15:0] prod_distance;
+  logic [CLASSES-1:0]       prod_within;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      prod_distance[c] = ring_prod[c] - fetch_index[c];
+      prod_within[c] = ({1'b0, prod_distance[c]} <= (17'd1 << ring_size[c])) & ~class_advance[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prod_ahead <= '0;
+    end else begin
+      prod_ahead <= prod_within;
     end
   end
 
@@ -271,7 +330,7 @@ module txb_desc_fetch (
   logic                     beat_held;
 
   assign beat_number = dcpl_read;
-  assign beat_live = ~read_dropped[dcpl_class][beat_number];
+  assign beat_live = ~read_dropped[dcpl_class][beat_number] & ~config_reset;
   assign beat_oldest = (beat_number == oldest_number[dcpl_class]);
 
   // hold ready low in reset
@@ -390,6 +449,7 @@ module txb_desc_fetch (
   logic [CLASSES-1:0]       drop_younger;
   logic [CLASSES-1:0][RB-1:0] next_oldest;
   logic [CLASSES-1:0][15:0] consumer_step;
+  logic [CLASSES-1:0][15:0] consumer_next;
   logic [RB-1:0]            after_fail;
   logic [RB-1:0]            next_after_fail;
 
@@ -430,10 +490,11 @@ module txb_desc_fetch (
       entry_written[c] = beat_held & write_visible & (write_class == 3'(c));
       oldest_written[c] = write_done & write_visible & (write_class == 3'(c));
       read_hidden[c] = write_done & ~write_visible & (write_class == 3'(c));
-      release_read[c] = read_busy[c][oldest_number[c]] & read_written[c][oldest_number[c]] & ~beat_accept;
+      release_read[c] = read_busy[c][oldest_number[c]] & read_written[c][oldest_number[c]] & ~beat_accept & ~config_reset;
       retire_read[c] = oldest_written[c] | release_read[c];
       drop_younger[c] = class_failed[c] & beat_oldest;
       consumer_step[c] = release_read[c] ? 16'(read_count[c][oldest_number[c]]) : 16'd1;
+      consumer_next[c] = (entry_written[c] || release_read[c]) ? consumer[c] + consumer_step[c] : consumer[c];
     end
   end
 
@@ -455,7 +516,7 @@ module txb_desc_fetch (
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       index_enable[c] = !rst_n || entry_written[c] || release_read[c] || (desc_rd_en && desc_rd_class == 3'(c))
-        || class_rewind[c] || class_advance[c] || fetch_grant[c] || retire_read[c] || drop_younger[c];
+        || class_rewind[c] || class_advance[c] || fetch_grant[c] || retire_read[c] || drop_younger[c] || config_reset;
     end
   end
 
@@ -475,13 +536,13 @@ module txb_desc_fetch (
         next_number[c] <= '0;
         oldest_number[c] <= '0;
       end else begin
-        if (entry_written[c] || release_read[c]) begin
-          consumer[c] <= consumer[c] + consumer_step[c];
-        end
+        consumer[c] <= consumer_next[c];
         if (desc_rd_en && desc_rd_class == 3'(c)) begin
           slot_head[c] <= head_next;
         end
-        if (class_rewind[c]) begin
+        if (config_reset) begin
+          fetch_index[c] <= consumer_next[c];
+        end else if (class_rewind[c]) begin
           fetch_index[c] <= rewind_index;
         end else if (class_advance[c]) begin
           fetch_index[c] <= fetch_index[c] + 16'(pick_count);
@@ -491,7 +552,7 @@ module txb_desc_fetch (
         end
         if (retire_read[c]) begin
           oldest_number[c] <= next_oldest[c];
-        end else if (drop_younger[c]) begin
+        end else if (drop_younger[c] || (config_reset && !entry_written[c])) begin
           oldest_number[c] <= next_number[c];
         end
       end
@@ -534,6 +595,11 @@ module txb_desc_fetch (
           end else if (retire_read[c] && oldest_number[c] == RB'(r)) begin
             read_busy[c][r] <= 1'b0;
             read_written[c][r] <= 1'b0;
+          end else if (config_reset && read_written[c][r]) begin
+            read_busy[c][r] <= 1'b0;
+            read_written[c][r] <= 1'b0;
+          end else if (config_reset && !(beat_held && write_class == 3'(c) && write_number == RB'(r))) begin
+            read_dropped[c][r] <= read_busy[c][r];
           end else if (read_hidden[c] && write_number == RB'(r)) begin
             read_written[c][r] <= 1'b1;
           end

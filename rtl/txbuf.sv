@@ -312,6 +312,7 @@ module txbuf (
   txb_desc_fetch u_desc_fetch (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .cfg_rst_n     (cfg_rst_sync_n),
     .scan_en       (scan_en),
     .class_enable  (class_enable),
     .ring_base     (ring_base),

@@ -382,6 +382,15 @@ module txbuf_tb;
   // late-read rounds by the count of late reads, with the other classes idle and busy
   int late_rounds[2][5];
 
+  // A configuration reset drops the descriptor reads of every class, and a read offered after
+  // it while the class is still disabled was picked before it. Descriptor beats are held back
+  // around the reset, so that the bench knows which reads the block dropped.
+  bit flush_late[CLASSES] = '{default: 0};
+  bit descriptor_beats_held = 0;
+  int reset_drops = 0;
+  int reset_discards = 0;
+  longint last_descriptor_beat = -1000;
+
   // PROD values of each class, from the cycle in which their write starts until the cycle after
   // the next write ends
   int prod_values[CLASSES][$];
@@ -967,7 +976,7 @@ module txbuf_tb;
             late = i;
           end
         end
-        if (start_entry == fetch_next[cls] % ring_entries(cls)) begin
+        if (start_entry == fetch_next[cls] % ring_entries(cls) && !(flush_late[cls] && !class_on[cls])) begin
           first = fetch_next[cls];
           late_starts[cls].delete();
         end else if (late >= 0) begin
@@ -1167,6 +1176,32 @@ module txbuf_tb;
       late_starts[cls].push_back(entry);
     endfunction
 
+    // Drop every descriptor read that has not reached the slots in ring order, a written one at
+    // once and one in flight when it completes, and fetch again from CONS. Reads still inside the
+    // block continue the chain that the host has seen.
+    static function automatic void config_flush();
+      int serial;
+      for (int c = 0; c < CLASSES; c++) begin
+        while (live_reads[c].size() > 0) begin
+          serial = live_reads[c].pop_front();
+          if (descriptor_reads[serial].written) begin
+            reset_discards++;
+            descriptor_reads.delete(serial);
+          end else begin
+            reset_drops++;
+            descriptor_reads[serial].dropped = 1;
+          end
+        end
+        add_late_start(c, chain_next[c]);
+        fetch_next[c] = model_cons[c];
+        rewound[c] = 0;
+        class_on[c] = 0;
+        flush_late[c] = 1;
+      end
+      note($sformatf("host: configuration reset, %0d descriptor reads in flight and %0d written behind an older one dropped so far",
+                     reset_drops, reset_discards));
+    endfunction
+
     // Advance CONS over the written reads in ring order. A failed read rewinds its class and
     // drops every younger read, a written one at once and one in flight when its beat arrives.
     static function automatic void descriptor_finished(input int serial, input bit error);
@@ -1282,6 +1317,9 @@ module txbuf_tb;
                        active_read.tag, active_read.frame, active_read.cls, last, error));
       end
       stale = active_read.injected || (epoch_known && active_read.tag[6] !== epoch_expected);
+      if (active_read.descriptor >= 0) begin
+        last_descriptor_beat = cycle;
+      end
       beats_at[cycle % HISTORY]++;
       if (last && !stale && core_running) begin
         ends_at[cycle % HISTORY]++;
@@ -1334,6 +1372,9 @@ module txbuf_tb;
       choice = -1;
       count = 0;
       foreach (pending_reads[i]) begin
+        if (descriptor_beats_held && pending_reads[i].descriptor >= 0) begin
+          continue;
+        end
         if (pending_reads[i].ready_cycle <= cycle) begin
           count++;
           if (choice < 0 || (!host_in_order && random_range(1, count) == 1)) begin
@@ -1958,6 +1999,7 @@ module txbuf_tb;
         fetch_next[c] = 0;
         chain_next[c] = 0;
         late_starts[c].delete();
+        flush_late[c] = 0;
         rewound[c] = 0;
         reread_serial[c] = -1;
         prod_values[c].delete();
@@ -2592,11 +2634,21 @@ module txbuf_tb;
     if (core && bench::stale_reads() > 0) begin
       bench::fail("bench: core reset while completions of the previous epoch are still pending");
     end
+    // let every descriptor beat that the host has sent reach the slots before the reset
+    if (cfg && !core) begin
+      descriptor_beats_held = 1;
+      while ((active_valid && active_read.descriptor >= 0) || cycle - last_descriptor_beat < 64) begin
+        wait_core(1);
+      end
+    end
     off_edge();
     if (core) begin
       core_resetting = 1;
       core_running = 0;
       core_rst_n = 1'b0;
+    end
+    if (cfg && !core) begin
+      bench::config_flush();
     end
     if (cfg) begin
       cfg_running = 0;
@@ -2630,6 +2682,7 @@ module txbuf_tb;
       end
       if (cfg) begin
         hold_cfg_reset();
+        descriptor_beats_held = 0;
         if (first_access) begin
           first_cycle_accesses();
         end
@@ -2718,6 +2771,10 @@ module txbuf_tb;
   endtask
 
   task automatic enable_class(input int cls, input bit strict);
+    if (flush_late[cls]) begin
+      flush_late[cls] = 0;
+      late_starts[cls].delete();
+    end
     class_on[cls] = 1;
     write_class(cls, CLASS_CTRL, {30'd0, strict, 1'b1});
   endtask
