@@ -992,7 +992,11 @@ module txbuf_tb;
           first = fetch_next[cls];
         end
         chain_next[cls] = first + entries;
+        // PROD further ahead than the ring lies behind the read
         available = (prod_limit[cls] - first) & 16'hFFFF;
+        if (available > ring_entries(cls)) begin
+          available = 0;
+        end
         if (entries > available) begin
           fail($sformatf("descriptor read of class %0d covers %0d entries from %0d, PROD allows %0d", cls,
                          entries, first, available));
@@ -4938,6 +4942,8 @@ module txbuf_tb;
     host_ready_percent = 90;
     power_up();
     default_classes();
+    cfg_reset_reads();
+    default_classes();
     axi_write(REG_CONTROL, 32'd0);
     for (int c = 0; c < CLASSES; c++) begin
       enable_class(c, c == 2);
@@ -5366,6 +5372,7 @@ module txbuf_tb;
 
   `include "tb/txbuf_tb_scan.svh"
   `include "tb/txbuf_tb_fetch.svh"
+  `include "tb/txbuf_tb_cfg_reset_reads.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
