@@ -118,7 +118,7 @@ In the 1,000 MHz product, write 150 to ``PACE_GAIN`` (50 bytes per cycle, 400 Gb
 Pause port and resets
 ---------------------
 
-The pause handshake is four-phase and asynchronous. The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall. ``pause_req`` enters a two-flop synchronizer on ``rx_clk``, and the class enables and quanta are captured at least two ``rx_clk`` cycles after it, once the synchronized request rises. The block bounds each pause input from its pin to its first register by one ``rx_clk`` period (1,280 ps), which uses the whole skew that this capture allows, so ``pause_class_en`` and ``pause_quanta`` must reach the pins no later than ``pause_req`` does. ``pause_ack`` leaves a register on ``rx_clk`` within 1,280 ps of its clock edge and must enter a synchronizer in the MAC.
+The pause handshake is four-phase and asynchronous. The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall. ``pause_req`` enters a two-flop synchronizer on ``rx_clk``, and the class enables and quanta are captured at least two ``rx_clk`` cycles after it, once the synchronized request rises. The block bounds each pause input from its pin to its first register by one ``rx_clk`` period (1,280 ps), which uses the whole skew that this capture allows, so ``pause_class_en`` and ``pause_quanta`` must reach the pins no later than ``pause_req`` does. ``pause_ack`` rises at the third ``rx_clk`` edge that samples ``pause_req`` high, and falls at the third that samples it low. ``pause_ack`` leaves a register on ``rx_clk`` within 1,280 ps of its clock edge and must enter a synchronizer in the MAC.
 
 The resets are asynchronous and active low, and each is synchronized inside the block by three flops on its own clock, for assertion and release alike. Hold each for at least its minimum length while its clock runs:
 

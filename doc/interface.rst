@@ -74,7 +74,7 @@ Port                      Dir   Description
 ``pause_quanta[127:0]``   in    Quanta of class ``c`` on bits ``16c+15:16c``
 ========================= ===== ===================================================================
 
-The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall before the next request.
+The MAC raises ``pause_req`` with ``pause_class_en`` and ``pause_quanta`` stable, keeps them stable until ``pause_ack`` rises, then lowers ``pause_req`` and waits for ``pause_ack`` to fall before the next request. ``pause_ack`` rises at the third ``rx_clk`` edge that samples ``pause_req`` high, and falls at the third that samples it low.
 
 Scan
 ~~~~
@@ -147,7 +147,7 @@ Offset  Name              Type  Reset   Description
 0x04    ``RING_BASE_HI``  RW    0       Bits 63:32 of the ring address; bits 63:48 also extend every buffer address of the class
 0x08    ``RING_SIZE``     RW    3       Bits 3:0: log2 of the number of ring entries, 3 to 12; 0 to 2 act as 3 and 13 to 15 as 12
 0x0C    ``PROD``          RW    0       Bits 15:0: producer index, written by software
-0x10    ``CONS``          RO    0       Bits 15:0: descriptors read by the block
+0x10    ``CONS``          RO    0       Bits 15:0: descriptors read by the block, that is the entries written into the slots, in ring order
 0x14    ``DONE``          RO    0       Bits 15:0: descriptors finished (sent, aborted or discarded), in ring order
 0x18    ``CLASS_CTRL``    RW    0       Bit 0 ``ENABLE``: descriptors are fetched; bit 1 ``STRICT``: strict priority
 0x1C    ``QUANTUM``       RW    2048    Bits 15:0: deficit round robin quantum in bytes

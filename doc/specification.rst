@@ -23,7 +23,7 @@ Descriptor fetch
 
 A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. ``PROD`` is ahead when ``(PROD - fetch index) mod 2^16`` lies between 1 and ``2^RING_SIZE``, the most that software may post. A greater distance means that ``PROD`` lies behind the fetch index, and nothing is fetched until ``PROD`` passes it. The prefetch copies ``PROD`` into a core register and judges that copy against the fetch index a cycle ahead, so a ``PROD`` write reaches the pick one cycle after it lands, and a class is not picked in the two cycles after its last pick. It also fetches a shorter stretch, cut at its free slots, when at least two slots are free (``DESC_MIN_READ``) and tags are spare in the cycle in which the read is picked. Tags are spare in cycle t when at most 48 tags (64 less ``DESC_SPARE_TAGS``) were in use in cycle t-1. A tag is in use from the first cycle in which its request is offered on ``host_rd_valid`` up to and including the cycle of its ``done_en``, which comes two cycles after its last beat is taken at the port at the earliest. A picked read is registered, moves on to the descriptor request register when that is empty or taken, and is loaded into the host request register when ``host_rd_valid`` is low and a tag is free, ahead of any frame read. It is therefore picked at least two cycles before its request is first offered, and earlier when it waits for the port. One class alone refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The cut needs no spare tags when the free slots would have held the whole stretch, and otherwise the read needs two free slots and spare tags as above. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
 
-The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. The number of a dropped read is not used again until its beat has arrived.
+The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A descriptor beat's entries are written one per cycle from cycle c + 3, c being the cycle in which the beat is accepted with nothing ahead of it in the aligner, after the entries of any earlier descriptor beat. An entry of the oldest read counts in ``CONS`` from the cycle after it is written, and a later read's entries count together once every earlier read is written. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. Reads of the class that it picked before the prefetch takes the failed beat, which follows the writing of every earlier descriptor beat, can still reach the host after it. The number of a dropped read is not used again until its beat has arrived.
 
 Each busy read number of a class is therefore in exactly one place: granted and waiting for the request arbiter, open at the host, its beat being written, or written and waiting for an earlier read. A read is marked written only while its number is busy, and a grant takes only a free number, so the host never holds two reads of one class under one number. ``make formal`` proves these facts by induction on ``txb_desc_fetch``, with its clock gates read as load enables and ``scan_en`` low, for any ring settings, any configuration reset and any host that answers each read once. The message model needs both ordering rules above. With the number of a dropped read freed at the failure, the late beat arrives for a number that is no longer in use, and with entries shown as soon as they are written, the entries of a younger read reach the frame fetch ahead of older ones.
 
@@ -39,7 +39,7 @@ The frame fetch judges a frame against ``QUOTA`` once, when it takes the descrip
 Pause, park and resume
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
+The pause unit loads the timer of each class named in ``pause_class_en`` with its quanta when it accepts a request, and counts it down once per ``rx_clk`` cycle, so one quantum lasts one receive cycle. The timers are loaded at the ``rx_clk`` edge at which ``pause_ack`` rises. Quanta 0 resumes the class at once. The paused level of each class crosses to the core clock through a two-flop synchronizer, so the core sees a pause two to three core cycles after the timer is loaded.
 
 A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than the quota of the frame. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
