@@ -375,7 +375,7 @@ Measured starting utilization                   51.8% of 24,480 um2
 
 The row stands on the M4 pin tracks nearest the middle of the bands. The spine must hold rows: the least row that gets taps is 14 um, and the macros either side keep 2 um halos, so the spine is at least 18 um; 18.914 um (350 sites) leaves rows of 14.9 um. The paths that cross the row mostly do not need it: in run r35's layout 568 nets join the two bands directly, and all but 20 of them route over the macros on M5 and M7 rather than through the spine on M2 to M4. The spine's rows are 65% full, mostly with queue registers of banks 1 and 2, and the clock trunk from the south pins rises through them.
 
-A register file is 33.6 um (or 28 um) deep in a band of about 37 um, so it cuts the band's M2 and M4 tracks, and the band's traffic along the row must cross it on M6. The descriptor and tag memories stand in the south band either side of the spine's foot, 8 um from it, against the core's south edge, with their pins toward the spine, and the page-list memory at the west end of the north band, 16.2 um from the core's edge, leaving a strip for the AXI4-Lite port buffers. Lifted 2.16 um off the core's edge, so that routes could pass under them, the south files drew the router's repair routes into the corridor and it could not finish (run r35). Beside the spine in the north band the page-list memory crowded M6 to 137% and the router could not finish over it (run r34).
+A register file is 33.6 um (or 28 um) deep in a band of about 37 um, so it cuts the band's M2 and M4 tracks, and the band's traffic along the row must cross it on M6. The tag memory stands in the south band east of the spine's foot, 8 um from it, and the descriptor memory 54 um west of it, among the ``host_rd_*`` pins, both against the core's south edge with their pins toward the spine, and the page-list memory at the west end of the north band, 16.2 um from the core's edge, leaving a strip for the AXI4-Lite port buffers. Beside the spine the descriptor memory stood in the way of the completion data's routes from the south pins to the aligner: the repair on the global routes was taken back, the routed repair's second round left 96 markers over it, and the router could not finish (run r38). Moved west, the global routes' crowded edges fell from 2,124 to 715. Lifted 2.16 um off the core's edge, so that routes could pass under them, the south files drew the router's repair routes into the corridor and it could not finish (run r35). Beside the spine in the north band the page-list memory crowded M6 to 137% and the router could not finish over it (run r34).
 
 Pins by edge: the lanes on the north edge, lane 0 at the west end, each lane's 72 pins in order round its clock pin, packed within 8.5 um at the middle of its share of about 36 um, as on txbuf's east edge (spread over the whole share, a lane's bits reached the edges of the skew window); ``pause_*``, ``rx_clk`` and ``rx_rst_n`` at the east end of the north edge; ``core_clk`` and ``cfg_clk`` at the middle of the south edge below the spine, ``host_rd_*``, the resets and the low half of ``host_cpl_data`` west of them and the rest of ``host_cpl_*`` east of them, clear of the register files; ``axi_*`` at the north end of the west edge and ``scan_*`` at the north end of the east edge. Port buffers, spare cells, the power grid, the NoC tracks on M7 and the routing layers are as for txbuf. The clock trees use SLVT buffers and RVT gates, because the farthest registers lie about 330 um from the clock pins against about 230 um in txbuf, and the first tree built of LVT buffers reached 405.6 ps at SS (run r34). The global route stage and the routed repair keep 30% of the slew and load limits in hand, and the routed repair runs in rounds: each round after the first repairs slew and load on the extracted routes of the one before, up to six rounds, because new buffers in the south band near the spine were routed round the register files and over the slew limit (five rounds in run r36).
 

@@ -135,6 +135,10 @@ set lane_output_inverter INVx6_ASAP7_75t_SL
 set lane_inverter_inset 3.0
 set lane_register_inset 8.0
 set lane_trim_vts {R L SL}
+# Setup ends trimmed by threshold swaps after the lane trim, under this slack at SS (ps),
+# in at most this many passes; empty leaves them
+set setup_trim_margin {}
+set setup_trim_passes 3
 set lane_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set lane_delay_buffer BUFx2_ASAP7_75t_R
 set lane_scan_buffer BUFx2_ASAP7_75t_R

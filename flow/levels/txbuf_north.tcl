@@ -17,7 +17,7 @@ set row_orient {lo R180 hi MX}
 # stalled there; it stands at the west end of its band, beside a strip for the AXI4-Lite
 # port buffers.
 set regfile_places {
-  u_desc_fetch {south spine_west MY 8.0}
+  u_desc_fetch {south spine_west MY 54.0}
   u_frame_fetch {south spine_east R0 8.0}
   u_page_mgr {north west_edge MY 16.2}
 }
@@ -48,3 +48,8 @@ set lane_leaf_buffer BUFx16f_ASAP7_75t_SL
 set slew_margin 30
 set cap_margin 30
 set eco_rounds 6
+
+# Setup trim: the routed repair left one pacing end of the scheduler 1.6 ps short at
+# 1,000 MHz and SS in sign-off's timing (run r38); threshold swaps on the extraction of
+# the checks take the ends under 5 ps past it without new routes.
+set setup_trim_margin 5.0
