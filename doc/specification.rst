@@ -361,16 +361,16 @@ The row sets the width, and the cell area of the scan netlist at 52% starting ut
 =============================================== ==============
 Quantity                                        Value
 =============================================== ==============
-Cell area of the scan netlist                   12,692.3 um2
-Free area needed at 52%                         24,408 um2
+Cell area of the scan netlist                   12,968.9 um2
+Free area needed at 52%                         24,940 um2
 Row: 4 x (2 x 33.25 + 10) + 2 x 7 + spine       339.012 um, the core's width
 Spine rows between the macros' halos            1,253 um2
 Register files with halos                       1,325 um2
-Bands, free area plus files less spine rows     72.212 um
-Core height, bands plus row and halos           160.38 um
-Die                                             343.332 x 164.7 um (56,547 um2)
-South band, north band                          37.80 um, 38.58 um
-Measured starting utilization                   51.8% of 24,480 um2
+Bands, free area plus files less spine rows     73.780 um
+Core height, bands plus row and halos           162.00 um
+Die                                             343.332 x 166.32 um (57,103 um2)
+South band, north band                          37.96 um, 36.04 um
+Measured starting utilization                   51.8% of 25,035 um2
 =============================================== ==============
 
 The row stands on the M4 pin tracks nearest the middle of the bands. The spine must hold rows: the least row that gets taps is 14 um, and the macros either side keep 2 um halos, so the spine is at least 18 um; 18.914 um (350 sites) leaves rows of 14.9 um. The paths that cross the row mostly do not need it: in run r35's layout 568 nets join the two bands directly, and all but 20 of them route over the macros on M5 and M7 rather than through the spine on M2 to M4. The spine's rows are 65% full, mostly with queue registers of banks 1 and 2, and the clock trunk from the south pins rises through them.
@@ -387,7 +387,7 @@ The picture shows the placed layout of txbuf_north in run r36.
 Clock trees
 -----------
 
-The core and configuration trees are built together and balanced to each other within 8 ps, because their registers exchange data as synchronous paths. The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. Each clock gate drives its registers itself, as a leaf buffer would. Before the trees are built, every gate is copied for each cluster of up to 16 of its registers that lie within 15 um of each other, each copy goes to the centre of its cluster, and all gates are sized to ``ICGx4``, so the 871 gates of synthesis become 1,353. The trees are then built from the clock ports alone, and the tree builder balances them against the gates' own delay. A gate with a tree of its own behind it had put up to 150 ps between the gate and its last register, and trees built on gated nets apart from the ports were not balanced at all (run r23). The tree of run r24 holds 498 buffers and 1,353 gates, and the clock tree check reads 43.0 ps of skew and 307.8 ps of insertion delay at SS (release 1.2: 1,134 buffers and 12 gates, 30.9 and 307.1 ps). Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
+The core and configuration trees are built together, because their registers exchange data as synchronous paths, and the flow balances their mean arrivals to within 10 ps. On txbuf's layout of release 1.6 the sign-off command reads the mean arrivals of the two trees 6.2 ps apart at SS and 3.7 ps apart at FF (run r39). The 14 macro clock pins are taken off before the tree is built and each gets its own leaf buffer beside the nearest register leaf, so the macros are clocked with the flops and not on a tree of their own. Each clock gate drives its registers itself, as a leaf buffer would. Before the trees are built, every gate is copied for each cluster of up to 16 of its registers that lie within 15 um of each other, each copy goes to the centre of its cluster, and all gates are sized to ``ICGx4``, so the 871 gates of synthesis become 1,353. The trees are then built from the clock ports alone, and the tree builder balances them against the gates' own delay. A gate with a tree of its own behind it had put up to 150 ps between the gate and its last register, and trees built on gated nets apart from the ports were not balanced at all (run r23). The tree of run r24 holds 498 buffers and 1,353 gates, and the clock tree check reads 43.0 ps of skew and 307.8 ps of insertion delay at SS (release 1.2: 1,134 buffers and 12 gates, 30.9 and 307.1 ps). Each lane's 72 output registers and its forwarding inverter hang on one leaf buffer, and delay cells ahead of the inverter put the data about 12 ps ahead of the lane clock at the pins.
 
 The project's clock tree check measures skew and insertion delay over every register and macro clock pin of ``core_clk`` and ``cfg_clk``, at SS, TT and FF and in each timing mode (``func``, ``func_1000`` and ``shift``), from extracted parasitics. A sink's arrival is the mean of its early and late arrival, so the 5% derate is left out, and insertion counts from the clock port with its driving cell. The lane table takes lane-to-lane clock skew as the latest late arrival less the earliest early one, with the derate and no credit, and the lane clock's high and low times less the duty-cycle error of ``core_clk``. The constraints set no slew limit of their own on clock paths, so the project has no clock slew check; the sign-off command's electrical check holds every pin, clock pins included, to the libraries' slew limits.
 
