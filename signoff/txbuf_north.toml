@@ -191,15 +191,14 @@ patch = "tests/cases/bench/status_parked_swapped.patch"
 fails = "bench:run/test=pause,seed=4"
 
 # The power window is the workload's measured stretch. It starts at the core edge at which the
-# bench takes the first frame of its rate window (200 frames in its egress log, edge 3,253) and
-# ends 12,000 core cycles of 1.067 ns later, when the bench stops its feeders (edge 15,253).
+# bench takes the first frame of its rate window (200 frames in its egress log, edge 3,303) and
+# ends 12,000 core cycles of 1.067 ns later, when the bench stops its feeders (edge 15,303).
 # checks/power_window.sh derives both edges from a run of the bench on the RTL, built and seeded
-# as the activity run is, which reaches the same cycle counts (250 frames at cycle 3,807, the end
-# at 21,844), so the times are those of the netlist run.
+# as the activity run is, so the times are those of the netlist run.
 [power]
 mode = "func"
-from_ns = 3471.485
-to_ns = 16275.485
+from_ns = 3524.835
+to_ns = 16328.835
 
 # Power of the design's own cells in the window, at least 20% below release 1.2's base
 # there (45.724 mW without the macros, run r21)
