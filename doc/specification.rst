@@ -439,7 +439,7 @@ The layout of run r28 holds 50 groups, one on each of its 50 grid points, with 9
 Power
 -----
 
-Power is judged over the sustained part of the testbench's ``workload`` run, the 12,000 core cycles over which the run measures line rate, from 3471.485 to 16275.485 ns of the netlist simulation. ``checks/power_window.sh`` derives these times from a run of the unchanged bench on the RTL, built and seeded as the sign-off command's activity run, and ``signoff/txbuf.toml`` gives them to the power check. The rest of the run is configuration, the ramp to 200 frames, the drain and the counter reads, in which a gated design stops most of its registers and an ungated one does not, so a figure over the whole run would flatter the gates. Both figures are given. The function is the same cycle for cycle in releases 1.2 and 1.3, so the same times serve both.
+Power is judged over the sustained part of the testbench's ``workload`` run, the 12,000 core cycles over which the run measures line rate, from 3524.835 to 16328.835 ns of the netlist simulation (release 1.6). ``checks/power_window.sh`` derives these times from a run of the unchanged bench on the RTL, built and seeded as the sign-off command's activity run, and ``signoff/txbuf.toml`` gives them to the power check. The rest of the run is configuration, the ramp to 200 frames, the drain and the counter reads, in which a gated design stops most of its registers and an ungated one does not, so a figure over the whole run would flatter the gates. Both figures are given. The function is the same cycle for cycle in releases 1.2 and 1.3, so the same times serve both.
 
 The design's own cells are the power figure less the macros'. Each 256x256 macro is counted at 6 mW and each register file at 2 mW on top of its Liberty power, as the specification's limits give, and the macros' Liberty models draw clock-pin power whether or not the macro is selected, so no saving is taken from gating a macro's clock. The goal is at least 20% below release 1.2's base in the window, at most 36.579 mW.
 

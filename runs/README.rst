@@ -42,6 +42,8 @@ r33    d81b096  final, slack   +10.9      0          +7.1 (SS)    not run    0  
 r34    7c774ba  global route   -27.1      -0.17      not timed    0          not run  not noted          txbuf_north: page-list file to the band's end, SLVT tree
 r35    c634af8  sign-off       +2.5       0          +5.0 (SS)    0          0        14,722 um2 cells   txbuf_north N9: power 39.028 mW over the goal; rounds
 r36    96bbc1d  release        +1.6       0          +5.2 (FF)    0          0        14,887 um2 cells   fresh clone: txbuf PASS, txbuf_north OPEN (power)
+r37    a89037f  slack          +6.6       0          +7.1 (SS)    not run    not run  14,529 um2 cells   macro setup and hold derated at SS: targets hold
+r38    d6ff3ca  final, slack   -1.6       -0.002     +6.2 (SS)    0          0        not noted          txbuf_north: descriptor file 54 um off the spine
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form. The figures of r33 are the sign-off command's slack check on its trial layout, which recovers power unit by unit.
