@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-txbuf is one flat hard block with 11 SRAM macros, one for each 400GbE port of the chip. The port in the slot against the chip's east edge takes txbuf as laid out in release 1.4; the port in the slot against the chip's north edge takes txbuf_north, the same design laid out again with its lanes on the north edge (section North-edge slot). This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
+txbuf is one flat hard block with 11 SRAM macros, one for each 400GbE port of the chip. The port in the slot against the chip's east edge takes txbuf as laid out in release 1.6; the port in the slot against the chip's north edge takes txbuf_north, the same design laid out again with its lanes on the north edge (section North-edge slot). This page is for the owner of the chip level. It says how to place and connect the block, what its clocks, resets and pause port expect from the chip, how the tester reaches it, and which views come with it.
 
 Figures that depend on the layout come from sign-off run |final_run| (the layout of commit |layout_commit|), and each names the report figure or check that it comes from.
 
 Hand-off views
 --------------
 
-Release 1.4 adds a 1,000 MHz speed grade to release 1.3's block (section Speed grades). Its function, outline, pins and LEF are release 1.3's, so the chip's floorplan does not change, and every mask, the timing models, the constraints and the spare map are new. The function is release 1.2's, with its ``STATUS`` parked flags (interface description, section Global registers).
+Release 1.6 mends six faults of the RTL (README, section Release 1.6) and lays both levels out again. txbuf keeps release 1.3's outline, pins and LEF, so the chip's floorplan does not change, and every mask, the timing models, the constraints and the spare map are new. txbuf_north is 1.62 um taller than in release 1.5, and its south pins moved (section North-edge slot). Both grades of release 1.4 stay (section Speed grades).
 
 ``make handoff`` builds every view from the routed layout, and ``make publish_views`` copies the views that you read into views/ of the repository. Each committed view starts with a line that names the rule that wrote it, and views rebuilt from the same layout are equal byte for byte. The sign-off command proves the committed views equal to the rebuilt ones (its ``rebuilt`` check).
 
@@ -193,7 +193,7 @@ build/txbuf_north/views/txbuf_north.v       no          Netlist, module ``txbuf_
 doc/txbuf_north/lane_table.rst              yes         Lane timing of txbuf_north in both functional modes
 =========================================== =========== =========================================================
 
-The die is 343.332 um wide and 164.7 um high. Place it in R0, with the lanes on the north edge; MY keeps the lanes north and mirrors lane 0 to the east end, which the block's checks do not cover. The NoC rule is txbuf's: every third M7 track from the die origin (x = 0.016 + 0.192k um) is left free across the block, so an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um for the chip's NoC tracks at ``x = t + 0.192 k`` um. The supply pins are the M9 straps as in txbuf, at the same pitch, and the block's static drop is |north_ir_drop| (run |north_run|).
+The die is 343.332 um wide and 166.32 um high. Place it in R0, with the lanes on the north edge; MY keeps the lanes north and mirrors lane 0 to the east end, which the block's checks do not cover. The NoC rule is txbuf's: every third M7 track from the die origin (x = 0.016 + 0.192k um) is left free across the block, so an R0 instance needs its lower left corner at ``x = t - 0.016`` um plus a multiple of 0.192 um for the chip's NoC tracks at ``x = t + 0.192 k`` um. The supply pins are the M9 straps as in txbuf, at the same pitch, and the block's static drop is |north_ir_drop| (run |north_run|).
 
 =================================== ==================================================================
 Edge                                Ports
@@ -206,7 +206,7 @@ East                                ``scan_*`` at the north end
 
 The table of every pin is in |north_pins|. The clocks, resets, pause handshake, port budgets, lane figures and the scan interface are txbuf's in both grades, and so is the software: in the faster product write ``PACE_GAIN`` to 150 for both ports, txbuf and txbuf_north alike, after power-up and after every configuration reset.
 
-What differs from txbuf is the layout behind the pins. The farthest registers lie about 330 um from the clock pins, so the clock trees use faster cells and reach |north_insertion| of insertion delay against txbuf's 284.5 ps, with |north_skew| of skew (clock tree check, run |north_run|). The timing models of txbuf_north therefore give longer clock-to-output and shorter setup arcs than txbuf's at the same pins, so time each instance with its own models. Its lane table:
+What differs from txbuf is the layout behind the pins. The farthest registers lie about 330 um from the clock pins, so the clock trees use faster cells and reach |north_insertion| of insertion delay against txbuf's |own_insertion|, with |north_skew| of skew (clock tree check, run |north_run|). The timing models of txbuf_north therefore give longer clock-to-output and shorter setup arcs than txbuf's at the same pins, so time each instance with its own models. Its lane table:
 
 .. include:: txbuf_north/lane_table.rst
 
@@ -218,16 +218,16 @@ Open items
 - Leakage at SS and FF comes from the libraries without activity. Power on the workload is measured at the sign-off command's power corner only.
 - Capture with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a timed mode.
 
-.. |port_buffer_reach| replace:: 4.39 um
-.. |final_run| replace:: r31
-.. |layout_commit| replace:: b997203
-.. |block_ir_drop| replace:: 1.78%
-.. |chip_ir_share| replace:: 1.22%
-.. |insertion_delay| replace:: 269.9 ps
-.. |own_insertion| replace:: 284.5 ps
-.. |model_agreement| replace:: 0.9 ps
-.. |hold_margin| replace:: +7.1 ps at a lane output at SS, and +9.8 ps at FF, in both grades
-.. |workload_power| replace:: 129.1 mW in the sustained window of the run at 937.5 MHz (about 137.6 mW at 1,000 MHz, an estimate from the same activity)
+.. |port_buffer_reach| replace:: 4.40 um
+.. |final_run| replace:: r39
+.. |layout_commit| replace:: 7ddd393
+.. |block_ir_drop| replace:: 1.79%
+.. |chip_ir_share| replace:: 1.21%
+.. |insertion_delay| replace:: 286.5 ps
+.. |own_insertion| replace:: 300.9 ps
+.. |model_agreement| replace:: 0.6 ps
+.. |hold_margin| replace:: +7.0 ps at a lane output at SS, and +10.2 ps at FF, in both grades
+.. |workload_power| replace:: 129.1 mW in the sustained window of the run at 937.5 MHz (about 137.7 mW at 1,000 MHz, an estimate from the same activity)
 .. |workload_leakage| replace:: 1.52 mW
 .. |north_run| replace:: r36
 .. |north_ir_drop| replace:: 1.78%

@@ -333,7 +333,7 @@ Die                                             187.326 x 299.16 um (56,040 um2)
 .. image:: images/txbuf_placed.png
    :alt: Placed txbuf, macro rows north and south, logic band and east strip
 
-The picture shows the placed layout of run r24, before the clock tree.
+The picture shows the placed layout of release 1.6 (run r38, layout T2), before the clock tree.
 
 The macro rows are 160 um wide, so the remaining 23.0 um form one logic strip at the east edge, beside the lanes. Split between both edges the strips would be narrower than 14 um and blocked. Rows cut by the halos leave a measured starting utilization of 52.4%. The east register file steps west from 15 um off the core edge until the nearest M5 track stands 0.018 um west of its pin column, because a track through the pins, or one 0.012 um from them, left router markers at the pins.
 
@@ -382,7 +382,7 @@ Pins by edge: the lanes on the north edge, lane 0 at the west end, each lane's 7
 .. image:: images/txbuf_north_placed.png
    :alt: Placed txbuf_north, one macro row between the south and north bands, spine between banks 1 and 2
 
-The picture shows the placed layout of txbuf_north in run r36.
+The picture shows the placed layout of txbuf_north in release 1.6 (run r38, layout N12).
 
 Clock trees
 -----------
@@ -540,6 +540,6 @@ The first synthesis at depth 2 gave 79,430 cells (20,184 registers), and depth 3
 
 Release 1.3 replaces most hold multiplexers with clock gates (section Clock gates), with the same registers and function. In run r24 the synthesized netlist holds 68,771 cells without buffers and ties (the sign-off command's ``logic_cells``, the count that its size check holds to the plan) and 68,952 cells in all (``synth_cells``), with 21,162 registers and 871 clock gates; the routed layout holds 88,631 cells (``placed_cells``), 828 spare cells among them, with 14,439.8 um2 of cells (``cell_area_um2``, fill, taps and decaps aside).
 
-Release 1.4 synthesizes for 1,000 MHz (section Speed grades). In run r31 the netlist holds 69,093 cells without buffers and ties (``logic_cells``) and 69,252 in all (``synth_cells``), 322 more than release 1.3, with the same 21,162 registers, and the routed layout holds 88,628 cells (``placed_cells``), 900 spare cells among them, with 14,529.4 um2 of cells (``cell_area_um2``).
+Synthesis works to the 1,000 MHz constraints (section Speed grades). In run r39 release 1.6's netlist holds 71,252 cells without buffers and ties (``logic_cells``) and 71,451 in all (``synth_cells``), with 21,389 registers, and txbuf's routed layout holds 90,952 cells (``placed_cells``), 900 spare cells among them, with 14,714.0 um2 of cells (``cell_area_um2``). The repairs of release 1.6 add 2,159 cells to release 1.4's 69,093 and 227 registers: the descriptor fetch's core copy of ``PROD`` with its compare and gate, its ``PROD`` verdicts and configuration-reset drop, the frame fetch's ``QUOTA`` per frame, and the aligner's tag bits kept with each beat.
 
 The planned size was therefore corrected to about 86,000 cells at synthesis and about 108,000 placed, and is about 69,000 and 89,000 from release 1.3 on. The design is neither padded nor cut to meet the first estimate, which stays missed and is kept open in the pending list as its record. The outline follows from the real cell area (section Floorplan), and the die may not grow past 59,500 um2.
