@@ -18,7 +18,7 @@ In T1 the tightest register ends at 1,000 MHz and SS were the tag file's read en
 txbuf_north
 -----------
 
-The first north layout of the repaired RTL (N10) placed with only four register ends below zero at SS (``make placed_classes``: the new pacing flag ``pace_closed_q`` at -28.8 ps, a ``PROD`` verdict at -4.9 ps), against 14 for release 1.5's. On the global routes the setup repair of the stage reached -15.3 ps and was then taken back as a whole ("it cost hold slack": within it, hold repair could not mend the tag file's write data pin, -27.8 ps), so the stage ended at -240.1 ps, with the bank write data into the macros' ``wd_in`` pins worst. The first round of the routed repair touched 1,695 nets and routed clean; the second, on 36 slew misses (up to 549 ps at the write queue data pins of banks 0 and 1), touched 256 nets, and the router left 96 markers after 35 passes and 97 after the next call, mostly M6 shorts over the descriptor file. The run was stopped.
+The first north layout of the repaired RTL (N10) placed with only four register ends below zero at SS (``make placed_classes``: the new pacing flag ``pace_closed_q`` at -28.8 ps, a ``PROD`` verdict at -4.9 ps), against 14 for release 1.5's. On the global routes the setup repair of the stage reached -15.3 ps and was then taken back as a whole, because within it hold repair could not mend the tag file's write data pin (-27.8 ps), so the stage ended at -240.1 ps, with the bank write data into the macros' ``wd_in`` pins worst. The first round of the routed repair touched 1,695 nets and routed clean; the second, on 36 slew misses (up to 549 ps at the write queue data pins of banks 0 and 1), touched 256 nets, and the router left 96 markers after 35 passes and 97 after the next call, mostly M6 shorts over the descriptor file. The run was stopped.
 
 Two changes were tried on the global route stage alone and judged there. Routability-driven global placement left the placement as it was (the placer kept its target density of 0.60). Leaving the lane outputs' hold checks out of the repair on the global routes, whose misses wait for the lane trim, did not keep the setup repair either (taken back again, worst -145.7 ps). Neither is kept. Without the macros' setup derate in the layout stages the stage ended at -144.1 ps with the same repair taken back, so the derate did not cause it.
 
