@@ -229,8 +229,8 @@ Open items
 .. |hold_margin| replace:: +7.0 ps at a lane output at SS, and +10.2 ps at FF, in both grades
 .. |workload_power| replace:: 129.1 mW in the sustained window of the run at 937.5 MHz (about 137.7 mW at 1,000 MHz, an estimate from the same activity)
 .. |workload_leakage| replace:: 1.52 mW
-.. |north_run| replace:: r36
-.. |north_ir_drop| replace:: 1.78%
-.. |north_insertion| replace:: 330.8 ps
-.. |north_skew| replace:: 55.8 ps
+.. |north_run| replace:: r39
+.. |north_ir_drop| replace:: 1.75%
+.. |north_insertion| replace:: 303.2 ps
+.. |north_skew| replace:: 48.8 ps
 .. |north_pins| replace:: doc/integration_pins_txbuf_north.rst
