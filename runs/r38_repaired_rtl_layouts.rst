@@ -35,3 +35,17 @@ Routed repair                            router stopped     2 rounds, clean
 ======================================== ================== ==================
 
 The sign-off command's slack check on N12 failed one end by 1.6 ps (``u_sched.offer_len_q[1]`` to ``u_sched.pace_closed_q`` at 1,000 MHz and SS) and passed the electrical check (19 of 19). A threshold trim after the lane trim now moves the data cells of each setup end under 5 ps on the checks' extraction one threshold faster (RVT to LVT to SLVT, which keeps the routes): on N12 it swapped 21 cells on three ends in one pass. txbuf leaves the trim off, and its routed DEF built with the final flow scripts is byte for byte T2's (MD5 bfedcd2c).
+
+Tests of the repairs on the RTL of a89037f
+------------------------------------------
+
+Each new test of the testbench was run on the RTL of commit a89037f, where it failed, and on the repaired RTL, where it passes (all twelve runs pass, 11.9 to 14.4 s in all). The lines that the unrepaired RTL gave::
+
+    stale_tag, errors run: BENCH FAIL: cycle 115709 (123461.503 ns): grant to first egress word: frame at 00000140002c0400 of 1024 bytes started 0 cycles after its last completion beat, earlier than the block can make it ready
+    cfg_reset_reads, resets run (configuration-reset recovery): BENCH FAIL: test resets, cycle 704 (751.702 ns): descriptor read of class 3 at 00000040030000c0, expected entry 16 at 0000004003000080
+    cfg_reset_reads, resets run (PROD behind the fetch index): BENCH FAIL: test resets, cycle 720 (768.774 ns): descriptor read of class 5 at 0000004005000080, expected entry 8 at 0000004005000040
+    quota_drop (a), directed run: BENCH FAIL: test directed, cycle 58604 (62531.002 ns): quota drop: class 4 sent 0 of 6 frames in 20000 cycles after QUOTA fell to 4, reads 11111 of its 9000-byte frame offered
+    quota_drop (b), resets run: BENCH FAIL: test resets, cycle 36828 (39296.010 ns): quota drop: class 2 sent 0 of 1 frames in 20000 cycles after the configuration reset, reads 1111111111111111 of its 9600-byte frame offered
+    pacing_starts, pacing run: BENCH FAIL: test pacing, cycle 20036 (21378.946 ns): pacing_starts: frame 5 of class 3 (64 bytes) started in cycle 18247, 1 after the one before, with the balance at -180 (PACE_GAIN 40)
+
+The pause_ack repair has no zero-delay test; in the synthesized netlist ``pause_ack`` is the output of the flop ``u_pause.ack_q`` through one inverter. The scan-mode reset check of ``scan_resets`` gained a check that ``pause_ack`` falls only after a receive edge samples the reset, which fails on a89037f (``scan mode: pause_ack fell before a receive edge sampled rx_rst_n low``).
