@@ -66,4 +66,4 @@ Die                             56,040 um2           57,103 um2
 
 txbuf_north's hold at FF, +5.2 ps into bank 2's write data in release 1.5, is now +11.4 ps between registers and +16.2 ps into a macro. Its own power rose from 38.887 to 39.600 mW with the larger netlist and the moved descriptor file, and stays open on the pending list.
 
-txbuf_north's own checks (``make checks LEVEL=txbuf_north``) were still running when this record was written.
+txbuf_north's own checks (``make checks LEVEL=txbuf_north``) passed 9 of 10: clock tree (skew 48.8 ps, insertion 303.2 ps in all three modes), SLVT 9.1%, lane table in both modes (skew -30.8 to +8.2 ps, lane clocks 76.1 ps apart, pulses 507.7 and 474.7 ps), M7 reservation (1,789 tracks), scan shift (16 of 16 chains), LEF abstract, power window, tree table (1,345 gates) and floorplan check. The timing models failed: the hold of the ``host_cpl_data`` inputs at FF reads 8.7 ps in the model against 19.7 ps flat (``host_cpl_data[338]`` to ``u_aligner.skid_data[338]``), 11.1 ps pessimistic against the limit of 2 ps, in both functional modes; it stays open in the README.
