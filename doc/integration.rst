@@ -141,7 +141,7 @@ Software start-up
 3. Write descriptors into the ring and move ``PROD`` past them.
 4. Reuse a frame buffer once ``DONE`` has passed its descriptor.
 
-After a configuration reset alone, read ``CONS`` of each class and write ``PROD`` equal to it before enabling the class again. Disable every class before a core reset alone; after it, write each ``PROD`` to 0 before enabling the classes again. A class left enabled reads its ring again from entry 0 up to the ``PROD`` it kept.
+After a configuration reset alone, read ``CONS`` of each class and write ``PROD`` equal to it before enabling the class again. Disable every class before a core reset alone; after it, write each ``PROD`` to 0 before enabling the classes again. A class left enabled reads its ring again from entry 0 up to the ``PROD`` it kept, if that ``PROD`` is at most ``2^RING_SIZE``, and otherwise fetches nothing until ``PROD`` is written.
 
 Neighbours
 ~~~~~~~~~~

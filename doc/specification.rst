@@ -118,7 +118,9 @@ Reset            Minimum        What it does alone
                                 reset, so a frame cut there has no end of frame and the MAC must discard it. Configuration registers
                                 keep their values. Disable every class before a core reset alone; after it,
                                 write each ``PROD`` to 0 before enabling the classes again. A class left
-                                enabled reads its ring again from entry 0 up to the ``PROD`` it kept.
+                                enabled reads its ring again from entry 0 up to the ``PROD`` it kept, if
+                                that ``PROD`` is at most ``2^RING_SIZE``, and otherwise fetches nothing
+                                until ``PROD`` is written.
 ``cfg_rst_n``    8 cfg cycles   Returns every register to its reset value, so every class is disabled and
                                 pacing is on at 160. An open AXI transaction is dropped. The core goes on:
                                 frames already fetched or with descriptors in slots are sent, frame reads
