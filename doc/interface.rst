@@ -88,7 +88,7 @@ The block issues three kinds of read: descriptor reads of 8 to 64 bytes within o
 
 ``host_rd_valid`` is low for at least one cycle after each accepted request. The first beat of a tag may arrive from two cycles after the request was accepted. ``host_cpl_ready`` can fall for any number of cycles (a bank write queue is full, or a partly filled word is flushed after the last beat of an unaligned read).
 
-Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only by ``por_n``, so it survives a configuration reset. A beat whose epoch differs from the current one, or whose tag is not outstanding, is accepted, dropped and counted in ``STALE``. Two core resets must lie further apart than the bridge's longest completion latency, because only one older epoch can be told apart.
+Tag bit 6 is an epoch. It toggles when each core reset ends and is cleared only by ``por_n``, so it survives a configuration reset. A tag stays outstanding until the block frees it, at most 148 cycles after the port accepts its last beat. A beat for the tag accepted before then is taken as one of its own, so the bridge returns none in that time. A beat whose epoch differs from the current one, or whose tag is not outstanding, is accepted, dropped and counted in ``STALE``. Two core resets must lie further apart than the bridge's longest completion latency, because only one older epoch can be told apart.
 
 A beat with ``err`` ends its tag. The words of that tag that have not arrived count as written, and the frame is marked bad: it is sent in its turn with abort set and counted in ``ABORTS``.
 
@@ -217,7 +217,7 @@ Ordering where requests meet
    * - A descriptor read of a class fails while later reads of the class are outstanding
      - Every later read is dropped, whether written or still in flight, and the class reads again from the failed read's first entry
    * - A completion for a freed or reused tag
-     - Dropped and counted in ``STALE`` if its tag is not outstanding or its epoch differs; a bridge that returns a beat for a tag that has been reissued breaks the contract
+     - A beat accepted before the block frees the tag, at most 148 cycles after the port accepts its last beat, is taken as one of the tag's own, so the bridge returns none in that time. Later it is dropped and counted in ``STALE`` if the tag is not outstanding or its epoch differs. A bridge that returns a beat for a tag that has been reissued breaks the contract.
    * - Several classes ready to start a frame fetch at once
      - Their first frame reads go out by rotating priority from the class after the one that took a descriptor from its slots last, and descriptor reads go first; each class's own reads keep descriptor order, and a waiting class sees at most 34 frame reads of other classes go first (specification, section Descriptor fetch and frame fetch)
    * - Every page of a class's quota held

@@ -21,7 +21,7 @@ A frame of ``L`` bytes at host address ``A`` takes ``ceil(L / 256)`` pages and `
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
-A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. ``PROD`` is ahead when ``(PROD - fetch index) mod 2^16`` lies between 1 and ``2^RING_SIZE``, the most that software may post. A greater distance means that ``PROD`` lies behind the fetch index, and nothing is fetched until ``PROD`` passes it. The prefetch copies ``PROD`` into a core register and judges that copy against the fetch index a cycle ahead, so a ``PROD`` write reaches the pick one cycle after it lands, and a class is not picked in the two cycles after its last pick. It also fetches a shorter stretch, cut at its free slots, when at least two slots are free (``DESC_MIN_READ``) and tags are spare in the cycle in which the read is picked. Tags are spare in cycle t when at most 48 tags (64 less ``DESC_SPARE_TAGS``) were in use in cycle t-1. A tag is in use from the first cycle in which its request is offered on ``host_rd_valid`` up to and including the cycle of its ``done_en``, which comes two cycles after its last beat is taken at the port at the earliest. A picked read is registered, moves on to the descriptor request register when that is empty or taken, and is loaded into the host request register when ``host_rd_valid`` is low and a tag is free, ahead of any frame read. It is therefore picked at least two cycles before its request is first offered, and earlier when it waits for the port. One class alone refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The cut needs no spare tags when the free slots would have held the whole stretch, and otherwise the read needs two free slots and spare tags as above. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
+A class can have up to eight descriptor reads outstanding (``DESC_READS``). A slot is free when it is neither filled nor reserved, and a read reserves its slots when it is issued. A read covers the entries from the fetch index to the end of its 64-byte line, cut at ``PROD`` and at the free slots, so software that posts three descriptors gets exactly three frames, and entry 3 is read later from the same line once it is posted. A class fetches when it is enabled, ``PROD`` is ahead of its fetch index, its next read number is free, and its free slots hold the whole stretch to the end of the line or to ``PROD``. ``PROD`` is ahead when ``(PROD - fetch index) mod 2^16`` lies between 1 and ``2^RING_SIZE``, the most that software may post. A greater distance means that ``PROD`` lies behind the fetch index, and nothing is fetched until ``PROD`` passes it. The prefetch copies ``PROD`` into a core register and judges that copy against the fetch index a cycle ahead, so a ``PROD`` write reaches the pick one cycle after it lands, and a class is not picked in the two cycles after its last pick. It also fetches a shorter stretch, cut at its free slots, when at least two slots are free (``DESC_MIN_READ``) and tags are spare in the cycle in which the read is picked. Tags are spare in cycle t when at most 48 tags (64 less ``DESC_SPARE_TAGS``) were in use in cycle t-1. A tag is in use from the first cycle in which its request is offered on ``host_rd_valid`` up to and including the cycle of its ``done_en``, which comes 2 to 147 cycles after its last beat is taken at the port (section Completion path). A picked read is registered, moves on to the descriptor request register when that is empty or taken, and is loaded into the host request register when ``host_rd_valid`` is low and a tag is free, ahead of any frame read. It is therefore picked at least two cycles before its request is first offered, and earlier when it waits for the port. One class alone refills its slots two entries at a time while its earlier reads are in flight, and when every class is busy and tags are scarce, the reads stay whole lines and leave the tags to frame reads. While the class is paused it fetches only while fewer than ``FLOOR`` slots are filled or reserved, and a read is then cut to the slots left under the floor. The cut needs no spare tags when the free slots would have held the whole stretch, and otherwise the read needs two free slots and spare tags as above. The frame fetch holds one descriptor of each class beyond its current frame, taken from the slots.
 
 The host may complete the reads of a class in any order. A beat is written into the slots that its read reserved, but its entries reach the frame fetch, and ``CONS`` advances over them, only once every earlier read of the class is written, so ``CONS`` and the frames keep ring order. A descriptor beat's entries are written one per cycle from cycle c + 3, c being the cycle in which the beat is accepted with nothing ahead of it in the aligner, after the entries of any earlier descriptor beat. An entry of the oldest read counts in ``CONS`` from the cycle after it is written, and a later read's entries count together once every earlier read is written. A failed read is counted, and the class fetches again from the first entry of the failed read. Every later read of the class is dropped: a written one at once, and one in flight when its beat arrives. Reads of the class that it picked before the prefetch takes the failed beat, which follows the writing of every earlier descriptor beat, can still reach the host after it. The number of a dropped read is not used again until its beat has arrived.
 
@@ -266,6 +266,19 @@ Completion path
 ~~~~~~~~~~~~~~~
 
 The aligner judges each beat by the tags in use in the cycle in which the port accepts it (``host_cpl_valid`` and ``host_cpl_ready`` high). It keeps the ``tag_in_use`` bits of the beat's group of eight tags with the beat through its skid and beat registers, so a tag issued while the beat waits there cannot take it. The epoch changes only as a core reset ends, when no tag is in use, so it is compared as the beat is taken. The aligner registers each beat, reads the tag context, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` exactly once per tag, in the cycle in which the tag's last word is accepted by its bank or its descriptor beat is accepted, or one cycle after its err beat is taken. ``stale_en`` comes one cycle after the drop. The frame fetch frees the tag in the cycle after ``done_en``. A bank's ``wr_ready`` rises one cycle after a core reset ends, and its read register is not reset, so the egress uses it only after its own read.
+
+A tag is freed at most 148 cycles after the port accepts its last beat in cycle c, and in cycle c + 3 when nothing waits. Ahead of the last beat stand at most the item in the output register, a pending flush and a beat in the beat register, and the output register loads each item once. It waits only for a full bank queue or for the prefetch, which writes a stored descriptor beat one entry per cycle, so a descriptor beat waits at most 8 cycles. A bank's ``wr_ready`` is low only in a cycle after the egress read that bank. The egress never reads bank 1, 2 or 3 in two cycles in a row, so a word for those banks waits at most one cycle. Bank 0 is read in two cycles in a row only when a frame is granted in the first, so a word that waits k cycles for bank 0 sees k - 1 grants. Every frame granted before the tag's ``done_en`` held one of the 128 frame records (16 per class) in cycle c, because every later beat waits behind the last beat. The frame of a waiting word is not granted, so the waits for bank 0 add up to at most 127 cycles more than the number of words that wait for it. The largest sum of loads and waits comes from this case:
+
+================================================================ ===== =====
+Item in the output register                                      Load  Wait
+================================================================ ===== =====
+Descriptor beat already there, behind a stored beat of 8 entries 0     8
+Descriptor beat of another read, from the beat register          1     8
+Last beat, the only beat of an unaligned frame read, no word     1     0
+Flush of that beat's word into bank 0                            1     128
+================================================================ ===== =====
+
+``done_en`` therefore comes at the latest in cycle c + 147. The twelve testbench runs of run r40 free their tags 3 to 25 cycles after the last beat.
 
 Write drain
 ~~~~~~~~~~~
