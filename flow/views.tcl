@@ -25,12 +25,14 @@ if {$::env(VIEW_MODEL)} {
 }
 source [file join $flow_dir constraints.tcl]
 
-# Take the typical setup checks of the macros at FF
-# The final constraints were written with both corners loaded, where the macros' setup
-# checks carry the slow corner's factor; with the fast libraries alone the constraints
-# leave it out, and so does the fast view.
+# Take the typical setup and hold checks of the macros at FF
+# The final constraints were written at the slow corner and carry its factors on the
+# macros' setup and hold checks; with the fast libraries alone the constraints leave
+# them out, and so does the fast view.
 if {$view in {fast fast_check}} {
-  set_timing_derate -late 1.0 -cell_check [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64 */fakeregfile_64x64}]
+  set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64 */fakeregfile_64x64}]
+  set_timing_derate -late 1.0 -cell_check $macro_cells
+  set_timing_derate -early 1.0 -cell_check $macro_cells
 }
 
 # Report timing and lanes at this corner
