@@ -267,7 +267,7 @@ Completion path
 
 The aligner judges each beat by the tags in use in the cycle in which the port accepts it (``host_cpl_valid`` and ``host_cpl_ready`` high). It keeps the ``tag_in_use`` bits of the beat's group of eight tags with the beat through its skid and beat registers, so a tag issued while the beat waits there cannot take it. The epoch changes only as a core reset ends, when no tag is in use, so it is compared as the beat is taken. The aligner registers each beat, reads the tag context, and either drops the beat (``stale_en``), passes a descriptor beat to the prefetch, or rotates and merges it into a page word for one bank (``wr_valid[b]``, ``wr_addr`` = page, ``wr_data``), holding it until ``wr_ready[b]``. It raises ``done_en`` exactly once per tag, in the cycle in which the tag's last word is accepted by its bank or its descriptor beat is accepted, or one cycle after its err beat is taken. ``stale_en`` comes one cycle after the drop. The frame fetch frees the tag in the cycle after ``done_en``. A bank's ``wr_ready`` rises one cycle after a core reset ends, and its read register is not reset, so the egress uses it only after its own read.
 
-A tag is freed at most 148 cycles after the port accepts its last beat in cycle c, and in cycle c + 3 when nothing waits. Ahead of the last beat stand at most the item in the output register, a pending flush and a beat in the beat register, and the output register loads each item once. It waits only for a full bank queue or for the prefetch, which writes a stored descriptor beat one entry per cycle, so a descriptor beat waits at most 8 cycles. A bank's ``wr_ready`` is low only in a cycle after the egress read that bank. The egress never reads bank 1, 2 or 3 in two cycles in a row, so a word for those banks waits at most one cycle. Bank 0 is read in two cycles in a row only when a frame is granted in the first, so a word that waits k cycles for bank 0 sees k - 1 grants. Every frame granted before the tag's ``done_en`` held one of the 128 frame records (16 per class) in cycle c, because every later beat waits behind the last beat. The frame of a waiting word is not granted, so the waits for bank 0 add up to at most 127 cycles more than the number of words that wait for it. The largest sum of loads and waits comes from this case:
+A tag is freed at most 148 cycles after the port accepts its last beat in cycle c, and in cycle c + 3 when nothing waits. Ahead of the last beat stand at most the item in the output register, a pending flush and a beat in the beat register, and the output register loads each item once. It waits only for a full bank queue or for the prefetch, which writes a stored descriptor beat one entry per cycle, so a descriptor beat waits at most 8 cycles. Outside a core reset, a bank's ``wr_ready`` is low only in a cycle after the egress read that bank. The egress never reads bank 1, 2 or 3 in two cycles in a row, so a word for those banks waits at most one cycle. Bank 0 is read in two cycles in a row only when a frame is granted in the first, so a word that waits k cycles for bank 0 sees k - 1 grants. Every frame granted before the tag's ``done_en`` held one of the 128 frame records (16 per class) in cycle c, because every later beat waits behind the last beat. The frame of a waiting word is not granted, so the waits for bank 0 add up to at most 127 cycles more than the number of words that wait for it. The largest sum of loads and waits comes from this case:
 
 ================================================================ ===== =====
 Item in the output register                                      Load  Wait
