@@ -41,9 +41,9 @@ txbuf,excepted_endpoints,905
 txbuf,exceptions,17
 txbuf,hold_slack_ns,0.006957
 txbuf,max_delays_ns,7.48
-txbuf,own_power_mw,36.1685
+txbuf,own_power_mw,36.1681
 txbuf,period_ns,1.06667
-txbuf,power_mw,129.15
+txbuf,power_mw,129.149
 txbuf,setup_slack_ns,0.006396
 txbuf,synth_cells,71451
 txbuf,timed_endpoints,142112
