@@ -1,7 +1,7 @@
 # Project checks beside the sign-off command
 
 CHECKS := clock_tree slvt_share lane_table m7_reservation scan_shift lef_abstract abstract_timing formal power_window tree_table pacing \
-  pacing_rtl lane_budget floorplan_check macro_derate
+  pacing_rtl lane_budget floorplan_check macro_derate via_enclosure
 
 # The proof, the pacing model and the lane budgets of the committed views read no layout,
 # so they run with txbuf alone
@@ -127,6 +127,21 @@ abstract_timing: $(CHECK_SPEF) $(CHECK_LEF) $(CHECK_VIEW)_slow.lib $(CHECK_VIEW)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_LEF=$(CHECK_LEF) $(CHECK_MODELS) \
 	  CHECK_CLOCK_TABLE=$(CHECK_TABLES)/integration_clocks.rst CHECK_HOLD_TABLE=$(CHECK_TABLES)/integration_hold.rst \
 	  $(CHECK_RUN) checks/abstract_timing.tcl
+
+# Via enclosure over the whole GDS. The sign-off command's deck reads a large die in windows and
+# measures enclosure by projection, which misses a cut that lies short of a line end.
+CHECK_GDS ?= $(FLOW_BUILD)/final/$(DESIGN).gds
+
+via_enclosure: $(CHECK_GDS)
+	@CHECK_GDS=$(CHECK_GDS) $(PYTHON_EXE) checks/via_enclosure.py
+
+via_enclosure-negative:
+	@mkdir -p $(NEGATIVE)
+	@$(PYTHON_EXE) tests/cases/via_enclosure/make_layout.py short_end $(NEGATIVE)/short_end.gds
+	@$(EXPECT_FAILURE) $(NEGATIVE)/via_enclosure.log via_enclosure \
+	  env CHECK_GDS=$(NEGATIVE)/short_end.gds $(PYTHON_EXE) checks/via_enclosure.py
+	@grep -q '^via_enclosure: V7.M7.EN.1, 3 V7 cuts, 2 with less' $(NEGATIVE)/via_enclosure.log \
+	  || { echo "negative: FAIL, via_enclosure missed the two short V7 cuts of the bad input"; exit 1; }
 
 # Renamed hand-off views of a level against the views, GDS and netlist under the design's name
 RENAME_BUILD = $(LEVEL_BUILD)/rename_check
