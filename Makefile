@@ -136,7 +136,7 @@ FINAL := $(FLOW_BUILD)/final
 final: $(FINAL)/$(DESIGN).odb
 
 $(FINAL)/inputs.md5: $(FLOW_BUILD)/lane_trim/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOW_BUILD)/lane_trim/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/clock_report.tcl flow/final.tcl flow/timing_report.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
+	$(call stamp,$(FLOW_BUILD)/lane_trim/$(DESIGN).odb $(LAYOUT_READS) flow/clock_nets.tcl flow/clock_report.tcl flow/final.tcl flow/via_ends.tcl flow/timing_report.tcl,$(LAYOUT_DONT_USE) $(TOOL_VERSIONS))
 
 $(FINAL)/$(DESIGN).odb: $(FINAL)/inputs.md5
 	$(call layout_stage,final,INPUT_DB=$(FLOW_BUILD)/lane_trim/$(DESIGN).odb SDC_FILE=$(SDC_FILE))

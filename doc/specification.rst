@@ -366,6 +366,8 @@ M8, M9      1.6 um    10.8 um   Top mesh; the M9 straps are the supply pins
 
 A register file draws its 2 mW through its M4 supply rows, and the block's M5 straps crossed each file only once or twice, so the current entered through one via column a rail and the drop there reached 4.6% (run r05). The files' own M5 straps, the denser M7 straps and the halved M8/M9 pitch spread that current.
 
+Each M7 strap meets an M8 strap through a column of 21 V7 cuts that fills their overlap. The kit's via rule gives M7 no enclosure, and the design rules ask 11 nm on two opposite sides, so where an M7 strap ends under an M8 strap, as at txbuf's north core edge, the last cut would lie 4 nm from the line end. The final layout stage takes cuts off such a column, keeping it centred, until both ends clear the strap ends by 11 nm (one cut, 43 nm).
+
 Floorplan of txbuf_north
 ------------------------
 

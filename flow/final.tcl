@@ -5,6 +5,9 @@ set flow_dir [file dirname [info script]]
 source [file join $flow_dir clock_nets.tcl]
 source [file join $flow_dir port_buffers.tcl]
 
+# Pull the V7 arrays back from M7 line ends
+source [file join $flow_dir via_ends.tcl]
+
 # Save the database, DEF and netlist ahead of extraction, which drops the router's patches
 write_db $results/$design.odb
 write_def $results/$design.def
