@@ -224,6 +224,7 @@ module txbuf_tb;
     int reads_done;
     bit flushed;
     int ring_index;
+    longint posted;
   } frame_t;
 
   frame_t frame_table[$];
@@ -2057,6 +2058,7 @@ module txbuf_tb;
       frame.reads_done = 0;
       frame.flushed = 0;
       frame.ring_index = producer[cls];
+      frame.posted = cycle;
       index = frame_table.size();
       frame_table.push_back(frame);
       if (!frame.discard) begin
@@ -2489,6 +2491,9 @@ module txbuf_tb;
     end
     if (offset == PROD) begin
       bench::prod_written(cls, int'(data[15:0]), from, cycle);
+    end
+    if (offset == QUOTA) begin
+      quota_written(cls, int'(data[8:0]), from, cycle);
     end
   endtask
 
@@ -3526,6 +3531,7 @@ module txbuf_tb;
     posted_while_disabled();
     fetch_order();
     quota_drop_fetching();
+    quota_fill();
     check_counters("directed");
   endtask
 
@@ -5385,6 +5391,7 @@ module txbuf_tb;
   `include "tb/txbuf_tb_pacing_starts.svh"
   `include "tb/txbuf_tb_parked_records.svh"
   `include "tb/txbuf_tb_cfg_reset_reads.svh"
+  `include "tb/txbuf_tb_quota_pages.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
@@ -5842,6 +5849,7 @@ module txbuf_tb;
     $display("FIGURE short_read_most_tags %0d", most_tags_at_short_read);
     grant_check.report(test_name);
     fetch_report();
+    quota_pages_report();
     if (!finished) begin
       finished = 1;
       $display("BENCH PASS");
