@@ -2101,7 +2101,7 @@ module txbuf_tb;
       register_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
       register_check(REG_CONTROL, 32'h1, 32'h1, "CONTROL");
       register_check(REG_PACE_GAIN, 32'hFFFF, 32'd160, "PACE_GAIN");
-      register_check(REG_STATUS, 32'hFF, 32'h0, "STATUS");
+      register_check(REG_STATUS, 32'hFFFF, 32'h0, "STATUS");
       register_check(REG_STALE, 32'hFFFF_FFFF, 32'(model_stale), "STALE");
       for (int c = 0; c < CLASSES; c++) begin
         register_check(class_register(c, RING_BASE_LO), 32'hFFFF_FFFF, 0, "RING_BASE_LO");
@@ -4982,6 +4982,8 @@ module txbuf_tb;
     stop_feeders();
     drain();
     check_counters("core reset");
+    parked_core_reset(3);
+    check_counters("core reset while parked");
 
     bench::note("resets: configuration reset with reads outstanding");
     host_latency_min = 250;
@@ -5392,6 +5394,7 @@ module txbuf_tb;
   `include "tb/txbuf_tb_parked_records.svh"
   `include "tb/txbuf_tb_cfg_reset_reads.svh"
   `include "tb/txbuf_tb_quota_pages.svh"
+  `include "tb/txbuf_tb_parked_reset.svh"
 
   task automatic test_xprop();
     host_latency_min = 4;
