@@ -36,6 +36,8 @@ A class holds at most ``QUOTA`` pages, counted from allocation until egress free
 
 The frame fetch judges a frame against ``QUOTA`` once, when it takes the descriptor up, and that ``QUOTA`` governs every page of the frame. A ``QUOTA`` written later, or restored by a configuration reset, governs the class from its next frame on. A lower ``QUOTA`` therefore never stops a frame in fetch, which completes and is sent, and the next frames of the class wait until it holds fewer pages than the new value. Until then the class can hold more pages than its ``QUOTA``, and the pages that it gives up are not yet free for other classes. After you lower a ``QUOTA``, you raise the ``QUOTA`` of another class into those pages only once ``DONE`` of the first class has reached the ``CONS`` that you read after the write.
 
+Every testbench run checks these rules at the host port. When the host takes a frame read, the class still holds the pages of that read and of each read of its frames that have a read outstanding, because a frame is sent only after all its reads end. That count may not exceed the largest ``QUOTA`` of the class in effect between the posting of the read's frame and the read. The ``directed`` run also holds every read of a class at the host, so that no page can be freed, and checks that the class offers exactly the reads whose pages fit in its ``QUOTA``: six frames of one page under a ``QUOTA`` of 6, and two frames of two pages under 5. The third of those frames then holds the fifth page and waits for a sixth, and it must still wait after ``QUOTA`` is raised to 9.
+
 Pause, park and resume
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -43,7 +45,7 @@ The pause unit loads the timer of each class named in ``pause_class_en`` with it
 
 A class that pauses while its frame is being fetched parks that frame: it issues no further reads for it, keeps its pages and its outstanding reads, and issues the remaining reads once the pause ends. Its frame records and ready frames stay in place. The class stays parked after the pause ends until the frame's next read issues, but only while it holds fewer pages than the quota of the frame. Otherwise its ready frames hold the pages that the parked frame waits for, and the scheduler must send them first, so the park ends with the pause. A paused class opens no new frame fetch and is not granted from the third cycle after the core sees its pause, and a frame already granted is sent to its end. The quota keeps the pages of paused classes within their share.
 
-``STATUS`` bits 15:8 read the frame fetch's parked flags, one per class, beside the paused flags in bits 7:0. Both are core registers under the core reset, and ``txb_regs`` reads them over the same synchronous path. Software that reads only the paused flag cannot tell a class that has stopped between frames from one that holds a frame in mid-fetch with its pages, which waits for its next read. The exact set and clear cycles are given in the interface description, section Global registers. Release 1.2 added them as a metal change on its frozen layout, and release 1.3 holds them in the RTL.
+``STATUS`` bits 15:8 read the frame fetch's parked flags, one per class, beside the paused flags in bits 7:0. Both are core registers under the core reset, and ``txb_regs`` reads them over the same synchronous path. Software that reads only the paused flag cannot tell a class that has stopped between frames from one that holds a frame in mid-fetch with its pages, which waits for its next read. The exact set and clear cycles are given in the interface description, section Global registers. A core reset clears the flags with the frames. The testbench run ``+test=resets +seed=5`` resets the core while a class is parked and paused, and checks that ``STATUS`` then reads the class paused but not parked, and still not parked once the pause ends, and that the class afterwards sends its frames, parks and resumes as before. Release 1.2 added them as a metal change on its frozen layout, and release 1.3 holds them in the RTL.
 
 Scheduling
 ~~~~~~~~~~
