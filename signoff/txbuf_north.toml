@@ -190,6 +190,14 @@ fails = "bench:run/test=pause,seed=4"
 patch = "tests/cases/bench/status_parked_swapped.patch"
 fails = "bench:run/test=pause,seed=4"
 
+[[fault]]
+patch = "tests/cases/bench/quota_room_equal.patch"
+fails = "bench:run/test=directed,seed=1"
+
+[[fault]]
+patch = "tests/cases/bench/parked_kept_by_reset.patch"
+fails = "bench:run/test=resets,seed=5"
+
 # The power window is the workload's measured stretch. It starts at the core edge at which the
 # bench takes the first frame of its rate window (200 frames in its egress log, edge 3,303) and
 # ends 12,000 core cycles of 1.067 ns later, when the bench stops its feeders (edge 15,303).
