@@ -2,6 +2,10 @@
 include = "signoff/txbuf.limits.toml"
 design = "design.json"
 
+# The timing audits of a level take close to the one-hour time-out on this machine (the sdc
+# check took 4,062 s in run r42), and txbuf's overran it beside other runs in run r44
+patience = 2
+
 # core and config clocks share a phase in every mode
 related_clocks = [["core_clk", "cfg_clk"]]
 
