@@ -2,6 +2,10 @@
 include = "signoff/txbuf_north.limits.toml"
 design = "designs/txbuf_north.json"
 
+# The timing audits of a level take close to the one-hour time-out on this machine (the sdc
+# check took 3,607 s in run r42)
+patience = 2
+
 # core and config clocks share a phase in every mode
 related_clocks = [["core_clk", "cfg_clk"]]
 
