@@ -34,7 +34,15 @@ The configurations now set ``patience = 2`` (commits d321297 and ae52707), and t
 
     signoff run signoff/txbuf.toml --only sdc,exceptions,constrained,clocks --out build/so_timing_txbuf -j 4
 
-At this commit those four checks were still running.
+::
+
+    PASS  exceptions   3 of 3 items passed, 7203 s
+    PASS  constrained  26 of 26 items passed, 7203 s
+    PASS  clocks       33 of 33 items passed, 7204 s
+    PASS  sdc          31 of 31 items passed, 7206 s
+    SIGNOFF PARTIAL txbuf (not signed off): 4 passed; not run: ...
+
+The audits again took about two hours beside txbuf_north's sign-off, within the doubled time-out. Every check of the command has now passed on this layout, in two runs; no single run ended SIGNOFF PASS.
 
 The clone's make was stopped when it reached txbuf_north, to give the machine to the runs below.
 
