@@ -53,7 +53,16 @@ txbuf_north's routed DEF is release 1.6's byte for byte (53b26a55): its final st
 
     signoff run signoff/txbuf_north.toml --out build/signoff/txbuf_north -j 6
 
-At this commit that run was still running.
+::
+
+    PASS  sdc          31 of 31 items passed, 7544 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail own_power_mw: 39.6 (at most 36.579) [open: ...]
+    PASS  faults       13 of 13 items passed, 1272 s
+    PASS  record       51 of 51 items passed, 0 s
+    SIGNOFF OPEN txbuf_north (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, levels
+
+Its figures lie within 2% of run r42's rows, and its power goal stays open on the pending list.
 
 Not run
 -------
