@@ -50,6 +50,7 @@ r41    0b76359  views, models  not timed  not timed  not timed    not run    not
 r42    0aca0f6  release        +6.4       0          +7.0 (SS)    0          0        14,714 um2 cells   fresh clone: txbuf PASS, txbuf_north OPEN (power)
 r43    a109aa0  final, DRC     not timed  not timed  not timed    0          35 V7    14,714 um2 cells   V7 columns pulled back at M7 line ends; own via check
 r44    e3b6eb6  release        +6.4       0          +7.0 (SS)    0          0        14,714 um2 cells   txbuf 26 passed, 4 audits timed out, passed again
+r45    631a54a  sign-off       +6.4       0          +7.0 (SS)    0          0        14,714 um2 cells   txbuf PASS in one run; north DRC 119 of 595 windows
 ====== ======== ============== ========== ========== ============ ========== ======== ================== ====================================
 
 In r01 the first WNS figure is the core clock and the second the lane outputs with ideal clocks. The TNS of r04 is all on the lane outputs. r02 to r04 ran on the flow scripts as they stood before commit 1b965f8, which holds their final form. The figures of r33 are the sign-off command's slack check on its trial layout, which recovers power unit by unit.
